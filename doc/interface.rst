@@ -44,8 +44,9 @@ Span input
 after, until the lanes are out of reset. A beat is accepted exactly when
 ``span_valid`` and ``span_ready`` are both high. ``span_data`` must stay
 stable while ``span_valid`` is high and ``span_ready`` low. An end-of-tile
-beat is held, with ``span_ready`` low, until the previous tile's end-of-tile
-run beat has left the block.
+beat is taken like any other, but it waits in the input register, and
+``span_ready`` stays low for later beats, until the previous tile's
+end-of-tile run beat has left the block.
 
 Run output
 ~~~~~~~~~~
@@ -148,9 +149,15 @@ The counters from ``SPANS`` on are read from the latest snapshot that reached
 the APB side. A snapshot is taken in the core as soon as the previous one has
 been delivered, so a counter read lags the core by a few ``pclk`` cycles. All
 snapshot registers read zero, and ``STATUS.CORE_RESET`` reads one, while the
-synchronized core reset is asserted in the APB domain. A write of ``CTRL``
-is sent to the core, which applies it in the first cycle in which no tile is
-open. The CTRL reset value reaches the core the same way after any reset.
+synchronized core reset is asserted in the APB domain, and they are cleared
+then, so no snapshot from before the reset is read after it. A write of
+``CTRL`` is sent to the core, which applies it in the first cycle in which no
+tile is open. If two writes reach the core within one tile, the later one is
+applied. After either reset the APB side sends its current ``CTRL`` again.
+``STATUS.CTRL_BUSY`` is set from a ``CTRL`` write, or from the end of either
+reset, until the core has acknowledged the word. ``SPANS`` counts span beats
+without end of tile. ``STEPS``, ``SPANS``, ``DROPPED`` and ``TILES`` are exact
+for a given input; ``BUSY`` and ``BUSY_STEPS`` depend on timing.
 
 Where requests meet
 -------------------
@@ -169,10 +176,11 @@ append and free-list read                an append waits until no free-list read
                                          flight, and a free-list read waits until a
                                          granted append has set the new tail. Either
                                          order gives the same free set.
-end of tile while a resolve runs         ``span_ready`` stays low on the end-of-tile beat
-                                         until the previous tile's end-of-tile run beat
-                                         has left. Spans of the new tile are accepted
-                                         meanwhile, up to the queue credits.
+end of tile while a resolve runs         the end-of-tile beat is taken and waits in the
+                                         input register, with ``span_ready`` low, until
+                                         the previous tile's end-of-tile run beat has
+                                         left. Spans of the new tile before it are
+                                         accepted meanwhile, up to the queue credits.
 spans of one scanline                    inserted in arrival order. Spans of different
                                          scanlines may be inserted in any order, which
                                          does not change any run.

@@ -96,8 +96,10 @@ slope. Because each start depth is rounded, later depths of a trimmed node
 may differ by one unit from those of the original span. The reference model
 follows the same arithmetic bit for bit.
 
-A span is nearer than a node at pixel ``x`` when its depth there is strictly
-smaller. At equal depth the existing node is kept.
+Visibility over an overlap is decided only from the depths at its two ends
+and the crossing rule below, never pixel by pixel. A span is nearer than a
+node at an end when its depth there is strictly smaller. At equal depth the
+existing node is kept.
 
 Lists
 -----
@@ -139,9 +141,11 @@ in x order:
    ``N`` is the last node of its list and the range is not empty.
 
 A node with no overlap is one piece owned by ``N``. Adjacent pieces of the
-same owner are merged, so a step yields at most three pieces, alternating in
-owner. The first piece always takes the node's own address ``A``; the second
-and third take newly allocated addresses. Each piece's ``next`` names the
+same owner are merged, so the pieces alternate in owner and a step yields at
+most four: a gap, ``N`` nearer at ``a``, ``S`` nearer at ``b`` and the part of
+``N`` right of the span, or the mirror case with the part of ``N`` left of the
+span and a trailing gap. The first piece always takes the node's own address
+``A``; the others take newly allocated addresses, three at most. Each piece's ``next`` names the
 piece after it. The last piece's ``next`` is the node's old ``next``, or its
 own address where ``N`` was the last node of its list. A single piece equal to
 the unchanged ``N`` needs no write. Otherwise the first piece is written, and
@@ -177,9 +181,10 @@ Port 0 accesses per step
 outcome                                           pieces         port 0
 ================================================  =============  ===========
 node kept whole (left, right of or behind span)   1, unchanged   0
-trimmed, or replaced in place                     1              1
+replaced in place                                 1              1
 gap and node, crossing, trim with a new piece     2              2
 split around the span, or gap, node and span      3              3
+gap, crossing and right part, or the mirror       4              4
 first span of an empty list                       1              1
 resolve, per node                                                1 read
 append of a refused list                                         1 write
@@ -193,9 +198,13 @@ First span of an empty list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A span whose list is empty needs no read. It is installed as one node
-``[xs, xe]`` that points to itself, and the head register takes its address.
-An install takes a slot turn that no walk wants, so it never displaces a walk
-and is not a walk step.
+``[xs, xe]`` that points to itself. An install is a walk of one step that
+reads nothing: it takes a slot turn that no walk wants, so it never displaces
+a walk, and holds its scanline like a walk. At its decision in cycle 5 it
+passes the acceptance rule below with one write and one allocation, the head
+register takes the new address, and the write is queued by the end of cycle 8
+like any clip write. The scanline's next walk starts at the slot's next turn
+and reads the new head. An install is not a walk step.
 
 Walk pipeline
 -------------
@@ -244,31 +253,51 @@ Accepting a step
 A step is accepted at its advance decision only if the free forwarding table
 entries and the free addresses in hand, less those reserved by accepted steps
 still in the clip pipeline, cover the step's largest write and allocation
-counts, found from its x ranges alone. A step that is not accepted is
-dropped before the clipper, and its slot reads the same node again at its next
-turn. This is the ring stall. It bounds the table, so no write is ever lost,
-and it covers allocation shortages as well as a full queue. Only accepted
-steps count as walk steps.
+counts, found from its x ranges alone (at most four writes and three
+allocations). A step that is not accepted is dropped before the clipper, and
+its slot reads the same node again at its next turn. This is the ring stall.
+It bounds the table, so no write is ever lost, and it covers allocation
+shortages as well as a full queue. While a refused step waits, no other step
+that needs a write or an allocation is accepted, so the refused step is served
+first and cannot starve. Only accepted steps count as walk steps.
 
 Port 0 order
 ~~~~~~~~~~~~
 
-The lane issues its port 0 requests in order on one interface, one a cycle.
-Queued clip writes go first and resolve reads take the cycles that no write
-wants. The spine's node port grants the lane every cycle that the lane
-requests, and uses the other cycles for appends and free-list reads, appends
-first.
+The lane issues its port 0 requests on one interface, at most one a cycle,
+and never in the last cycle of every four (a free-running count of the lane's
+cycles), so the node port always has a cycle for appends and free-list reads.
+A resolve read that is ready goes first, then queued clip writes in order.
+Resolve reads touch only the completed tile, whose writes have all been
+issued, so their order against new clip writes does not matter. The resolver
+needs at most one cycle in four, so neither side starves. The spine's node
+port grants the lane every cycle that the lane requests, and uses the other
+cycles for appends first, then free-list reads.
 
 Throughput
 ~~~~~~~~~~
 
 A scanline has work while it holds a walk, or while it holds a queued span of
-the filling tile and its list is not empty. A cycle is busy when five or more
-scanlines of the lane have work. A walk step is an accepted node read. Each
+the filling tile and its list is not empty. A walk step is an accepted node
+read, strobed in its decision cycle. A cycle is busy when five or more
+scanlines of the lane had work four cycles earlier, in the cycle in which the
+step deciding now was issued, so the first turns of a burst are not counted
+against it. Each
 lane strobes its steps and busy cycles to counters in the spine, which count
 all steps (``STEPS``), busy cycles (``BUSY``) and steps in busy cycles
 (``BUSY_STEPS``). The ratio ``BUSY_STEPS / BUSY`` cannot exceed one. The
-target is one step per cycle in every busy cycle.
+target is one step per cycle in every busy cycle. ``STEPS`` is exact and
+repeats from run to run. ``BUSY`` and ``BUSY_STEPS`` depend on timing.
+
+Port 0 bounds the rate. A lane whose steps need ``P`` port 0 accesses for
+``S`` steps, resolve reads included, runs at no more than
+``min(1, 0.75 * S / P)`` steps a cycle, since the lane uses at most three
+cycles in four. Once the high-water counter is spent and the allocation FIFO
+is empty, each allocation also costs a free-list read, and pops are serial
+(one every four cycles). The sustained workload is ordinary scene traffic,
+whose steps mostly keep a node whole, so it stays well below these bounds. A
+write-heavy workload of head splits and right-to-left slivers needs two to
+three accesses a step and is expected to run at about 0.25 to 0.4.
 
 Tiles
 -----
@@ -276,19 +305,20 @@ Tiles
 Tile control in a lane
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each span queued in a lane carries the tile buffer that was filling when it
-arrived. End of tile arrives at every lane in stream order. Only spans of the
-filling buffer may start walks. The filling tile is complete once its end has
-arrived, it has no queued span, no walk or install in flight, and the port 0
-queue holds none of its writes. The resolver then starts on it, and the other
+End of tile arrives at every lane in stream order and takes no queue entry.
+Each span queued in a lane carries the parity of the end-of-tile beats that the
+lane had received when the span arrived. The filling tile is the oldest tile
+not yet complete, and only spans whose parity matches it may start walks. The
+filling tile is complete once its end has arrived, it has no queued span, no
+walk or install in flight, and the port 0 queue holds none of its writes. The resolver then starts on it, and the other
 buffer, whose lists are all empty, starts filling. Spans of the next tile
 wait in the queue meanwhile, so the walks of two tiles never compete for
 addresses.
 
-End of tile ``k + 1`` is accepted at the span input only after tile ``k``
-has been resolved, that is, after its end-of-tile run beat has left the
-block. Until then ``span_ready`` stays low on that beat. Two tiles are
-therefore resident at most.
+The end-of-tile beat of tile ``k + 1`` is taken into the span input register,
+and is passed on, with ``span_ready`` low for later beats, only after tile
+``k`` has been resolved, that is, after its end-of-tile run beat has left the
+block. Two tiles are therefore resident at most.
 
 Resolve
 ~~~~~~~
@@ -377,9 +407,13 @@ word when its synchronized request is high and its acknowledge low, and raises
 the acknowledge. The source's acknowledge synchronizer resets to one, so that
 after a reset of its own domain alone it waits until it really sees the
 acknowledge low. The core side starts a new snapshot as soon as the last one
-completes. The core applies a received control word in the first cycle in
-which no tile is open, that is, when the span input has accepted no span since
-the last end of tile or reset.
+completes. The core keeps one pending control word; a newer one replaces it. The core
+applies the pending word in the first cycle in which no tile is open, that
+is, when the span input has passed on no span since the last end of tile or
+reset. The core's own reset value of the control word is the CTRL reset value
+(``COUNT_EN`` set, ``COUNT_CLEAR`` clear), so the first tile after a core
+reset is counted under it if the resent word arrives after that tile has
+opened.
 
 Test
 ----

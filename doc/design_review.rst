@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below gives the failing case, its severity, the fix now in the
+specification (doc/plan.rst) or the reason for none, and the test or run that
+covers it. Test runs are those of the top-level testbench (doc/verification.rst)
+and of the reference model's unit tests (``tests/test_model.py``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - The walk stopped when a node ended before the span's start, so a span
+       over nodes [0,9] and [10,19] never compared the second node.
+     - serious
+     - The walk advances while the node's ``x_end`` is below the span's
+       ``x_end`` and the node is not the last. Every node read is classified.
+     - ``clip_directed`` (one span over two and three nodes, nearer and
+       farther), model unit tests
+   * - R2
+     - An append after a one-node list read the tail for ever, and a split of
+       the tail made a cycle that the resolver emitted without end.
+     - serious
+     - The advance decision compares ``next`` with the node's own address. A
+       piece that ends a list points to itself.
+     - ``clip_directed`` (append after the tail, split of the tail, resolver
+       output checked), model unit tests
+   * - R3
+     - Port 0 was assumed to keep up with one step a cycle. Head splits and
+       right-to-left slivers need two or three accesses a step, so the write
+       queue overflowed and writes were lost.
+     - serious
+     - Port 0 accesses per outcome are specified. A step is accepted only when
+       the forwarding table and the addresses in hand cover its largest counts,
+       otherwise its node is read again (the ring stall). Most allocations
+       come from the counter or the allocation FIFO and need no read.
+     - ``workload`` (throughput figure), ``write_heavy`` (rate against the
+       prediction, every run checked, so a lost write fails)
+   * - R4
+     - An append could race a free-list read of the same head, leaking nodes
+       or allocating one twice until the pool ran dry.
+     - serious
+     - One head and tail register pair in the node port. An append waits for
+       any free-list read in flight, and a free-list read waits for a granted
+       append, one free node included.
+     - ``freelist`` (appends meeting free-list reads at varied cycles, one free
+       node and many), node port assertions
+   * - R5
+     - The throughput ratio could exceed one, and exactly five busy scanlines
+       left an idle slot turn after each walk.
+     - serious
+     - A step counts only in a busy cycle. Queued writes are forwarded into
+       returning nodes, so a scanline's next walk starts in the next slot turn.
+     - ``workload``, ``five_lines`` (five busy scanlines a lane, back-to-back
+       walks on one scanline)
+   * - R6
+     - A clock-gated bank missed the lanes' synchronous reset, so list heads
+       kept stale values after a core reset.
+     - serious
+     - Every clock gate is open while its domain's reset is asserted.
+     - ``core_reset`` (reset in mid-walk and from a random start, then a full
+       tile sequence and the counters checked)
+   * - R7
+     - A reset during a transfer tore the held word, and a reset of one domain
+       left the two copies of control disagreeing.
+     - serious
+     - Held words have no reset and load only with request and acknowledge
+       low. The APB side sees the core reset, returns reset values while it
+       lasts, and after either reset resends control and takes a new snapshot.
+     - ``reset_cdc`` (each reset at its minimum length in each cycle of both
+       transfers), ``apb_reset``, ``core_reset`` (access in the first cycle
+       after each reset)
+   * - R8
+     - With rounded end depths and a one-unit slope difference the crossing
+       quotient reached 85 and the crossing fell outside the overlap.
+     - serious
+     - The quotient has five bits and an overflow. The crossing is clamped to
+       the overlap, and overflow or a zero slope difference selects its end.
+       The slope's fraction width and the rounding are specified.
+     - ``clip_directed`` (the case above and a sweep of one-unit slope
+       differences), model unit tests
+   * - R9
+     - Gaps of 46.9 um between SRAM columns could not carry the 700 nets that
+       cross row A.
+     - serious
+     - Lane pitch 780 um, gaps 96.9 um, row A mirrored. The net count is
+       repeated from the netlist in the specification.
+     - top-level global route (not yet run)
+   * - R10
+     - A shift mode that set only ``scan_en`` shifted zeros into the reset
+       synchronizers and cleared the spine.
+     - minor
+     - The shift mode holds ``scan_en``, ``test_mode`` and both resets
+       inactive, in its constraints and in the shift simulation.
+     - shift-mode constraints; scan shift simulation (not yet written)
+   * - R11
+     - About 400 lane pins did not fit at 2.5 um on a 700 um edge.
+     - minor
+     - The lane edge is 750 um and the lane has about 300 pins on met2 and met4.
+       The counters stay in the spine.
+     - lane pin placement
+   * - R12
+     - The locked cell counts are twice the estimates, so a much larger lane
+       would pass the size check.
+     - minor
+     - None. The counts are ceilings, since synthesis settings move them by
+       half. ``QUEUE_DEPTH`` is set from the first synthesis.
+     - first synthesis cell counts (runs/)
+   * - R13
+     - Sign-off adds the SRAM power setting to the macro's own power, so each
+       SRAM counts about 12 mW, not 8.
+     - minor
+     - None. The stricter reading stands.
+     - top-level IR drop run (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - S1
+     - A nearer span trimming the head node from the left had to change the
+       head after the next walk on that scanline had already read it, so a
+       farther span at the same x became visible.
+     - serious
+     - The first piece of a step always keeps the node's address, and a gap
+       before a node takes the node's address while the node moves to a new
+       one. A head changes only when an empty list gets its first node.
+     - ``clip_directed`` (trimmed head, then a farther span at the same x),
+       model unit tests
+   * - S2
+     - With all addresses used once and the allocation FIFO empty, five head
+       splits needed ten addresses in five cycles, so clip writes came late and
+       the next walk clipped stale data.
+     - serious
+     - A step is accepted only when the addresses in hand, less those reserved
+       by accepted steps, cover its largest allocation count. Otherwise its
+       node is read again at the slot's next turn.
+     - ``freelist``, ``full_pool``, lane table assertion
+   * - S3
+     - A node refused by a full allocation FIFO was appended with the rest of
+       its list while a later node of that list entered the FIFO, so one node
+       was free twice.
+     - serious
+     - Once the FIFO refuses a node, that node and the rest of its list stay
+       out of the FIFO and are appended together.
+     - ``freelist``, ``full_pool``
+   * - S4
+     - A reset opened the clock gate of a held transfer word while the other
+       domain was capturing it, so the capture mixed old and new bits.
+     - serious
+     - A held word's gate opens only to load a new word, with request and
+       synchronized acknowledge low and its domain out of reset.
+     - ``reset_cdc``. The tearing itself cannot show in RTL simulation; the
+       structure is held by the sign-off crossing check (not yet run on a
+       layout).
+   * - S5
+     - Port budgets that ignore a 6.0 ns clock insertion leave under 1 ns for
+       the span and run ports.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers,
+       as the interface specification states, and the port registers stand
+       beside their pins. The integrator adds the insertion delay on the
+       outside.
+     - port timing after the clock tree (not yet run)
+   * - S6
+     - First spans of empty lists occupied walk slots in busy cycles without a
+       read, so the throughput target could not be met.
+     - serious
+     - Installs take only slot turns that no walk wants, and a scanline whose
+       list is empty has no walk work.
+     - ``workload`` (throughput figure)

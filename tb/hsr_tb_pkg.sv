@@ -1,0 +1,95 @@
+package hsr_tb_pkg;
+
+  // register offsets
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_SPANS = 12'h00C;
+  localparam logic [11:0] ADDRESS_DROPPED = 12'h010;
+  localparam logic [11:0] ADDRESS_TILES = 12'h014;
+
+  localparam logic [31:0] ID_VALUE = 32'h4853_5201;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0001;
+
+  localparam logic [31:0] RUN_END_OF_TILE = 32'h1000_0000;
+  localparam logic [79:0] SPAN_TERMINATOR = {80{1'b1}};
+  localparam logic [31:0] WORD_TERMINATOR = 32'hFFFF_FFFF;
+
+  function automatic logic [11:0] steps_address(int lane);
+    return 12'h020 + 12'(lane * 16);
+  endfunction
+
+  function automatic logic [11:0] busy_address(int lane);
+    return 12'h024 + 12'(lane * 16);
+  endfunction
+
+  function automatic logic [11:0] busy_steps_address(int lane);
+    return 12'h028 + 12'(lane * 16);
+  endfunction
+
+  // core counters that the bench can predict
+  typedef struct {
+    logic [31:0] spans;
+    logic [31:0] dropped;
+    logic [31:0] tiles;
+    logic [31:0] steps[4];
+  } totals_t;
+
+  function automatic totals_t zero_totals();
+    totals_t result;
+    result.spans = 0;
+    result.dropped = 0;
+    result.tiles = 0;
+    for (int lane = 0; lane < 4; lane++) result.steps[lane] = 0;
+    return result;
+  endfunction
+
+  function automatic totals_t add_totals(totals_t left, totals_t right);
+    totals_t result;
+    result.spans = left.spans + right.spans;
+    result.dropped = left.dropped + right.dropped;
+    result.tiles = left.tiles + right.tiles;
+    for (int lane = 0; lane < 4; lane++) result.steps[lane] = left.steps[lane] + right.steps[lane];
+    return result;
+  endfunction
+
+  // span beat
+  function automatic logic [63:0] span_beat(logic [12:0] tag, logic [4:0] line, logic [4:0] x_start,
+                                            logic [4:0] x_end, logic [15:0] depth, logic [15:0] slope);
+    return {3'b000, 1'b0, slope, depth, x_end, x_start, line, tag};
+  endfunction
+
+  function automatic logic [31:0] run_beat(logic [12:0] tag, logic [4:0] line, logic [4:0] x_start, logic [4:0] x_end);
+    return {3'b000, 1'b0, x_end, x_start, line, tag};
+  endfunction
+
+  function automatic string describe_run(logic [31:0] beat);
+    if (beat[28])
+      return $sformatf("%08h (end of tile%s)", beat, beat[27:0] != 0 || beat[31:29] != 0 ? ", stray bits" : "");
+    return $sformatf("%08h (line %0d, x %0d..%0d, tag %0d)", beat, beat[17:13], beat[22:18], beat[27:23], beat[12:0]);
+  endfunction
+
+  // xorshift generator, so that every run repeats from its seed
+  function automatic logic [31:0] next_random(ref logic [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[63:32];
+  endfunction
+
+  function automatic logic [63:0] seed_state(int unsigned seed, int unsigned stream);
+    logic [63:0] state;
+    state = {32'(seed), 32'(stream)} ^ 64'h9E37_79B9_7F4A_7C15;
+    if (state == 0) state = 64'h1;
+    for (int i = 0; i < 8; i++) void'(next_random(state));
+    return state;
+  endfunction
+
+  task automatic bench_fail(string message);
+    $display("[%0t ps] ERROR: %s", $time, message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endpackage
