@@ -188,3 +188,90 @@ Second review
      - Installs take only slot turns that no walk wants, and a scanline whose
        list is empty has no walk work.
      - ``workload`` (throughput figure)
+
+Review of the changed plan
+--------------------------
+
+The plan was changed for S1 to S6, so it was reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - T1
+     - Node [4,10] at depth 100 and span [0,7] from depth 300 with slope -40
+       cross at pixel 6 and leave four pieces (gap, node, span, node), one
+       more write and allocation than the tables allowed.
+     - serious
+     - A step makes at most four pieces, four writes and three allocations,
+       and acceptance reserves that many.
+     - ``clip_directed`` (this case and its mirror), model unit tests
+   * - T2
+     - Tagging a queued span with the filling buffer let a span of the next
+       tile walk in the old tile, or stopped the old tile from completing.
+     - serious
+     - Spans carry the parity of end-of-tile beats received. Only spans of
+       the oldest incomplete tile may walk.
+     - ``workload``, ``freelist`` (spans of the next tile queued while a tile
+       completes)
+   * - T3
+     - An install was not a walk, so a second span of the same scanline could
+       read the new head before the install's write was queued, or install a
+       second time.
+     - serious
+     - An install is a one-step walk without a read, under the acceptance
+       rule, holding its scanline until its decision.
+     - ``five_lines`` (back-to-back spans on an empty scanline),
+       ``clip_directed``
+   * - T4
+     - Right-to-left slivers need two writes a step, so the target of one step
+       a cycle cannot hold for such traffic.
+     - serious
+     - None for the target, which the requirements set on ordinary traffic.
+       The bound ``min(1, 0.75 S / P)`` is stated, and the write-heavy run
+       reports its rate against it.
+     - ``write_heavy``
+   * - T5
+     - Back-to-back in-place replacements on five scanlines wanted port 0 in
+       every cycle, so resolve reads, appends and free-list reads starved.
+     - serious
+     - Resolve reads go first, and the lane leaves port 0 free one cycle in
+       four for the node port.
+     - ``write_heavy``, ``freelist``
+   * - T6
+     - Holding ``span_ready`` low on the end-of-tile beat itself needed a
+       path from ``span_data`` to ``span_ready``.
+     - minor
+     - The end-of-tile beat is taken into the input register and waits there.
+     - ``workload`` and ``edge`` (tile ends under back-pressure)
+   * - T7
+     - The first four cycles of a burst counted as busy cycles without a step.
+     - minor
+     - Busy is counted at the issue cycle of the deciding step.
+     - ``workload``, ``five_lines``
+   * - T8
+     - A per-pixel reading of visibility disagreed with the end-point rule
+       when the ends tie.
+     - minor
+     - Visibility over an overlap is decided from its ends and the crossing
+       rule only.
+     - model unit tests
+   * - T9
+     - A step needing three table entries could be refused for as long as
+       other scanlines kept port 0 busy.
+     - minor
+     - While a refused step waits, no other step that needs a write or an
+       allocation is accepted.
+     - ``write_heavy``
+   * - T10
+     - The core's control value after a core reset, before the resent word
+       arrives, was not stated.
+     - minor
+     - The core resets to the CTRL reset value, and the specification says
+       when the resent word applies.
+     - ``core_reset``, ``reset_cdc``

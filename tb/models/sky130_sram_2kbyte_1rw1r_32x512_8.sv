@@ -1,0 +1,76 @@
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  // port 0, read and write
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+
+  // port 1, read only
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  logic [31:0] memory [512];
+
+  // inputs taken on the rising edge
+  logic        csb0_q;
+  logic        web0_q;
+  logic [3:0]  wmask0_q;
+  logic [8:0]  addr0_q;
+  logic [31:0] din0_q;
+  logic        csb1_q;
+  logic [8:0]  addr1_q;
+
+  always_ff @(posedge clk0) begin
+    csb0_q <= csb0;
+    web0_q <= web0;
+    wmask0_q <= wmask0;
+    addr0_q <= addr0;
+    din0_q <= din0;
+  end
+
+  always_ff @(posedge clk1) begin
+    csb1_q <= csb1;
+    addr1_q <= addr1;
+  end
+
+  // word after a masked write
+  logic [31:0] written;
+
+  always_comb begin
+    written = memory[addr0_q];
+    for (int i = 0; i < 4; i++) begin
+      if (wmask0_q[i]) begin
+        written[8*i +: 8] = din0_q[8*i +: 8];
+      end
+    end
+  end
+
+  // port 0 on the falling edge
+  always_ff @(negedge clk0) begin
+    if (!csb0_q && !web0_q) begin
+      memory[addr0_q] <= written;
+    end
+    if (!csb0_q && web0_q) begin
+      dout0 <= memory[addr0_q];
+    end
+  end
+
+  // a port 1 read of the word that port 0 writes in the same cycle is
+  // undefined in the macro, here it returns the inverse
+  always_ff @(negedge clk1) begin
+    if (!csb1_q) begin
+      if (!csb0_q && !web0_q && addr0_q == addr1_q) begin
+        dout1 <= ~written;
+      end else begin
+        dout1 <= memory[addr1_q];
+      end
+    end
+  end
+
+endmodule
