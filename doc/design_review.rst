@@ -204,8 +204,8 @@ The plan was changed for S1 to S6, so it was reviewed again in the same way.
      - fix, or reason for none
      - test or run
    * - T1
-     - Node [4,10] at depth 100 and span [0,7] from depth 300 with slope -40
-       cross at pixel 6 and leave four pieces (gap, node, span, node), one
+     - Node [4,10] at depth 100 and span [0,7] from depth 300
+       (slope -40 depth units a pixel) cross at pixel 6 and leave four pieces (gap, node, span, node), one
        more write and allocation than the tables allowed.
      - serious
      - A step makes at most four pieces, four writes and three allocations,

@@ -43,12 +43,6 @@ class Random:
     def between(self, low, high):
         return low + self.below(high - low + 1)
 
-    def chance(self, numerator, denominator):
-        return self.below(denominator) < numerator
-
-    def choice(self, items):
-        return items[self.below(len(items))]
-
     def shuffle(self, items):
         for index in range(len(items) - 1, 0, -1):
             other = self.below(index + 1)
@@ -67,10 +61,6 @@ class Stream:
 
     def span(self, tag, line, x_start, x_end, depth, slope, idle=0, reserved=0):
         self.beats.append((idle, pack_span(tag, line, x_start, x_end, depth, slope, reserved)))
-
-    def spans(self, items, idle=0):
-        for item in items:
-            self.span(*item, idle=idle)
 
     def eot(self, idle=0, other=0):
         self.beats.append((idle, pack_eot(other)))
@@ -208,14 +198,16 @@ def case_five_lines():
                 depth = rng.between(20000, 60000)
                 x_start = rng.between(0, 8)
                 queues[line].append((stream.tag(), line, x_start, rng.between(24, 31), depth, rng.between(-500, 500)))
+        first = True
         while any(queues.values()):
             order = [line for line in lines if queues[line]]
             rng.shuffle(order)
             for line in order:
-                burst = rng.between(1, 3)
+                burst = rng.between(2 if first else 1, 3)
                 for _ in range(burst):
                     if queues[line]:
                         stream.span(*queues[line].pop(0))
+            first = False
         stream.eot()
     return stream
 
@@ -325,6 +317,8 @@ def case_clip_directed():
         19: [(0, 31, 2000, -64), (0, 31, 2000, -63)],
         20: [(10, 31, 3000, 0), (0, 20, 2985, 256)],
         21: [(x, x + 1, 1000, 2560) for x in range(30, -1, -2)] + [(0, 31, 1005, 0), (0, 31, 1004, 0)],
+        22: [(4, 10, 100, 0), (0, 7, 300, -10240)],
+        23: [(21, 27, 100, 0), (24, 31, 20, 10240)],
     }
     for line, items in directed.items():
         for x_start, x_end, depth, slope in items:
@@ -345,7 +339,7 @@ def case_clip_directed():
 
 
 def sliver_line(stream, line, nodes, depth):
-    """A background span split by nearer slivers from the right, about nodes pieces."""
+    """A background span split from the right by nearer slivers into about nodes pieces."""
     items = [(stream.tag(), line, 0, 31, depth, 0)]
     count = 1
     x = 30
@@ -421,6 +415,11 @@ def case_full_pool():
             queues[line] = full_pool_line(stream, line, pattern)
         interleave(stream, queues, [0])
         stream.eot()
+
+    # light tile from recycled addresses
+    for line in range(LINES):
+        stream.span(stream.tag(), line, line % 9, 31, 4000, -3)
+    stream.eot()
     return stream
 
 
@@ -472,6 +471,22 @@ def case_edge():
             stream.span(tag(), line, 0, 31, 65535, 0)
     stream.eot()
 
+    # clamped depths
+    clamped = {
+        0: [(0, 31, 100, -32768), (0, 3, 50, 0), (5, 31, 0, 0)],
+        1: [(0, 31, 65500, 32767), (0, 31, 65535, 0), (10, 20, 65534, 0)],
+        2: [(0, 31, 65535, 0), (0, 31, 65535, -1), (0, 31, 65535, -5)],
+        3: [(0, 31, 0, 0), (0, 31, 0, -32768), (7, 9, 0, 32767)],
+        4: [(0, 31, 1, -1), (16, 31, 0, 0)],
+        5: [(0, 15, 65535, -32768), (16, 31, 0, 32767), (0, 31, 32768, 0)],
+        6: [(31, 31, 65535, 32767), (0, 31, 65534, 32767)],
+        7: [(0, 31, 4000, -32768), (0, 31, 0, 256)],
+    }
+    for line, items in clamped.items():
+        for x_start, x_end, depth, slope in items:
+            stream.span(tag(), line, x_start, x_end, depth, slope)
+    stream.eot()
+
     # only malformed spans
     for line in range(0, LINES, 5):
         stream.span(tag(), line, 20, 10, 500, 0)
@@ -514,7 +529,9 @@ def estimate_cycles(tiles):
     previous_runs = 0
     previous_resolved = [0] * LANES
     for beats, idle, lanes, runs in tiles:
-        lane_bound = max(max(steps, writes + resolved_before) for (steps, writes, _), resolved_before in zip(lanes, previous_resolved))
+        lane_bound = 0
+        for (steps, writes, _), resolved_before in zip(lanes, previous_resolved):
+            lane_bound = max(lane_bound, steps, (4 * (writes + resolved_before) + 2) // 3)
         total += max(beats + idle, lane_bound, previous_runs)
         previous_runs = runs
         previous_resolved = [resolved for _, _, resolved in lanes]
@@ -528,7 +545,6 @@ def build(name, stream):
     before = snapshot(sorter)
     beats = 0
     idle = 0
-    tile_runs = 0
     for gap, word in stream.beats:
         beats += 1
         idle += gap
@@ -541,7 +557,6 @@ def build(name, stream):
             before = after
             beats = 0
             idle = 0
-            tile_runs += len(released)
     assert beats == 0
     counts = sorter.counts()
     words = counts["steps"] + [counts["spans"], counts["dropped"], counts["tiles"]] + counts["writes"] + counts["resolved"] + [counts["rate"]]
@@ -559,16 +574,20 @@ def build(name, stream):
     }
 
 
-def write_case(result):
-    folder = CASES / result["name"]
-    folder.mkdir(parents=True, exist_ok=True)
+def render(result):
     for gap, _ in result["beats"]:
         assert gap < 0xFFFF
     spans = [HEADER] + [f"{(gap << 64) | word:020X}" for gap, word in result["beats"]] + [f"{TERMINATOR:020X}"]
     runs = [HEADER] + [f"{word:08X}" for word in result["runs"]] + ["FFFFFFFF"]
     counts = [HEADER] + [f"{word & 0xFFFFFFFF:08X}" for word in result["counts"]] + ["FFFFFFFF"]
-    for file_name, lines in (("spans.hex", spans), ("runs.hex", runs), ("counts.hex", counts)):
-        (folder / file_name).write_text("\n".join(lines) + "\n")
+    return {name: "\n".join(lines) + "\n" for name, lines in (("spans.hex", spans), ("runs.hex", runs), ("counts.hex", counts))}
+
+
+def write_case(result):
+    folder = CASES / result["name"]
+    folder.mkdir(parents=True, exist_ok=True)
+    for file_name, text in render(result).items():
+        (folder / file_name).write_text(text)
 
 
 def report(result):

@@ -163,7 +163,6 @@ class LaneStatistics:
         self.allocations = 0
         self.pieces = [0, 0, 0, 0, 0]
         self.outcomes = {}
-        self.clamped = 0
 
     def accesses(self):
         return self.writes + self.resolved
@@ -311,8 +310,9 @@ def predicted_rate(stats):
     for item in stats:
         if item.steps == 0:
             continue
-        accesses = item.accesses()
-        rates.append(min(1 << 16, (item.steps << 16) // accesses))
+
+        # the lane leaves port 0 to the node port one cycle in four
+        rates.append(min(1 << 16, ((3 * item.steps) << 16) // (4 * item.accesses())))
     return min(rates) if rates else 1 << 16
 
 

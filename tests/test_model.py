@@ -6,6 +6,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
+import gen_cases  # noqa: E402
 from hsr_model import (  # noqa: E402
     EOT_RUN,
     NODE,
@@ -202,6 +203,25 @@ def test_crossing_lists_stay_bounded():
     assert sum(lane.stats.outcomes.get("crossed", 0) for lane in sorter.lanes) > 100
 
 
+@pytest.mark.parametrize("first, second, expected", [
+    ((1, 0, 4, 10, 100, 0), (2, 0, 0, 7, 300, -10240), [(0, 3, 2), (4, 5, 1), (6, 7, 2), (8, 10, 1)]),
+    ((1, 0, 21, 27, 100, 0), (2, 0, 24, 31, 20, 10240), [(21, 23, 1), (24, 26, 2), (27, 27, 1), (28, 31, 2)]),
+])
+def test_four_pieces_and_mirror(first, second, expected):
+    sorter, runs = play([first, second])
+    assert line_runs(runs) == expected
+    assert sorter.counts()["writes"][0] == 1 + 4
+    assert sorter.lanes[0].stats.allocations == 1 + 3
+
+
+def test_ends_decide_overlap():
+    words = [pack_span(1, 0, 0, 31, 65535, 0), pack_span(2, 0, 0, 31, 65535, -5), pack_eot()]
+    runs = Sorter().run(words)
+    assert line_runs(runs) == [(0, 0, 1), (1, 31, 2)]
+    pixels = pixel_tags(words)[0][0]
+    assert pixels[1] == 1 and pixels[31] == 2
+
+
 def test_four_piece_step():
     node = Node(1, 5, 15, 1000, 0, 0)
     span = Span(2, 0, 0, 10, 1010, -512)
@@ -227,19 +247,18 @@ def test_farther_span_after_trimmed_head():
 
 # port 0 writes per outcome
 
-@pytest.mark.parametrize("second, writes", [
-    ((2, 0, 4, 8, 2000, 0), 0),
-    ((2, 0, 0, 31, 500, 0), 1),
-    ((2, 0, 0, 31, 2000, 0), 2),
-    ((2, 0, 12, 14, 500, 0), 3),
-    ((2, 0, 0, 4, 500, 0), 2),
+@pytest.mark.parametrize("first, second, writes", [
+    ((1, 0, 2, 20, 1000, 0), (2, 0, 4, 8, 2000, 0), 0),
+    ((1, 0, 2, 20, 1000, 0), (2, 0, 0, 31, 500, 0), 1),
+    ((1, 0, 0, 20, 1000, 0), (2, 0, 0, 31, 2000, 0), 2),
+    ((1, 0, 2, 20, 1000, 0), (2, 0, 0, 4, 500, 0), 2),
+    ((1, 0, 2, 20, 1000, 0), (2, 0, 12, 14, 500, 0), 3),
+    ((1, 0, 2, 20, 1000, 0), (2, 0, 0, 1, 500, 0), 2),
 ])
-def test_writes_per_outcome(second, writes):
-    first = (1, 0, 2, 20, 1000, 0)
-    if second[3] == 31 and second[4] == 2000:
-        first = (1, 0, 0, 20, 1000, 0)
+def test_writes_per_outcome(first, second, writes):
     sorter, _ = play([first, second])
     assert sorter.counts()["writes"][0] == 1 + writes
+    assert sorter.counts()["steps"][0] == 1
 
 
 # tiles and beats
@@ -272,4 +291,34 @@ def test_equal_depth_keeps_node():
 
 def test_predicted_rate():
     sorter, _ = play([(1, 0, 0, 9, 1000, 0), (2, 0, 10, 19, 1000, 0), (3, 0, 5, 15, 500, 0)])
-    assert sorter.counts()["rate"] == (3 << 16) // (7 + 4)
+    assert sorter.counts()["rate"] == (3 * 3 << 16) // (4 * (7 + 4))
+
+
+# case files
+
+
+def read_hex(path):
+    words = []
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("//"):
+            words.append(int(line, 16))
+    return words
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASE_BUILDERS))
+def test_case_files_current(name):
+    folder = Path(__file__).resolve().parent / "cases" / name
+    result = gen_cases.build(name, gen_cases.CASE_BUILDERS[name]())
+    for file_name, text in gen_cases.render(result).items():
+        assert (folder / file_name).read_text() == text
+
+    beats = read_hex(folder / "spans.hex")
+    assert beats[-1] == (1 << 80) - 1
+    sorter = Sorter()
+    runs = sorter.run([beat & ((1 << 64) - 1) for beat in beats[:-1]])
+    assert read_hex(folder / "runs.hex") == runs + [0xFFFFFFFF]
+    counts = sorter.counts()
+    expected = counts["steps"] + [counts["spans"], counts["dropped"], counts["tiles"]]
+    expected += counts["writes"] + counts["resolved"] + [counts["rate"], 0xFFFFFFFF]
+    assert read_hex(folder / "counts.hex") == expected
