@@ -1,5 +1,5 @@
-module hsr_span_driver
-  import hsr_tb_pkg::*;
+module hsr_tb_span_driver
+  import hsr_bench_pkg::*;
 (
   input  logic        clk,
   output logic        span_valid,

@@ -1,5 +1,5 @@
-module hsr_apb_master
-  import hsr_tb_pkg::*;
+module hsr_tb_apb_master
+  import hsr_bench_pkg::*;
 (
   input  logic        pclk,
   output logic        psel,
@@ -16,7 +16,15 @@ module hsr_apb_master
 
   int unsigned completed;
   int unsigned last_waits;
-  bit busy;
+
+  // one request at a time, served by the process below
+  bit request_pending;
+  bit request_write;
+  bit request_now;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  bit response_error;
 
   initial begin
     psel = 1'b0;
@@ -26,25 +34,28 @@ module hsr_apb_master
     pwdata = '0;
     completed = 0;
     last_waits = 0;
-    busy = 1'b0;
+    request_pending = 1'b0;
+    request_write = 1'b0;
+    request_now = 1'b0;
+    request_address = '0;
+    request_data = '0;
+    response_data = '0;
+    response_error = 1'b0;
   end
 
-  // setup phase in the cycle after the call, unless the caller is already
-  // just past a pclk edge and asks to start there
-  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
-                        output logic [31:0] read_data, output bit error, input bit start_now = 1'b0);
-    if (busy)
-      bench_fail("two APB accesses overlap in the bench");
-    busy = 1'b1;
-    if (!start_now) begin
+  // setup phase in the next pclk cycle, or in this one when the caller is
+  // just past a pclk edge and asks for it
+  always begin
+    wait (request_pending);
+    if (!request_now) begin
       @(posedge pclk);
       #1ns;
     end
     psel = 1'b1;
     penable = 1'b0;
-    pwrite = write;
-    paddr = address;
-    pwdata = write_data;
+    pwrite = request_write;
+    paddr = request_address;
+    pwdata = request_data;
 
     @(posedge pclk);
     #1ns;
@@ -54,14 +65,14 @@ module hsr_apb_master
     forever begin
       @(negedge pclk);
       if (pready) begin
-        read_data = prdata;
-        error = pslverr;
+        response_data = prdata;
+        response_error = pslverr;
         break;
       end
       last_waits++;
       if (last_waits > WAIT_LIMIT)
-        bench_fail($sformatf("APB %s of %03h: apb_pready stayed low for %0d cycles", write ? "write" : "read",
-                             address, WAIT_LIMIT));
+        bench_fail($sformatf("APB %s of %03h: apb_pready stayed low for %0d cycles", request_write ? "write" : "read",
+                             request_address, WAIT_LIMIT));
       @(posedge pclk);
     end
 
@@ -70,7 +81,21 @@ module hsr_apb_master
     psel = 1'b0;
     penable = 1'b0;
     completed++;
-    busy = 1'b0;
+    request_pending = 1'b0;
+  end
+
+  task automatic access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                        output logic [31:0] read_data, output bit error, input bit start_now = 1'b0);
+    if (request_pending)
+      bench_fail("two APB accesses overlap in the bench");
+    request_write = write;
+    request_address = address;
+    request_data = write_data;
+    request_now = start_now;
+    request_pending = 1'b1;
+    wait (!request_pending);
+    read_data = response_data;
+    error = response_error;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);

@@ -1,5 +1,5 @@
-module hsr_run_monitor
-  import hsr_tb_pkg::*;
+module hsr_tb_run_monitor
+  import hsr_bench_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,14 +7,6 @@ module hsr_run_monitor
   output logic        run_ready,
   input  logic [31:0] run_data
 );
-
-  typedef enum int {
-    READY_ALWAYS,
-    READY_MOSTLY,
-    READY_RANDOM,
-    READY_STRETCHES,
-    READY_LOW
-  } ready_mode_t;
 
   logic [31:0] expected[$];
   ready_mode_t ready_mode;

@@ -1,4 +1,4 @@
-package hsr_tb_pkg;
+package hsr_bench_pkg;
 
   // register offsets
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -15,6 +15,14 @@ package hsr_tb_pkg;
   localparam logic [31:0] RUN_END_OF_TILE = 32'h1000_0000;
   localparam logic [79:0] SPAN_TERMINATOR = {80{1'b1}};
   localparam logic [31:0] WORD_TERMINATOR = 32'hFFFF_FFFF;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_MOSTLY,
+    READY_RANDOM,
+    READY_STRETCHES,
+    READY_LOW
+  } ready_mode_t;
 
   function automatic logic [11:0] steps_address(int lane);
     return 12'h020 + 12'(lane * 16);
@@ -54,7 +62,7 @@ package hsr_tb_pkg;
     return result;
   endfunction
 
-  // span beat
+  // beat packing
   function automatic logic [63:0] span_beat(logic [12:0] tag, logic [4:0] line, logic [4:0] x_start,
                                             logic [4:0] x_end, logic [15:0] depth, logic [15:0] slope);
     return {3'b000, 1'b0, slope, depth, x_end, x_start, line, tag};
@@ -87,9 +95,12 @@ package hsr_tb_pkg;
   endfunction
 
   task automatic bench_fail(string message);
-    $display("[%0t ps] ERROR: %s", $time, message);
+    $display("[%t] ERROR: %s", $realtime, message);
     $display("BENCH FAIL");
     $finish;
+
+    // $finish ends the run only after this time step, so the caller must not go on
+    forever #1ns;
   endtask
 
 endpackage

@@ -1,0 +1,1153 @@
+module hsr_tb;
+  import hsr_bench_pkg::*;
+
+  localparam int SPAN_WORDS = 1 << 17;
+  localparam int RUN_WORDS = 1 << 17;
+  localparam int COUNT_WORDS = 64;
+  localparam int QUIET_LIMIT = 20000;
+  localparam longint CYCLE_LIMIT = 3_000_000;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int APB_RESET_CYCLES = 4;
+  localparam real PCLK_PERIOD_NS = 25.0;
+
+  // clocks
+  real clk_period_ns;
+  real pclk_phase_ns;
+  logic clk;
+  logic pclk;
+
+  initial begin
+    clk_period_ns = 13.333;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk = 1'b0;
+    forever begin
+      #(clk_period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    pclk_phase_ns = real'((phase_seed * 7919) % 250) / 10.0;
+    pclk = 1'b0;
+    #(pclk_phase_ns * 1ns);
+    forever begin
+      #(PCLK_PERIOD_NS * 0.5 * 1ns);
+      pclk = ~pclk;
+    end
+  end
+
+  // design
+  logic rst_n;
+  logic presetn;
+  logic span_valid;
+  logic span_ready;
+  logic [63:0] span_data;
+  logic run_valid;
+  logic run_ready;
+  logic [31:0] run_data;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  assign scan_en = 1'b0;
+  assign test_mode = 1'b0;
+  assign scan_in = 8'h00;
+
+  manatee_hsr dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .span_valid(span_valid),
+    .span_ready(span_ready),
+    .span_data(span_data),
+    .run_valid(run_valid),
+    .run_ready(run_ready),
+    .run_data(run_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  hsr_tb_span_driver u_spans (
+    .clk(clk),
+    .span_valid(span_valid),
+    .span_ready(span_ready),
+    .span_data(span_data)
+  );
+
+  hsr_tb_run_monitor u_runs (
+    .clk(clk),
+    .rst_n(rst_n),
+    .run_valid(run_valid),
+    .run_ready(run_ready),
+    .run_data(run_data)
+  );
+
+  hsr_tb_apb_master u_apb (
+    .pclk(pclk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  string test_name;
+  int unsigned seed;
+  logic [63:0] random_state;
+
+  function automatic int unsigned draw(int unsigned range);
+    return next_random(random_state) % range;
+  endfunction
+
+  // watchdog
+  longint unsigned cycle;
+  longint unsigned last_progress;
+  longint unsigned quiet_cycles;
+
+  initial begin
+    cycle = 0;
+    last_progress = 0;
+    quiet_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    longint unsigned progress;
+    cycle <= cycle + 1;
+    progress = longint'(u_spans.accepted) + longint'(u_runs.received) + longint'(u_apb.completed);
+    if (progress != last_progress) begin
+      last_progress <= progress;
+      quiet_cycles <= 0;
+    end else begin
+      quiet_cycles <= quiet_cycles + 1;
+    end
+    if (quiet_cycles > QUIET_LIMIT)
+      bench_fail($sformatf("watchdog: no span, run or APB transfer for %0d cycles (%0d spans, %0d runs left to send)",
+                           QUIET_LIMIT, u_spans.pending.size(), u_runs.expected.size()));
+    if (cycle > CYCLE_LIMIT)
+      bench_fail($sformatf("watchdog: run passed its limit of %0d cycles", CYCLE_LIMIT));
+  end
+
+  // port rules around resets and tiles
+  bit checks_armed;
+  int unsigned ends_in;
+  int unsigned ends_out;
+  int unsigned samples_since_release;
+
+  initial begin
+    checks_armed = 1'b0;
+    ends_in = 0;
+    ends_out = 0;
+    samples_since_release = 0;
+  end
+
+  always begin
+    @(negedge clk);
+    if (!rst_n)
+      samples_since_release = 0;
+    else if (samples_since_release < 1000)
+      samples_since_release++;
+
+    if (checks_armed) begin
+      if (!rst_n && span_ready)
+        bench_fail("span_ready is high while rst_n is asserted");
+      if (samples_since_release == 1 && span_ready)
+        bench_fail("span_ready is high in the first cycle after rst_n is released");
+
+      if (rst_n && run_valid && run_ready && run_data[28])
+        ends_out++;
+
+      // after the end of tile k + 1, no beat until the last run beat of tile k has left
+      if (rst_n && span_valid && span_ready) begin
+        if (ends_in > ends_out + 1)
+          bench_fail($sformatf("span beat accepted after the end of tile %0d while only %0d end-of-tile run beats have left",
+                               ends_in, ends_out));
+        if (span_data[60])
+          ends_in++;
+      end
+    end
+  end
+
+  bit apb_checks_armed;
+
+  initial apb_checks_armed = 1'b0;
+
+  always begin
+    @(negedge pclk);
+    if (apb_checks_armed && !presetn && apb_pready)
+      bench_fail("apb_pready is high while presetn is asserted");
+  end
+
+  // stepping
+  task automatic clk_cycles(int count);
+    repeat (count) @(posedge clk);
+    #1ns;
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge pclk);
+    #1ns;
+  endtask
+
+  task automatic wait_traffic(string name);
+    while (!(u_spans.idle() && u_runs.idle()))
+      @(posedge clk);
+    #1ns;
+  endtask
+
+  // resets
+  task automatic start_core_reset();
+    rst_n = 1'b0;
+    u_spans.abort();
+    u_runs.flush("runs");
+    ends_in = 0;
+    ends_out = 0;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk);
+    #1ns;
+    start_core_reset();
+    clk_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse();
+    @(posedge pclk);
+    #1ns;
+    presetn = 1'b0;
+    pclk_cycles(APB_RESET_CYCLES);
+    presetn = 1'b1;
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #1ns;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clk_cycles(4);
+    checks_armed = 1'b1;
+    apb_checks_armed = 1'b1;
+    u_runs.armed = 1'b1;
+    clk_cycles(CORE_RESET_CYCLES);
+    pclk_cycles(APB_RESET_CYCLES);
+    presetn = 1'b1;
+    clk_cycles(1);
+    rst_n = 1'b1;
+    wait_status(32'h0, "after the first reset");
+  endtask
+
+  // register access
+  task automatic poll_status(logic [31:0] value, string where);
+    logic [31:0] status;
+    for (int poll = 0; poll < 100; poll++) begin
+      u_apb.read(ADDRESS_STATUS, status);
+      if (status[31:2] != 0)
+        bench_fail($sformatf("STATUS %s reads %08h, with reserved bits set", where, status));
+      if (status == value)
+        return;
+    end
+    bench_fail($sformatf("STATUS %s: expected %08h, still %08h after 100 reads", where, value, status));
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    u_apb.write(ADDRESS_CTRL, value);
+    wait_status(32'h0, $sformatf("after CTRL write %08h", value));
+  endtask
+
+  task automatic read_totals(output totals_t totals);
+    logic [31:0] values[7];
+    for (int i = 0; i < 7; i++)
+      u_apb.read(i < 3 ? ADDRESS_SPANS + 12'(4 * i) : steps_address(i - 3), values[i]);
+    totals.spans = values[0];
+    totals.dropped = values[1];
+    totals.tiles = values[2];
+    for (int lane = 0; lane < 4; lane++)
+      totals.steps[lane] = values[3 + lane];
+  endtask
+
+  function automatic bit same_totals(totals_t left, totals_t right);
+    bit same;
+    same = left.spans == right.spans && left.dropped == right.dropped && left.tiles == right.tiles;
+    for (int lane = 0; lane < 4; lane++)
+      same = same && left.steps[lane] == right.steps[lane];
+    return same;
+  endfunction
+
+  function automatic string show_totals(totals_t totals);
+    return $sformatf("SPANS %0d DROPPED %0d TILES %0d STEPS %0d %0d %0d %0d", totals.spans, totals.dropped, totals.tiles,
+                     totals.steps[0], totals.steps[1], totals.steps[2], totals.steps[3]);
+  endfunction
+
+  // the snapshot lags the core, so the counters get a few snapshot periods to settle
+  task automatic settle_totals(totals_t expected_totals, string where);
+    totals_t seen;
+    pclk_cycles(24);
+    for (int poll = 0; poll < 20; poll++) begin
+      read_totals(seen);
+      if (same_totals(seen, expected_totals)) begin
+        $display("[%t] counters %s: %s", $realtime, where, show_totals(seen));
+        return;
+      end
+    end
+    bench_fail($sformatf("counters %s: expected %s, got %s", where, show_totals(expected_totals), show_totals(seen)));
+  endtask
+
+  // lowest BUSY_STEPS / BUSY of the four lanes, with the ratio's bounds checked
+  task automatic busy_ratio(input bit need_busy, input string where, output real lowest);
+    logic [31:0] steps;
+    logic [31:0] busy;
+    logic [31:0] busy_steps;
+    real ratio;
+    lowest = 2.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      u_apb.read(steps_address(lane), steps);
+      u_apb.read(busy_address(lane), busy);
+      u_apb.read(busy_steps_address(lane), busy_steps);
+      if (busy_steps > busy || busy_steps > steps)
+        bench_fail($sformatf("%s lane %0d: BUSY_STEPS %0d exceeds BUSY %0d or STEPS %0d", where, lane, busy_steps, busy,
+                             steps));
+      if (busy == 0) begin
+        if (need_busy)
+          bench_fail($sformatf("%s lane %0d: BUSY is zero, so the throughput can't be measured", where, lane));
+        continue;
+      end
+      ratio = real'(busy_steps) / real'(busy);
+      $display("[%t] %s lane %0d: STEPS %0d BUSY %0d BUSY_STEPS %0d, %.3f steps per busy cycle", $realtime, where, lane,
+               steps, busy, busy_steps, ratio);
+      if (ratio < lowest)
+        lowest = ratio;
+    end
+  endtask
+
+  // reference cases
+  logic [79:0] span_memory[SPAN_WORDS];
+  logic [31:0] run_memory[RUN_WORDS];
+  logic [31:0] count_memory[COUNT_WORDS];
+
+  typedef struct {
+    int beats;
+    int spans;
+    int ends;
+    int runs;
+    totals_t totals;
+    real predicted;
+  } case_t;
+
+  task automatic read_case(input string name, input bit garble, output case_t loaded);
+    string folder;
+    int lane;
+    int unsigned nodes[4];
+    logic [79:0] beat;
+
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < SPAN_WORDS; i++) span_memory[i] = SPAN_TERMINATOR;
+    for (int i = 0; i < RUN_WORDS; i++) run_memory[i] = WORD_TERMINATOR;
+    for (int i = 0; i < COUNT_WORDS; i++) count_memory[i] = WORD_TERMINATOR;
+    $readmemh({folder, "spans.hex"}, span_memory);
+    $readmemh({folder, "runs.hex"}, run_memory);
+    $readmemh({folder, "counts.hex"}, count_memory);
+
+    loaded.beats = 0;
+    loaded.spans = 0;
+    loaded.ends = 0;
+    while (loaded.beats < SPAN_WORDS && span_memory[loaded.beats] != SPAN_TERMINATOR) begin
+      beat = span_memory[loaded.beats];
+      if (beat[60])
+        loaded.ends++;
+      else
+        loaded.spans++;
+
+      // fields that the design must ignore
+      if (garble) begin
+        beat[63:61] = 3'(draw(8));
+        if (beat[60])
+          beat[59:0] = {28'(next_random(random_state)), next_random(random_state)};
+      end
+
+      u_spans.push(beat);
+      loaded.beats++;
+    end
+    if (loaded.beats == 0 || loaded.beats == SPAN_WORDS)
+      bench_fail($sformatf("%sspans.hex holds no terminated list of beats", folder));
+
+    for (int i = 0; i < 4; i++) nodes[i] = 0;
+    loaded.runs = 0;
+    while (loaded.runs < RUN_WORDS && run_memory[loaded.runs] != WORD_TERMINATOR) begin
+      u_runs.expect_beat(run_memory[loaded.runs]);
+      if (!run_memory[loaded.runs][28]) begin
+        lane = int'(run_memory[loaded.runs][14:13]);
+        nodes[lane]++;
+      end
+      loaded.runs++;
+    end
+    if (loaded.runs == 0 || loaded.runs == RUN_WORDS)
+      bench_fail($sformatf("%sruns.hex holds no terminated list of beats", folder));
+
+    if (count_memory[15] == WORD_TERMINATOR || count_memory[16] != WORD_TERMINATOR)
+      bench_fail($sformatf("%scounts.hex does not hold exactly 16 words", folder));
+    for (int i = 0; i < 4; i++) begin
+      loaded.totals.steps[i] = count_memory[i];
+      if (count_memory[11 + i] != nodes[i])
+        bench_fail($sformatf("%s: runs.hex holds %0d runs of lane %0d, counts.hex %0d resolved nodes", folder, nodes[i],
+                             i, count_memory[11 + i]));
+    end
+    loaded.totals.spans = count_memory[4];
+    loaded.totals.dropped = count_memory[5];
+    loaded.totals.tiles = count_memory[6];
+    loaded.predicted = real'(count_memory[15]) / 65536.0;
+
+    $display("[%t] case %s: %0d span beats (%0d tiles), %0d run beats, model %s", $realtime, name, loaded.beats,
+             loaded.ends, loaded.runs, show_totals(loaded.totals));
+  endtask
+
+  // bench-made tiles, simple enough to predict here: every span of a line has
+  // the same range and slope, so only the start depths decide, and each span
+  // after the first costs exactly one walk step
+  task automatic make_tile(input int line_count, input int spans_per_line, input int malformed_count, input bit close,
+                           output totals_t tile);
+    bit used[32];
+    logic [4:0] x_start[32];
+    logic [4:0] x_end[32];
+    logic [15:0] slope[32];
+    logic [12:0] winner_tag[32];
+    logic [15:0] winner_depth[32];
+    int taken[32];
+    int remaining;
+    int malformed_left;
+    int line;
+    logic [12:0] tag;
+    logic [15:0] depth;
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [15:0] gap;
+
+    tile = zero_totals();
+    tile.tiles = 1;
+    for (int i = 0; i < 32; i++) begin
+      used[i] = 1'b0;
+      taken[i] = 0;
+    end
+
+    for (int i = 0; i < line_count && i < 32; i++) begin
+      do line = int'(draw(32)); while (used[line]);
+      used[line] = 1'b1;
+      x_start[line] = 5'(draw(32));
+      x_end[line] = x_start[line] + 5'(draw(32 - int'(x_start[line])));
+      slope[line] = 16'(draw(65536));
+      winner_depth[line] = 16'hFFFF;
+      winner_tag[line] = 0;
+      tile.spans += spans_per_line;
+      tile.steps[line % 4] += spans_per_line - 1;
+    end
+
+    remaining = (line_count < 32 ? line_count : 32) * spans_per_line;
+    malformed_left = malformed_count;
+    while (remaining > 0 || malformed_left > 0) begin
+      gap = draw(4) == 0 ? 16'(draw(3)) : 16'h0;
+      if (malformed_left > 0 && (remaining == 0 || draw(8) == 0)) begin
+        high = 5'(1 + draw(31));
+        low = 5'(draw(int'(high)));
+        u_spans.push({gap, span_beat(13'(draw(8192)), 5'(draw(32)), high, low, 16'(draw(65536)), 16'(draw(65536)))});
+        tile.spans++;
+        tile.dropped++;
+        malformed_left--;
+        continue;
+      end
+      do line = int'(draw(32)); while (!used[line] || taken[line] == spans_per_line);
+      tag = 13'(draw(8192));
+      depth = 16'(4096 + draw(57344));
+      if (depth < winner_depth[line]) begin
+        winner_depth[line] = depth;
+        winner_tag[line] = tag;
+      end
+      u_spans.push({gap, span_beat(tag, 5'(line), x_start[line], x_end[line], depth, slope[line])});
+      taken[line]++;
+      remaining--;
+    end
+    if (close)
+      close_made_tile();
+
+    for (int i = 0; i < 32; i++)
+      if (used[i] && spans_per_line > 0)
+        u_runs.expect_beat(run_beat(winner_tag[i], 5'(i), x_start[i], x_end[i]));
+    u_runs.expect_beat(RUN_END_OF_TILE);
+  endtask
+
+  task automatic close_made_tile();
+    u_spans.push({16'(draw(3)), 64'h1000_0000_0000_0000});
+  endtask
+
+  // heavy steps run in one process, which keeps the compiled bench small
+  typedef enum int {
+    SERVICE_NONE,
+    SERVICE_MADE_TILE,
+    SERVICE_LOAD_CASE,
+    SERVICE_CHECK_TOTALS,
+    SERVICE_WAIT_STATUS
+  } service_t;
+
+  service_t service;
+  int service_lines;
+  int service_spans;
+  int service_malformed;
+  bit service_close;
+  bit service_garble;
+  string service_text;
+  logic [31:0] service_value;
+  totals_t service_totals;
+  case_t service_case;
+
+  initial service = SERVICE_NONE;
+
+  always begin
+    wait (service != SERVICE_NONE);
+    case (service)
+      SERVICE_MADE_TILE: make_tile(service_lines, service_spans, service_malformed, service_close, service_totals);
+      SERVICE_LOAD_CASE: read_case(service_text, service_garble, service_case);
+      SERVICE_CHECK_TOTALS: settle_totals(service_totals, service_text);
+      SERVICE_WAIT_STATUS: poll_status(service_value, service_text);
+      default: ;
+    endcase
+    service = SERVICE_NONE;
+  end
+
+  task automatic request(service_t kind);
+    service = kind;
+    wait (service == SERVICE_NONE);
+  endtask
+
+  task automatic push_made_tile(input int line_count, input int spans_per_line, input int malformed_count,
+                                output totals_t tile, input bit close = 1'b1);
+    service_lines = line_count;
+    service_spans = spans_per_line;
+    service_malformed = malformed_count;
+    service_close = close;
+    request(SERVICE_MADE_TILE);
+    tile = service_totals;
+  endtask
+
+  task automatic load_case(input string name, input bit garble, output case_t loaded);
+    service_text = name;
+    service_garble = garble;
+    request(SERVICE_LOAD_CASE);
+    loaded = service_case;
+  endtask
+
+  task automatic check_totals(totals_t expected_totals, string where);
+    service_totals = expected_totals;
+    service_text = where;
+    request(SERVICE_CHECK_TOTALS);
+  endtask
+
+  task automatic wait_status(logic [31:0] value, string where);
+    service_value = value;
+    service_text = where;
+    request(SERVICE_WAIT_STATUS);
+  endtask
+
+  // reference case runs
+  task automatic case_run(input string name, input bit garble, output case_t loaded, output real lowest,
+                          input bit need_busy);
+    u_runs.restart(name);
+    load_case(name, garble, loaded);
+    wait_traffic(name);
+    $display("[%t] %s: %0d run beats matched", $realtime, name, loaded.runs);
+    check_totals(loaded.totals, name);
+    busy_ratio(need_busy, name, lowest);
+  endtask
+
+  task automatic test_workload();
+    case_t loaded;
+    real lowest;
+    longint unsigned start_cycle;
+    start_up();
+    u_runs.ready_mode = READY_MOSTLY;
+    start_cycle = cycle;
+    $display("FIGURE workload_start_ns %.1f", $realtime / 1.0ns);
+    u_runs.restart("workload");
+    load_case("workload", 1'b0, loaded);
+    wait_traffic("workload");
+    $display("FIGURE workload_end_ns %.1f", $realtime / 1.0ns);
+    $display("[%t] workload: %0d run beats matched in %0d core cycles", $realtime, loaded.runs, cycle - start_cycle);
+    check_totals(loaded.totals, "workload");
+    busy_ratio(1'b1, "workload", lowest);
+    $display("FIGURE walk_steps_per_cycle %.3f", lowest);
+  endtask
+
+  task automatic test_five_lines();
+    case_t loaded;
+    real lowest;
+    start_up();
+    u_runs.ready_mode = READY_MOSTLY;
+    case_run("five_lines", 1'b0, loaded, lowest, 1'b1);
+    $display("[%t] five_lines model prediction %.3f steps per busy cycle", $realtime, loaded.predicted);
+    $display("FIGURE five_lines_steps_per_cycle %.3f", lowest);
+  endtask
+
+  task automatic test_write_heavy();
+    case_t loaded;
+    real lowest;
+    start_up();
+    u_runs.ready_mode = READY_MOSTLY;
+    case_run("write_heavy", 1'b0, loaded, lowest, 1'b1);
+    $display("FIGURE write_heavy_steps_per_cycle %.3f", lowest);
+    $display("FIGURE write_heavy_predicted_steps_per_cycle %.3f", loaded.predicted);
+  endtask
+
+  task automatic test_plain_case(string name, ready_mode_t ready_mode, bit garble);
+    case_t loaded;
+    real lowest;
+    start_up();
+    u_runs.ready_mode = ready_mode;
+    u_spans.scramble_idle = 1'b1;
+    case_run(name, garble, loaded, lowest, 1'b0);
+  endtask
+
+  // the second pass starts with every address used once, under other timing
+  task automatic test_freelist();
+    case_t loaded;
+    real lowest;
+    totals_t totals;
+    start_up();
+    u_runs.ready_mode = READY_RANDOM;
+    case_run("freelist", 1'b0, loaded, lowest, 1'b0);
+    totals = add_totals(loaded.totals, loaded.totals);
+    u_runs.ready_mode = READY_ALWAYS;
+    u_runs.restart("freelist again");
+    load_case("freelist", 1'b0, loaded);
+    wait_traffic("freelist again");
+    check_totals(totals, "freelist twice");
+    busy_ratio(1'b0, "freelist twice", lowest);
+  endtask
+
+  // edge cases, then bench-made empty and malformed tiles on top
+  task automatic test_edge();
+    case_t loaded;
+    real lowest;
+    totals_t totals;
+    totals_t tile;
+    start_up();
+    u_runs.ready_mode = READY_STRETCHES;
+    u_spans.scramble_idle = 1'b1;
+    case_run("edge", 1'b1, loaded, lowest, 1'b0);
+    totals = loaded.totals;
+
+    u_runs.restart("made tiles");
+    for (int i = 0; i < 3; i++) begin
+      push_made_tile(0, 0, 0, tile);
+      totals = add_totals(totals, tile);
+    end
+    push_made_tile(0, 0, 5, tile);
+    totals = add_totals(totals, tile);
+    push_made_tile(32, 1, 0, tile);
+    totals = add_totals(totals, tile);
+    push_made_tile(8, 6, 3, tile);
+    totals = add_totals(totals, tile);
+    u_runs.ready_mode = READY_LOW;
+    clk_cycles(1500);
+    u_runs.ready_mode = READY_RANDOM;
+    wait_traffic("made tiles");
+    check_totals(totals, "after the made tiles");
+    busy_ratio(1'b0, "edge", lowest);
+  endtask
+
+  // core reset alone
+  task automatic wait_accepted(int unsigned count);
+    while (u_spans.accepted < count)
+      @(posedge clk);
+    #1ns;
+  endtask
+
+  task automatic test_core_reset();
+    case_t loaded;
+    totals_t tile;
+    logic [31:0] data;
+    bit error;
+    int unsigned base;
+
+    // random start with both resets inactive
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    u_runs.ready_mode = READY_RANDOM;
+    u_spans.chaos = 1'b1;
+    clk_cycles(60);
+    apb_reset_pulse();
+    apb_checks_armed = 1'b1;
+    clk_cycles(20);
+    @(posedge clk);
+    #1ns;
+    start_core_reset();
+    checks_armed = 1'b1;
+    u_runs.armed = 1'b1;
+    clk_cycles(4);
+    u_spans.chaos = 1'b0;
+    clk_cycles(CORE_RESET_CYCLES - 4);
+    rst_n = 1'b1;
+    wait_status(32'h0, "after the first core reset");
+
+    // mid-traffic resets at several points
+    for (int point = 0; point < 4; point++) begin
+      base = u_spans.accepted;
+      u_runs.restart($sformatf("interrupted replay %0d", point));
+      load_case("small", 1'b0, loaded);
+      case (point)
+        0: wait_accepted(base + 2 + draw(6));
+        1: wait_accepted(base + loaded.beats / 2);
+        2: begin
+          while (u_runs.beat_index == 0)
+            @(posedge clk);
+          #1ns;
+        end
+        default: clk_cycles(20 + int'(draw(300)));
+      endcase
+      clk_cycles(int'(draw(4)));
+      $display("[%t] core reset at point %0d, %0d beats sent and %0d runs matched", $realtime, point,
+               u_spans.accepted - base, u_runs.beat_index);
+      core_reset_pulse(CORE_RESET_CYCLES);
+      clk_cycles(12);
+    end
+
+    // long reset, with the APB side read and CTRL written meanwhile
+    @(posedge clk);
+    #1ns;
+    start_core_reset();
+    pclk_cycles(6);
+    u_apb.read(ADDRESS_STATUS, data);
+    if (data[0] !== 1'b1 || data[31:2] != 0)
+      bench_fail($sformatf("STATUS during a core reset: expected CORE_RESET set, got %08h", data));
+    u_apb.read_check(ADDRESS_SPANS, 32'h0, "SPANS during a core reset");
+    u_apb.read_check(ADDRESS_DROPPED, 32'h0, "DROPPED during a core reset");
+    u_apb.read_check(ADDRESS_TILES, 32'h0, "TILES during a core reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      u_apb.read_check(steps_address(lane), 32'h0, "STEPS during a core reset");
+      u_apb.read_check(busy_address(lane), 32'h0, "BUSY during a core reset");
+      u_apb.read_check(busy_steps_address(lane), 32'h0, "BUSY_STEPS during a core reset");
+    end
+    u_apb.read_check(ADDRESS_ID, ID_VALUE, "ID during a core reset");
+    u_apb.write(ADDRESS_CTRL, 32'h0);
+    u_apb.read_check(ADDRESS_CTRL, 32'h0, "CTRL during a core reset");
+    clk_cycles(2);
+    rst_n = 1'b1;
+    wait_status(32'h0, "after the long core reset");
+
+    // the CTRL word written in reset stops the counters
+    u_runs.restart("made tile with counting off");
+    push_made_tile(16, 3, 2, tile);
+    wait_traffic("made tile");
+    check_totals(zero_totals(), "with COUNT_EN written during the core reset");
+    write_ctrl(CTRL_RESET);
+
+    // last reset in mid-walk, then the whole case from the first cycle after it
+    base = u_spans.accepted;
+    u_runs.restart("small");
+    load_case("small", 1'b0, loaded);
+    wait_accepted(base + 3 + draw(4));
+    @(posedge clk);
+    #1ns;
+    start_core_reset();
+    clk_cycles(1);
+    u_runs.restart("small after the last core reset");
+    load_case("small", 1'b0, loaded);
+    clk_cycles(CORE_RESET_CYCLES - 2);
+    @(posedge clk);
+    #1ns;
+    rst_n = 1'b1;
+    fork
+      begin
+        int wait_cycles;
+        wait_cycles = 0;
+        do begin
+          @(negedge clk);
+          wait_cycles++;
+        end while (!(span_valid && span_ready));
+        if (wait_cycles > 8)
+          bench_fail($sformatf("first span after the core reset accepted in cycle %0d after the release", wait_cycles));
+      end
+      begin
+        @(posedge pclk);
+        #1ns;
+        u_apb.access(1'b0, ADDRESS_STATUS, 32'h0, data, error, 1'b1);
+        if (error || data[31:2] != 0)
+          bench_fail($sformatf("STATUS read in the first cycle after the core reset: %08h, pslverr %0d", data, error));
+        u_apb.write(ADDRESS_CTRL, CTRL_RESET);
+      end
+    join
+    wait_traffic("small");
+    check_totals(loaded.totals, "after the last core reset");
+    u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL");
+    wait_status(32'h0, "at the end");
+  endtask
+
+  // APB reset alone
+  task automatic test_apb_reset();
+    case_t loaded;
+    totals_t counted;
+    totals_t summed;
+    logic [31:0] data;
+    bit error;
+    int unsigned base;
+
+    start_up();
+    u_runs.ready_mode = READY_MOSTLY;
+
+    // counters held at zero ahead of the reset
+    write_ctrl(32'h3);
+    u_runs.restart("small with COUNT_CLEAR");
+    load_case("small", 1'b0, loaded);
+    wait_traffic("small");
+    check_totals(zero_totals(), "with COUNT_CLEAR");
+
+    // reset in mid-traffic
+    base = u_spans.accepted;
+    u_runs.restart("small across the APB reset");
+    load_case("small", 1'b0, loaded);
+    load_case("small", 1'b0, loaded);
+    wait_accepted(base + loaded.beats / 3);
+    apb_reset_pulse();
+    u_apb.access(1'b0, ADDRESS_CTRL, 32'h0, data, error, 1'b1);
+    if (error || data !== CTRL_RESET)
+      bench_fail($sformatf("CTRL read in the first cycle after the APB reset: expected %08h, got %08h, pslverr %0d",
+                           CTRL_RESET, data, error));
+    if (u_apb.last_waits == 0)
+      bench_fail("APB access in the first cycle after the APB reset completed before the synchronized release");
+    if (u_apb.last_waits > 2)
+      bench_fail($sformatf("APB access in the first cycle after the APB reset waited %0d cycles, not at most 2",
+                           u_apb.last_waits));
+    $display("[%t] access after the APB reset waited %0d cycles", $realtime, u_apb.last_waits);
+    u_apb.read_check(ADDRESS_ID, ID_VALUE, "ID after the APB reset");
+    wait_status(32'h0, "after the APB reset");
+    wait_traffic("small across the APB reset");
+
+    // counting resumed with the CTRL reset value
+    pclk_cycles(40);
+    read_totals(counted);
+    if (counted.tiles > 2 * loaded.totals.tiles || counted.spans > 2 * loaded.totals.spans)
+      bench_fail($sformatf("counters after the APB reset exceed the traffic sent: %s", show_totals(counted)));
+    $display("[%t] counters after the APB reset: %s", $realtime, show_totals(counted));
+    u_runs.restart("small after the APB reset");
+    load_case("small", 1'b0, loaded);
+    wait_traffic("small after the APB reset");
+    summed = add_totals(counted, loaded.totals);
+    check_totals(summed, "one case after the APB reset");
+  endtask
+
+  // each reset at its minimum length, stepped across both transfers
+  totals_t history;
+  bit history_valid;
+
+  task automatic check_coherent(totals_t limit, string where);
+    totals_t seen;
+    read_totals(seen);
+    if (seen.spans > limit.spans || seen.dropped > limit.dropped || seen.tiles > limit.tiles ||
+        seen.steps[0] > limit.steps[0] || seen.steps[1] > limit.steps[1] || seen.steps[2] > limit.steps[2] ||
+        seen.steps[3] > limit.steps[3])
+      bench_fail($sformatf("%s: counters %s exceed the traffic sent, %s", where, show_totals(seen), show_totals(limit)));
+    if (history_valid && (seen.spans < history.spans || seen.dropped < history.dropped || seen.tiles < history.tiles ||
+                          seen.steps[0] < history.steps[0] || seen.steps[1] < history.steps[1] ||
+                          seen.steps[2] < history.steps[2] || seen.steps[3] < history.steps[3]))
+      bench_fail($sformatf("%s: counters went back from %s to %s", where, show_totals(history), show_totals(seen)));
+    history = seen;
+    history_valid = 1'b1;
+  endtask
+
+  task automatic test_reset_cdc();
+    totals_t totals;
+    totals_t tile;
+    totals_t limit;
+    logic [31:0] data;
+    logic [31:0] control;
+    bit core_hit;
+    bit apb_hit;
+    int offset;
+    int choice;
+
+    start_up();
+    u_runs.ready_mode = READY_MOSTLY;
+    totals = zero_totals();
+    choice = 0;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (offset = 0; offset < 32; offset++) begin
+        core_hit = kind != 1;
+        apb_hit = kind != 0;
+        history_valid = 1'b0;
+
+        // traffic, then a CTRL write that the reset lands on
+        u_runs.restart($sformatf("reset kind %0d offset %0d", kind, offset));
+        push_made_tile(12, 3, 1, tile);
+        clk_cycles(int'(draw(20)));
+        u_apb.write(ADDRESS_CTRL, CTRL_RESET);
+        clk_cycles(offset);
+        fork
+          if (core_hit) begin
+            start_core_reset();
+            #(clk_period_ns * CORE_RESET_CYCLES * 1ns);
+            rst_n = 1'b1;
+          end
+          if (apb_hit) begin
+            presetn = 1'b0;
+            #(PCLK_PERIOD_NS * APB_RESET_CYCLES * 1ns);
+            presetn = 1'b1;
+          end
+        join
+        if (core_hit)
+          totals = zero_totals();
+        else
+          totals = add_totals(totals, tile);
+
+        // the APB side after the reset
+        if (apb_hit)
+          u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL after the APB reset");
+        limit = totals;
+        if (core_hit) begin
+          clk_cycles(4);
+          u_runs.restart("made tile after the reset");
+          push_made_tile(12, 3, 1, tile);
+          limit = add_totals(totals, tile);
+        end
+        while (!(u_spans.idle() && u_runs.idle()))
+          check_coherent(limit, $sformatf("reset kind %0d offset %0d", kind, offset));
+        totals = limit;
+        check_coherent(limit, $sformatf("reset kind %0d offset %0d", kind, offset));
+        wait_status(32'h0, $sformatf("after reset kind %0d offset %0d", kind, offset));
+        check_totals(totals, $sformatf("after reset kind %0d offset %0d", kind, offset));
+
+        // a CTRL word written after the reset takes effect
+        control = choice == 0 ? 32'h0 : choice == 1 ? 32'h3 : 32'h2;
+        choice = (choice + 1) % 3;
+        write_ctrl(control);
+        u_apb.read_check(ADDRESS_CTRL, control, "CTRL");
+        u_runs.restart("made tile after a CTRL write");
+        push_made_tile(6, 2, 1, tile);
+        wait_traffic("made tile");
+        if (control[1])
+          totals = zero_totals();
+        check_totals(totals, $sformatf("with CTRL %08h after reset kind %0d offset %0d", control, kind, offset));
+        write_ctrl(CTRL_RESET);
+      end
+    end
+  endtask
+
+  // register tests
+  task automatic expect_error(bit write, logic [11:0] address, string why);
+    logic [31:0] data;
+    bit error;
+    u_apb.access(write, address, 32'hFFFF_FFFF, data, error);
+    if (!error)
+      bench_fail($sformatf("APB %s of %03h (%s): expected apb_pslverr", write ? "write" : "read", address, why));
+    if (!write && data !== 32'h0)
+      bench_fail($sformatf("APB read of %03h (%s): expected 00000000, got %08h", address, why, data));
+  endtask
+
+  task automatic test_apb_regs();
+    logic [11:0] mapped[19];
+    logic [11:0] unmapped[12];
+    logic [11:0] address;
+    logic [31:0] data;
+    totals_t totals;
+    totals_t tile;
+    totals_t part;
+    bit is_mapped;
+    realtime written_at;
+
+    mapped = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h020, 12'h024, 12'h028, 12'h030, 12'h034,
+               12'h038, 12'h040, 12'h044, 12'h048, 12'h050, 12'h054, 12'h058, 12'h000};
+    unmapped = '{12'h018, 12'h01C, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h060, 12'h100, 12'h400, 12'h7FC, 12'h800,
+                 12'hFFC};
+
+    // reset values, with the core still in reset
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #1ns;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    clk_cycles(4);
+    checks_armed = 1'b1;
+    apb_checks_armed = 1'b1;
+    u_runs.armed = 1'b1;
+    pclk_cycles(APB_RESET_CYCLES);
+    presetn = 1'b1;
+    pclk_cycles(4);
+    u_apb.read_check(ADDRESS_ID, ID_VALUE, "ID");
+    u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL");
+    u_apb.read(ADDRESS_STATUS, data);
+    if (data[0] !== 1'b1 || data[31:2] != 0)
+      bench_fail($sformatf("STATUS with the core in reset: expected CORE_RESET set, got %08h", data));
+    for (int i = 3; i < 18; i++)
+      u_apb.read_check(mapped[i], 32'h0, "a counter with the core in reset");
+    rst_n = 1'b1;
+    wait_status(32'h0, "after the core reset");
+    u_apb.read_check(ADDRESS_ID, ID_VALUE, "ID");
+    u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL");
+    for (int i = 3; i < 18; i++)
+      u_apb.read_check(mapped[i], 32'h0, "an idle counter");
+
+    // unmapped addresses and read-only registers
+    for (int i = 0; i < 12; i++) begin
+      expect_error(1'b0, unmapped[i], "unmapped");
+      expect_error(1'b1, unmapped[i], "unmapped");
+    end
+    for (int i = 0; i < 8; i++) begin
+      do begin
+        address = {10'(draw(1024)), 2'b00};
+        is_mapped = 1'b0;
+        foreach (mapped[j])
+          if (mapped[j] == address)
+            is_mapped = 1'b1;
+      end while (is_mapped);
+      expect_error(1'b0, address, "unmapped");
+      expect_error(1'b1, address, "unmapped");
+    end
+    expect_error(1'b1, ADDRESS_ID, "read-only");
+    expect_error(1'b1, ADDRESS_STATUS, "read-only");
+    for (int i = 3; i < 18; i++)
+      expect_error(1'b1, mapped[i], "read-only");
+    u_apb.read_check(ADDRESS_ID, ID_VALUE, "ID after a write");
+    wait_status(32'h0, "after writes to read-only registers");
+    for (int i = 3; i < 18; i++)
+      u_apb.read_check(mapped[i], 32'h0, "a counter after a write");
+
+    // CTRL read-back and the busy flag
+    u_apb.write(ADDRESS_CTRL, 32'h3);
+    written_at = $realtime;
+    u_apb.read(ADDRESS_STATUS, data);
+    if (data !== 32'h2)
+      bench_fail($sformatf("STATUS right after a CTRL write: expected CTRL_BUSY, got %08h", data));
+    wait_status(32'h0, "after a CTRL write");
+    $display("[%t] CTRL_BUSY cleared within %.0f ns of the write", $realtime, ($realtime - written_at) / 1.0ns);
+    u_apb.read_check(ADDRESS_CTRL, 32'h3, "CTRL");
+    u_apb.write(ADDRESS_CTRL, 32'hFFFF_FFFC);
+    u_apb.read_check(ADDRESS_CTRL, 32'h0, "CTRL after writing its unused bits");
+    u_apb.write(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    u_apb.read_check(ADDRESS_CTRL, 32'h3, "CTRL after writing every bit");
+    u_apb.write(ADDRESS_CTRL, 32'h2);
+    u_apb.read_check(ADDRESS_CTRL, 32'h2, "CTRL");
+    write_ctrl(CTRL_RESET);
+    u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL");
+
+    // counting with COUNT_EN
+    u_runs.ready_mode = READY_ALWAYS;
+    totals = zero_totals();
+    u_runs.restart("made tile counted");
+    push_made_tile(20, 3, 2, tile);
+    wait_traffic("made tile");
+    totals = add_totals(totals, tile);
+    check_totals(totals, "with COUNT_EN");
+
+    write_ctrl(32'h0);
+    u_runs.restart("made tile not counted");
+    push_made_tile(20, 3, 2, tile);
+    wait_traffic("made tile");
+    check_totals(totals, "with COUNT_EN clear");
+
+    write_ctrl(32'h3);
+    check_totals(zero_totals(), "with COUNT_CLEAR");
+    u_runs.restart("made tile under COUNT_CLEAR");
+    push_made_tile(20, 3, 2, tile);
+    wait_traffic("made tile");
+    check_totals(zero_totals(), "with COUNT_CLEAR after traffic");
+
+    write_ctrl(CTRL_RESET);
+    u_runs.restart("made tile after COUNT_CLEAR");
+    push_made_tile(20, 3, 2, tile);
+    wait_traffic("made tile");
+    totals = tile;
+    check_totals(totals, "after COUNT_CLEAR");
+
+    // a CTRL word waits while a tile is open, and a newer word replaces it
+    for (int variant = 0; variant < 3; variant++) begin
+      u_runs.restart("made tile with CTRL written while open");
+      push_made_tile(16, 3, 2, tile, 1'b0);
+      part = tile;
+      part.tiles = 0;
+      wait_accepted(u_spans.accepted + 5);
+      u_spans.paused = 1'b1;
+
+      // the transfer completes, but the word must wait for the tile to close
+      u_apb.write(ADDRESS_CTRL, variant == 0 ? 32'h0 : 32'h3);
+      pclk_cycles(60);
+      if (variant == 2) begin
+        u_apb.write(ADDRESS_CTRL, CTRL_RESET);
+        pclk_cycles(60);
+      end
+      u_spans.paused = 1'b0;
+      while (!u_spans.idle())
+        @(posedge clk);
+      clk_cycles(300);
+      check_totals(add_totals(totals, part), "with the tile still open");
+      close_made_tile();
+      wait_traffic("made tile");
+      if (variant == 0)
+        totals = add_totals(totals, part);
+      else if (variant == 1)
+        totals = zero_totals();
+      else
+        totals = add_totals(totals, tile);
+      check_totals(totals, "once the tile closed");
+      write_ctrl(CTRL_RESET);
+    end
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed_state(seed, 3);
+    history = zero_totals();
+    history_valid = 1'b0;
+    #0;
+    $display("[%t] test %s, seed %0d, clk %.3f ns, pclk phase %.1f ns", $realtime, test_name, seed, clk_period_ns,
+             pclk_phase_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "five_lines": test_five_lines();
+      "write_heavy": test_write_heavy();
+      "clip_directed": test_plain_case("clip_directed", READY_RANDOM, 1'b0);
+      "freelist": test_freelist();
+      "full_pool": test_plain_case("full_pool", READY_STRETCHES, 1'b0);
+      "edge": test_edge();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "reset_cdc": test_reset_cdc();
+      "apb_regs": test_apb_regs();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
