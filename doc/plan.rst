@@ -228,16 +228,35 @@ cycle  where      what
 The decision in cycle 5 is a 5-bit compare of ``x_end``, a 9-bit equality of
 ``next`` with the node's address and a 9-bit select. A scanline holds one
 walk at a time. Its next walk can start in the slot turn right after the
-previous one ends, so back-to-back walks on one scanline lose no turn.
+previous one ends, so back-to-back walks on one scanline lose no turn. A free
+slot takes a new walk from the scanlines whose oldest queued span can start,
+in round-robin order over the scanlines.
 
 Clip pipeline
 ~~~~~~~~~~~~~
 
-Every accepted node enters the clip pipeline in cycle 5. The depth
-interpolator computes the depths at the overlap's ends and at the new
-pieces' starts, the clipper decides the outcome and the crossing, and the
-step's writes enter the port 0 queue by the end of cycle 8, four cycles after
-the node returns. The port 0 queue and the writes issued in the last four
+Every accepted node enters the clip pipeline in cycle 5.
+
+=====  ===================================================================
+cycle  clip pipeline
+=====  ===================================================================
+5      advance decision and acceptance, queue entry released
+6      five depth evaluations (overlap start with its difference, both
+       sides at the overlap end, the depth after the overlap, the gap
+       start) and the slope difference
+7      clamps, nearer side at each end, outcome, piece slots, quotient
+       bits 4 and 3 with the overflow
+8      quotient bits 2 to 0, crossing pixel with its clamp, up to four
+       pieces with their links and addresses into the table, head set by
+       an install
+9      depth at the crossing written into that piece's table entry
+=====  ===================================================================
+
+Every link word, and every depth word but one, is in the port 0 queue by the
+end of cycle 8, four cycles after the node returns. The exception is the
+depth word of a piece that starts at a crossing, which follows at the end of
+cycle 9. Such a piece is never the first piece of its step, so no walk can
+read it before then, and port 0 does not send its entry earlier. The port 0 queue and the writes issued in the last four
 cycles form the forwarding table. A node read from SRAM is patched at its
 capture in the lane by the newest table entry of its address. Because a
 scanline's next walk reads its head no earlier than cycle 9 of the previous
@@ -425,3 +444,25 @@ segment followed by one lane chain. A chain never changes clock domain
 without a lockup latch and never ends on a synchronizer's first stage. The
 shift mode holds ``scan_en`` and ``test_mode`` at one and both resets
 inactive.
+
+Sizes
+-----
+
+The depths below were set from trial syntheses and the testbench's step
+rates (runs/queue_depth.rst).
+
+==========================  =======  =============================================
+structure                   entries  reason
+==========================  =======  =============================================
+span queue (QUEUE_DEPTH)    8        nearest the planned lane size; 16 gains 0.008
+                                     of the workload's step rate
+forwarding table            16       covers four writes of every step in the clip
+                                     pipeline plus the writes issued in the last
+                                     four cycles; 12 lost 1 to 6% of the steps
+lane address hand           12       the node port answers three cycles after a
+                                     request; 8 lost about 2% of the steps
+lane run FIFO               2        the resolver reads one node every five cycles
+spine run buffer per lane   8        ``RUN_BUFFER_DEPTH``, one credit each
+allocation FIFO             16       one resolved list of typical length
+pending appends             4        the lane leaves port 0 free one cycle in four
+==========================  =======  =============================================
