@@ -1,0 +1,49 @@
+{
+  "top": "manatee_hsr",
+  "files": [
+    "rtl/hsr_pkg.sv",
+    "rtl/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 13.333, "target_ns": 13.333},
+    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "hsr_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": null,
+    "plusargs": [
+      "+test=workload",
+      "+test=five_lines",
+      "+test=write_heavy",
+      "+test=clip_directed",
+      "+test=freelist",
+      "+test=full_pool",
+      "+test=edge",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_cdc",
+      "+test=apb_regs"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/hsr_model.py",
+  "macros": [
+    {"name": "sky130_sram_2kbyte_1rw1r_32x512_8", "model": "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"},
+    {"name": "hsr_lane"}
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": ["constraints/manatee_hsr.sdc"]
+  },
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,24 @@
+source flow/load.tcl
+source flow/settings/$level/place.tcl
+source flow/settings/$level/scan.tcl
+
+# routing resources as the router will see them
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# tie cells beside some cells break npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_placement -density $place_density {*}$place_args
+
+# scan chains stitched by location on the existing test ports
+set_dft_config -max_chains $scan_chains -clock_mixing no_mix \
+  -scan_enable_name_pattern scan_en \
+  -scan_in_name_pattern {scan_in[{}]} \
+  -scan_out_name_pattern {scan_out[{}]}
+tee -file $build/reports/scan_chains.txt -quiet {report_dft_plan}
+execute_dft_plan
+
+write_db $::env(OUTPUT)

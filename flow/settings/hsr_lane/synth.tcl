@@ -1,0 +1,2 @@
+set blackboxes {}
+set macro_libs {}

@@ -1,0 +1,2 @@
+set macro_lefs {}
+set macro_libs [dict create slow {} typical {} fast {}]

@@ -1,0 +1,28 @@
+include = "signoff/hsr_lane.limits.toml"
+design = "designs/hsr_lane.json"
+
+[files]
+synth = "build/hsr_lane/1_synth.v"
+odb = "build/hsr_lane/8_detail_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hsr_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hsr_lane.sdc"]
+
+# spine budgets, derived in the lane's constraints
+[[timing.port]]
+name = "*"
+input_ns = [0.3, 6.0]
+output_ns = [-0.3, 6.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low"

@@ -1,0 +1,89 @@
+include = "signoff/manatee_hsr.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/manatee_hsr/1_synth.v"
+odb = "build/manatee_hsr/8_detail_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/manatee_hsr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/manatee_hsr.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "hsr_lane"
+lef = "build/hsr_lane/hsr_lane.lef"
+gds = "build/hsr_lane/hsr_lane.gds"
+lib = { slow = "build/hsr_lane/hsr_lane_slow.lib", typical = "build/hsr_lane/hsr_lane_typical.lib", fast = "build/hsr_lane/hsr_lane_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0*", "u_sram_*.u_macro/addr1*", "u_sram_*.u_macro/wmask0*"]
+reason = "the sram view limits its address and mask pins to 0.04 ns of slew, which no cell meets; the design's 1.5 ns limit applies"
+
+# the tester's share of the period on the scan ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+# shift mode keeps the functional budgets at the slower clock
+[[timing.port]]
+name = "span_*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "run_*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets assert at their pins and are released through the two-stage synchronizers u_core_reset_sync and u_apb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, and shift holds both resets inactive"
+
+# core reset seen by the apb side
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_running"]
+reason = "the core's running flag reaches the apb registers through u_apb_regs.u_core_reset_sync"
+
+# status and control transfers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_transfer.request", "u_status_transfer.acknowledge", "u_control_transfer.request", "u_control_transfer.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-stage hsr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_transfer.held_word", "u_control_transfer.held_word"]
+reason = "held words load only while the request is low and are captured behind the synchronized request"
