@@ -35,12 +35,26 @@ SETTINGS_global_place := place scan
 SETTINGS_repair := place
 SETTINGS_detail_place := place
 
-.PHONY: all lane top views ci clean FORCE
+.PHONY: all lane top views ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top
 lane: hsr_lane-report views
 top: manatee_hsr-report
 views: $(LANE_VIEWS)
-ci: check-hsr_lane
+ci: ci-model ci-function ci-lane ci-early
+
+# continuous integration, aimed at 20 minutes
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+ci-function:
+	signoff run signoff/manatee_hsr.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/manatee_hsr
+	signoff run signoff/hsr_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/hsr_lane
+
+ci-lane: check-hsr_lane
+
+ci-early: build/hsr_lane/6_global_place.odb build/manatee_hsr/1_synth.v
+	signoff run signoff/hsr_lane.toml --early build/hsr_lane/6_global_place.odb -j $(THREADS) --out build/ci/hsr_lane.early
+	signoff run signoff/manatee_hsr.toml --early build/manatee_hsr/1_synth.v -j $(THREADS) --out build/ci/manatee_hsr.early
 
 # content hashes: a target is redone when the content of an input changes
 hashed = $(patsubst %,build/hash/%.md5,$(1))

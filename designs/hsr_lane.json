@@ -2,7 +2,18 @@
   "top": "hsr_lane",
   "files": [
     "rtl/hsr_pkg.sv",
-    "rtl/*.sv"
+    "rtl/hsr_clock_gate.sv",
+    "rtl/hsr_depth_eval.sv",
+    "rtl/hsr_depth_difference.sv",
+    "rtl/hsr_depth_rows.sv",
+    "rtl/hsr_depth_interp.sv",
+    "rtl/hsr_clipper.sv",
+    "rtl/hsr_write_table.sv",
+    "rtl/hsr_free_hand.sv",
+    "rtl/hsr_span_queue.sv",
+    "rtl/hsr_walker.sv",
+    "rtl/hsr_resolver.sv",
+    "rtl/hsr_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -21,6 +32,18 @@
     "top": "hsr_tb",
     "instance": "dut.u_lane0",
     "files": [
+      "rtl/hsr_sync.sv",
+      "rtl/hsr_reset_sync.sv",
+      "rtl/hsr_sram_512x32.sv",
+      "rtl/hsr_cdc_handshake.sv",
+      "rtl/hsr_event_counter.sv",
+      "rtl/hsr_control_apply.sv",
+      "rtl/hsr_span_in.sv",
+      "rtl/hsr_span_router.sv",
+      "rtl/hsr_node_port.sv",
+      "rtl/hsr_run_merge.sv",
+      "rtl/hsr_apb_regs.sv",
+      "rtl/manatee_hsr.sv",
       "tb/*.sv"
     ],
     "inc": [],
@@ -29,17 +52,22 @@
     ],
     "seconds": null,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=five_lines",
+      "+test=write_heavy",
+      "+test=clip_directed",
+      "+test=freelist",
+      "+test=full_pool",
+      "+test=edge",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_cdc",
+      "+test=apb_regs"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/hsr_model.py",
-  "macros": [
-    {
-      "name": "sky130_sram_2kbyte_1rw1r_32x512_8",
-      "model": "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"
-    }
-  ],
+  "macros": [],
   "platform": "sky130hd",
   "flow": {
     "config": "Makefile",

@@ -21,4 +21,7 @@ set_dft_config -max_chains $scan_chains -clock_mixing no_mix \
 tee -file $build/reports/scan_chains.txt -quiet {report_dft_plan}
 execute_dft_plan
 
+# supplies of the cells added above
+global_connect
+
 write_db $::env(OUTPUT)

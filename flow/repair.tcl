@@ -10,4 +10,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
+# supplies of the cells added above
+global_connect
+
 write_db $::env(OUTPUT)

@@ -237,6 +237,23 @@ if {[llength $plain_flops]} {
   fail "[llength $plain_flops] flops have no scan input, such as [lindex $plain_flops 0]"
 }
 
+# supplies
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+puts "unconnected supply pins [llength $unconnected]"
+if {[llength $unconnected]} {
+  fail "[llength $unconnected] supply pins are unconnected, such as [lindex $unconnected 0]"
+}
+
 if {$failures} {
   puts "check_floorplan $level: $failures failures"
   exit 1

@@ -1,6 +1,6 @@
 # outline at about half utilization
-set die_area {0 0 750 460}
-set core_area {10 10 740 450}
+set die_area {0 0 750 480}
+set core_area {10 10 740 470}
 
 # every pin on the south edge, which faces the spine, in the order of the
 # node port below: sram port 0, allocation, port 1, spans, runs, strobes, test
@@ -20,7 +20,7 @@ set pin_groups {
 }
 
 # the clock pin sits at the centre, where the top's tree ends
-set centre_clock_pin {clk met4 375 230}
+set centre_clock_pin {clk met4 375 240}
 
 # no macros
 set lane_pattern {}

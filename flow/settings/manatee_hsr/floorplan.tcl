@@ -20,7 +20,7 @@ set pin_groups {
 }
 set centre_clock_pin {}
 
-# lanes in a row along the north edge, 750 x 460 on a 780 pitch
+# lanes in a row along the north edge, 750 x 480 on a 780 pitch
 set lane_pattern {u_lane(\d+)}
 set lane_count 4
 set lane_x 50
