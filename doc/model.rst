@@ -27,7 +27,7 @@ the walks of two tiles never compete for addresses, the model resolves a tile
 at its end-of-tile beat, before the next tile's spans are inserted, and the
 output is the same as with two resident tiles. Addresses come from a
 high-water counter and then from resolved nodes in the order they were read.
-They never reach the output, but they let the model check that every tail
+They never reach the output, but with them the model confirms that every tail
 points to itself, that no list holds more than 32 nodes, that nodes of a list
 are disjoint and in x order, and that every node covers at least one pixel.
 
