@@ -466,3 +466,476 @@ spine run buffer per lane   8        ``RUN_BUFFER_DEPTH``, one credit each
 allocation FIFO             16       one resolved list of typical length
 pending appends             4        the lane leaves port 0 free one cycle in four
 ==========================  =======  =============================================
+
+Floorplan
+---------
+
+The die is 3,190 x 2,000 um, an outline ratio of 1.595:1. The four lanes
+stand in a row along the north edge and the spine strip runs below them.
+Two rows of SRAMs fill the middle of the die, with one macro of each row
+centred under each lane, so a lane, its node port and its two macros share
+one 780 um column and every column sees the same surroundings. The south
+band holds the APB side, the counters, the reset synchronizers and the clock
+root. Coordinates are in um from the south-west corner of the die. They are
+set in ``flow/settings/manatee_hsr/floorplan.tcl`` and
+``flow/settings/hsr_lane/floorplan.tcl``, and the figures below were read
+back from ``build/manatee_hsr/8_detail_place.odb`` and
+``build/hsr_lane/8_detail_place.odb``, built with the 750 x 480 lane outline.
+
+Regions
+~~~~~~~
+
+=============  =====================  =================  ===========================================
+region         x                      y                  contents
+=============  =====================  =================  ===========================================
+die            0 to 3,190             0 to 2,000
+core           10.12 to 3,179.98      10.88 to 1,988.32  10 um margin, snapped to the site grid
+lane band      core width             1,490 to 1,990     the lanes, with no rows for spine cells
+u_lane0 to 3   50, 830, 1,610, 2,390  1,500 to 1,980     750 x 480 each, R0, pins facing south
+lane channels  800, 1,580, 2,360      1,500 to 1,980     30 um wide, plain
+spine strip    core width             1,240.04 to 1,490  span input, router, node ports, run merge
+SRAM row A     83.45 + 780 k          823.5 to 1,240.04  ``u_sram_link<k>.u_macro``, MX
+capture rows   core width             713.54 to 823.5    port 1 capture flops (``lane_rd_data``)
+SRAM row B     83.45 + 780 k          297 to 713.54      ``u_sram_depth<k>.u_macro``, R0
+south band     core width             10.88 to 297       APB registers, counters, status and control
+                                                         transfers, reset synchronizers, clock root
+=============  =====================  =================  ===========================================
+
+Each macro is 683.1 x 416.54 um and stands 33.45 um in from its lane's west
+edge, which centres it under the lane. Rows within 5 um of a macro are cut,
+so the strip's full-width rows run from y 1,245.76 to 1,487.84. The lane
+band has no rows at all,
+which keeps the channels between lanes plain. They hold only the top's met4
+straps and the clock risers.
+
+Apart from the blockages below, no region constraint holds the spine's cells
+in place, and the placer puts them by their connections. In the placed top
+the span input and run output registers stand in the strip beside the router
+and the merge, not in the south band. Synthesis merges identical registers,
+so one flop at (520, 287) drives the reset of all four lanes and one flop
+drives every lane's ``span_eot``. The strip holds 9,059 cells, the capture
+rows 797 (the 256 capture flops, 519 buffers and 22 other cells) and the
+south band 5,352, tap cells not counted.
+
+SRAM orientation
+~~~~~~~~~~~~~~~~
+
+In the macro's own frame (the kit's LEF), port 0 has its data, mask and low address pins on
+the south edge, and ``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` on the
+west side. Port 1 has ``dout1``, ``addr1[1:0]`` and ``clk1`` on the north
+edge, ``addr1[6:2]`` and ``csb1`` on the east side, and ``addr1[8:7]`` on the
+south edge.
+
+Row A is mirrored about the x axis (MX). Its port 0 then faces the strip,
+where the node port drives it, and its port 1 read data faces the capture
+flops between the rows. Row B stays upright (R0), so its port 1 read data
+faces the same flops from below. Both words of a node are captured in one
+row, which keeps the half-cycle read path short. Row B's port 0 then faces
+the south band, and its write data, address and controls come down the SRAM
+gaps from the strip. They would cross row A in either orientation, because
+the depth macro lies below it.
+
+Gaps and keep-outs
+~~~~~~~~~~~~~~~~~~
+
+Nets between the strip and the region below row A pass the rows in five
+vertical passages.
+
+==========  ====================  =====
+passage     x                     width
+==========  ====================  =====
+west edge   10.12 to 83.45        73.33
+gap 0-1     766.55 to 863.45      96.90
+centre gap  1,546.55 to 1,643.45  96.90
+gap 2-3     2,326.55 to 2,423.45  96.90
+east edge   3,106.55 to 3,179.98  73.43
+==========  ====================  =====
+
+A soft blockage covers each of the three gaps from 5 um beyond one macro to
+5 um short of the next, from y 297 to 1,240.04, so that global placement
+keeps logic out of them. Buffers added after global placement are not bound
+by it, and the placed top has 71 buffers and inverters in the gaps. The edge passages
+have no blockage and hold 22 cells.
+
+Pins
+~~~~
+
+Top-level pins are placed by group. Each group is spread evenly over its
+stretch of an edge, bits in index order from west to east or from south to
+north, and each pin snaps to its layer's nearest track, so the spacing varies
+slightly around the mean step.
+
+=====  =====================================================  ===========  ================  =========
+edge   ports, in order                                        layers       stretch (um)      step (um)
+=====  =====================================================  ===========  ================  =========
+south  ``span_data[0]`` to ``[63]``, ``span_valid``,          met2, met4   x 1,380 to 1,588  3.15
+       ``span_ready``                                         alternating
+south  ``clk``, ``rst_n``                                     met4         x 1,590 to 1,600  5.0
+south  ``run_data[0]`` to ``[31]``, ``run_valid``,            met2, met4   x 1,602 to 1,700  2.88
+       ``run_ready``                                          alternating
+west   ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,  met3         y 20 to 290       3.25
+       ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+east   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  met3         y 20 to 80        3.33
+=====  =====================================================  ===========  ================  =========
+
+The north edge has no pins. The span and run buses stand on either side of
+the clock pin, near the foot of the centre gap, which they share with the
+clock trunk. The supply pins are the top's met5 straps.
+
+Every lane pin but the clock is on the lane's south edge, facing the strip,
+from x 12 to 738 in this order: ``p0_valid``, ``p0_write``, ``p0_addr``,
+``p0_wdata``, ``p0_rdata``, ``alloc_request``, ``alloc_valid``,
+``alloc_addr``, ``rd_valid``, ``rd_addr``, ``rd_data``, ``span_valid``,
+``span_eot``, ``span_data``, ``span_credit``, ``run_valid``, ``run_data``,
+``run_credit``, ``step``, ``busy``, ``rst_n``, ``scan_en``, ``test_mode``,
+``scan_in``, ``scan_out``. The order follows the node port's sections (port
+0, allocation, port 1), then the router, the merge, the strobes and test.
+Bits are in index order from the west, and the layers alternate from met2.
+The clock pin ``clk`` is on met4 at the lane's centre, (374.9, 240.0) in the
+lane's frame.
+
+Lane pin pitch
+~~~~~~~~~~~~~~
+
+The lane has 291 pins on its south edge (``build/hsr_lane/hsr_lane.lef``),
+146 on met2 and 145 on met4. Over the 726 um from x 12 to 738 the mean step
+is 2.495 um, between 2.06 and 3.00 um after snapping, and each layer has a
+pin every 4.99 um on average and 4.60 um at the closest. The early estimate
+of about 400 pins at 1.875 um no longer applies, because the step and busy
+counters stand in the spine and take one strobe each.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane outline is 750 x 480 um (1.56:1) and its core 729.56 x 456.96 um,
+or 333,379.7 um2. Synthesis gives 166,081.8 um2 of cells at ``QUEUE_DEPTH``
+8, so the lane starts at 49.8% utilization
+(``build/hsr_lane/reports/floorplan.txt``). After taps, scan replacement and
+repair it holds 197,584 um2, 59% of its core
+(``build/hsr_lane/reports/place_timing.rpt``). The floorplan check allows at
+most 70% at either level.
+
+Routing across the SRAM rows
+----------------------------
+
+A net with pins both above row A (the lanes, the strip and the north face of
+row A) and below it (the capture flops, row B, the south band, the south face
+of row A and the south-edge pins) must pass the row in one of the five
+passages. The macros block met1 to met4 and met5 runs east to west, so only
+met2 and met4 carry such a net north to south.
+
+Count
+~~~~~
+
+The count was taken in an OpenROAD session on
+``build/manatee_hsr/8_detail_place.odb``, whose netlist is the synthesized
+one after scan stitching and repair.
+
+#. Each pin takes its placed position: the centre of the cell for a standard
+   cell, the centre of the pin shape for an SRAM or a lane, and the pin shape
+   for a port.
+#. Nets joined by buffers and inverters are merged into one logical net, and
+   the buffers' own pins are dropped.
+#. A logical net crosses row A when it has a pin at or above y 1,239 and one
+   at or below y 824.5. Pins on a macro's sides count for neither.
+#. A crossing net belongs to the column that holds the mean x of its pins
+   below row A, with columns divided at x 815, 1,595 and 2,375. A net with
+   pins in more than one column is counted as shared.
+
+The same steps on ``build/manatee_hsr/6_global_place.odb`` give the same
+total.
+
+======================================  ======  ======  ======  ======  ======  =====
+crossing nets                           lane 0  lane 1  lane 2  lane 3  shared  total
+======================================  ======  ======  ======  ======  ======  =====
+read data, capture flops to the lane    64      62      63      64      3       256
+row B port 0 (data, address, controls)  40      43      43      43      3       172
+port 1 address and select               10      10      9       9               38
+span bus, pins to input register                62                              62
+run bus, output register to pins                        31                      31
+strobes to the counters                 1       2                       9       12
+scan, test mode and lane reset          1       1                       14      16
+single registers placed across row A    1               3       3       5       12
+clock (``clk`` and one capture gate)                                    2       2
+total                                   117     180     149     119     36      601
+======================================  ======  ======  ======  ======  ======  =====
+
+The most nets that cross any single horizontal line through row A is 618, at
+y 826 to 830. That figure counts each buffered segment on its own, and the
+nets that run down a gap only as far as a macro's side pins.
+
+Tracks
+~~~~~~
+
+The track pitch is 0.46 um on met2 and 0.92 um on met4. A track counts when
+a minimum-width wire on it clears the macros by the layer's spacing. The
+top's met4 straps run through every passage, and the via stacks that join
+them to the met1 rails block met2 under them as well, so tracks within a
+strap's reach are taken out on both layers. The remaining capacity is reduced
+by the routing adjustment, which is 0.2 on both layers in the first plan and
+0.3 on met2 and 0.2 on met4 as ``flow/settings/manatee_hsr/place.tcl`` sets
+it.
+
+==========  ======  ======  ====  ====  ========  ========  ======  ======
+passage     met2    met4    met2  met4  capacity  capacity  routed  routed
+            tracks  tracks  free  free  at 0.2    as set    met2    met4
+==========  ======  ======  ====  ====  ========  ========  ======  ======
+west edge   159     79      141   68    167       153       53      14
+gap 0-1     210     104     183   87    216       198       113     44
+centre gap  209     104     182   87    215       197       118     58
+gap 2-3     210     105     183   89    218       199       113     40
+east edge   159     79      136   65    161       147       53      9
+total       947     471     825   396   977       894       450     165
+==========  ======  ======  ====  ====  ========  ========  ======  ======
+
+The routed columns count the nets whose global-route guides cross y 1,030 in
+a global route of the placed top with the flow's adjustments (the command of
+``flow/report.tcl``), 614 nets in all. That route leaves no overflow in any
+passage. Of its 216 overflows, 215 are on ``clk`` at the four lane clock pins
+(see Clock tree) and one is a pin access on the north face of row A, the
+same total as ``build/manatee_hsr/reports/place_congestion.rpt`` gives.
+
+By column, with half of each inner gap and the whole of an edge passage, the
+capacity as set is 252, 197, 198 and 247 tracks against 117, 180, 149 and 119
+crossing nets. The 36 shared and clock nets may use any passage. In all, 601
+nets cross against 894 tracks as set (67%) and 977 at 0.2 (62%). The centre
+gap is the fullest passage, because it carries the span and run buses beside
+halves of lanes 1 and 2, with 176 nets routed against 197 tracks. The three
+inner gaps alone, 594 tracks as set, could not carry the 601 nets, so lanes 0
+and 3 need their edge passages.
+
+Lane port budgets
+-----------------
+
+Every lane port is registered inside the lane, and the lane and the spine
+split each period at the lane's pins. ``constraints/hsr_lane.sdc`` gives the
+spine 6.0 ns each way and leaves the lane 13.333 - 0.4 - 6.0 = 6.933 ns from
+pin to register and from register to pin. For hold, the spine changes a lane
+input no earlier than 0.3 ns after the clock and the lane holds its outputs
+for 0.3 ns. All four figures count from the mean clock arrival at the lane's
+registers.
+
+==========  ========  ========  ============================================
+lane ports  max (ns)  min (ns)  constraint
+==========  ========  ========  ============================================
+inputs      6.0       0.3       ``set_input_delay``, every input but ``clk``
+outputs     6.0       -0.3      ``set_output_delay``, every output
+==========  ========  ========  ============================================
+
+The same figures stand in ``signoff/hsr_lane.toml`` (``[[timing.port]]``,
+driver ``sky130_fd_sc_hd__buf_4``, load 10 fF).
+
+Derivation
+~~~~~~~~~~
+
+The floorplan fixes where the spine register of each lane port stands, and
+with it the longest net between that register and a lane pin. Nets from the
+strip centre and from the south band are longest for lanes 0 and 3, which lie
+farthest from the middle of the die.
+
+======================================  ====================  ==============
+spine register                          longest net (mm)      placements
+======================================  ====================  ==============
+node port, in the strip under its lane  0.38 across, 0.26 up  all four alike
+capture flop, between the SRAM rows     0.40 across, 0.79 up  all four alike
+router or run merge, strip centre       1.53 across, 0.25 up  lanes 0 and 3
+lane reset, south band centre           1.52 across, 1.35 up  lanes 0 and 3
+======================================  ====================  ==============
+
+The lane reset is the longest net, and the span and run buses from the strip
+centre are the longest with logic behind them. In the placed top the reset
+net to lane 3 measures 3.8 mm and takes 3.3 ns of buffered wire after a
+1.3 ns clock-to-output, about 0.86 ns a mm at the slow corner. On that basis
+the two longest cases need the times below (ns, slow corner, an estimate
+from placement parasitics).
+
+=============================  ================  ==================
+component                      bus, lane 0 or 3  reset, lane 0 or 3
+=============================  ================  ==================
+clock to output                0.6               1.3
+buffered wire                  1.5               2.5
+selection in the spine         1.0               0
+setup at a spine register      0.15              0
+arrival spread between levels  0.8               0.8
+total                          4.1               4.6
+=============================  ================  ==================
+
+This leaves at least 1.4 ns of the spine's 6.0 ns. The lane needs far less
+than its 6.933 ns. In ``build/hsr_lane/8_detail_place.odb``, with placement
+parasitics and ideal clocks, every lane output is driven by 1.88 ns, and the
+worst functional input path, ``rst_n`` into the clock gate enables, has
+2.42 ns of slack against the 6.0 ns input delay.
+
+Check in the four placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spine's side of every lane port was measured in the placed top with
+placement parasitics and ideal clocks, at the slow corner for max and the
+fast corner for min, so these figures are estimates. For an input it is the
+arrival at the lane pin. For an output it is the time from the lane pin to
+the spine register, plus that register's setup and the 0.4 ns uncertainty.
+Both are taken from the pin, so they do not depend on the lane's Liberty
+model, whose clock-to-output arcs still carry the lane's unbuffered clock
+net (``max_clock_tree_path`` 5.39 ns in
+``build/hsr_lane/hsr_lane_slow.lib``). No path here passes through an SRAM,
+so none rests on the SRAM's typical-only view. The longest nets are as
+placed. Lane 0's reset net is the shortest of the four, because the single
+reset flop stands at x 520.
+
+================================  ============  =============  =============  =========
+spine side                        lane 0        lane 1         lane 2         lane 3
+================================  ============  =============  =============  =========
+longest net, ``rst_n`` (um)       1,466         2,246          3,026          3,806
+worst input, ``rst_n`` (ns)       3.07          4.41           3.77           4.65
+``p0_valid`` (ns)                 6.20          6.44           6.79           5.60
+next worst output (ns)            2.71          2.38           2.51           4.22
+                                  ``p0_write``  ``run_valid``  ``run_valid``  ``busy``
+earliest input change (ns)        0.229         0.224          0.223          0.232
+inputs changing before 0.3 ns     38 of 168     67 of 168      65 of 168      48 of 168
+output hold the spine needs (ns)  0.00          0.01           0.00           0.00
+================================  ============  =============  =============  =========
+
+With the 0.8 ns arrival spread added, a figure holds when it is at most
+5.2 ns. Every input holds in all four placements, the reset to lane 3 with
+0.55 ns to spare, and the lane's 0.3 ns output hold covers the spine. Every
+output but ``p0_valid`` holds. The worst of them is lane 3's ``busy`` at
+4.22 ns, whose strobe register the placer pulled to x 767 in the strip,
+under lane 0, toward the counters at the west end of the south band.
+
+``p0_valid`` does not hold in any placement. It enters the node port's
+request counter through about a dozen gates before any register (5.7 ns of
+logic in lane 2), which breaks the rule that every lane output is registered
+on entry to the spine. The whole path still meets its period, because the
+lane drives ``p0_valid`` by 1.29 ns.
+
+The 0.3 ns hold budget is not met either. Spine registers that drive a lane
+input through one buffer change it 0.22 to 0.23 ns after the clock. The lane
+absorbs this, since its worst input hold slack against 0.3 ns is 0.35 ns,
+but the figure in ``constraints/hsr_lane.sdc`` promises more than the spine
+gives.
+
+Clock tree
+----------
+
+The clock tree is not built yet. The top level stops after detailed
+placement, so neither the H-tree nor the spine's tree exists. The lane has a
+clock stage of its own (``flow/cts.tcl``), but no figure in this document
+comes from it, and every timing figure here is taken with ideal clocks. This
+section is the plan for the clock stage.
+
+Top-level H-tree
+~~~~~~~~~~~~~~~~
+
+A scripted H-tree runs from the ``clk`` pin to a tap at each lane's clock
+pin. The four lane pins are at y 1,740 and x 424.9, 1,204.9, 1,984.9 and
+2,764.9.
+
+=======  =====  =========================================  ===========
+segment  layer  route                                      length (um)
+=======  =====  =========================================  ===========
+trunk    met4   from the pin at x 1,592 up the centre gap  1,370
+                to the middle of the strip
+split    met5   along the strip to x 815 and x 2,375       780
+risers   met4   up the channels between lanes 0 and 1 and  370
+                between lanes 2 and 3 to y 1,740
+feeds    met5   over the lanes to each lane's centre pin   390
+=======  =====  =========================================  ===========
+
+Every tap is about 2.9 mm from the root, the same for all four by symmetry,
+which is what keeps the four tap arrivals together. The trunk at x 1,595 and
+the risers at x 815 and 2,375 each fall between two of the top's met4
+straps. Buffers stand only in the strip and the south band, never in a lane
+channel, and the channels have no rows. The last buffer in the strip
+therefore drives about 640 um of riser and feed to each lane pin.
+
+Lane and spine trees
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane builds its own tree from its centre pin on met3 and met4, with a
+``clkbuf_16`` at the root and sinks clustered 20 at a time within 60 um
+(``flow/settings/hsr_lane/cts.tcl``). No point of the lane core is more than
+594 um from the pin. The lane holds 3,363 flops
+and 113 clock gates (``build/hsr_lane/reports/place_timing.rpt``).
+
+The spine's flops and clock gates on ``clk`` (of 4,742 sequential cells and
+189 clock gates in all, some of them on ``pclk``, in
+``build/manatee_hsr/reports/place_timing.rpt``) and the 16 SRAM clock pins
+hang on a tree from the same root, balanced so that they see the mean arrival
+of the lanes' registers. The SRAM clock pins sit on the macros' edges. In
+row A ``clk0`` is on the west side at y 1,198.4 and ``clk1`` on the south face
+at y 824.0. In row B ``clk0`` is on the west side at y 338.7 and ``clk1`` on
+the north face at y 713.0. The spine tree thus reaches into the gaps, the
+capture rows and the south band.
+
+===========================================  ======  ================
+target                                       limit   measured
+===========================================  ======  ================
+skew between any two registers, both levels  0.8 ns  not yet measured
+insertion, ``clk`` pin to any register       6.0 ns  not yet measured
+spread of the four tap arrivals              150 ps  not yet measured
+===========================================  ======  ================
+
+Two things in the current views stand in the way of the tree. The lane
+abstract (``build/hsr_lane/hsr_lane.lef``) blocks met1 to met4 over the whole
+lane core, the clock pin included, so the top cannot reach the pin. These are
+the 215 ``clk`` overflows of the trial global route. The lane's grid also
+runs a VDD strap through x 375, broken from y 239.1 to 240.9 around the pin,
+where the grid was meant to leave the pin between two straps.
+
+Power grid and IR drop
+----------------------
+
+Each lane has met1 rails on its rows and met4 straps, and the met4 straps
+are its supply pins. The top has met1 rails on its own rows, met4 straps
+wherever there is no macro (the strip, the channels, the SRAM passages, the
+capture rows and the south band), and met5 straps across the whole core. The
+met5 straps drop onto the top's met4 straps, onto the lanes' met4 straps and
+onto the SRAMs' met4 supply rings, and they are the block's supply pins.
+
+=====  =====  ===============================  =====  =============  =========
+level  layer  where                            width  pitch per net  offset
+=====  =====  ===============================  =====  =============  =========
+lane   met1   every row                        0.48   2.72 (rows)
+lane   met4   x 34.95 to 728.62, 26 per net    1.6    27.14          see below
+top    met1   every row of the spine           0.48   2.72 (rows)
+top    met4   outside the macros               1.6    27.14          13.57
+top    met5   x 10.12 to 3,179.98, 36 per net  3.2    54.4           27.2
+=====  =====  ===============================  =====  =============  =========
+
+Widths, pitches and offsets are in um, from ``flow/pdn.tcl`` and the two
+``pdn.tcl`` settings files. VDD and VSS alternate, so there is a strap every
+13.57 um on met4 and every 27.2 um on met5. The lane's offset is computed
+from its core so that a pair of straps stands around x 375. The lanes join
+the top grid through a macro grid without a halo, and the SRAMs through one
+with a 5 um halo. The top is to be fed at the east and west ends of its met5
+straps.
+
+The static drop of 3% per rail is split as 1% in the lane and 2% at the top
+(``ir_drop_pct`` in the two limits files), because a lane's cells see the
+drop of the top's straps and of their own grid in series. Each SRAM is
+counted at 8 mW on top of the power that its Liberty view gives, which is the
+stricter reading of the requirement.
+
+Status
+~~~~~~
+
+=======================  ==========================================================
+item                     state
+=======================  ==========================================================
+lane grid                built, every shape on VDD and VSS connected (PSM-0040), no
+                         warning (``build/hsr_lane/logs/pdn.log``)
+top grid                 built, every shape connected, 214 PDN-0110 warnings
+                         (``build/manatee_hsr/logs/pdn.log``)
+feeds at the strap ends  not set, since the met5 pins cover each strap along
+                         its whole length
+IR drop                  not run at either level
+power figures            none yet
+=======================  ==========================================================
+
+Each PDN-0110 warning marks a crossing whose overlap is too thin for a via.
+104 are at y 1,967.68, where the top met5 VDD strap overlaps the ends of the
+lanes' met4 straps (y 1,968.08) by 0.4 um. 26 are met4 to met5 at the corners
+of the SRAM rings (y 719.14 and 828.26), and 84 are met1 to met4 at y 718.22,
+where the first rail above row B's halo is clipped. The straps around them
+connect elsewhere, as the connectivity check shows.
