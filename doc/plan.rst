@@ -256,8 +256,10 @@ Every link word, and every depth word but one, is in the port 0 queue by the
 end of cycle 8, four cycles after the node returns. The exception is the
 depth word of a piece that starts at a crossing, which follows at the end of
 cycle 9. Such a piece is never the first piece of its step, so no walk can
-read it before then, and port 0 does not send its entry earlier. The port 0 queue and the writes issued in the last four
-cycles form the forwarding table. A node read from SRAM is patched at its
+read it before then, and port 0 does not send its entry earlier.
+
+The port 0 queue and the writes issued in the last four cycles form the
+forwarding table. A node read from SRAM is patched at its
 capture in the lane by the newest table entry of its address. Because a
 scanline's next walk reads its head no earlier than cycle 9 of the previous
 walk's last step, it always sees that walk's writes. A port 1 read of an
