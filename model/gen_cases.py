@@ -6,6 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from hsr_model import (  # noqa: E402
     LANES,
     LINES,
+    Lane,
     Node,
     Sorter,
     Span,
@@ -243,6 +244,108 @@ def case_write_heavy():
     return stream
 
 
+def list_nodes(lane):
+    """Nodes of local line 0 of a one-line model lane, in x order, with their addresses."""
+    nodes = []
+    address = lane.heads[0]
+    while address is not None:
+        node = lane.memory[address]
+        nodes.append((address, node))
+        address = None if node.next == address else node.next
+    return nodes
+
+
+def crossing_span(tag, line, node, previous_end, last, x_start, x_end, crossing, rise):
+    """A span over node from x_start to x_end that crosses it at crossing.
+
+    The slopes differ by 256, so every unit of depth difference at the overlap's
+    start moves the crossing by one pixel and a wrong node depth shows in the runs.
+    """
+    slope = node.slope + (256 if rise else -256)
+    node_depth = depth_at(node.depth, node.slope, node.x_start, x_start)
+    difference = crossing - x_start - 1
+    depth = node_depth - difference if rise else node_depth + difference
+    if not -32768 <= slope <= 32767 or not 0 <= depth <= 65535:
+        return None
+    span = Span(tag, line, x_start, x_end, depth, slope)
+    pieces, outcome = step_pieces(node, span, previous_end, last)
+    if outcome != "crossed" or not any(piece[0] == crossing for piece in pieces):
+        return None
+    return span
+
+
+def probe_line(rng, stream, line, head_only):
+    """Spans that each cross one piece of the line, either always its head or
+    the newest crossing piece, so that every crossing piece is probed once."""
+    lane = Lane()
+    background = Span(stream.tag(), line, 0, 31, rng.between(20000, 40000), rng.between(-600, 600))
+    lane.insert(0, background)
+    items = [background]
+    newest = None
+    while True:
+        nodes = list_nodes(lane)
+        candidates = [index for index, (_, node) in enumerate(nodes) if node.x_end - node.x_start >= 3]
+        if head_only:
+            candidates = candidates[:1] if candidates and candidates[0] == 0 else []
+        if not candidates:
+            break
+        index = next((index for index in candidates if nodes[index][0] == newest), None)
+        if index is None:
+            index = max(candidates, key=lambda index: nodes[index][1].x_end - nodes[index][1].x_start)
+        node = nodes[index][1]
+        previous_end = nodes[index - 1][1].x_end if index > 0 else -1
+        last = index == len(nodes) - 1
+        length = node.x_end - node.x_start
+        span = None
+        for _ in range(8):
+            x_start = node.x_start
+            x_end = node.x_end
+            if head_only:
+                # a short right part left over gives the step a third write
+                if length >= 6 and rng.below(2) == 0:
+                    x_end -= 1
+                low = max(x_start + 2, x_end - 3)
+            else:
+                if length >= 4:
+                    x_start += rng.below(2)
+                low = x_start + 2
+            crossing = rng.between(min(low, x_end - 1), x_end - 1)
+            rise = node.slope < -2000 or (node.slope <= 2000 and rng.below(2) == 0)
+            span = crossing_span(stream.tag(), line, node, previous_end, last, x_start, x_end, crossing, rise)
+            if span is not None:
+                break
+        if span is None:
+            break
+        lane.insert(0, span)
+        items.append(span)
+        newest = next((where for where, piece in list_nodes(lane) if piece.x_start == crossing), None)
+    return [(span.tag, span.line, span.x_start, span.x_end, span.depth, span.slope) for span in items]
+
+
+def case_forwarding():
+    rng = Random(0x5EED0009)
+    stream = Stream()
+    for tile in range(10):
+        head_only = tile >= 2
+        queues = {line: probe_line(rng, stream, line, head_only) for line in range(LINES)}
+
+        # one lane at a time and five lines at a time, so that the lane's port 0
+        # queue fills and the walks on one line follow back to back
+        for lane in range(LANES):
+            lines = list(range(lane, LINES, LANES))
+            rng.shuffle(lines)
+            for group in (lines[:5], lines[5:]):
+                while any(queues[line] for line in group):
+                    order = [line for line in group if queues[line]]
+                    rng.shuffle(order)
+                    for line in order:
+                        for _ in range(rng.between(1, 3)):
+                            if queues[line]:
+                                stream.span(*queues[line].pop(0))
+        stream.eot()
+    return stream
+
+
 def crossing_sweep():
     """Node and span pairs that cross, for a sweep of slope differences."""
     node_slopes = [-32768, -20000, -4096, -256, -129, -1, 0, 1, 128, 255, 4096, 32759]
@@ -335,7 +438,120 @@ def case_clip_directed():
             stream.span(tag(), line, shift, shift + 15, node_depth, node_slope)
             stream.span(tag(), line, x_start + shift, x_end + shift, depth, span_slope)
         stream.eot()
+
+    # four-piece steps, three a scanline, in varied order
+    rng = Random(0x5EED000A)
+    for _ in range(2):
+        queues = {}
+        for line in range(LINES):
+            items = [(tag(), line, start, start + 6, 1000, 0) for start in (4, 15)]
+            items.append((tag(), line, 26, 31, 1000, 0))
+            items += [(tag(), line, start - 4, start + 3, 1200, -10240) for start in (4, 15, 26)]
+            queues[line] = items
+        interleave_random(rng, stream, queues)
+        stream.eot()
+
+    # random crossings, two a scanline, with slope differences from 1 to
+    # 32767 and the span starting before the node as often as after it
+    for _ in range(6):
+        queues = {line: random_crossings(rng, stream, line) for line in range(LINES)}
+        interleave_random(rng, stream, queues)
+        stream.eot()
+
+    # crossings in which the depth of the earlier starting side at the
+    # overlap's start rounds within one unit of slope of the next step
+    for _ in range(3):
+        queues = {line: fragile_crossings(rng, stream, line) for line in range(LINES)}
+        interleave_random(rng, stream, queues)
+        stream.eot()
     return stream
+
+
+def interleave_random(rng, stream, queues):
+    while any(queues.values()):
+        order = [line for line in queues if queues[line]]
+        rng.shuffle(order)
+        for line in order:
+            stream.span(*queues[line].pop(0))
+
+
+def random_crossings(rng, stream, line):
+    items = []
+    for shift in (0, 16):
+        for _ in range(20):
+            node_start = shift + rng.between(0, 8)
+            node_end = shift + rng.between(node_start - shift + 4, 15)
+            if rng.below(2):
+                span_start = rng.between(shift, node_start)
+                span_end = rng.between(node_start + 3, node_end)
+                a = node_start
+            else:
+                span_start = rng.between(node_start, node_end - 3)
+                span_end = rng.between(span_start + 3, shift + 15)
+                a = span_start
+            b = min(span_end, node_end)
+            node_slope = rng.between(-4000, 4000)
+            difference = min(32767, 1 << rng.below(16)) + rng.below(1 << rng.below(16))
+            difference = min(difference, 32767)
+            span_slope = node_slope + (difference if rng.below(2) else -difference)
+            if not -32768 <= span_slope <= 32767:
+                continue
+            node_depth = rng.between(20000, 40000)
+            node_a = depth_at(node_depth, node_slope, node_start, a)
+            quotient = rng.between(0, b - a)
+            gap = quotient * difference // 256 + rng.below(max(1, difference // 256))
+            span_a = node_a + (gap if rng.below(2) else -gap)
+            depth = span_a - ((span_slope * (a - span_start) + 128) >> 8)
+            if not 0 <= depth <= 65535 or depth_at(depth, span_slope, span_start, a) != span_a:
+                continue
+            node = Node(0, node_start, node_end, node_depth, node_slope, 0)
+            span = Span(0, line, span_start, span_end, depth, span_slope)
+            if step_pieces(node, span, shift - 1, True)[1] != "crossed":
+                continue
+            items.append((stream.tag(), line, node_start, node_end, node_depth, node_slope))
+            items.append((stream.tag(), line, span_start, span_end, depth, span_slope))
+            break
+    return items
+
+
+def fragile_slope(rng, offset):
+    """A slope whose product with offset rounds within offset units of the next step, or None."""
+    upward = rng.below(2) == 0
+    for _ in range(4000):
+        slope = rng.between(-8000, 8000)
+        remainder = (slope * offset + 128) % 256
+        if (remainder >= 256 - offset) if upward else (remainder < offset):
+            return slope
+    return None
+
+
+def fragile_crossings(rng, stream, line):
+    items = []
+    for shift in (0, 16):
+        for _ in range(50):
+            offset = rng.between(1, 12)
+            first = shift + rng.between(0, 15 - offset - 3)
+            second = first + offset
+            first_end = rng.between(second + 3, shift + 15)
+            second_end = rng.between(second + 3, shift + 15)
+            early_slope = fragile_slope(rng, offset)
+            if early_slope is None:
+                continue
+            late_slope = early_slope + rng.between(1, 256) * (1 if rng.below(2) else -1)
+            early_depth = rng.between(20000, 40000)
+            late_depth = depth_at(early_depth, early_slope, first, second) + rng.between(-2, 2)
+            if rng.below(2):
+                node = Node(0, first, first_end, early_depth, early_slope, 0)
+                span = Span(0, line, second, second_end, late_depth, late_slope)
+            else:
+                node = Node(0, second, second_end, late_depth, late_slope, 0)
+                span = Span(0, line, first, first_end, early_depth, early_slope)
+            if step_pieces(node, span, shift - 1, True)[1] != "crossed":
+                continue
+            items.append((stream.tag(), line, node.x_start, node.x_end, node.depth, node.slope))
+            items.append((stream.tag(), line, span.x_start, span.x_end, span.depth, span.slope))
+            break
+    return items
 
 
 def sliver_line(stream, line, nodes, depth):
@@ -487,6 +703,35 @@ def case_edge():
             stream.span(tag(), line, x_start, x_end, depth, slope)
     stream.eot()
 
+    # Each clamp to 0 and to 65535 on four scanlines, one in each lane. The
+    # other depth is within one unit of the clamped one, so a clamp that is
+    # off by one unit changes a run. The first tile clamps the depths that a
+    # step compares, the second the start depths of new pieces, which a later
+    # span then compares.
+    compared = [
+        [(0, 31, 100, -32768), (5, 31, 0, 0)],
+        [(0, 31, 65400, 32767), (5, 31, 65534, 0)],
+        [(0, 4, 0, 0), (5, 31, 1, 0), (0, 31, 100, -32768), (5, 31, 0, 0)],
+        [(5, 31, 65535, 0), (0, 31, 65400, 32767)],
+        [(0, 31, 1, 0), (0, 31, 10, -32768)],
+        [(0, 31, 10, -32768), (0, 31, 0, 0)],
+        [(0, 31, 65535, 0), (0, 31, 65530, 32767)],
+        [(0, 31, 65530, 32767), (0, 31, 65534, 0)],
+    ]
+    stored = [
+        [(0, 31, 200, -32768), (0, 1, 0, 0), (2, 31, 0, 0)],
+        [(0, 31, 65300, 32767), (0, 1, 0, 0), (2, 31, 65534, 0)],
+        [(0, 1, 0, 0), (20, 31, 0, 0), (0, 31, 200, -32768), (2, 19, 0, 0)],
+        [(0, 1, 0, 0), (20, 31, 0, 0), (0, 31, 65300, 32767), (2, 19, 65534, 0)],
+        [(0, 31, 300, -32768), (0, 31, 44, 0), (3, 31, 0, 0)],
+        [(0, 31, 65300, 32767), (0, 31, 65200, 32767), (31, 31, 65534, 0)],
+    ]
+    for patterns in (compared, stored):
+        for line in range(LINES):
+            for x_start, x_end, depth, slope in patterns[(line // 4) % len(patterns)]:
+                stream.span(tag(), line, x_start, x_end, depth, slope)
+        stream.eot()
+
     # only malformed spans
     for line in range(0, LINES, 5):
         stream.span(tag(), line, 20, 10, 500, 0)
@@ -514,6 +759,7 @@ CASE_BUILDERS = {
     "full_pool": case_full_pool,
     "edge": case_edge,
     "small": case_small,
+    "forwarding": case_forwarding,
 }
 
 

@@ -62,7 +62,6 @@ module hsr_tb;
   logic [7:0] scan_out;
 
   assign scan_en = 1'b0;
-  assign test_mode = 1'b0;
   assign scan_in = 8'h00;
 
   manatee_hsr dut (
@@ -176,8 +175,11 @@ module hsr_tb;
     if (checks_armed) begin
       if (!rst_n && span_ready)
         bench_fail("span_ready is high while rst_n is asserted");
-      if (samples_since_release == 1 && span_ready)
-        bench_fail("span_ready is high in the first cycle after rst_n is released");
+      // the release passes two synchronizer stages, unless bypassed, and two
+      // spine registers before the lanes leave reset
+      if (samples_since_release > 0 && samples_since_release <= (test_mode ? 2 : 4) && span_ready)
+        bench_fail($sformatf("span_ready is high in cycle %0d after rst_n is released, before the lanes can be out of reset",
+                             samples_since_release));
 
       if (rst_n && run_valid && run_ready && run_data[28])
         ends_out++;
@@ -246,11 +248,6 @@ module hsr_tb;
   endtask
 
   task automatic start_up();
-    rst_n = 1'b1;
-    presetn = 1'b1;
-    #1ns;
-    rst_n = 1'b0;
-    presetn = 1'b0;
     clk_cycles(4);
     checks_armed = 1'b1;
     apb_checks_armed = 1'b1;
@@ -333,6 +330,8 @@ module hsr_tb;
       if (busy_steps > busy || busy_steps > steps)
         bench_fail($sformatf("%s lane %0d: BUSY_STEPS %0d exceeds BUSY %0d or STEPS %0d", where, lane, busy_steps, busy,
                              steps));
+      if (busy > cycle)
+        bench_fail($sformatf("%s lane %0d: BUSY %0d exceeds the %0d cycles of the run", where, lane, busy, cycle));
       if (busy == 0) begin
         if (need_busy)
           bench_fail($sformatf("%s lane %0d: BUSY is zero, so the throughput can't be measured", where, lane));
@@ -689,12 +688,22 @@ module hsr_tb;
     case_t loaded;
     totals_t tile;
     logic [31:0] data;
+    logic [31:0] control;
     bit error;
     int unsigned base;
 
-    // random start with both resets inactive
-    rst_n = 1'b1;
-    presetn = 1'b1;
+    // both resets at their minimum length from the power-up state, then
+    // random traffic with both inactive
+    fork
+      begin
+        clk_cycles(CORE_RESET_CYCLES);
+        rst_n = 1'b1;
+      end
+      begin
+        pclk_cycles(APB_RESET_CYCLES);
+        presetn = 1'b1;
+      end
+    join
     u_runs.ready_mode = READY_RANDOM;
     u_spans.chaos = 1'b1;
     clk_cycles(60);
@@ -802,6 +811,48 @@ module hsr_tb;
     wait_traffic("small");
     check_totals(loaded.totals, "after the last core reset");
     u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL");
+    wait_status(32'h0, "after the last core reset");
+
+    // the core holds a CTRL word other than its reset value when the reset
+    // starts, and the tile offered right after it opens before the resent
+    // word arrives. The tile must count under the CTRL reset value, and the
+    // resent word applies only when the tile closes.
+    for (int variant = 0; variant < 2; variant++) begin
+      control = variant == 0 ? 32'h0 : 32'h2;
+      write_ctrl(control);
+      @(posedge clk);
+      #1ns;
+      start_core_reset();
+      clk_cycles(1);
+      u_runs.restart($sformatf("made tile after a reset with CTRL %08h", control));
+      push_made_tile(24, 3, 2, tile, 1'b0);
+      tile.tiles = 0;
+      clk_cycles(CORE_RESET_CYCLES - 2);
+      @(posedge clk);
+      #1ns;
+      rst_n = 1'b1;
+      while (!u_spans.idle())
+        @(posedge clk);
+      check_totals(tile, "with the first tile after the reset still open");
+      close_made_tile();
+      wait_traffic("made tile after a reset");
+      check_totals(control[1] ? zero_totals() : tile, "once the resent CTRL word applied");
+      u_apb.read_check(ADDRESS_CTRL, control, "CTRL");
+    end
+
+    // a reset closes the open tile, so the resent word applies at once
+    write_ctrl(32'h0);
+    u_runs.restart("made tile cut by a core reset");
+    push_made_tile(12, 2, 0, tile, 1'b0);
+    while (!u_spans.idle())
+      @(posedge clk);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_status(32'h0, "after a core reset in an open tile");
+    u_runs.restart("made tile after the resent CTRL word");
+    push_made_tile(12, 2, 1, tile);
+    wait_traffic("made tile after the resent CTRL word");
+    check_totals(zero_totals(), "with the resent COUNT_EN clear");
+    write_ctrl(CTRL_RESET);
     wait_status(32'h0, "at the end");
   endtask
 
@@ -823,6 +874,10 @@ module hsr_tb;
     load_case("small", 1'b0, loaded);
     wait_traffic("small");
     check_totals(zero_totals(), "with COUNT_CLEAR");
+    for (int lane = 0; lane < 4; lane++) begin
+      u_apb.read_check(busy_address(lane), 32'h0, "BUSY with COUNT_CLEAR");
+      u_apb.read_check(busy_steps_address(lane), 32'h0, "BUSY_STEPS with COUNT_CLEAR");
+    end
 
     // reset in mid-traffic
     base = u_spans.accepted;
@@ -856,6 +911,56 @@ module hsr_tb;
     wait_traffic("small after the APB reset");
     summed = add_totals(counted, loaded.totals);
     check_totals(summed, "one case after the APB reset");
+
+    // capture-style operation, test_mode raised inside both resets
+    @(posedge clk);
+    #1ns;
+    start_core_reset();
+    presetn = 1'b0;
+    test_mode = 1'b1;
+    fork
+      begin
+        clk_cycles(CORE_RESET_CYCLES);
+        rst_n = 1'b1;
+      end
+      begin
+        pclk_cycles(APB_RESET_CYCLES);
+        presetn = 1'b1;
+        bypassed_access(ADDRESS_CTRL, CTRL_RESET, "CTRL after both resets in test mode");
+      end
+    join
+    wait_status(32'h0, "after both resets in test mode");
+    u_runs.restart("small in test mode");
+    load_case("small", 1'b0, loaded);
+    wait_traffic("small in test mode");
+    check_totals(loaded.totals, "in test mode");
+
+    // each reset alone, the core one in mid-traffic
+    apb_reset_pulse();
+    bypassed_access(ADDRESS_ID, ID_VALUE, "ID after the APB reset in test mode");
+    wait_status(32'h0, "after the APB reset in test mode");
+    base = u_spans.accepted;
+    u_runs.restart("small cut by a core reset in test mode");
+    load_case("small", 1'b0, loaded);
+    wait_accepted(base + loaded.beats / 2);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    u_runs.restart("small after the core reset in test mode");
+    load_case("small", 1'b0, loaded);
+    wait_traffic("small after the core reset in test mode");
+    check_totals(loaded.totals, "after the core reset in test mode");
+    u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL in test mode");
+  endtask
+
+  // with the synchronizers bypassed, an access in the first cycle after
+  // presetn rises completes without a wait
+  task automatic bypassed_access(logic [11:0] address, logic [31:0] value, string name);
+    logic [31:0] data;
+    bit error;
+    u_apb.access(1'b0, address, 32'h0, data, error, 1'b1);
+    if (error || data !== value)
+      bench_fail($sformatf("%s: expected %08h, got %08h, pslverr %0d", name, value, data, error));
+    if (u_apb.last_waits != 0)
+      bench_fail($sformatf("%s: the access waited %0d cycles", name, u_apb.last_waits));
   endtask
 
   // each reset at its minimum length, stepped across both transfers
@@ -983,11 +1088,6 @@ module hsr_tb;
                  12'hFFC};
 
     // reset values, with the core still in reset
-    rst_n = 1'b1;
-    presetn = 1'b1;
-    #1ns;
-    rst_n = 1'b0;
-    presetn = 1'b0;
     clk_cycles(4);
     checks_armed = 1'b1;
     apb_checks_armed = 1'b1;
@@ -1073,6 +1173,8 @@ module hsr_tb;
     push_made_tile(20, 3, 2, tile);
     wait_traffic("made tile");
     check_totals(zero_totals(), "with COUNT_CLEAR after traffic");
+    for (int i = 3; i < 18; i++)
+      u_apb.read_check(mapped[i], 32'h0, "a counter with COUNT_CLEAR");
 
     write_ctrl(CTRL_RESET);
     u_runs.restart("made tile after COUNT_CLEAR");
@@ -1115,10 +1217,20 @@ module hsr_tb;
     end
   endtask
 
+  // both resets fall a fraction of a nanosecond after time zero, with the
+  // synchronizers bypassed for that moment. A synchronizer whose output
+  // starts low would otherwise hide the falling edge from the asynchronous
+  // resets behind it, and they would act only at the first clock edge.
   initial begin
     $timeformat(-9, 3, " ns", 12);
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #0.1ns;
     rst_n = 1'b0;
     presetn = 1'b0;
+    #0.1ns;
+    test_mode = 1'b0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -1134,6 +1246,7 @@ module hsr_tb;
       "workload": test_workload();
       "five_lines": test_five_lines();
       "write_heavy": test_write_heavy();
+      "forwarding": test_plain_case("forwarding", READY_MOSTLY, 1'b0);
       "clip_directed": test_plain_case("clip_directed", READY_RANDOM, 1'b0);
       "freelist": test_freelist();
       "full_pool": test_plain_case("full_pool", READY_STRETCHES, 1'b0);
