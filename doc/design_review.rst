@@ -242,7 +242,8 @@ The plan was changed for S1 to S6, so it was reviewed again in the same way.
      - serious
      - Resolve reads go first, and the lane leaves port 0 free one cycle in
        four for the node port.
-     - ``write_heavy``, ``freelist``
+     - ``write_heavy``, ``freelist``. These pass with and without the rule;
+       no run yet measures the node port's waiting time.
    * - T6
      - Holding ``span_ready`` low on the end-of-tile beat itself needed a
        path from ``span_data`` to ``span_ready``.
@@ -267,7 +268,9 @@ The plan was changed for S1 to S6, so it was reviewed again in the same way.
      - minor
      - While a refused step waits, no other step that needs a write or an
        allocation is accepted.
-     - ``write_heavy``
+     - Still open: the walker accepts a step on free resources alone and has
+       no priority for a refused step. No run shows starvation, and none is
+       built to show it.
    * - T10
      - The core's control value after a core reset, before the resent word
        arrives, was not stated.

@@ -146,15 +146,20 @@ case               tiles  beats  runs   cycles  rate        traffic
                                                             bursts of up to three spans
 ``write_heavy``    2      1021   1404   2053    0x00004CA1  head splits and right-to-left
                                                             slivers, each nearer
-``clip_directed``  4      449    542    757     0x00005D31  review cases, then 180
-                                                            crossings over a slope sweep
+``clip_directed``  15     1996   2921   3245    0x00006801  review cases, 180 crossings
+                                                            over a slope sweep, four-piece
+                                                            steps, random crossings
 ``freelist``       9      2057   3877   7042    0x0000248B  three full tiles, then tiny,
                                                             empty and medium ones with
                                                             varied idle gaps
 ``full_pool``      3      1393   2083   2821    0x000038DE  two tiles of 32 one-pixel
                                                             nodes a list, then one light
-``edge``           7      122    74     201     0x000036DB  malformed, empty, one-span,
-                                                            full-width, ties, extremes
+``edge``           9      300    208    436     0x00004B8F  malformed, empty, one-span,
+                                                            full-width, ties, extremes,
+                                                            depths clamped at both ends
+``forwarding``     10     3330   3932   4386    0x00005809  crossings of fresh crossing
+                                                            pieces, head crossings that
+                                                            fill the write queue
 ``small``          3      198    220    633     0x0000305D  light traffic with idle gaps
 =================  =====  =====  =====  ======  ==========  ==============================
 
