@@ -35,7 +35,23 @@ SETTINGS_global_place := place scan
 SETTINGS_repair := place
 SETTINGS_detail_place := place
 
+# the lane goes on from placement to a routed, filled database and its GDS
+LANE_STAGES := cts global_route detail_route
+STAGE_cts := 9_cts
+STAGE_global_route := 10_global_route
+STAGE_detail_route := 11_detail_route
+INPUT_cts := 8_detail_place.odb
+INPUT_global_route := 9_cts.odb
+INPUT_detail_route := 10_global_route.odb
+SETTINGS_cts := place cts
+SETTINGS_global_route := place route
+SETTINGS_detail_route := place route
+SCRIPTS_cts := flow/summary.tcl
+SCRIPTS_global_route := flow/summary.tcl
+SCRIPTS_detail_route := flow/summary.tcl
+
 .PHONY: all lane top views ci ci-model ci-function ci-lane ci-early clean FORCE
+.PHONY: hsr_lane-final hsr_lane-gds hsr_lane-route-image redo-hsr_lane-final
 all: lane top
 lane: hsr_lane-report views
 top: manatee_hsr-report
@@ -94,7 +110,7 @@ $(1)-report: build/$(1)/reports/place_timing.rpt build/$(1)/reports/place.png
 endef
 
 define stage_rules
-build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(INPUT_$(2)) flow/$(2).tcl $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
+build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(INPUT_$(2)) flow/$(2).tcl $$(SCRIPTS_$(2)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
 	$$(call run_openroad,$(1),$(2),build/$(1)/$(INPUT_$(2)),$$@)
 
 $(1)-$(2): build/$(1)/$(STAGE_$(2)).odb
@@ -106,6 +122,24 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach stage,$(LANE_STAGES),$(eval $(call stage_rules,hsr_lane,$(stage))))
+
+# fill, supplies and the stream in one session
+LANE_FINAL := build/hsr_lane/12_final.odb build/hsr_lane/hsr_lane.gds
+$(LANE_FINAL) &: $(call hashed,build/hsr_lane/11_detail_route.odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/hsr_lane/route.tcl $(INPUTS_hsr_lane))
+	$(call run_openroad,hsr_lane,final,build/hsr_lane/11_detail_route.odb,build/hsr_lane/12_final.odb,GDS=build/hsr_lane/hsr_lane.gds)
+
+hsr_lane-final hsr_lane-gds: $(LANE_FINAL)
+
+redo-hsr_lane-final:
+	rm -f $(LANE_FINAL)
+	$(MAKE) hsr_lane-final
+
+build/hsr_lane/reports/route.png: $(call hashed,build/hsr_lane/11_detail_route.odb flow/image.tcl)
+	INPUT=build/hsr_lane/11_detail_route.odb OUTPUT=$@ WIDTH=2400 xvfb-run -a \
+	  $(OPENROAD) -gui -no_init -no_splash -no_settings -log build/hsr_lane/logs/route_image.log flow/image.tcl
+
+hsr_lane-route-image: build/hsr_lane/reports/route.png
 
 # lane views for the top, one session a corner
 build/hsr_lane/hsr_lane_%.lib: $(call hashed,build/hsr_lane/8_detail_place.odb flow/abstract.tcl $(INPUTS_hsr_lane))

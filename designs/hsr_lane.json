@@ -55,14 +55,15 @@
       "+test=workload",
       "+test=five_lines",
       "+test=write_heavy",
-      "+test=clip_directed",
-      "+test=freelist",
-      "+test=full_pool",
-      "+test=edge",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=reset_cdc",
-      "+test=apb_regs"
+      "+test=forwarding +seed=10",
+      "+test=clip_directed +seed=2",
+      "+test=freelist +seed=3",
+      "+test=full_pool +seed=4",
+      "+test=edge +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=reset_cdc +seed=8",
+      "+test=apb_regs +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

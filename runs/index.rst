@@ -18,3 +18,16 @@ p2     manatee_hsr  placement    +1.026     0          +0.475      +0.155       
 p3     hsr_lane     placement    +1.022     0          +0.581      -0.095       0         n/a  197,584       runs/placement.rst
 p3     manatee_hsr  placement    +0.842     0          +0.113      +0.161       216       n/a  3,960,570     runs/placement.rst
 =====  ===========  ===========  =========  =========  ==========  ===========  ========  ===  ============  ==========================
+
+Routing of the lane (run r1, record runs/lane_route.rst). Timing at global
+route is with its parasitics, and the routed figures are the router's own.
+
+=====  ===========  ============  =========  =========  ===========  ========  ===  ==================
+run    level        stage         WNS (ns)   TNS (ns)   hold WNS     overflow  DRC  hold buffers
+=====  ===========  ============  =========  =========  ===========  ========  ===  ==================
+r1     hsr_lane     clock tree    +0.460     0          +0.084       n/a       n/a  409, 1.89% of area
+r1     hsr_lane     global route  +0.184     0          +0.100       0         n/a  502, 2.29%
+r1     hsr_lane     detail route  not timed  not timed  not timed    n/a       0    502, 2.29%
+r2     hsr_lane     clock tree    +0.656     0          +0.082       n/a       n/a  569, 2.61%
+r2     hsr_lane     global route  -0.019     -0.019     +0.100       0         n/a  606, 2.75%
+=====  ===========  ============  =========  =========  ===========  ========  ===  ==================

@@ -1,0 +1,106 @@
+source flow/load.tcl
+source flow/settings/$level/place.tcl
+source flow/settings/$level/cts.tcl
+source flow/summary.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# tree from the centre clock pin
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+set ::clock_tree_built 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+write_summary cts_tree clock_latency [latency_spread]
+
+# clock gate that a register's clock passes, or root
+proc clock_gate_of {clock_pin} {
+  set net [$clock_pin getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[[$driver getMaster] getName] in $::clock_gates} {
+      return [$driver getName]
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# mean slow-corner latency of the registers behind each clock gate
+proc branch_latencies {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set branches {}
+  dict for {pin corners} $pins {
+    set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      dict lappend branches [clock_gate_of $clock_pin] [dict get $corners slow]
+    }
+  }
+  return [dict map {gate times} $branches {
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+  }]
+}
+
+# The tree builder leaves gated branches up to 0.75 ns apart at the slow
+# corner, and port registers must stand within 0.3 ns of the mean arrival.
+# Each early branch therefore gets buffers after its gate, one a pass.
+set inserted 0
+for {set pass 0} {$pass < $balance_passes} {incr pass} {
+  set branches [branch_latencies]
+  set latest [tcl::mathfunc::max {*}[dict values $branches]]
+  set early {}
+  dict for {gate latency} $branches {
+    if {$gate ne "root" && $latency < $latest - $balance_window * 1e-9} {
+      lappend early $gate
+    }
+  }
+  if {![llength $early]} {
+    break
+  }
+  foreach gate $early {
+    set inst [$block findInst $gate]
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $balance_buffer -net [get_nets [$net getName]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+    incr inserted
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $inserted balance buffers after clock gates"
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets count from the registers' mean arrival once the tree stands
+read_sdc constraints/$level.sdc
+tee -file $build/reports/cts_skew.rpt -quiet {report_clock_skew -setup -digits 3}
+tee -file $build/reports/cts_skew.rpt -append -quiet {report_clock_skew -hold -digits 3}
+write_summary cts_balanced clock_latency [latency_spread] balance_buffers $inserted
+
+# setup, then hold at both corners
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+
+# supplies of the cells added above
+global_connect
+check_placement -verbose -report_file $build/reports/cts_placement.rpt
+
+estimate_parasitics -placement
+write_summary cts clock_latency [latency_spread]
+write_db $::env(OUTPUT)

@@ -1,0 +1,49 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/settings/$level/place.tcl
+source flow/settings/$level/route.tcl
+source flow/summary.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# overflow stops the flow here, before detailed routing
+set congestion_report $build/reports/global_route_congestion.rpt
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $congestion_report -verbose
+
+# antennas first, repaired to 30% below the limit, so that timing repair
+# sees the diodes
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+estimate_parasitics -global_routing
+write_summary global_route_first wire_length [grt_length]
+
+# repair with route parasitics, then route the moved nets again
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose -report_file $build/reports/global_route_placement.rpt
+set antennas [check_antennas -report_file $build/reports/global_route_antennas.rpt]
+
+
+# supplies of the cells added above
+global_connect
+
+estimate_parasitics -global_routing
+tee -file $build/reports/global_route_wire.rpt -quiet {report_wire_length -summary -global_route}
+tee -file $build/reports/global_route_setup.rpt -quiet {
+  report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3
+}
+tee -file $build/reports/global_route_hold.rpt -quiet {
+  report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3
+}
+write_summary global_route antenna_nets $antennas wire_length [grt_length] \
+  clock_latency [latency_spread]
+write_db $::env(OUTPUT)
