@@ -12,8 +12,9 @@ the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 ![Top level after placement: four lanes along the north edge, SRAM rows A and B below the spine strip](runs/top_place.png)
 
 The design is **not signed off**. Both levels are placed at full size on the
-planned floorplan. Clock trees, routing, GDS and the whole sign-off run are
-not done yet.
+planned floorplan, and the lane has been routed once without a router
+violation. The top's clock tree and routing, the GDS of both levels and the
+whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -35,19 +36,37 @@ in [runs/index.rst](runs/index.rst).
 | hold buffers per level | under 8% of cell area | not run | |
 | static IR drop | 1% lane, 2% top | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| testbench on RTL | pass | 11 of 11 runs pass | |
-| mutants | 26 of 30, 14 of 20 control | top pass; lane 22 of 30 (pending) | |
+| lane routing | no violation, no antenna | 0 and 0 after detailed routing (older clock tree) | r1 |
+| testbench on RTL | pass | 12 of 12 runs pass | |
+| mutants | 26 of 30, 14 of 20 control | top 30 of 30 and 19 of 20; lane 24 of 30 (pending) | |
 
 ## Status
 
 Closed: the specification and its review, the reference model, the RTL of
 both levels, the self-checking testbench, the constraints by mode, and the
-flow through detailed placement at both levels. Open items stand in
-`signoff/pending`: the throughput goal (0.990 against 1.0) and the lane-level
-mutant score. Not yet built: scan chains across the lanes, the clock H-tree
-and trees, routing, GDS, hand-off views other than the lane's placement-based
-abstract, the power feeds at the ends of the met5 straps, and the sign-off
-run in full. The RTL is not frozen.
+flow through detailed placement at both levels, with the lane's clock tree
+and routing stages. Open items stand in `signoff/pending`: the throughput
+goal (0.990 against 1.0) and the lane-level mutant score.
+
+Known weaknesses, found by review or analysis and not yet fixed:
+
+- The walker has no priority for a refused step (review finding T9).
+- `p0_valid` passes about a dozen gates in the node port before a register,
+  and its spine-side delay (5.6 to 6.8 ns by lane) exceeds the 6.0 ns lane
+  budget as placed (doc/plan.rst, Lane port budgets).
+- The lane's met4 VDD strap runs through the centre clock pin, and the lane
+  abstract blocks met1 to met4 over the pin, so the top's clock overflows
+  there in global routing (216 edges).
+- Synthesis merges the per-lane reset and end-of-tile registers, so one flop
+  drives all four lanes.
+- The lane's final stage (fill, supplies, GDS) has not run, and its routed
+  clock tree is older than the current tree script, which misses one
+  clock-gating check by 19 ps at global route.
+
+Not yet built: scan chains across the lanes with lockup latches, the top's
+clock H-tree, routing of the top, the GDS of both levels, hand-off views
+from routed databases, the power feeds at the ends of the met5 straps, IR
+analysis, and the sign-off run in full. The RTL is not frozen.
 
 ## Layout
 
