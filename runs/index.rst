@@ -17,6 +17,8 @@ p2     hsr_lane     placement    +1.006     0          +0.622      -0.093       
 p2     manatee_hsr  placement    +1.026     0          +0.475      +0.155       206       n/a  3,899,801     runs/placement.rst
 p3     hsr_lane     placement    +1.022     0          +0.581      -0.095       0         n/a  197,584       runs/placement.rst
 p3     manatee_hsr  placement    +0.842     0          +0.113      +0.161       216       n/a  3,960,570     runs/placement.rst
+p4     hsr_lane     placement    +1.200     0          -0.422      -0.091       0         n/a  200,091       runs/placement.rst
+p4     manatee_hsr  placement    +0.831     0          +0.238      +0.164       213       n/a  3,960,830     runs/placement.rst
 =====  ===========  ===========  =========  =========  ==========  ===========  ========  ===  ============  ==========================
 
 Routing of the lane (run r1, record runs/lane_route.rst). Timing at global

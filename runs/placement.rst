@@ -47,5 +47,15 @@ passes at both levels. Timing moved little (lane +1.022 ns, top +0.842 ns
 placed). The top's trial global route still overflows on ``clk`` (216
 edges).
 
+p4: port 0 order in the lane
+----------------------------
+
+The lane was changed to leave port 0 free one cycle in four and to send
+resolve reads first. Synthesis then gave 24,666 cells (50.3% starting
+utilization). Setup after placement improved to +1.200 ns, but with trial
+global-route parasitics the lane misses by 0.422 ns (TNS -2.684 ns), against
++0.581 ns in p3. The paths have not been read yet; the miss is within the
+5% of the period allowed at this stage. The top placed with +0.831 ns.
+
 Not checked in these runs: hold with a clock tree, routing, DRC, antennas
 and every sign-off check that needs a routed layout.

@@ -18,19 +18,19 @@ whole sign-off run are not done yet.
 
 ## Targets and results
 
-The figures come from the RTL and flow at commit `e1711da`; each names its run
+The figures come from the RTL and flow at commit `98017ea`; each names its run
 in [runs/index.rst](runs/index.rst).
 
 | target | specified | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane WNS +1.022 ns, top +0.842 ns after placement; +0.581 and +0.113 ns with trial global-route parasitics | p3 |
+| core clock, slow corner, 5% OCV, 0.4 ns uncertainty | 13.333 ns | lane WNS +1.200 ns, top +0.831 ns after placement; -0.422 and +0.238 ns with trial global-route parasitics | p4 |
 | walk steps per lane per busy cycle | 1.0 | 0.990 (lowest lane, workload run) | q1 |
-| lane starting utilization | 50% | 49.8% (750 x 480 um) | p3 |
-| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,112 | q1 |
-| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,986 | p3 |
+| lane starting utilization | 50% | 50.3% (750 x 480 um) | p4 |
+| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,666 | p4 |
+| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,986 | p4 |
 | block outline | near 1.6:1 | 3,190 x 2,000 um, 1.6:1 | p3 |
-| top-level global route overflow | 0 | 216, all on `clk` at the lanes' centre pins (no clock tree yet) | p3 |
-| lane global route overflow | 0 | 0 | p3 |
+| top-level global route overflow | 0 | 213, on `clk` at the lanes' centre pins (no clock tree yet) | p4 |
+| lane global route overflow | 0 | 0 | p4 |
 | setup and hold at ss and ff with extracted parasitics | met | not run (no routed layout) | |
 | skew, insertion, tap spread | 0.8 ns, 6.0 ns, 150 ps | not run (no clock tree) | |
 | hold buffers per level | under 8% of cell area | not run | |
