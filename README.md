@@ -56,7 +56,7 @@ Known weaknesses, found by review or analysis and not yet fixed:
   budget as placed (doc/plan.rst, Lane port budgets).
 - The lane's met4 VDD strap runs through the centre clock pin, and the lane
   abstract blocks met1 to met4 over the pin, so the top's clock overflows
-  there in global routing (216 edges).
+  there in global routing (213 edges).
 - Synthesis merges the per-lane reset and end-of-tile registers, so one flop
   drives all four lanes.
 - The lane's final stage (fill, supplies, GDS) has not run, and its routed
