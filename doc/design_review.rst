@@ -268,9 +268,10 @@ The plan was changed for S1 to S6, so it was reviewed again in the same way.
      - minor
      - While a refused step waits, no other step that needs a write or an
        allocation is accepted.
-     - Still open: the walker accepts a step on free resources alone and has
-       no priority for a refused step. No run shows starvation, and none is
-       built to show it.
+     - The walker holds the first refused step's line, and until that step
+       is accepted it refuses every other step and install that writes or
+       allocates. ``workload``, ``write_heavy`` (write-heavy rate 0.442 to
+       0.424 steps a cycle)
    * - T10
      - The core's control value after a core reset, before the resent word
        arrives, was not stated.
