@@ -10,6 +10,8 @@ JSON_manatee_hsr := design.json
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LIB := build/kit/$(SRAM)_TT_1p8V_25C.lib
+SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LEF := build/kit/$(SRAM).lef
 LANE_VIEWS := build/hsr_lane/hsr_lane.lef $(foreach corner,slow typical fast,build/hsr_lane/hsr_lane_$(corner).lib)
 
 STAGES := floorplan pdn tap scan global_place repair detail_place
@@ -35,8 +37,8 @@ SETTINGS_global_place := place scan
 SETTINGS_repair := place
 SETTINGS_detail_place := place
 
-# the lane goes on from placement to a routed, filled database and its GDS
-LANE_STAGES := cts global_route detail_route
+# both levels go on from placement to a routed, filled database and its GDS
+ROUTE_STAGES := cts global_route detail_route
 STAGE_cts := 9_cts
 STAGE_global_route := 10_global_route
 STAGE_detail_route := 11_detail_route
@@ -46,25 +48,26 @@ INPUT_detail_route := 10_global_route.odb
 SETTINGS_cts := place cts
 SETTINGS_global_route := place route
 SETTINGS_detail_route := place route
+SCRIPTS_global_place := flow/scan_stitch.tcl
 SCRIPTS_cts := flow/summary.tcl
+SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl
 SCRIPTS_detail_route := flow/summary.tcl
 
-.PHONY: all lane top views ci ci-model ci-function ci-lane ci-early clean FORCE
-.PHONY: hsr_lane-final hsr_lane-gds hsr_lane-route-image redo-hsr_lane-final
+.PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top
-lane: hsr_lane-report views
-top: manatee_hsr-report
+lane: hsr_lane-final views
+top: manatee_hsr-final
 views: $(LANE_VIEWS)
 ci: ci-model ci-function ci-lane ci-early
 
 # continuous integration, aimed at 20 minutes
 ci-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_netlist_checks.py tests/test_own_checks.py
 
 ci-function:
-	signoff run signoff/manatee_hsr.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/manatee_hsr
-	signoff run signoff/hsr_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/hsr_lane
+	signoff run signoff/manatee_hsr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/manatee_hsr
+	signoff run signoff/hsr_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/hsr_lane
 
 ci-lane: check-hsr_lane
 
@@ -83,15 +86,21 @@ $(SRAM_LIB): $(call hashed,$(SRAM_KIT_LIB))
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $(SRAM_KIT_LIB) > $@
 
+# sram abstract with a gate area on each input, which the kit's LEF leaves
+# out, so that antenna repair sees the nets into the macros
+$(SRAM_LEF): $(call hashed,$(SRAM_KIT_LEF))
+	@mkdir -p $(@D)
+	awk '{ print } /^ *DIRECTION INPUT *;/ { print "    ANTENNAGATEAREA 0.06 ;" }' $(SRAM_KIT_LEF) > $@
+
 OPENROAD_COMMON := flow/load.tcl flow/settings/kit.tcl $(SRAM_LIB)
 run_openroad = mkdir -p build/$(1)/logs && \
   LEVEL=$(1) THREADS=$(THREADS) INPUT=$(3) OUTPUT=$(4) $(5) \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
-  -log build/$(1)/logs/$(2).log flow/$(2).tcl
+  -log build/$(1)/logs/$(or $(6),$(2)).log flow/$(2).tcl
 
 define level_rules
 SOURCES_$(1) := $$(shell python3 flow/sources.py $$(JSON_$(1)) files)
-INPUTS_$(1) := $$(OPENROAD_COMMON) flow/supplies.tcl flow/settings/$(1)/views.tcl constraints/$(1).sdc $$(if $$(filter manatee_hsr,$(1)),$$(LANE_VIEWS))
+INPUTS_$(1) := $$(OPENROAD_COMMON) flow/supplies.tcl flow/settings/$(1)/views.tcl constraints/$(1).sdc $$(if $$(filter manatee_hsr,$(1)),$$(LANE_VIEWS) $$(SRAM_LEF))
 
 build/$(1)/1_synth.v: $$(call hashed,$$(SOURCES_$(1)) $$(JSON_$(1)) flow/synth.tcl flow/sources.py flow/settings/kit.tcl flow/settings/synth.tcl flow/settings/$(1)/synth.tcl) $$(SRAM_LIB)
 	@mkdir -p build/$(1)/logs
@@ -110,7 +119,7 @@ $(1)-report: build/$(1)/reports/place_timing.rpt build/$(1)/reports/place.png
 endef
 
 define stage_rules
-build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(INPUT_$(2)) flow/$(2).tcl $$(SCRIPTS_$(2)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
+build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(INPUT_$(2)) flow/$(2).tcl $$(SCRIPTS_$(2)) $$(SCRIPTS_$(2)_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
 	$$(call run_openroad,$(1),$(2),build/$(1)/$(INPUT_$(2)),$$@)
 
 $(1)-$(2): build/$(1)/$(STAGE_$(2)).odb
@@ -122,30 +131,52 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
-$(foreach stage,$(LANE_STAGES),$(eval $(call stage_rules,hsr_lane,$(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# fill, supplies and the stream in one session
-LANE_FINAL := build/hsr_lane/12_final.odb build/hsr_lane/hsr_lane.gds
-$(LANE_FINAL) &: $(call hashed,build/hsr_lane/11_detail_route.odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/hsr_lane/route.tcl $(INPUTS_hsr_lane))
-	$(call run_openroad,hsr_lane,final,build/hsr_lane/11_detail_route.odb,build/hsr_lane/12_final.odb,GDS=build/hsr_lane/hsr_lane.gds)
+# fill, supplies, stream, netlist and extraction in one session
+CORNERS := slow typical fast
+define final_rules
+FINAL_$(1) := build/$(1)/12_final.odb build/$(1)/$(1).gds build/$(1)/$(1).v $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).spef)
+$$(FINAL_$(1)) &: $$(call hashed,build/$(1)/11_detail_route.odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/$(1)/route.tcl $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
+	$$(call run_openroad,$(1),final,build/$(1)/11_detail_route.odb,build/$(1)/12_final.odb,GDS=build/$(1)/$(1).gds)
 
-hsr_lane-final hsr_lane-gds: $(LANE_FINAL)
+$(1)-final $(1)-gds: $$(FINAL_$(1))
 
-redo-hsr_lane-final:
-	rm -f $(LANE_FINAL)
-	$(MAKE) hsr_lane-final
+redo-$(1)-final:
+	rm -f $$(FINAL_$(1))
+	$$(MAKE) $(1)-final
 
-build/hsr_lane/reports/route.png: $(call hashed,build/hsr_lane/11_detail_route.odb flow/image.tcl)
-	INPUT=build/hsr_lane/11_detail_route.odb OUTPUT=$@ WIDTH=2400 xvfb-run -a \
-	  $(OPENROAD) -gui -no_init -no_splash -no_settings -log build/hsr_lane/logs/route_image.log flow/image.tcl
+build/$(1)/reports/route.png: $$(call hashed,build/$(1)/12_final.odb flow/image.tcl)
+	INPUT=build/$(1)/12_final.odb OUTPUT=$$@ WIDTH=2400 xvfb-run -a \
+	  $$(OPENROAD) -gui -no_init -no_splash -no_settings -log build/$(1)/logs/route_image.log flow/image.tcl
 
-hsr_lane-route-image: build/hsr_lane/reports/route.png
+$(1)-route-image: build/$(1)/reports/route.png
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
-# lane views for the top, one session a corner
-build/hsr_lane/hsr_lane_%.lib: $(call hashed,build/hsr_lane/8_detail_place.odb flow/abstract.tcl $(INPUTS_hsr_lane))
-	$(call run_openroad,hsr_lane,abstract,build/hsr_lane/8_detail_place.odb,$@,VIEW_CORNER=$*)
+# timing views and abstracts from the routed levels, one session a corner;
+# the lane's serve the top, the top's go to chip integration
+define view_rules
+build/$(1)/$(1)_%.lib: $$(call hashed,build/$(1)/12_final.odb build/$(1)/$(1)_%.spef flow/abstract.tcl flow/settings/$(1)/floorplan.tcl $$(INPUTS_$(1)))
+	$$(call run_openroad,$(1),abstract,build/$(1)/12_final.odb,$$@,VIEW_CORNER=$$* SPEF=build/$(1)/$(1)_$$*.spef,abstract_$$*)
 
-build/hsr_lane/hsr_lane.lef: build/hsr_lane/hsr_lane_slow.lib
+build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib
+
+# constraints with the layout's reference pins, one file a mode
+build/$(1)/$(1)_%.sdc: $$(call hashed,build/$(1)/12_final.odb build/$(1)/$(1)_slow.spef flow/handoff_sdc.tcl $$(INPUTS_$(1)))
+	$$(call run_openroad,$(1),handoff_sdc,build/$(1)/12_final.odb,$$@,SIGNOFF_MODE=$$* SPEF=build/$(1)/$(1)_slow.spef,handoff_sdc_$$*)
+
+HANDOFF_$(1) := build/$(1)/$(1).gds build/$(1)/$(1).lef build/$(1)/$(1).v \
+  $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner).spef) \
+  $(foreach mode,func shift,build/$(1)/$(1)_$(mode).sdc)
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# hand-off views of both levels
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_$(level)))
+	rm -rf build/handoff
+	$(foreach level,$(LEVELS),mkdir -p build/handoff/$(level) && cp $(HANDOFF_$(level)) build/handoff/$(level)/ &&) true
+	cd build/handoff && find . -type f | sort > MANIFEST
 
 # floorplan and scan targets of a placed level; the top is judged legalized
 CHECK_hsr_lane := 6_global_place
@@ -153,6 +184,54 @@ CHECK_manatee_hsr := 8_detail_place
 .SECONDEXPANSION:
 check-%: build/%/$$(CHECK_$$*).odb
 	LEVEL=$* DATABASE=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# own checks on the final levels, for what sign-off does not measure
+NETLISTS_manatee_hsr := build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v
+NETLISTS_hsr_lane := build/hsr_lane/hsr_lane.v
+FINAL_VIEWS := $(FINAL_hsr_lane) $(FINAL_manatee_hsr)
+OWN_CHECKS := check-scan check-four-state check-flat-timing check-clocks check-hold-share check-utilization
+.PHONY: own-checks $(OWN_CHECKS) signoff-lane signoff-top
+
+check-scan: $(FINAL_VIEWS)
+	$(foreach level,$(LEVELS),python3 scripts/scan_flush/scan_flush.py $(level) $(NETLISTS_$(level)) --work build/checks/scan_$(level) &&) true
+
+check-four-state: $(FINAL_VIEWS)
+	$(foreach level,$(LEVELS),python3 scripts/four_state/four_state.py $(level) $(NETLISTS_$(level)) --work build/checks/reset_$(level) &&) true
+	$(foreach level,$(LEVELS),python3 scripts/four_state/four_state.py $(level) --rtl --work build/checks/reset_rtl_$(level) &&) true
+
+check-flat-timing: $(FINAL_VIEWS)
+	mkdir -p build/checks
+	$(foreach corner,slow fast,$(foreach mode,func shift,CORNER=$(corner) SIGNOFF_MODE=$(mode) REPORT_DIR=build/checks \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/checks/flat_$(mode)_$(corner).log 2>&1 || status=1;)) \
+	  tail -n 12 build/checks/flat_*.log; exit $${status:-0}
+
+check-clocks: $(FINAL_VIEWS)
+	mkdir -p build/checks
+	$(foreach corner,slow fast,CORNER=$(corner) REPORT_DIR=build/checks \
+	  sta -no_init -no_splash -exit scripts/clock_figures.tcl > build/checks/clocks_$(corner).log 2>&1 || status=1;) \
+	  tail -n 20 build/checks/clocks_*.log; exit $${status:-0}
+
+check-hold-share: $(FINAL_VIEWS)
+	$(OPENROAD) -no_init -no_splash -exit scripts/hold_share.tcl
+
+check-utilization: $(FINAL_VIEWS)
+	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
+
+own-checks:
+	$(MAKE) -k $(OWN_CHECKS)
+
+# sign-off of the lane, then of the top that holds it; SIGNOFF_ARGS=--record
+# renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+signoff-lane: $(FINAL_hsr_lane)
+	signoff run signoff/hsr_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/hsr_lane
+
+signoff-top: $(FINAL_manatee_hsr) signoff-lane
+	signoff run signoff/manatee_hsr.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/manatee_hsr
+
+# every level from the sources to GDS, both sign-off runs and the own checks
+signoff:
+	$(MAKE) -k signoff-lane signoff-top own-checks
 
 clean:
 	rm -rf build/hsr_lane build/manatee_hsr build/kit build/hash

@@ -43,7 +43,11 @@ if {$mode eq "shift"} {
 }
 
 # boundary
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# Timing views are written without driving cells, because
+# write_timing_model would count the driver into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -5,10 +5,24 @@ source flow/summary.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# tree from the centre clock pin
+# The top's lanes leave the clock while the tree builder works on the
+# spine, and join the scripted H-tree after it.
+if {[info exists htree]} {
+  foreach node $htree {
+    set lane [lindex $node 4]
+    if {$lane ne ""} {
+      [[$block findInst $lane] findITerm clk] disconnect
+    }
+  }
+}
+
+# tree from the lane's centre clock pin, or the top's spine tree from clk
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+if {[info exists htree]} {
+  source flow/htree.tcl
+}
 set ::clock_tree_built 1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -84,6 +98,12 @@ for {set pass 0} {$pass < $balance_passes} {incr pass} {
 puts "cts: $inserted balance buffers after clock gates"
 detailed_placement
 estimate_parasitics -placement
+
+# The spine's registers are delayed to the lanes' registers, which the
+# lane clock pins reach through the H-tree and the lane's own tree.
+if {[info exists htree]} {
+  source flow/spine_balance.tcl
+}
 
 # port budgets count from the registers' mean arrival once the tree stands
 read_sdc constraints/$level.sdc

@@ -24,20 +24,31 @@ write_db $::env(OUTPUT)
 set def [file rootname $::env(OUTPUT)].def
 write_def $def
 
-# stream with the cells' own layout
-set cell_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+# netlist without fill, taps and decap
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
+  $build/$level.v
+
+# stream with the cells' and macros' own layout
+if {![info exists macro_gds]} {
+  set macro_gds {}
+}
+set cell_gds [concat $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $macro_gds]
 exec klayout -zz -r flow/stream.py \
   -rd tech_file=$platform_dir/sky130hd.lyt \
-  -rd lef_files=[join [concat $tech_lef $cell_lefs]] \
-  -rd def_file=$def -rd cell_gds=$cell_gds \
+  -rd lef_files=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
+  -rd def_file=$def -rd cell_gds=[join $cell_gds] \
   -rd top_name=$level -rd gds_file=$::env(GDS) >@ stdout 2>@ stderr
 
-# figures with extracted parasitics
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $::env(OUTPUT)].spef
-write_spef $spef
-read_spef $spef
+# parasitics at each corner: maximum, nominal and minimum wiring
+set rules_root $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {slow max typical nom fast min} {
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file $rules_root/rules.openrcx.sky130A.$rules.calibre
+  write_spef $build/${level}_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/${level}_$corner.spef
+}
 tee -file $build/reports/final_setup.rpt -quiet {
   report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3

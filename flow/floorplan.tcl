@@ -72,17 +72,29 @@ foreach group $pin_groups {
 
 # clock pin inside the outline
 if {[llength $centre_clock_pin]} {
-  lassign $centre_clock_pin pin_name layer_name x y
+  lassign $centre_clock_pin pin_name layer_name x y size keepout
   set layer [$tech findLayer $layer_name]
-  set half [expr {[$layer getWidth] / 2}]
-  set length [expr {2 * [$layer getWidth]}]
+  set half [expr {round($size * 500)}]
   set centre_x [expr {round([on_track $layer_name x $x] * 1000)}]
   set centre_y [expr {round($y * 1000)}]
   set bterm [$block findBTerm $pin_name]
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer [expr {$centre_x - $half}] [expr {$centre_y - $length}] \
-    [expr {$centre_x + $half}] [expr {$centre_y + $length}]
+  odb::dbBox_create $bpin $layer [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
+    [expr {$centre_x + $half}] [expr {$centre_y + $half}]
   $bpin setPlacementStatus FIRM
+
+  # The top lands a via from above on this pin, so a frame of routing
+  # blockage keeps the lane's own wires on the pin's layer away from it.
+  set inner [expr {$half + round(0.3 * 1000)}]
+  set outer [expr {$half + round($keepout * 1000)}]
+  foreach {x1 y1 x2 y2} [list \
+    -$outer -$outer $outer -$inner \
+    -$outer $inner $outer $outer \
+    -$outer -$inner -$inner $inner \
+    $inner -$inner $outer $inner] {
+    odb::dbObstruction_create $block $layer [expr {$centre_x + $x1}] [expr {$centre_y + $y1}] \
+      [expr {$centre_x + $x2}] [expr {$centre_y + $y2}]
+  }
 }
 
 # lanes by instance name, one column each

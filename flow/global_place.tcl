@@ -14,12 +14,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -density $place_density {*}$place_args
 
 # scan chains stitched by location on the existing test ports
-set_dft_config -max_chains $scan_chains -clock_mixing no_mix \
-  -scan_enable_name_pattern scan_en \
-  -scan_in_name_pattern {scan_in[{}]} \
-  -scan_out_name_pattern {scan_out[{}]}
-tee -file $build/reports/scan_chains.txt -quiet {report_dft_plan}
-execute_dft_plan
+source flow/scan_stitch.tcl
 
 # supplies of the cells added above
 global_connect

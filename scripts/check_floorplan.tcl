@@ -190,7 +190,8 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
-  if {[regexp {__(df|edf|dl)[a-z]*_[0-9]+$} [$master getName]] && ![regexp {clkp} [$master getName]]} {
+  if {[regexp {__(df|edf|dl)[a-z]*_[0-9]+$} [$master getName]] && ![regexp {clkp} [$master getName]]
+      && [$master getName] ne $lockup_cell} {
     lappend plain_flops [$inst getName]
   }
   if {![$inst isPlaced]} {
@@ -235,6 +236,133 @@ if {$in_soft > 0.02 * $logic_cells} {
 puts "flops without scan [llength $plain_flops]"
 if {[llength $plain_flops]} {
   fail "[llength $plain_flops] flops have no scan input, such as [lindex $plain_flops 0]"
+}
+
+# scan chains, traced from each scan input through buffers, lockup
+# latches and lanes to the matching scan output
+source flow/settings/$level/scan.tcl
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [$master getName] eq $::lockup_cell) || ([$master isBlock] && [string match scan_in* $pin])} {
+        lappend found $iterm
+      } elseif {[$master getType] eq "CORE" && [llength [$inst getITerms]] <= 6 && $pin eq "A" && [$inst findITerm X] ne "NULL"} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $found
+}
+proc chain_ends {net} {
+  set ends {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ends [$bterm getName]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [$inst findITerm X] ne "NULL"} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $ends
+}
+# nets of the scan enable's buffer tree
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set pending $enable_nets
+while {[llength $pending]} {
+  set pending [lassign $pending current]
+  foreach iterm [$current getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [$inst findITerm X] ne "NULL"} {
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && $out ni $enable_nets} {
+        lappend enable_nets $out
+        lappend pending $out
+      }
+    }
+  }
+}
+set chained 0
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  incr chains
+  set net [$bterm getNet]
+  set length 0
+  set broken ""
+  for {set step 0} {$step < 100000} {incr step} {
+    set loads [chain_loads $net]
+    if {[llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] > 1} {
+      set broken "forks after $length flops"
+      break
+    }
+    set iterm [lindex $loads 0]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set out [$inst findITerm [string map {scan_in scan_out} [[$iterm getMTerm] getName]]]
+    } elseif {[[$inst getMaster] getName] eq $lockup_cell} {
+      set out [$inst findITerm Q]
+    } else {
+      set out [$inst findITerm Q]
+      incr length
+      if {[[$inst findITerm SCE] getNet] ni $enable_nets} {
+        set broken "[$inst getName] has no scan enable"
+        break
+      }
+    }
+    set net [$out getNet]
+    if {$net eq "NULL"} {
+      set broken "ends at [$inst getName]"
+      break
+    }
+  }
+  set ends [chain_ends $net]
+  if {$broken eq "" && $ends ne [list "scan_out\[$chain\]"]} {
+    set broken "ends at {$ends}"
+  }
+  puts "scan chain $chain: $length flops"
+  if {$broken ne ""} {
+    fail "scan chain $chain $broken"
+  }
+  incr chained $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+if {$chains != $scan_chains} {
+  fail "$chains scan chains, planned $scan_chains"
+}
+if {$chained != $scan_flops} {
+  fail "$chained of $scan_flops scan flops on chains"
 }
 
 # supplies

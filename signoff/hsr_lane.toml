@@ -3,7 +3,8 @@ design = "designs/hsr_lane.json"
 
 [files]
 synth = "build/hsr_lane/1_synth.v"
-odb = "build/hsr_lane/8_detail_place.odb"
+odb = "build/hsr_lane/12_final.odb"
+gds = "build/hsr_lane/hsr_lane.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/manatee_hsr/1_synth.v"
-odb = "build/manatee_hsr/8_detail_place.odb"
+odb = "build/manatee_hsr/12_final.odb"
+gds = "build/manatee_hsr/manatee_hsr.gds"
 
 [[mode]]
 name = "func"
@@ -13,8 +14,10 @@ sdc = ["constraints/manatee_hsr.sdc"]
 name = "shift"
 sdc = ["constraints/manatee_hsr.sdc"]
 
+# run-time copy of the kit's abstract with antenna gate areas on the inputs
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "hsr_lane"
@@ -57,6 +60,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low"
+
+# scan chains change clock from pclk to clk, and leave the spine for a lane,
+# through latches that hold the last bit for half a cycle
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains, open while their launching clock is low"
 
 # resets
 [[crossing]]

@@ -30,3 +30,6 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set buffer_cell sky130_fd_sc_hd__buf_4
+
+# scan
+set lockup_cell sky130_fd_sc_hd__dlxtn_1

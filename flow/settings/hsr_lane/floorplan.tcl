@@ -19,8 +19,9 @@ set pin_groups {
   }}
 }
 
-# the clock pin sits at the centre, where the top's tree ends
-set centre_clock_pin {clk met4 375 240}
+# the clock pin sits at the centre, where the top's tree ends; it is wide
+# enough for a via from met5, and the lane's met4 keeps 1.3 um clear of it
+set centre_clock_pin {clk met4 375 240 1.6 1.3}
 
 # no macros
 set lane_pattern {}

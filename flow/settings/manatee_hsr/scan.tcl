@@ -1,3 +1,2 @@
-# The spine's clk flops split into five chains and its three smaller
-# domains take one chain each, which fills the eight scan ports.
-set scan_chains 5
+# eight chains, each a spine segment ahead of one of the lanes' chains
+set scan_chains 8

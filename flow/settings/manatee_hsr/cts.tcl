@@ -1,0 +1,40 @@
+# H-tree from the clk pin to one tap per lane; each tap sits in the spine
+# strip at the mouth of the channel beside its lane and reaches the lane's
+# centre pin up the channel on met4 and across the lane on met5
+set htree_buffer sky130_fd_sc_hd__clkbuf_16
+set htree {
+  {clk_root 1595 14 clk}
+  {clk_trunk 1595 760 clk_root}
+  {clk_centre 1595 1462 clk_trunk}
+  {clk_west 815 1462 clk_centre}
+  {clk_east 2375 1462 clk_centre}
+  {clk_tap0 806 1480 clk_west u_lane0}
+  {clk_tap1 824 1480 clk_west u_lane1}
+  {clk_tap2 2366 1480 clk_east u_lane2}
+  {clk_tap3 2384 1480 clk_east u_lane3}
+}
+
+# the spine's own tree starts at the pin, and its root takes the delay that
+# brings the spine's registers level with the lanes' registers
+set spine_delay_buffer sky130_fd_sc_hd__clkbuf_2
+set spine_window 0.1
+set spine_delay_limit 24
+
+# tree buffers
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_16
+}
+set clock_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+
+# branch balance after the tree
+set balance_buffer sky130_fd_sc_hd__clkbuf_2
+set balance_window 0.3
+set balance_passes 3
+
+# repair once the clock is propagated
+set cts_setup_margin 0.6
+set hold_margin 0.1
+set hold_buffer_percent 8

@@ -1,0 +1,28 @@
+# global route capacity, held back on the lower layers for pin access
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}
+set congestion_iterations 100
+
+# repair with global route parasitics
+set route_setup_margin 0.1
+set route_hold_margin 0.1
+set route_hold_buffer_percent 8
+
+# antennas
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# detailed route on a fixed thread count, so that runs repeat
+set route_threads 8
+set antenna_rounds 2
+
+# fill after routing, decap first
+set fill_cells {
+  sky130_fd_sc_hd__decap_12
+  sky130_fd_sc_hd__decap_8
+  sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2
+  sky130_fd_sc_hd__fill_1
+}

@@ -1,0 +1,59 @@
+# mean register latency inside a lane, from its slow view
+set view [open [lsearch -inline -glob [dict get $macro_libs slow] *hsr_lane_slow.lib]]
+set text [read $view]
+close $view
+set latencies {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+  if {![regexp $pattern $text -> value]} {
+    error "spine_balance: no $kind in the lane's slow view"
+  }
+  lappend latencies $value
+}
+set lane_latency [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
+
+# slow-corner arrival at the lane clock pins, in ns
+proc tap_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach node $::htree {
+    set lane [lindex $node 4]
+    if {$lane eq ""} {
+      continue
+    }
+    set pin [get_pins $lane/clk]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend arrivals [expr {[dict get $times clk slow] * 1e9}]
+  }
+  return $arrivals
+}
+
+proc spine_mean {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  return [expr {[dict get $means slow] * 1e9}]
+}
+
+set delays 0
+while {1} {
+  set taps [tap_arrivals]
+  set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + $lane_latency}]
+  set mean [spine_mean]
+  puts [format "spine balance: taps %s ns, lane %.3f ns, target %.3f ns, spine %.3f ns" \
+    [join [lmap tap $taps {format %.3f $tap}] /] $lane_latency $target $mean]
+  if {$mean >= $target - $spine_window || $delays >= $spine_delay_limit} {
+    break
+  }
+  set pins [lmap inst $spine_roots {get_pins [$inst getName]/A}]
+  set net [[[lindex $spine_roots 0] findITerm A] getNet]
+  lassign [[lindex $spine_roots 0] getLocation] x y
+  insert_buffer -buffer_cell $spine_delay_buffer -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$x / 1000.0 + 3.0 * ($delays + 1)}] [expr {$y / 1000.0}]] \
+    -buffer_name clk_spine_delay_$delays -net_name clk_spine_delay_net_$delays
+  incr delays
+  estimate_parasitics -placement
+}
+if {$mean < $target - $spine_window} {
+  puts "spine balance: $delays delay buffers leave the spine [format %.3f [expr {$target - $mean}]] ns early"
+}
+detailed_placement
+estimate_parasitics -placement

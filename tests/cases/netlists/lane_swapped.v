@@ -1,0 +1,72 @@
+module hsr_lane (clk, rst_n, scan_en, test_mode, scan_in, scan_out, span_valid, span_credit, rd_valid,
+    p0_valid, p0_write, alloc_request, run_valid, run_data, step, busy);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input test_mode;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  input span_valid;
+  output span_credit;
+  output rd_valid;
+  output p0_valid;
+  output p0_write;
+  output alloc_request;
+  output run_valid;
+  output [1:0] run_data;
+  output step;
+  output busy;
+  wire one;
+  wire zero;
+  wire reset;
+  wire enable;
+  wire gated_clk;
+  wire scan_enable;
+  wire scan_in_buffered;
+  wire p0_valid_inverted;
+  wire span_credit_next;
+  wire rd_valid_next;
+  wire p0_valid_next;
+  wire p0_write_next;
+  wire alloc_request_next;
+  wire run_valid_next;
+  wire step_next;
+  wire busy_next;
+  wire data0;
+  wire data0_next;
+  wire data1;
+
+  sky130_fd_sc_hd__conb_1 tie (.HI(one), .LO(zero));
+  sky130_fd_sc_hd__inv_1 reset_inverter (.A(rst_n), .Y(reset));
+  sky130_fd_sc_hd__or2_1 gate_enable (.A(span_valid), .B(reset), .X(enable));
+  sky130_fd_sc_hd__sdlclkp_1 clock_gate (.CLK(clk), .GATE(enable), .SCE(scan_en), .GCLK(gated_clk));
+  sky130_fd_sc_hd__buf_2 scan_enable_buffer (.A(scan_en), .X(scan_enable));
+
+  sky130_fd_sc_hd__and2_1 span_credit_reset (.A(rst_n), .B(span_valid), .X(span_credit_next));
+  sky130_fd_sc_hd__and2_1 rd_valid_reset (.A(rst_n), .B(span_valid), .X(rd_valid_next));
+  sky130_fd_sc_hd__and2_1 p0_valid_reset (.A(rst_n), .B(rd_valid), .X(p0_valid_next));
+  sky130_fd_sc_hd__and2_1 p0_write_reset (.A(rst_n), .B(span_valid), .X(p0_write_next));
+  sky130_fd_sc_hd__and2_1 alloc_request_reset (.A(rst_n), .B(p0_valid), .X(alloc_request_next));
+  sky130_fd_sc_hd__and2_1 run_valid_reset (.A(rst_n), .B(step), .X(run_valid_next));
+  sky130_fd_sc_hd__and2_1 step_reset (.A(rst_n), .B(span_credit), .X(step_next));
+  sky130_fd_sc_hd__and2_1 busy_reset (.A(rst_n), .B(run_valid), .X(busy_next));
+  sky130_fd_sc_hd__xor2_1 data0_logic (.A(span_credit), .B(data1), .X(data0_next));
+
+  sky130_fd_sc_hd__buf_2 scan_in_buffer (.A(scan_in[0]), .X(scan_in_buffered));
+  sky130_fd_sc_hd__sdfxtp_1 span_credit_reg (.CLK(clk), .D(span_credit_next), .SCD(scan_in_buffered), .SCE(scan_enable), .Q(span_credit));
+  sky130_fd_sc_hd__sdfxtp_1 rd_valid_reg (.CLK(clk), .D(rd_valid_next), .SCD(span_credit), .SCE(scan_enable), .Q(rd_valid));
+  sky130_fd_sc_hd__sdfxtp_1 p0_valid_reg (.CLK(clk), .D(p0_valid_next), .SCD(rd_valid), .SCE(scan_enable), .Q(p0_valid));
+  sky130_fd_sc_hd__inv_1 scan_inverter (.A(p0_valid), .Y(p0_valid_inverted));
+  sky130_fd_sc_hd__sdfxtp_1 p0_write_reg (.CLK(clk), .D(p0_write_next), .SCD(run_valid), .SCE(scan_enable), .Q(p0_write));
+  sky130_fd_sc_hd__sdfxtp_1 data0_reg (.CLK(gated_clk), .D(data0_next), .SCD(p0_write), .SCE(scan_enable), .Q(data0));
+  sky130_fd_sc_hd__buf_2 scan_out0_buffer (.A(data0), .X(scan_out[0]));
+  sky130_fd_sc_hd__buf_2 run_data0_buffer (.A(data0), .X(run_data[0]));
+
+  sky130_fd_sc_hd__sdfxtp_1 alloc_request_reg (.CLK(clk), .D(alloc_request_next), .SCD(scan_in[1]), .SCE(scan_enable), .Q(alloc_request));
+  sky130_fd_sc_hd__sdfxtp_1 run_valid_reg (.CLK(clk), .D(run_valid_next), .SCD(alloc_request), .SCE(scan_enable), .Q(run_valid));
+  sky130_fd_sc_hd__sdfxtp_1 step_reg (.CLK(clk), .D(step_next), .SCD(p0_valid_inverted), .SCE(scan_enable), .Q(step));
+  sky130_fd_sc_hd__sdfxtp_1 busy_reg (.CLK(clk), .D(busy_next), .SCD(step), .SCE(scan_enable), .Q(busy));
+  sky130_fd_sc_hd__sdfxtp_1 data1_reg (.CLK(gated_clk), .D(p0_write), .SCD(busy), .SCE(scan_enable), .Q(data1));
+  sky130_fd_sc_hd__buf_2 scan_out1_buffer (.A(data1), .X(scan_out[1]));
+  sky130_fd_sc_hd__buf_2 run_data1_buffer (.A(data1), .X(run_data[1]));
+endmodule
