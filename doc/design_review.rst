@@ -270,8 +270,9 @@ The plan was changed for S1 to S6, so it was reviewed again in the same way.
        allocation is accepted.
      - The walker holds the first refused step's line, and until that step
        is accepted it refuses every other step and install that writes or
-       allocates. ``workload``, ``write_heavy`` (write-heavy rate 0.442 to
-       0.424 steps a cycle)
+       allocates. ``write_heavy`` times a held step on lane 0 against a
+       bound of 46 cycles (19 measured), and fails at 80 with the rule
+       removed
    * - T10
      - The core's control value after a core reset, before the resent word
        arrives, was not stated.

@@ -166,7 +166,7 @@ Where requests meet
 case                                     outcome
 =======================================  ==================================================
 port 0 of one lane wanted by clip        the lane's request wins every cycle. The lane
-writes, resolve reads, an append and a   sends queued clip writes before resolve reads. The
+writes, resolve reads, an append and a   sends a ready resolve read before queued clip writes. The
 free-list read in one cycle              node port uses free cycles for an append first,
                                          then for a free-list read.
 port 1 read and port 0 write of one      the macro returns undefined data. The lane patches

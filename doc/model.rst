@@ -161,6 +161,9 @@ case               tiles  beats  runs   cycles  rate        traffic
                                                             pieces, head crossings that
                                                             fill the write queue
 ``small``          3      198    220    633     0x0000305D  light traffic with idle gaps
+``held_step``      8      779    1025   9588    0x000054F4  lane 0 only, a full queue, a
+                                                            step held for table room while
+                                                            other lines write
 =================  =====  =====  =====  ======  ==========  ==============================
 
 The slope sweep of ``clip_directed`` takes slope differences of 1 to 8 and

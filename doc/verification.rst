@@ -120,8 +120,8 @@ Runs
 ----
 
 Each run is selected by ``+test`` and, where it matters, ``+seed``. The
-findings are those of doc/design_review.rst. Times are Verilator RTL times of
-one run on one thread, about 9 s for all twelve.
+findings are those of doc/design_review.rst. Times are Verilator RTL times as
+the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -139,19 +139,25 @@ one run on one thread, about 9 s for all twelve.
        ``workload_end_ns`` for the power activity. Every lane must have busy
        cycles.
      - R3, R5, S6, T2, T6, T7
-     - 0.9 s
+     - 1.4 s
    * - ``+test=five_lines``
      - Exactly five busy scanlines a lane with back-to-back walks on each,
        ``run_ready`` as in ``workload``. Prints
        ``five_lines_steps_per_cycle``.
      - R5, T3, T7
-     - 0.3 s
+     - 0.5 s
    * - ``+test=write_heavy``
      - Head splits and right-to-left slivers. A lost or late write shows as a
        wrong run. Prints the measured ``write_heavy_steps_per_cycle`` and the
        model's port 0 bound as ``write_heavy_predicted_steps_per_cycle``.
+       Then a core reset and the ``held_step`` case (771 spans, 8 tiles, all
+       on lane 0) with ``run_ready`` high: a held step and a walk start in
+       round-robin order, both timed at the span input (see Timed lane
+       tiles), gap pieces whose start depths lie close to a rounding step,
+       and heads trimmed under a full port 0 queue. Runs and counters of both
+       cases are checked.
      - R3, T4, T5, T9
-     - 0.3 s
+     - 1.0 s
    * - ``+test=forwarding +seed=10``
      - Ten tiles in which every span crosses one piece of its list at a slope
        256 units apart from the piece's, so that an error of one unit in the
@@ -167,7 +173,7 @@ one run on one thread, about 9 s for all twelve.
        newer one. ``run_ready`` as in ``workload``, random data while
        ``span_valid`` is low.
      - R3, R5
-     - 0.7 s
+     - 1.1 s
    * - ``+test=clip_directed +seed=2``
      - Directed clipper cases: spans over two and three nodes, appends after
        the tail, splits of the tail, trimmed heads, the four-piece step, and
@@ -179,14 +185,14 @@ one run on one thread, about 9 s for all twelve.
        in any bit moves a crossing. Random ``run_ready`` and random data while
        ``span_valid`` is low.
      - R1, R2, R8, S1, T1, T3
-     - 0.3 s
+     - 0.6 s
    * - ``+test=freelist +seed=3``
      - The free-list case twice in a row, first with random ``run_ready`` and
        then with ``run_ready`` high, so appends and free-list reads meet at
        other cycles, and the second pass starts with every address used
        once. Counters checked over both passes.
      - R4, S2, S3, T2, T5
-     - 1.9 s
+     - 1.8 s
    * - ``+test=full_pool +seed=4``
      - Lists of 32 nodes filling all 512 nodes of a lane, with ``run_ready``
        held low for stretches of 200 to 1500 cycles, so that two tiles stay
@@ -229,7 +235,7 @@ one run on one thread, about 9 s for all twelve.
        in an open tile closes it, so a resent CTRL of zero applies as soon as
        it arrives, and the next tile must leave the counters at zero.
      - R6, R7, T10
-     - 0.2 s
+     - 0.3 s
    * - ``+test=apb_reset +seed=7``
      - ``COUNT_CLEAR`` written and checked under traffic, then a 4-cycle
        ``presetn`` in the middle of two ``small`` replays. A CTRL read started
@@ -246,7 +252,7 @@ one run on one thread, about 9 s for all twelve.
        middle of a replay follow, and the next replay and its counters are
        checked.
      - R7
-     - 0.2 s
+     - 0.4 s
    * - ``+test=reset_cdc +seed=8``
      - 96 resets: ``rst_n`` alone (8 cycles), ``presetn`` alone (4 cycles) and
        both together, each started 0 to 31 core cycles after a CTRL write,
@@ -259,7 +265,7 @@ one run on one thread, about 9 s for all twelve.
        totals. A CTRL value of 0, 3 or 2 is then written and must take effect
        on the next tile.
      - R7, S4, T10
-     - 2.3 s
+     - 3.0 s
    * - ``+test=apb_regs +seed=9``
      - Reset values of every register with the core still in reset and after
        it. ``apb_pslverr`` and a zero read on unmapped addresses (the gaps of
@@ -272,10 +278,78 @@ one run on one thread, about 9 s for all twelve.
        not apply before the tile's end (the spans after it are still counted),
        and a newer word written in the same tile replaces it.
      - R7
-     - 0.2 s
+     - 0.3 s
 
 Findings R9 to R13 concern the floorplan, scan, cell counts and power, and no
 run of the testbench covers them.
+
+Timed lane tiles
+~~~~~~~~~~~~~~~~
+
+The bench sees no lane signal, so two rules of the walker are timed at the
+span input, in the first two tiles of ``held_step``. Once lane 0's queue
+holds eight spans and the span input buffer two more beats, the next lane 0
+beat is taken only when a walk ends and frees a queue entry, 3 cycles after
+that walk's last decision. The bench finds the timed beats by their tags and
+fails the run when the second is taken later than the bound after the first.
+
+================  ==============  ==============  ============  ========
+check             first beat      second beat     bound         RTL
+================  ==============  ==============  ============  ========
+held step         tag ``1FF0``    tag ``1FF1``    46 cycles     19
+round-robin turn  tag ``1FF2``    tag ``1FF3``    5 cycles      5
+================  ==============  ==============  ============  ========
+
+In the first tile, four walks on local lines 1 to 4 each cross sixteen
+two-pixel nodes, so every step writes two table entries, and together they
+reserve 1.6 entries a cycle against the 0.75 that port 0 sends. Three more
+spans on those lines wait in the queue. The held span (``1FF0``, local line
+0, x 5 to 15 over a node at x 10 to 20) arrives 20 cycles later and takes the
+fifth slot. Its step reserves four writes and three addresses and is
+refused. The crossing walks need more than 100 cycles, so the first queue
+entry to be freed is the held span's, and ``1FF1`` is the beat that waits on
+it.
+
+The bound follows from the acceptance rule. Queued and reserved writes never
+exceed the 16 table entries. While a step is held no other step reserves any,
+and with no resolve read waiting, at least three queued writes leave port 0
+in any five cycles. A held step of up to three writes therefore fits at its
+first return and one of four writes at its second, 10 cycles after it was
+refused, because the high-water counter refills the hand at one address a
+cycle. A step refused while another step is held waits until that step is
+accepted, and then for at most one held step of each slot that comes before
+its own in the ring. Here the other four slots hold steps of two writes, each
+accepted one round after it is held, so the held span's step is accepted
+within 30 cycles of its first refusal. Its beat reaches the first decision
+9 cycles after it is taken, plus up to 4 cycles for its slot's turn, so
+``1FF1`` is taken at most 9 + 4 + 30 + 3 = 46 cycles after ``1FF0``. The case
+follows a core reset, which makes the high-water counter the source of every
+address.
+
+In the second tile, walks on local lines 4, 5, 6, 0 and 7 take the five slots
+in that order. Line 4's walk reads two nodes and the others 21 each, with no
+writes. Local line 1 waits with a one-node walk, and so does line 4's second
+span. In round-robin order after line 7, line 1 takes the slot that line 4
+frees, so its walk ends one step, 5 cycles, after line 4's, and ``1FF2`` and
+``1FF3``, which wait on these two entries, are taken 5 cycles apart. Had the
+slot gone back to line 4, line 1 would wait for a 21-step walk.
+
+Both checks fail when the rule they time is broken. With ``held_back`` tied
+to zero in a copy of the RTL, ``+test=write_heavy`` fails at the held step,
+whose second beat is taken 80 cycles after the first, and every other run
+passes. A start pointer that skips local lines 0 to 3 after a cycle without a
+start, one of the lane mutants, gives 96 cycles at the round-robin turn.
+
+The other six tiles are checked by their runs and counters. The third gives
+every line of lane 0 a gap piece whose start depth lies within an eighth of a
+unit of the next rounding step, where one more carry in the depth adder
+rounds up, and then crosses the piece with a span whose slope is 256 units
+apart, so that a gap depth one unit off moves the crossing by a pixel. The
+last five each trim one head from the right and replace it in place, 20
+rounds of two steps, while four crossing walks keep port 0 full. Each step
+reads a head that the step before it rewrote, often with older writes of it
+still in the forwarding table. The five tiles start the trimming 0 to 6
+cycles apart, so that those writes fall on other table entries.
 
 Figures
 -------
@@ -301,6 +375,45 @@ figure                                      run              meaning
 The throughput figures are reported, not judged by the bench. The target on
 ``walk_steps_per_cycle`` is held by the sign-off goal.
 
+Mutants
+-------
+
+The sign-off mutant check gives these scores on its default draw. Survivors
+are numbered as the check lists them.
+
+===========  ===========  =============  ======================
+level        all modules  control logic  survivors
+===========  ===========  =============  ======================
+hsr_lane     26 of 30     19 of 20       5, 7, 15, 24 and 108
+manatee_hsr  30 of 30     19 of 20       93
+===========  ===========  =============  ======================
+
+At the lane level the two timed checks and the ``held_step`` tiles catch four
+mutants that the other runs miss: a held flag that is never set, a start
+pointer forced to local lines 4 to 7 after a cycle without a start, a carry
+stuck high in the adder rows of the gap depth, and table entry 13 taken as
+below the tail when the tail is 13. The lane survivors change no port in
+legal traffic.
+
+======  ====================================================================
+mutant  why no run can see it
+======  ====================================================================
+5       The sign test of the table room is dropped. Queued and reserved
+        writes never exceed the 16 entries, so the room is never negative.
+7       Span queue entry 1 is stored on the falling edge of its push cycle.
+        No entry is read in the cycle it is pushed.
+15      A line's head and second registers move on when its only span
+        leaves. The line's next push loads both before they are read.
+24      Table entries never retire. An issued write that is still matched
+        holds what the SRAM returns, because every later write of a node
+        that a walk can read passes through the table.
+108     Entry 1's data gate stays shut in reset. Its data registers have no
+        reset, and its valid bit is reset on its own.
+======  ====================================================================
+
+At the top, mutant 93 starts lane 3's count of port 0 cycles at 2, which
+moves the cycle left to the node port and changes no run or exact counter.
+
 Not covered
 -----------
 
@@ -309,9 +422,359 @@ they depend on timing. Port 0 writes, the forwarding table and the free list
 are seen only through the runs and ``STEPS``. Tearing of a held transfer word
 cannot show in RTL simulation, so ``reset_cdc`` checks only what the APB side
 reads. The forwarding table's choice of the newer of two writes of one
-address is tested across the table's wrap point, but when the older write
-sits in one of the table's first entries the choice matters only with the
-table nearly full, which ``forwarding`` reaches only at times. The scan chains
-and the shift mode are left to the scan shift simulation, and ``test_mode`` is
-run only with ``scan_en`` low. Addresses that are not a multiple of four are
-not accessed.
+address is tested across the table's wrap point. Where the older write sits
+at the table's tail or the newer one just below it, the choice matters only
+with the table full, which the trimmed-head tiles of ``held_step`` reach for
+most table entries but not for every one. The held step is timed only
+through the span input, in one tile whose addresses come from the high-water
+counter and which has no resolve read. A step held behind resolve reads or
+free-list reads, whose wait also depends on the node port, is not timed. The
+scan chains and the shift mode are left to the scan shift simulation, and
+``test_mode`` is run only with ``scan_en`` low. Addresses that are not a
+multiple of four are not accessed.
+
+Netlist checks
+--------------
+
+Two scripts check the gate netlists of both levels in Icarus Verilog with the
+PDK's own cell models (``primitives.v`` and ``sky130_fd_sc_hd.v`` under
+``$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog``), compiled with
+``FUNCTIONAL`` and ``UNIT_DELAY=#1``. The unit delay gives every flop 1 ns from
+clock to output while all other cells switch in zero time, so clock buffers
+and clock gates cannot race the data they clock. The SRAM macro takes its
+model from ``tb/models/``. The top netlist holds ``hsr_lane`` as a black box,
+so both scripts read the lane netlist after the top one. Supply pins are tied
+when the netlist has them, at about twice the run time.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_flush/scan_flush.py`` follows every chain from its
+``scan_in`` bit to the next scan flop's ``SCD`` pin, through buffers,
+inverters and lockup latches, into a lane's ``scan_in`` and out of its
+``scan_out``, and on to the top's ``scan_out``. A chain fails on any of the
+faults below, and every flop or latch that no chain reaches is listed.
+
+==========================================  ==============================================
+fault                                       rule
+==========================================  ==============================================
+chain ends on another port                  chain ``i`` ends on ``scan_out[i]``
+net driven by two cells                     every net of a chain has exactly one driver
+chain breaks, chain forks                   every link leads to exactly one scan pin
+on no chain, reached twice                  every flop and latch is on exactly one chain
+lockup latch missing or on the wrong clock  a chain that changes clock, or enters or
+                                            leaves a lane, passes a lockup latch opened
+                                            by the clock of the flop before it
+==========================================  ==============================================
+
+The clock of a flop is traced back through buffers, inverters and clock
+gates to a port of the top, so flops behind different gates of ``clk`` count
+as one clock.
+
+The simulation holds the shift mode (``scan_en`` and ``test_mode`` at one,
+``rst_n`` and ``presetn`` high) and pulses ``clk`` and ``pclk`` together at
+40 ns. Every other input is held at zero. Each chain gets its own
+pseudo-random stream (seed 1), as long as the longest chain plus 64 bits.
+``scan_in`` changes 5 ns after the falling edge and ``scan_out`` is sampled
+5 ns before the rising edge. For a chain of ``n`` flops, the sample taken
+before rising edge ``k`` must be 0 or 1 and equal to bit ``k - n`` of the
+stream, inverted where the chain has an odd number of inverters, for every
+``k`` from ``n`` on. A lockup latch adds no shift. The script prints one row per chain with its
+flop and latch count, the lane chain it passes through and its result, and
+exits with status 1 on any fault, mismatch, unknown value, missing file or
+tool error.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``scripts/four_state/four_state.py`` simulates the level from the unknown
+state that the cell models start in. It runs in the functional mode
+(``test_mode`` and ``scan_en`` at zero) with ``clk`` at 13.333 ns and
+``pclk`` at 25 ns, asserts both resets 1 ns after time zero and releases
+them after 16 ``clk`` cycles. Every other input is held at zero. Each control
+output is sampled at every falling edge of its clock and must be 0 or 1 from
+16 cycles of that clock after the release to the end of the run, 32
+``pclk`` cycles later. Data buses are not checked.
+
+============  =====  ==========================================================
+level         clock  control outputs
+============  =====  ==========================================================
+manatee_hsr   clk    ``span_ready``, ``run_valid``
+manatee_hsr   pclk   ``apb_pready``, ``apb_pslverr``
+hsr_lane      clk    ``span_credit``, ``rd_valid``, ``p0_valid``, ``p0_write``,
+                     ``alloc_request``, ``run_valid``, ``step``, ``busy``
+============  =====  ==========================================================
+
+With ``--rtl`` the script reads the level's sources from ``design.json`` or
+``designs/hsr_lane.json``, converts them with ``read_slang`` in Yosys to
+plain Verilog, which flattens the hierarchy, and runs the same bench.
+
+Running
+~~~~~~~
+
+From the project's root:
+
+.. code-block:: none
+
+   python3 scripts/scan_flush/scan_flush.py hsr_lane build/hsr_lane/hsr_lane.v
+   python3 scripts/scan_flush/scan_flush.py manatee_hsr build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v
+   python3 scripts/four_state/four_state.py hsr_lane build/hsr_lane/hsr_lane.v
+   python3 scripts/four_state/four_state.py manatee_hsr build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v
+   python3 scripts/four_state/four_state.py hsr_lane --rtl
+   python3 scripts/four_state/four_state.py manatee_hsr --rtl
+   python3 -m pytest -q tests/test_netlist_checks.py
+
+Benches and logs go to ``build/netlist_checks/LEVEL/`` unless ``--work``
+names another folder. Each script runs one simulator process.
+
+``tests/test_netlist_checks.py`` runs both scripts on the small netlists in
+``tests/netlists/``, a two-chain lane and a top with one lane, lockup latches
+and both clocks. The faulty copies have a broken chain link, two links
+swapped between chains, a flop with its scan enable tied low, a missing
+lockup latch between ``pclk`` and ``clk``, and ``busy`` driven from a flop
+without reset. Every good netlist must pass and every faulty one fail with
+its own message, in about 2 s.
+
+Results
+~~~~~~~
+
+The final netlists ``build/hsr_lane/hsr_lane.v`` and
+``build/manatee_hsr/manatee_hsr.v`` were not written when the checks were
+first run. The scan shift was run on the netlists that ``write_verilog``
+gives for each level's ``8_detail_place.odb``, in which the chains are
+stitched. Times are for one thread.
+
+==================  ===============================================  =======
+netlist             result                                           time
+==================  ===============================================  =======
+lane                2 chains of 1,685 and 1,684 flops, none off a    17 s
+                    chain, 1,749 shifts pass
+lane, supply pins   as above                                         33 s
+top                 fails, as each ``scan_in`` forks to a spine      3 s
+                    flop and to a lane's ``scan_in``, so no lane
+                    flop is on a chain
+top, joined         8 chains of 1,860 to 2,528 flops through one     3.3 min
+                    lockup latch each, 18,218 flops, 2,592 shifts
+                    pass
+==================  ===============================================  =======
+
+The joined top is an edited copy of the placed top in which each spine
+chain ends on a lockup latch that drives one lane chain, and the lane chain
+drives the ``scan_out`` port, as the stitching will do.
+
+An earlier lane database drove each lane ``scan_out`` both from the chain's
+output buffer and from the tie buffer of the RTL's constant, and the script
+failed it on the two drivers.
+
+The four-state reset passes on the RTL of both levels, on the synthesized
+netlists (``1_synth.v``) of both levels and on the placed netlists above.
+Every control output is known from the first falling clock edge inside the
+reset. A run at the top takes 12 to 15 s.
+
+Not checked
+~~~~~~~~~~~
+
+The scan shift is a zero-delay simulation with both clocks on one edge, so
+it shows neither hold faults in the shift path nor a missing lockup latch.
+The latch rule is checked only on the structure. Capture cycles, pattern
+coverage and the rule that a chain never ends on a synchronizer's first
+stage are not checked. The four-state check covers only a reset of both
+domains together with idle inputs, and only the control outputs after it.
+Resets of one domain alone and behaviour in mid-traffic are left to the
+testbench.
+
+Timing across both levels
+-------------------------
+
+Sign-off times each level by itself, and at the top it sees each lane through
+the lane's Liberty model. The project's own scripts time the block with both
+levels flat, measure the clock through both levels, and measure the hold
+buffer share and the utilization of each level. Every script prints its
+figures, writes nothing into the design, and ends with ``NAME: pass`` and exit
+status 0. A miss gives a ``FAIL`` line and exit status 1. A missing or
+unreadable input, or an error of the tool, gives ``ERROR`` and exit status 1.
+
+=============================  ========  ==========================================
+script                         tool      run
+=============================  ========  ==========================================
+``scripts/flat_timing.tcl``    OpenSTA   once for each corner (``slow``, ``fast``)
+                                         and mode (``func``, ``shift``)
+``scripts/clock_figures.tcl``  OpenSTA   once for each corner, ``func`` mode
+``scripts/hold_share.tcl``     OpenROAD  once, on the routed database of each
+                                         level
+``scripts/utilization.tcl``    OpenROAD  once, on the placed or routed database
+                                         of each level
+=============================  ========  ==========================================
+
+The two OpenSTA scripts share ``scripts/flat_session.tcl``, which builds the
+flat session, and run from the project's root::
+
+    CORNER=slow SIGNOFF_MODE=func sta -no_init -no_splash -exit -threads 2 scripts/flat_timing.tcl
+    CORNER=fast sta -no_init -no_splash -exit -threads 2 scripts/clock_figures.tcl
+    openroad -no_init -no_splash -exit scripts/hold_share.tcl
+    openroad -no_init -no_splash -exit scripts/utilization.tcl
+
+Flat session
+~~~~~~~~~~~~
+
+The session reads the cell Liberty of its corner (``ss_100C_1v60`` for slow,
+``ff_n40C_1v95`` for fast) and the SRAM's typical view from ``build/kit/``,
+then the netlists of both levels, and links ``manatee_hsr`` with
+``u_lane0`` to ``u_lane3`` as instances of the ``hsr_lane`` netlist. The
+top's SPEF is read first and the lane's SPEF then once for each instance
+(``read_spef -path``), so that a net through a lane pin carries the wiring of
+both levels. The top's constraints are read as the flow reads them once the
+clock tree is built, with the mode from ``SIGNOFF_MODE``, and every clock is
+propagated. Because the SRAM has a typical view only, its cell delays are
+derated by 10% (early 0.90, late 1.10) in place of the cells' 5%, and the
+session prints a note saying so.
+
+=================  ==============================================
+setting            default
+=================  ==============================================
+``CORNER``         ``slow``
+``SIGNOFF_MODE``   ``func``
+``TOP_NETLIST``    ``build/manatee_hsr/manatee_hsr.v``
+``LANE_NETLIST``   ``build/hsr_lane/hsr_lane.v``
+``TOP_SPEF``       ``build/manatee_hsr/manatee_hsr_CORNER.spef``
+``LANE_SPEF``      ``build/hsr_lane/hsr_lane_CORNER.spef``
+``SDC``            ``constraints/manatee_hsr.sdc``
+``SRAM_LIB``       the flow's run-time copy of the SRAM view
+``REPORT_DIR``     ``build/manatee_hsr/reports``
+=================  ==============================================
+
+The session fails when a net with a load has no parasitics, when a load is
+missing from its net's parasitics, when reading the parasitics or the
+constraints gives a warning, and when a module has no model unless none of
+its instances has a connection.
+
+Flat timing
+~~~~~~~~~~~
+
+Every path through a lane pin other than ``clk``, from the spine into a lane
+or from a lane into the spine, is reported in the path group
+``lane_boundary``. The script gives the worst and total negative slack of
+every group for setup and for hold, recovery and removal included, at the
+session's corner, and fails on any negative slack. The report
+``flat_MODE_CORNER.rpt`` holds these figures and the ten worst paths of each
+group for setup and for hold.
+
+Clock figures
+~~~~~~~~~~~~~
+
+The clock figures are measured on ``clk`` against the limits of the clock tree
+(see Clock tree in the specification). Each register's clock pin is taken at
+its active edge, with its early and its late arrival.
+
+============  ==============================================================
+figure        measured as
+============  ==============================================================
+skew          the largest difference between two register clock pins of the
+              midpoint of the early and late arrival. SRAM clock pins count as
+              registers, and clock gates and latches do not.
+insertion     the latest late arrival at a register clock pin, from the clock
+              edge at the ``clk`` pin
+tap spread    the largest difference between lanes of the midpoint arrival at
+              the same cell input behind each lane's ``clk`` pin
+============  ==============================================================
+
+The tap spread is taken at the cell inputs behind the lane pin because the
+timer has no timing point at a pin of a hierarchy. The wiring from the pin to
+those inputs is the same in every lane. The report
+``clock_MODE_CORNER.rpt`` also gives each lane's tap arrival and the
+earliest and latest register of the spine and of each lane.
+
+Hold buffers and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both scripts read the databases named in ``DATABASES``, by default
+``build/hsr_lane/12_final.odb`` and ``build/manatee_hsr/12_final.odb``.
+
+Hold buffers are the cells that ``repair_timing -hold`` inserts, which it
+names ``hold`` followed by a number (``HOLD_PATTERN``). Their area must stay
+under 8% of the level's cell area, which counts every cell of the level but
+macros, tap cells, fill and decap.
+
+Utilization is the area of every standard cell but fill and decap, taps
+included, over the core less the macros and the placement blockages, soft
+ones included, with each clipped to the core and overlaps counted once. It
+fails above the ceiling in the specification (Utilization and outline) or
+above ``utilization_limit`` in ``flow/settings/LEVEL/floorplan.tcl``.
+
+Tests
+~~~~~
+
+``tests/test_own_checks.py`` runs each script on small inputs in
+``tests/own_checks/`` and expects a pass on a good one and a failure on a bad
+one. It takes a few seconds (``python3 -m pytest -q tests/test_own_checks.py``).
+
+=============================  ==================================================
+input                          contents
+=============================  ==================================================
+``manatee_hsr.v``              a top of six flops and a clock buffer around four
+                               the lanes
+``hsr_lane.v``                 a lane of two flops behind a clock buffer at its
+                               pin
+``manatee_hsr.sdc``            a 13.333 ns clock and the 5% derates
+``manatee_hsr.spef``           parasitics of every net of the top
+``hsr_lane.spef``              parasitics of every net of the lane
+``manatee_hsr_late.spef``      a 40 kOhm, 0.5 pF wire from the spine to the
+                               lanes, which misses setup
+``manatee_hsr_missing.spef``   the top's parasitics without the net from the spine to
+                               the lanes
+``manatee_hsr_skewed.spef``    a 4 kOhm, 0.1 pF clock branch to ``u_lane3``,
+                               which spreads the taps by 0.36 ns
+``good.def``                   a row of cells at 60% with one hold buffer (4.1%)
+                               and a placement blockage
+``padded.def``                 four hold buffers (14.6%)
+``crowded.def``                81.7% of the core used
+=============================  ==================================================
+
+The DEF files are turned into databases by ``def_to_db.tcl`` when the tests
+run.
+
+Status
+~~~~~~
+
+No routed top exists yet, so the scripts have run only on development data
+(the routed lane ``build/hsr_lane/11_detail_route.odb``, extracted with the
+maximum and minimum rules, and the placed top
+``build/manatee_hsr/8_detail_place.odb``, with parasitics estimated from
+placement). The top has no clock tree there, so one port drives 4.6 pF of
+clock net with a slew near 19 ns. Every figure below is an estimate, the
+timing and clock figures say nothing of the final design, and all of them
+rest on the typical-only SRAM view.
+
+===================================  ============  ============
+figure                               slow          fast
+===================================  ============  ============
+setup WNS, func (ns)                 -20.749       -2.359
+hold WNS, func (ns)                  -22.683       -9.642
+setup WNS, ``lane_boundary`` (ns)    -2.865        5.047
+hold WNS, ``lane_boundary`` (ns)     -5.502        -4.365
+skew (ns)                            29.30         12.38
+insertion (ns)                       34.83         14.61
+tap spread (ns)                      0.727         0.724
+register spread in one lane (ns)     1.18          0.43
+===================================  ============  ============
+
+===============  =====================  ==================
+level            hold buffer share      utilization
+===============  =====================  ==================
+``hsr_lane``     2.29% (502 cells)      67.6%, routed
+``manatee_hsr``  0%, before any repair  10.6%, placed
+===============  =====================  ==================
+
+Not covered
+~~~~~~~~~~~
+
+The flat timing uses one lane SPEF for all four instances, so any difference
+in coupling between the lanes and the top's wiring over them is not seen.
+Coupling capacitance is grounded, with no crosstalk delay. The typical corner
+is not run. The session does not check slew, capacitance, fanout or
+unconstrained endpoints, which sign-off checks at each level. The clock
+figures cover ``clk`` alone, not ``pclk``, and the skew is the spread of all
+register arrivals, not the skew of each path with its common clock
+pessimism removed. The hold buffer share counts cells by name, so a buffer
+that another step inserts for hold under another name is not counted. The
+top's core includes the lane band, which has no rows.

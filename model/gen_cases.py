@@ -6,6 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from hsr_model import (  # noqa: E402
     LANES,
     LINES,
+    LOCAL_LINES,
     Lane,
     Node,
     Sorter,
@@ -750,6 +751,179 @@ def case_small():
     return stream
 
 
+# lane 0 tiles whose span beats the bench times by these tags
+MARK_HELD = 0x1FF0
+MARK_HELD_CREDIT = 0x1FF1
+MARK_TURN = 0x1FF2
+MARK_TURN_CREDIT = 0x1FF3
+
+# idle cycles before a burst, which let the setup walks and the previous
+# tile's resolve finish first
+BURST_IDLE = 1200
+
+
+def lane_zero(local_line):
+    return LANES * local_line
+
+
+def pair_lists(stream, lines, depth):
+    """Lines of sixteen two-pixel nodes, inserted right to left so that each span is one step."""
+    queues = {line: [(stream.tag(), line, x, x + 1, depth + 10 * x + 5, 0) for x in range(30, -1, -2)] for line in lines}
+    interleave(stream, queues, [0])
+
+
+def crossing_bursts(stream, lines, depth, idle):
+    """Spans that cross each two-pixel node, sixteen steps of two writes each."""
+    for index, line in enumerate(lines):
+        stream.span(stream.tag(), line, 0, 31, depth, 2560, idle=idle if index == 0 else 0)
+
+
+def held_tile(stream):
+    held = lane_zero(0)
+    busy = [lane_zero(local) for local in (1, 2, 3, 4)]
+    stream.span(stream.tag(), held, 10, 20, 30000, 0)
+    pair_lists(stream, busy, 20000)
+
+    # four walks keep port 0 full, three more spans fill the queue, and the
+    # held span's step needs four writes and three addresses
+    crossing_bursts(stream, busy, 20000, BURST_IDLE)
+    for line in busy[:3]:
+        stream.span(stream.tag(), line, 0, 31, 60000, 0)
+    stream.span(MARK_HELD, held, 5, 15, 100, 0, idle=20)
+    stream.span(stream.tag(), lane_zero(5), 0, 31, 5000, 0)
+    stream.span(stream.tag(), lane_zero(6), 0, 31, 5000, 0)
+    stream.span(MARK_HELD_CREDIT, lane_zero(7), 0, 31, 5000, 0)
+    stream.eot()
+
+
+def turn_tile(stream):
+    short = lane_zero(1)
+    first = lane_zero(4)
+    others = [lane_zero(local) for local in (5, 6, 0, 7)]
+    queues = {}
+    for line in [first] + others:
+        queues[line] = [(stream.tag(), line, 20, 31, 1000, 0)] + [(stream.tag(), line, x, x, 1000, 0) for x in range(19, -1, -1)]
+    queues[short] = [(stream.tag(), short, 0, 31, 1000, 0)]
+    interleave(stream, queues, [0])
+
+    # walks on local lines 4, 5, 6, 0 and 7 fill the five slots in that order,
+    # and line 4's two-node walk ends first. Its slot goes to local line 1,
+    # next in round-robin order after 7, while line 4's second span waits.
+    stream.span(stream.tag(), first, 0, 1, 60000, 0, idle=BURST_IDLE)
+    for line in others:
+        stream.span(stream.tag(), line, 0, 31, 60000, 0)
+    stream.span(stream.tag(), short, 0, 31, 60000, 0)
+    stream.span(stream.tag(), first, 0, 31, 60000, 0)
+    stream.span(stream.tag(), others[0], 0, 31, 60000, 0)
+    stream.span(stream.tag(), others[1], 0, 31, 60000, 0)
+    stream.span(stream.tag(), others[2], 0, 31, 60000, 0)
+    stream.span(MARK_TURN, others[3], 0, 31, 60000, 0)
+    stream.span(MARK_TURN_CREDIT, lane_zero(2), 0, 31, 60000, 0)
+    stream.eot()
+
+
+def gap_rows_carry(depth, slope, offset):
+    """Bit 5 of the lane's carry-save carry word for this depth, and whether
+    the sum's low byte is 224 or more, where an extra 32 in that word rounds up."""
+    width = 26
+    mask = (1 << width) - 1
+    wide = slope & 0xFFFF
+    if wide & 0x8000:
+        wide |= mask & ~0xFFFF
+    rows = [(wide << bit) & mask if (offset >> bit) & 1 else 0 for bit in range(5)]
+    rows.append(((depth << 8) | 128) & mask)
+    sums = []
+    carries = []
+    for group in range(2):
+        one, two, three = rows[3 * group:3 * group + 3]
+        sums.append(one ^ two ^ three)
+        carries.append((((one & two) | (one & three) | (two & three)) << 1) & mask)
+    sum_second = sums[0] ^ carries[0] ^ sums[1]
+    carry_second = (((sums[0] & carries[0]) | (sums[0] & sums[1]) | (carries[0] & sums[1])) << 1) & mask
+    carry = ((sum_second & carry_second) | (sum_second & carries[1]) | (carry_second & carries[1])) << 1
+    total = depth * 256 + slope * offset + 128
+    return (carry >> 5) & 1, total % 256 >= 224
+
+
+def gap_tile(rng, stream):
+    """On every line of lane 0 a gap piece whose start depth lies within an
+    eighth of a unit of the next rounding step, then a span that crosses it.
+
+    Bit 5 of the carry word is clear, so one more carry there rounds the gap
+    depth up. The crossing span's slope differs by 256, so a gap depth one
+    unit off moves the crossing by one pixel."""
+    probes = []
+    for local in range(LOCAL_LINES):
+        line = lane_zero(local)
+        while True:
+            left_end = rng.between(2, 8)
+            right_start = left_end + rng.between(7, 10)
+            span_start = rng.between(0, left_end)
+            offset = left_end + 1 - span_start
+            depth = rng.between(26000, 34000)
+            slope = rng.between(-4000, 4000)
+            carry, near_step = gap_rows_carry(depth, slope, offset)
+            if offset > 0 and carry == 0 and near_step:
+                break
+        right = Span(stream.tag(), line, right_start, 31, 1000, 0)
+        left = Span(stream.tag(), line, 0, left_end, 1000, 0)
+        wide = Span(stream.tag(), line, span_start, right_start + 2, depth, slope)
+        lane = Lane()
+        for span in (right, left, wide):
+            lane.insert(0, span)
+        nodes = list_nodes(lane)
+        assert [node.x_start for _, node in nodes] == [0, left_end + 1, right_start]
+        gap = nodes[1][1]
+        probe = None
+        for crossing in range(gap.x_start + 2, gap.x_end):
+            for rise in (True, False):
+                probe = crossing_span(stream.tag(), line, gap, left_end, False, gap.x_start, gap.x_end, crossing, rise)
+                if probe is not None:
+                    break
+            if probe is not None:
+                break
+        assert probe is not None
+        probes.append([right, left, wide, probe])
+    queues = {items[0].line: [(span.tag, span.line, span.x_start, span.x_end, span.depth, span.slope) for span in items]
+              for items in probes}
+    interleave(stream, queues, [0])
+    stream.eot()
+
+
+def trimmed_head_tile(stream, delay):
+    """A head trimmed from the right and then replaced in place, round after
+    round, while four crossing walks keep port 0 full.
+
+    Each step reads the head that the step before it rewrote, often while
+    older writes of that head are still in the forwarding table. A walk that
+    took an older write would cut a piece from a stale range, which shows in
+    the runs. The delay moves the head's writes to other table entries."""
+    busy = [lane_zero(local) for local in (1, 2, 3, 4)]
+    trimmed = lane_zero(5)
+    stream.span(stream.tag(), trimmed, 0, 31, 60000, 0)
+    pair_lists(stream, busy, 20000)
+    crossing_bursts(stream, busy, 20000, BURST_IDLE)
+    depth = 60000
+    idle = delay
+    for x_end in range(30, 10, -1):
+        for _ in range(2):
+            depth -= 100
+            stream.span(stream.tag(), trimmed, 0, x_end, depth, 0, idle=idle)
+            idle = 0
+    stream.eot()
+
+
+def case_held_step():
+    rng = Random(0x5EED000B)
+    stream = Stream()
+    held_tile(stream)
+    turn_tile(stream)
+    gap_tile(rng, stream)
+    for delay in (0, 1, 3, 4, 6):
+        trimmed_head_tile(stream, delay)
+    return stream
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "five_lines": case_five_lines,
@@ -760,6 +934,7 @@ CASE_BUILDERS = {
     "edge": case_edge,
     "small": case_small,
     "forwarding": case_forwarding,
+    "held_step": case_held_step,
 }
 
 

@@ -10,6 +10,14 @@ module hsr_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam real PCLK_PERIOD_NS = 25.0;
 
+  // timed beats of held_step, bounds in core cycles
+  localparam int HELD_BOUND = 46;
+  localparam int TURN_BOUND = 5;
+  localparam logic [12:0] MARK_HELD = 13'h1FF0;
+  localparam logic [12:0] MARK_HELD_CREDIT = 13'h1FF1;
+  localparam logic [12:0] MARK_TURN = 13'h1FF2;
+  localparam logic [12:0] MARK_TURN_CREDIT = 13'h1FF3;
+
   // clocks
   real clk_period_ns;
   real pclk_phase_ns;
@@ -618,6 +626,59 @@ module hsr_tb;
     case_run("write_heavy", 1'b0, loaded, lowest, 1'b1);
     $display("FIGURE write_heavy_steps_per_cycle %.3f", lowest);
     $display("FIGURE write_heavy_predicted_steps_per_cycle %.3f", loaded.predicted);
+    held_step();
+  endtask
+
+  // lane 0 tiles timed at the span input. Once the lane's queue is full, a
+  // beat is taken only when a walk ends, so the time between two beats shows
+  // when a given walk ended.
+  task automatic marked_beat(input logic [12:0] tag, input int beats, output int index);
+    for (index = 0; index < beats; index++)
+      if (!span_memory[index][60] && span_memory[index][12:0] == tag)
+        return;
+    bench_fail($sformatf("held_step: no beat with tag %04h", tag));
+  endtask
+
+  task automatic time_beats(int unsigned first, int unsigned second, int bound, string what);
+    longint unsigned first_cycle;
+    wait_accepted(first + 1);
+    first_cycle = cycle;
+    wait_accepted(second + 1);
+    $display("[%t] held_step: %s, %0d cycles between beats %0d and %0d (at most %0d)", $realtime, what,
+             cycle - first_cycle, first, second, bound);
+    if (cycle - first_cycle > bound)
+      bench_fail($sformatf("held_step: %s, beat %0d taken %0d cycles after beat %0d, more than %0d", what, second,
+                           cycle - first_cycle, first, bound));
+  endtask
+
+  task automatic held_step();
+    case_t loaded;
+    real lowest;
+    int unsigned base;
+    int held;
+    int held_credit;
+    int turn;
+    int turn_credit;
+
+    // addresses come from the high-water counter again after a core reset,
+    // which the bound on a held step assumes
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_status(32'h0, "before held_step");
+    u_runs.ready_mode = READY_ALWAYS;
+    u_runs.restart("held_step");
+    base = u_spans.accepted;
+    load_case("held_step", 1'b0, loaded);
+    marked_beat(MARK_HELD, loaded.beats, held);
+    marked_beat(MARK_HELD_CREDIT, loaded.beats, held_credit);
+    marked_beat(MARK_TURN, loaded.beats, turn);
+    marked_beat(MARK_TURN_CREDIT, loaded.beats, turn_credit);
+
+    time_beats(base + held, base + held_credit, HELD_BOUND, "held step to the first free queue entry");
+    time_beats(base + turn, base + turn_credit, TURN_BOUND, "round-robin turn of a one-step walk");
+
+    wait_traffic("held_step");
+    check_totals(loaded.totals, "held_step");
+    busy_ratio(1'b0, "held_step", lowest);
   endtask
 
   task automatic test_plain_case(string name, ready_mode_t ready_mode, bit garble);
