@@ -38,21 +38,25 @@ SETTINGS_repair := place
 SETTINGS_detail_place := place
 
 # both levels go on from placement to a routed, filled database and its GDS
-ROUTE_STAGES := cts global_route detail_route
+ROUTE_STAGES := cts global_route detail_route eco
 STAGE_cts := 9_cts
 STAGE_global_route := 10_global_route
 STAGE_detail_route := 11_detail_route
+STAGE_eco := 11_eco
 INPUT_cts := 8_detail_place.odb
 INPUT_global_route := 9_cts.odb
 INPUT_detail_route := 10_global_route.odb
+INPUT_eco := 11_detail_route.odb
 SETTINGS_cts := place cts
 SETTINGS_global_route := place route
 SETTINGS_detail_route := place route
+SETTINGS_eco := place route
 SCRIPTS_global_place := flow/scan_stitch.tcl
 SCRIPTS_cts := flow/summary.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/spine_balance.tcl
-SCRIPTS_global_route := flow/summary.tcl
+SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl
 SCRIPTS_detail_route := flow/summary.tcl
+SCRIPTS_eco := flow/summary.tcl flow/tap_guides.tcl flow/extract.tcl
 
 .PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top
@@ -74,6 +78,9 @@ ci-lane: check-hsr_lane
 ci-early: build/hsr_lane/6_global_place.odb build/manatee_hsr/1_synth.v
 	signoff run signoff/hsr_lane.toml --early build/hsr_lane/6_global_place.odb -j $(THREADS) --out build/ci/hsr_lane.early
 	signoff run signoff/manatee_hsr.toml --early build/manatee_hsr/1_synth.v -j $(THREADS) --out build/ci/manatee_hsr.early
+
+# built files that later rules need stay in place
+.SECONDARY:
 
 # content hashes: a target is redone when the content of an input changes
 hashed = $(patsubst %,build/hash/%.md5,$(1))
@@ -120,7 +127,8 @@ endef
 
 define stage_rules
 build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(INPUT_$(2)) flow/$(2).tcl $$(SCRIPTS_$(2)) $$(SCRIPTS_$(2)_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
-	$$(call run_openroad,$(1),$(2),build/$(1)/$(INPUT_$(2)),$$@)
+	$$(if $$(filter eco,$(2)),$$(call run_openroad,$(1),extract,build/$(1)/$(INPUT_$(2)),build/$(1)/eco) &&)
+	$$(call run_openroad,$(1),$(2),build/$(1)/$(INPUT_$(2)),$$@,SPEF=build/$(1)/eco)
 
 $(1)-$(2): build/$(1)/$(STAGE_$(2)).odb
 
@@ -137,8 +145,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_ru
 CORNERS := slow typical fast
 define final_rules
 FINAL_$(1) := build/$(1)/12_final.odb build/$(1)/$(1).gds build/$(1)/$(1).v $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).spef)
-$$(FINAL_$(1)) &: $$(call hashed,build/$(1)/11_detail_route.odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/$(1)/route.tcl $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
-	$$(call run_openroad,$(1),final,build/$(1)/11_detail_route.odb,build/$(1)/12_final.odb,GDS=build/$(1)/$(1).gds)
+$$(FINAL_$(1)) &: $$(call hashed,build/$(1)/11_eco.odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/$(1)/route.tcl $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
+	$$(call run_openroad,$(1),final,build/$(1)/11_eco.odb,build/$(1)/12_final.odb,GDS=build/$(1)/$(1).gds)
 
 $(1)-final $(1)-gds: $$(FINAL_$(1))
 
@@ -185,12 +193,16 @@ CHECK_manatee_hsr := 8_detail_place
 check-%: build/%/$$(CHECK_$$*).odb
 	LEVEL=$* DATABASE=$< $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# feed points for the drop analysis of both levels, committed with their generator
+power-sources: build/manatee_hsr/3_pdn.odb build/hsr_lane/3_pdn.odb
+	$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+
 # own checks on the final levels, for what sign-off does not measure
 NETLISTS_manatee_hsr := build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v
 NETLISTS_hsr_lane := build/hsr_lane/hsr_lane.v
 FINAL_VIEWS := $(FINAL_hsr_lane) $(FINAL_manatee_hsr)
 OWN_CHECKS := check-scan check-four-state check-flat-timing check-clocks check-hold-share check-utilization
-.PHONY: own-checks $(OWN_CHECKS) signoff-lane signoff-top
+.PHONY: own-checks $(OWN_CHECKS) signoff-lane signoff-top power-sources
 
 check-scan: $(FINAL_VIEWS)
 	$(foreach level,$(LEVELS),python3 scripts/scan_flush/scan_flush.py $(level) $(NETLISTS_$(level)) --work build/checks/scan_$(level) &&) true

@@ -19,7 +19,7 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name ${level}_$corner -cell_name $level $::env(OUTPUT)
 if {$corner ne "slow"} {
-  return
+  exit 0
 }
 
 # antenna figures of the cells' pins
@@ -48,25 +48,24 @@ proc port_antenna {bterm} {
 }
 
 write_abstract_lef -bloat_occupied_layers $build/$level.raw.lef
-if {![llength $centre_clock_pin]} {
-  file rename -force $build/$level.raw.lef $build/$level.lef
-  return
-}
 
 # the top lands its clock via inside a hole cut in the met4 blockage
-lassign $centre_clock_pin clock_name clock_layer clock_x clock_y clock_size clock_keepout
-set clock_box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set hole_x1 [expr {[$clock_box xMin] / double($dbu) - $clock_keepout}]
-set hole_y1 [expr {[$clock_box yMin] / double($dbu) - $clock_keepout}]
-set hole_x2 [expr {[$clock_box xMax] / double($dbu) + $clock_keepout}]
-set hole_y2 [expr {[$clock_box yMax] / double($dbu) + $clock_keepout}]
+set holes 0
+set hole_layer ""
+if {[llength $centre_clock_pin]} {
+  lassign $centre_clock_pin clock_name hole_layer clock_x clock_y clock_size clock_keepout
+  set clock_box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set hole_x1 [expr {[$clock_box xMin] / double($dbu) - $clock_keepout}]
+  set hole_y1 [expr {[$clock_box yMin] / double($dbu) - $clock_keepout}]
+  set hole_x2 [expr {[$clock_box xMax] / double($dbu) + $clock_keepout}]
+  set hole_y2 [expr {[$clock_box yMax] / double($dbu) + $clock_keepout}]
+}
 
 set raw [open $build/$level.raw.lef]
 set lef [open $build/$level.lef w]
 set section ""
 set obs_layer ""
-set holes 0
 while {[gets $raw line] >= 0} {
   if {[regexp {^  PIN (\S+)} $line -> pin]} {
     set section pin
@@ -76,7 +75,7 @@ while {[gets $raw line] >= 0} {
   if {$section eq "obs" && [regexp {^\s+LAYER (\S+)} $line -> layer]} {
     set obs_layer $layer
   }
-  if {$section eq "obs" && $obs_layer eq $clock_layer \
+  if {$section eq "obs" && $obs_layer eq $hole_layer \
       && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
     foreach {a b c d} [list \
       $x1 $y1 $x2 $hole_y1 \
@@ -101,6 +100,6 @@ while {[gets $raw line] >= 0} {
 }
 close $raw
 close $lef
-if {$holes != 1} {
-  error "abstract: expected one $clock_layer blockage, found $holes"
+if {[llength $centre_clock_pin] && $holes != 1} {
+  error "abstract: expected one $hole_layer blockage, found $holes"
 }

@@ -1,6 +1,9 @@
 source flow/load.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/cts.tcl
+if {[info exists ::env(EXTRA_SETTINGS)]} {
+  source $::env(EXTRA_SETTINGS)
+}
 source flow/summary.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -19,7 +22,7 @@ if {[info exists htree]} {
 # tree from the lane's centre clock pin, or the top's spine tree from clk
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$cts_args
 if {[info exists htree]} {
   source flow/htree.tcl
 }

@@ -8,8 +8,10 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source flow/tap_guides.tcl
+hold_tap_nets
 
-# overflow stops the flow here, before detailed routing
+# first route, which must end without overflow
 set congestion_report $build/reports/global_route_congestion.rpt
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $congestion_report -verbose
@@ -26,7 +28,32 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+set overflow 0
+if {![info exists reroute_after_repair]} {
+  set reroute_after_repair 0
+}
+if {!$reroute_after_repair} {
+  global_route -end_incremental -congestion_report_file $congestion_report
+} else {
+  # The incremental route can end congested without a report, so the
+  # repaired netlist is routed once more in full; a congested end fails
+  # that route and leaves its report.
+  global_route -end_incremental -allow_congestion
+  set repair_report $build/reports/global_route_repair_congestion.rpt
+  file delete $repair_report
+  if {[catch {global_route -congestion_iterations $congestion_iterations \
+      -congestion_report_file $repair_report} message]} {
+    if {![file exists $repair_report]} {
+      error "global_route: $message"
+    }
+    set report [open $repair_report]
+    set overflow [regexp -all {violation type} [read $report]]
+    close $report
+    if {!$overflow} {
+      error "global_route: $message, with no congestion in $repair_report"
+    }
+  }
+}
 check_placement -verbose -report_file $build/reports/global_route_placement.rpt
 set antennas [check_antennas -report_file $build/reports/global_route_antennas.rpt]
 
@@ -44,6 +71,13 @@ tee -file $build/reports/global_route_hold.rpt -quiet {
   report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3
 }
-write_summary global_route antenna_nets $antennas wire_length [grt_length] \
+release_tap_nets $build/global_route_guides.txt
+write_summary global_route overflow $overflow antenna_nets $antennas wire_length [grt_length] \
   clock_latency [latency_spread]
+
+# overflow stops the flow here, before detailed routing
+if {$overflow} {
+  write_db $build/10_global_route_overflow.odb
+  error "global_route: $overflow congested edges after repair"
+}
 write_db $::env(OUTPUT)

@@ -8,6 +8,22 @@ foreach iterm [$clock_net getITerms] {
   lappend spine_roots [$iterm getInst]
 }
 
+# a buffer of its own between the pin and the spine's roots, so that the
+# spine's load stays off the trunk
+set feed [odb::dbInst_create $block $htree_master $spine_feed_name]
+lassign $spine_feed_point x y
+$feed setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+$feed setPlacementStatus PLACED
+set feed_net [odb::dbNet_create $block ${spine_feed_name}_net]
+$feed_net setSigType CLOCK
+foreach inst $spine_roots {
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $feed_net
+}
+[$feed findITerm A] connect $clock_net
+[$feed findITerm X] connect $feed_net
+
 # trunk, branches and taps, each buffer at its point and on its driver's net
 foreach node $htree {
   lassign $node name x y driver lane

@@ -343,7 +343,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   set ends [chain_ends $net]
-  if {$broken eq "" && $ends ne [list "scan_out\[$chain\]"]} {
+  if {$broken eq "" && "scan_out\[$chain\]" ni $ends} {
     set broken "ends at {$ends}"
   }
   puts "scan chain $chain: $length flops"

@@ -1,4 +1,4 @@
-include = "signoff/hsr_lane.limits.toml"
+include = ["signoff/hsr_lane.limits.toml", "signoff/hsr_lane.power.toml"]
 design = "designs/hsr_lane.json"
 
 [files]
@@ -27,6 +27,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low"
+
+# the lane has no synchronizer to bypass, so test mode reaches none of its cells
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the port keeps the lane's test interface whole; only the spine's reset synchronizers use test mode"
 
 # the spine's srams, simulated around the lane where it stands
 [[macro]]

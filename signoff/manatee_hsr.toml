@@ -1,4 +1,4 @@
-include = "signoff/manatee_hsr.limits.toml"
+include = ["signoff/manatee_hsr.limits.toml", "signoff/manatee_hsr.power.toml"]
 design = "design.json"
 
 [files]

@@ -20,3 +20,6 @@ set hold_margin 0.1
 # hold buffers stay a small share of the cells, so repair stops at this
 # share of the instance count rather than pad every short path
 set hold_buffer_percent 8
+
+# no extra tree options
+set cts_args {}

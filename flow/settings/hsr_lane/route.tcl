@@ -29,3 +29,7 @@ set fill_cells {
   sky130_fd_sc_hd__fill_2
   sky130_fd_sc_hd__fill_1
 }
+
+# timing repair on the routed layout, against extracted parasitics
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02

@@ -14,13 +14,16 @@ set htree {
   {clk_tap3 2384 1480 clk_east u_lane3}
 }
 
-# the spine's own tree starts at the pin, and its root takes the delay that
-# brings the spine's registers level with the lanes' registers
-set spine_delay_buffer sky130_fd_sc_hd__clkbuf_2
+# The spine's own tree starts at the pin behind a feed buffer, which then
+# takes the delay that brings the spine's registers level with the lanes'.
+set spine_feed_name clk_spine_feed
+set spine_feed_point {1610 14}
+set spine_delay_buffer sky130_fd_sc_hd__clkbuf_8
 set spine_window 0.1
 set spine_delay_limit 24
 
 # tree buffers
+set cts_args {}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {
   sky130_fd_sc_hd__clkbuf_4
@@ -29,10 +32,12 @@ set clock_buffers {
 }
 set clock_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 
-# branch balance after the tree
+# The tree builder balances the spine's gated branches with delay buffers
+# of its own; a pass after it gained 0.5 ns of spread for 1.3 ns of
+# insertion and 473 buffers, so it is left out here.
 set balance_buffer sky130_fd_sc_hd__clkbuf_2
 set balance_window 0.3
-set balance_passes 3
+set balance_passes 0
 
 # repair once the clock is propagated
 set cts_setup_margin 0.6

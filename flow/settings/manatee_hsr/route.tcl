@@ -26,3 +26,11 @@ set fill_cells {
   sky130_fd_sc_hd__fill_2
   sky130_fd_sc_hd__fill_1
 }
+
+# the repaired netlist is routed again in full, since the incremental
+# route can end congested without a report
+set reroute_after_repair 1
+
+# timing repair on the routed layout, against extracted parasitics
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02

@@ -1,0 +1,77 @@
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/settings/$level/place.tcl
+source flow/settings/$level/route.tcl
+source flow/summary.tcl
+set_thread_count $route_threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# parasitics as sign-off extracts them, from a session of their own
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)_$corner.spef
+}
+write_summary eco_start
+
+# the cells as routed, to find those that repair changes or moves
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set changed {}
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+  source flow/tap_guides.tcl
+  hold_tap_nets
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  global_connect
+
+  # nets on changed, moved or new cells lose their wires and are routed again
+  set nets {}
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    lappend changed $name
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
+
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  set round 0
+  while {[check_antennas] && $round < $antenna_rounds} {
+    repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    incr round
+  }
+  global_connect
+  foreach net [tap_nets] {
+    $net clearSpecial
+  }
+  write_db $::env(OUTPUT)
+}
+set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+write_summary eco changed_cells [llength $changed] antenna_nets $antennas \
+  clock_latency [latency_spread]
+if {![llength $changed]} {
+  write_db $::env(OUTPUT)
+}
