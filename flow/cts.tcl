@@ -1,9 +1,6 @@
 source flow/load.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/cts.tcl
-if {[info exists ::env(EXTRA_SETTINGS)]} {
-  source $::env(EXTRA_SETTINGS)
-}
 source flow/summary.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]

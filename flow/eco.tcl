@@ -28,8 +28,21 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+  # only new and resized cells move in legalization
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
 
   # nets on changed, moved or new cells lose their wires and are routed again
