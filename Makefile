@@ -38,7 +38,7 @@ SETTINGS_repair := place
 SETTINGS_detail_place := place
 
 # both levels go on from placement to a routed, filled database and its GDS
-ROUTE_STAGES := cts global_route detail_route eco
+ROUTE_STAGES := cts global_route detail_route
 STAGE_cts := 9_cts
 STAGE_global_route := 10_global_route
 STAGE_detail_route := 11_detail_route
@@ -127,8 +127,7 @@ endef
 
 define stage_rules
 build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(INPUT_$(2)) flow/$(2).tcl $$(SCRIPTS_$(2)) $$(SCRIPTS_$(2)_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
-	$$(if $$(filter eco,$(2)),$$(call run_openroad,$(1),extract,build/$(1)/$(INPUT_$(2)),build/$(1)/eco) &&)
-	$$(call run_openroad,$(1),$(2),build/$(1)/$(INPUT_$(2)),$$@,SPEF=build/$(1)/eco)
+	$$(call run_openroad,$(1),$(2),build/$(1)/$(INPUT_$(2)),$$@)
 
 $(1)-$(2): build/$(1)/$(STAGE_$(2)).odb
 
@@ -140,6 +139,20 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# Two rounds of repair on the routed layout, each against parasitics
+# extracted from the round before: the first round's new buffers have no
+# parasitics while it repairs.
+define eco_rules
+build/$(1)/11_eco.odb: $$(call hashed,build/$(1)/11_detail_route.odb flow/eco.tcl flow/extract.tcl $$(SCRIPTS_eco) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_eco))) $$(INPUTS_$(1)))
+	$$(call run_openroad,$(1),extract,build/$(1)/11_detail_route.odb,build/$(1)/eco1,,extract_1)
+	$$(call run_openroad,$(1),eco,build/$(1)/11_detail_route.odb,build/$(1)/11_eco_1.odb,SPEF=build/$(1)/eco1,eco_1)
+	$$(call run_openroad,$(1),extract,build/$(1)/11_eco_1.odb,build/$(1)/eco2,,extract_2)
+	$$(call run_openroad,$(1),eco,build/$(1)/11_eco_1.odb,$$@,SPEF=build/$(1)/eco2,eco_2)
+
+$(1)-eco: build/$(1)/11_eco.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # fill, supplies, stream, netlist and extraction in one session
 CORNERS := slow typical fast

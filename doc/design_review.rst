@@ -96,20 +96,22 @@ First review
      - serious
      - Lane pitch 780 um, gaps 96.9 um, row A mirrored. The net count is
        repeated from the netlist in the specification.
-     - top-level global route (not yet run)
+     - top-level global route of run s1: no overflow after repair
+       (runs/first_pass.rst)
    * - R10
      - A shift mode that set only ``scan_en`` shifted zeros into the reset
        synchronizers and cleared the spine.
      - minor
      - The shift mode holds ``scan_en``, ``test_mode`` and both resets
        inactive, in its constraints and in the shift simulation.
-     - shift-mode constraints; scan shift simulation (not yet written)
+     - shift-mode constraints; ``scripts/scan_flush`` holds the same settings
    * - R11
      - About 400 lane pins did not fit at 2.5 um on a 700 um edge.
      - minor
      - The lane edge is 750 um and the lane has about 300 pins on met2 and met4.
        The counters stay in the spine.
-     - lane pin placement
+     - lane abstract of run s1: 291 signal pins on the south edge, 146 on
+       met2 and 145 on met4, at a mean step of 2.495 um (2.07 to 2.99)
    * - R12
      - The locked cell counts are twice the estimates, so a much larger lane
        would pass the size check.
@@ -122,7 +124,7 @@ First review
        SRAM counts about 12 mW, not 8.
      - minor
      - None. The stricter reading stands.
-     - top-level IR drop run (not yet run)
+     - sign-off drop analysis of run s1 at both levels (runs/first_pass.rst)
 
 Second review
 -------------

@@ -820,11 +820,12 @@ gives.
 Clock tree
 ----------
 
-The clock tree is not built yet. The top level stops after detailed
-placement, so neither the H-tree nor the spine's tree exists. The lane has a
-clock stage of its own (``flow/cts.tcl``), but no figure in this document
-comes from it, and every timing figure here is taken with ideal clocks. This
-section is the plan for the clock stage.
+Both levels build their trees in ``flow/cts.tcl``. The top's H-tree is
+placed by ``flow/htree.tcl`` from the points in
+``flow/settings/manatee_hsr/cts.tcl``, after the tree builder has built the
+spine's tree from the same pin, and ``flow/spine_balance.tcl`` then delays
+the spine's tree until the spine's registers are level with the lanes'.
+Measured figures are in the status table at the end of this section.
 
 Top-level H-tree
 ~~~~~~~~~~~~~~~~
@@ -870,20 +871,36 @@ at y 824.0. In row B ``clk0`` is on the west side at y 338.7 and ``clk1`` on
 the north face at y 713.0. The spine tree thus reaches into the gaps, the
 capture rows and the south band.
 
-===========================================  ======  ================
-target                                       limit   measured
-===========================================  ======  ================
-skew between any two registers, both levels  0.8 ns  not yet measured
-insertion, ``clk`` pin to any register       6.0 ns  not yet measured
-spread of the four tap arrivals              150 ps  not yet measured
-===========================================  ======  ================
+Status
+~~~~~~
 
-Two things in the current views stand in the way of the tree. The lane
-abstract (``build/hsr_lane/hsr_lane.lef``) blocks met1 to met4 over the whole
-lane core, the clock pin included, so the top cannot reach the pin. These are
-the 215 ``clk`` overflows of the trial global route. The lane's grid also
-runs a VDD strap through x 375, broken from y 239.1 to 240.9 around the pin,
-where the grid was meant to leave the pin between two straps.
+The figures come from run s1 (runs/first_pass.rst): the flat timing
+session of ``scripts/clock_figures.tcl`` at the slow corner, with extracted
+parasitics at both levels. The four tap nets are not routed in run s1, so
+the tap arrivals leave out the riser and feed wiring and are estimates.
+
+===========================================  ======  ==========================
+target                                       limit   measured (run s1)
+===========================================  ======  ==========================
+skew between any two registers, both levels  0.8 ns  1.990 ns, missed
+insertion, ``clk`` pin to any register       6.0 ns  6.592 ns, missed
+spread of the four tap arrivals              150 ps  21 ps (estimate)
+===========================================  ======  ==========================
+
+The lane's own tree spreads its registers over 0.435 ns at the slow corner
+(sign-off's ``clock_skew_ns`` of run s1), from a mean latency of 3.07 ns. The
+spine's registers spread over 1.99 ns, from 4.29 to 6.28 ns, because the tree
+builder leaves its gated branches up to 2 ns apart across the 3.2 mm strip.
+That spread, and not the H-tree, sets both missed figures. A pass that
+delayed the early gated branches gained 0.5 ns of spread for 1.3 ns of
+insertion and 473 buffers, and is left out (``balance_passes 0``).
+
+The lane abstract leaves a hole of 1.3 um around the centre pin in its met4
+blockage, and the lane keeps a frame of routing blockage of the same size
+around the pin on met4. The global router still sees no track over a lane
+on met5, so the tap nets get guides of their own (``flow/tap_guides.tcl``).
+The detailed router then finds no access point on the centre pins
+(DRT-0073), so in run s1 the four tap nets are left unrouted. This is open.
 
 Power grid and IR drop
 ----------------------
@@ -899,7 +916,7 @@ onto the SRAMs' met4 supply rings, and they are the block's supply pins.
 level  layer  where                            width  pitch per net  offset
 =====  =====  ===============================  =====  =============  =========
 lane   met1   every row                        0.48   2.72 (rows)
-lane   met4   x 34.95 to 728.62, 26 per net    1.6    27.14          see below
+lane   met4   x 14.6 to 735.4, 27 per net      1.6    27.14          see below
 top    met1   every row of the spine           0.48   2.72 (rows)
 top    met4   outside the macros               1.6    27.14          13.57
 top    met5   x 10.12 to 3,179.98, 36 per net  3.2    54.4           27.2
@@ -908,7 +925,8 @@ top    met5   x 10.12 to 3,179.98, 36 per net  3.2    54.4           27.2
 Widths, pitches and offsets are in um, from ``flow/pdn.tcl`` and the two
 ``pdn.tcl`` settings files. VDD and VSS alternate, so there is a strap every
 13.57 um on met4 and every 27.2 um on met5. The lane's offset is computed
-from its core so that a pair of straps stands around x 375. The lanes join
+from its core so that a VSS strap stands a quarter pitch west of x 375 and a
+VDD strap a quarter pitch east, with the centre clock pin between them. The lanes join
 the top grid through a macro grid without a halo, and the SRAMs through one
 with a 5 um halo. The top is to be fed at the east and west ends of its met5
 straps.
@@ -922,18 +940,12 @@ stricter reading of the requirement.
 Status
 ~~~~~~
 
-=======================  ==========================================================
-item                     state
-=======================  ==========================================================
-lane grid                built, every shape on VDD and VSS connected (PSM-0040), no
-                         warning (``build/hsr_lane/logs/pdn.log``)
-top grid                 built, every shape connected, 214 PDN-0110 warnings
-                         (``build/manatee_hsr/logs/pdn.log``)
-feeds at the strap ends  not set, since the met5 pins cover each strap along
-                         its whole length
-IR drop                  not run at either level
-power figures            none yet
-=======================  ==========================================================
+Sign-off's drop analysis feeds the top at both ends of every met5 strap and
+each lane at the 216 points per net where the top's met5 straps cross its
+met4 straps (``signoff/*.power.toml``, written by
+``scripts/power_sources.tcl``). In run s1 the lane dropped 0.008% (0.14 mV)
+at 14.0 mW against its 1% limit. The top's figures are in
+runs/first_pass.rst.
 
 Each PDN-0110 warning marks a crossing whose overlap is too thin for a via.
 104 are at y 1,967.68, where the top met5 VDD strap overlaps the ends of the
@@ -941,3 +953,11 @@ lanes' met4 straps (y 1,968.08) by 0.4 um. 26 are met4 to met5 at the corners
 of the SRAM rings (y 719.14 and 828.26), and 84 are met1 to met4 at y 718.22,
 where the first rail above row B's halo is clipped. The straps around them
 connect elsewhere, as the connectivity check shows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b9e8055``, whose last change gave a refused
+walk step its line's priority (review finding T9). Later RTL changes need a
+reason from a report, a review or a failing test, and are listed with it in
+runs/index.rst.

@@ -19,56 +19,57 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# slew and capacitance, then setup and hold, on the routed layout
+source flow/tap_guides.tcl
+hold_tap_nets
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+
+# only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# nets on changed, moved or new cells lose their wires and are routed again
 set changed {}
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
-  source flow/tap_guides.tcl
-  hold_tap_nets
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
-  # only new and resized cells move in legalization
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+set nets {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  lappend changed $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
     }
   }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  global_connect
+}
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
+global_route -end_incremental
 
-  # nets on changed, moved or new cells lose their wires and are routed again
-  set nets {}
-  foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    lappend changed $name
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
-
-  global_route -end_incremental
+if {[llength $changed]} {
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
   set round 0
   while {[check_antennas] && $round < $antenna_rounds} {
@@ -77,14 +78,11 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     incr round
   }
   global_connect
-  foreach net [tap_nets] {
-    $net clearSpecial
-  }
-  write_db $::env(OUTPUT)
+}
+foreach net [tap_nets] {
+  $net clearSpecial
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 write_summary eco changed_cells [llength $changed] antenna_nets $antennas \
   clock_latency [latency_spread]
-if {![llength $changed]} {
-  write_db $::env(OUTPUT)
-}
+write_db $::env(OUTPUT)

@@ -35,8 +35,8 @@ if {![info exists macro_gds]} {
 set cell_gds [concat $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $macro_gds]
 exec klayout -zz -r flow/stream.py \
   -rd tech_file=$platform_dir/sky130hd.lyt \
-  -rd lef_files=[join [concat $tech_lef $cell_lefs $macro_lefs]] \
-  -rd def_file=$def -rd cell_gds=[join $cell_gds] \
+  -rd lef_files=[join [lmap lef [concat $tech_lef $cell_lefs $macro_lefs] {file normalize $lef}]] \
+  -rd def_file=[file normalize $def] -rd cell_gds=[join [lmap gds $cell_gds {file normalize $gds}]] \
   -rd top_name=$level -rd gds_file=$::env(GDS) >@ stdout 2>@ stderr
 
 # parasitics at each corner: maximum, nominal and minimum wiring

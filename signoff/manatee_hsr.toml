@@ -57,9 +57,9 @@ output_ns = [0.0, 12.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low"
+reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low, and each lane's scan inputs move from the ports to the end of a spine segment"
 
 # scan chains change clock from pclk to clk, and leave the spine for a lane,
 # through latches that hold the last bit for half a cycle
@@ -68,18 +68,28 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches on the scan chains, open while their launching clock is low"
 
+# fields that the formats leave unused
+[[allow]]
+what = "unread_input"
+names = ["span_data[61]", "span_data[62]", "span_data[63]"]
+reason = "bits 63 to 61 of a span beat are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "CTRL is the only writable register and holds two bits"
+
+[[allow]]
+what = "constant_output"
+names = ["run_data[29]", "run_data[30]", "run_data[31]"]
+reason = "bits 31 to 29 of a run beat are reserved and always zero"
+
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert at their pins and are released through the two-stage synchronizers u_core_reset_sync and u_apb_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, and shift holds both resets inactive"
 
 # core reset seen by the apb side
 [[crossing]]
