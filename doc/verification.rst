@@ -538,38 +538,30 @@ its own message, in about 2 s.
 Results
 ~~~~~~~
 
-The final netlists ``build/hsr_lane/hsr_lane.v`` and
-``build/manatee_hsr/manatee_hsr.v`` were not written when the checks were
-first run. The scan shift was run on the netlists that ``write_verilog``
-gives for each level's ``8_detail_place.odb``, in which the chains are
-stitched. Times are for one thread.
+Both scripts were run on the final netlists of run s1
+(``build/hsr_lane/hsr_lane.v`` and ``build/manatee_hsr/manatee_hsr.v``,
+written by ``flow/final.tcl``). Times are for one thread.
 
 ==================  ===============================================  =======
 netlist             result                                           time
 ==================  ===============================================  =======
-lane                2 chains of 1,685 and 1,684 flops, none off a    17 s
+lane, scan          2 chains of 1,685 and 1,684 flops, none off a    22 s
                     chain, 1,749 shifts pass
-lane, supply pins   as above                                         33 s
-top                 fails, as each ``scan_in`` forks to a spine      3 s
-                    flop and to a lane's ``scan_in``, so no lane
-                    flop is on a chain
-top, joined         8 chains of 1,860 to 2,528 flops through one     3.3 min
-                    lockup latch each, 18,218 flops, 2,592 shifts
-                    pass
+top, scan           8 chains of 2,276 to 2,278 flops, each through   4.5 min
+                    the lockup latches of its spine segment and one
+                    lane chain, 18,227 flops and latches, none off a
+                    chain, 2,342 shifts pass
+lane, reset         every control output known after reset, pass     5 s
+top, reset          every control output known after reset, pass     18 s
+RTL, reset          both levels, pass                                5 s
 ==================  ===============================================  =======
 
-The joined top is an edited copy of the placed top in which each spine
-chain ends on a lockup latch that drives one lane chain, and the lane chain
-drives the ``scan_out`` port, as the stitching will do.
-
-An earlier lane database drove each lane ``scan_out`` both from the chain's
-output buffer and from the tie buffer of the RTL's constant, and the script
-failed it on the two drivers.
-
-The four-state reset passes on the RTL of both levels, on the synthesized
-netlists (``1_synth.v``) of both levels and on the placed netlists above.
-Every control output is known from the first falling clock edge inside the
-reset. A run at the top takes 12 to 15 s.
+Before the chains were stitched by the flow's own script, the top's placed
+netlist failed the scan check, because each ``scan_in`` forked to a spine
+flop and to a lane's ``scan_in`` and no lane flop was on a chain. An earlier
+lane database drove each lane ``scan_out`` both from the chain's output
+buffer and from the tie buffer of the RTL's constant, and the script failed
+it on the two drivers.
 
 Not checked
 ~~~~~~~~~~~
@@ -736,34 +728,37 @@ run.
 Status
 ~~~~~~
 
-No routed top exists yet, so the scripts have run only on development data
-(the routed lane ``build/hsr_lane/11_detail_route.odb``, extracted with the
-maximum and minimum rules, and the placed top
-``build/manatee_hsr/8_detail_place.odb``, with parasitics estimated from
-placement). The top has no clock tree there, so one port drives 4.6 pF of
-clock net with a slew near 19 ns. Every figure below is an estimate, the
-timing and clock figures say nothing of the final design, and all of them
-rest on the typical-only SRAM view.
+The scripts were run on run s1: the final netlists and the SPEFs of
+``flow/final.tcl`` at both levels, and the routed databases. The top's four
+tap nets are not routed in run s1 and carry no parasitics, so every flat
+timing and clock run fails on them, and the figures below leave that wiring
+out. Figures through an SRAM rest on its typical-only view.
 
-===================================  ============  ============
-figure                               slow          fast
-===================================  ============  ============
-setup WNS, func (ns)                 -20.749       -2.359
-hold WNS, func (ns)                  -22.683       -9.642
-setup WNS, ``lane_boundary`` (ns)    -2.865        5.047
-hold WNS, ``lane_boundary`` (ns)     -5.502        -4.365
-skew (ns)                            29.30         12.38
-insertion (ns)                       34.83         14.61
-tap spread (ns)                      0.727         0.724
-register spread in one lane (ns)     1.18          0.43
-===================================  ============  ============
+=================================  ==========  ==========
+figure (run s1)                    slow        fast
+=================================  ==========  ==========
+setup WNS, func, all groups (ns)   +0.027      +4.805
+hold WNS, func, all groups (ns)    +0.289      +0.012
+setup WNS, shift (ns)              +15.411     +18.138
+hold WNS, shift (ns)               +0.289      +0.012
+skew, both levels (ns)             2.004       0.730
+insertion (ns)                     6.501       2.294
+tap spread (ps)                    20          10
+register spread in one lane (ns)   0.435       0.153
+=================================  ==========  ==========
 
-===============  =====================  ==================
-level            hold buffer share      utilization
-===============  =====================  ==================
-``hsr_lane``     2.29% (502 cells)      67.6%, routed
-``manatee_hsr``  0%, before any repair  10.6%, placed
-===============  =====================  ==================
+===============  ==========================  ===========
+level            hold buffer share           utilization
+===============  ==========================  ===========
+``hsr_lane``     1.81% (396 cells)           67.2%
+``manatee_hsr``  3.64% (979 cells)           13.2%
+===============  ==========================  ===========
+
+The skew and insertion misses come from the spine, whose registers arrive
+from 4.19 to 6.19 ns at the slow corner, while each lane's arrive within
+0.435 ns. On the development data before run s1 (a routed lane and the
+placed top without a clock tree) every script was also seen to fail, and the
+tests in ``tests/test_own_checks.py`` make each one fail on a bad input.
 
 Not covered
 ~~~~~~~~~~~

@@ -33,3 +33,28 @@ r1     hsr_lane     detail route  not timed  not timed  not timed    n/a       0
 r2     hsr_lane     clock tree    +0.656     0          +0.082       n/a       n/a  569, 2.61%
 r2     hsr_lane     global route  -0.019     -0.019     +0.100       0         n/a  606, 2.75%
 =====  ===========  ============  =========  =========  ===========  ========  ===  ==================
+
+Run s1 (record runs/first_pass.rst) takes both levels through scan, clock
+trees, routing, two ECO rounds at the top and one at the lane, fill and GDS.
+Timing up to detailed routing uses the platform's nominal extraction; the
+ECO and final rows use the kit's maximum (setup, slow) and minimum (hold,
+fast) rules, as sign-off does. The top's four tap nets are not routed.
+
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS   overflow  DRC  hold buffers
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+s1     hsr_lane     clock tree      +0.613     0          +0.067     n/a       n/a  1.8%
+s1     hsr_lane     global route    +0.136     0          +0.095     0         n/a  396, 1.82%
+s1     hsr_lane     detail route    +0.155     0          +0.080     n/a       0    396, 1.81%
+s1     hsr_lane     final, max RC   -0.115     -0.334     +0.083     n/a       n/a  396, 1.81%
+s1     hsr_lane     ECO and final   +0.097     0          +0.085     n/a       0    396, 1.81%
+s1     manatee_hsr  clock tree      +0.712     0          +0.065     n/a       n/a  n/a
+s1     manatee_hsr  global route    +0.028     0          +0.030     0         n/a  1,062, 4.08%
+s1     manatee_hsr  detail route    -0.453     -15.220    -0.084     n/a       0    967, 3.61%
+s1     manatee_hsr  routed, max RC  -0.462     -1.821     -0.020     n/a       n/a  967, 3.61%
+s1     manatee_hsr  ECO round 1     -2.253     -10.742    +0.002     n/a       n/a  973, 3.62%
+s1     manatee_hsr  ECO and final   +0.125     0          +0.016     n/a       0    979, 3.64%
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+
+The DRC column counts the router's own markers after detailed routing;
+sign-off's decks are in the record.
