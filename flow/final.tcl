@@ -3,6 +3,66 @@ source flow/load.tcl
 source flow/settings/$level/route.tcl
 source flow/summary.tcl
 
+# The grid stage draws met1 rails along rows that the tap stage later cuts
+# under the macros, and some of them cross an SRAM. Rail pieces over a
+# macro are removed here, 2 um clear of its edge.
+set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set rail_gap 2000
+set cut 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set rails {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met1"} {
+        lappend rails $box
+      }
+    }
+    foreach box $rails {
+      set whole [list [list [$box xMin] [$box xMax]]]
+      set pieces $whole
+      foreach macro $macro_boxes {
+        if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+          continue
+        }
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece left right
+          if {$right <= [$macro xMin] - $rail_gap || $left >= [$macro xMax] + $rail_gap} {
+            lappend kept $piece
+            continue
+          }
+          if {$left < [$macro xMin] - $rail_gap} {
+            lappend kept [list $left [expr {[$macro xMin] - $rail_gap}]]
+          }
+          if {$right > [$macro xMax] + $rail_gap} {
+            lappend kept [list [expr {[$macro xMax] + $rail_gap}] $right]
+          }
+        }
+        set pieces $kept
+      }
+      if {$pieces ne $whole} {
+        set layer [$box getTechLayer]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        foreach piece $pieces {
+          lassign $piece left right
+          odb::dbSBox_create $swire $layer $left $bottom $right $top $type
+        }
+        incr cut
+      }
+    }
+  }
+}
+puts "final: $cut met1 rails cut at the macros"
+
 # decap and fill in every free site
 filler_placement $fill_cells
 check_placement -verbose -report_file $build/reports/final_placement.rpt
