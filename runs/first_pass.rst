@@ -121,25 +121,31 @@ lanes' centre pins, and with it timing of the tap nets.
 Top sign-off
 ~~~~~~~~~~~~
 
-``signoff run signoff/manatee_hsr.toml`` on the final top of run s1 passed
-lock, size, design, structure, crossings, grid, antenna, slack (every mode
-and corner, +0.094 ns setup at ss and +0.017 ns hold at ff), corners,
-coverage, macros, constrained, exceptions, sdc, placement, power, gatesim,
-ir (0.41% on each rail) and mutants. It failed these, each listed in
-``signoff/pending``::
+``signoff run signoff/manatee_hsr.toml`` on the first final top of run s1
+found 91,100 m1.2 markers in the DRC deck and 773,668 LVS faults where wires
+touched the SRAMs' inner met1::
 
-    fail opens: 4 of 18581 signal nets open: clk_tap0_net (u_lane0/clk on met4 at 424.900 1740.000 um does not reach clk_tap0/X), ...
-    fail port_skew/func/ss_100C_1v60/clk: 1.0159 ns (at most 0.5), busy_cycles[77]_reg/CLK at 6.193, mean 5.177; 1767 of 4212 port registers over
-    fail slew/func/ss_100C_1v60: 506 pins over; worst _16816_/B 5.643 ns (at most 1.5), ...
     fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 773668 faults at the macro's edge: a wire touches its inner met1 at (1985.18, 1231.95), ...
 
-The LVS faults and the 91,100 m1.2 markers of the DRC deck have one cause.
-The grid stage draws the met1 rails along every row, and the tap stage
-cuts the rows under the macros only afterwards, so 51 rails from y 1,100 to
-1,240 run across the upper part of the four mirrored link-row SRAMs. Why
-the grid stops its rails over the rest of each SRAM and not there is not
-yet known; cutting the rows before the grid stage is the planned fix and has
-not been tried.
+The cause was the grid's met1 rails: the grid stage draws them along every
+row, and the tap stage cuts the rows under the macros only afterwards, so 51
+rails from y 1,100 to 1,240 ran across the upper part of the four mirrored
+link-row SRAMs. The final stage now removes rail pieces over any macro,
+2 um clear of its edge (306 rails were cut, and both supplies stay in one
+piece). On that layout sign-off passed lock, size, design, structure,
+crossings, grid, antenna, slack (every mode and corner, +0.094 ns setup at
+ss and +0.017 ns hold at ff), corners, coverage, macros, constrained,
+exceptions, sdc, placement, power, gatesim, ir (0.41% on each rail), drc,
+levels and mutants. These stay open, each in ``signoff/pending``::
+
+    fail opens: 4 of 18581 signal nets open: clk_tap0_net (u_lane0/clk on met4 at 424.900 1740.000 um does not reach clk_tap0/X), ...
+    fail port_skew/func/ss_100C_1v60/clk: 1.0155 ns (at most 0.5), busy_cycles[77]_reg/CLK at 6.193, mean 5.177; 1769 of 4212 port registers over
+    fail slew/func/ss_100C_1v60: 506 pins over; worst _16816_/B 5.643 ns (at most 1.5), ...
+
+LVS fails only on the four open tap nets, and parasitics on the same nets.
+The equivalence and RTL checks stopped on a setting of the project's
+(``[[inserted]]`` ports named the lanes' scan inputs, which are no ports) and
+are reported below.
 
 Own checks on run s1: the scan shift passes through all eight chains of the
 top and both of the lane, the four-state reset passes at both levels and on

@@ -56,10 +56,10 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold = { scan_en = 0, "hsr_lane/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low, and each lane's scan inputs move from the ports to the end of a spine segment"
+reason = "scan flops and chains are added after synthesis; the ports stand in the RTL with outputs tied low, and each lane's scan inputs move from the ports to the end of a spine segment, which functional mode does not read"
 
 # scan chains change clock from pclk to clk, and leave the spine for a lane,
 # through latches that hold the last bit for half a cycle
