@@ -136,16 +136,22 @@ piece). On that layout sign-off passed lock, size, design, structure,
 crossings, grid, antenna, slack (every mode and corner, +0.094 ns setup at
 ss and +0.017 ns hold at ff), corners, coverage, macros, constrained,
 exceptions, sdc, placement, power, gatesim, ir (0.41% on each rail), drc,
-levels and mutants. These stay open, each in ``signoff/pending``::
+levels, rtl, equiv and mutants. These stay open, each in ``signoff/pending``::
 
     fail opens: 4 of 18581 signal nets open: clk_tap0_net (u_lane0/clk on met4 at 424.900 1740.000 um does not reach clk_tap0/X), ...
     fail port_skew/func/ss_100C_1v60/clk: 1.0155 ns (at most 0.5), busy_cycles[77]_reg/CLK at 6.193, mean 5.177; 1769 of 4212 port registers over
     fail slew/func/ss_100C_1v60: 506 pins over; worst _16816_/B 5.643 ns (at most 1.5), ...
 
+The whole run ends in::
+
+    SIGNOFF OPEN manatee_hsr (not signed off): 24 passed; open: routing, lvs, parasitics, clocks, electrical, goals; not applicable: frozen, rebuilt, faults, record
+
 LVS fails only on the four open tap nets, and parasitics on the same nets.
-The equivalence and RTL checks stopped on a setting of the project's
-(``[[inserted]]`` ports named the lanes' scan inputs, which are no ports) and
-are reported below.
+The equivalence and RTL checks first stopped on a setting of the project's
+(``[[inserted]]`` ports named the lanes' scan inputs, which are no ports).
+They pass with those inputs held at 0, which the functional mode never
+reads, since the stitching moves them from the ports to the ends of the
+spine segments.
 
 Own checks on run s1: the scan shift passes through all eight chains of the
 top and both of the lane, the four-state reset passes at both levels and on

@@ -13,10 +13,11 @@ the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
 The lane is signed off: `signoff run signoff/hsr_lane.toml` ends in
 `SIGNOFF PASS` on its routed, filled GDS (run s1). The top is **not signed
-off**. Both levels have a GDS and a whole sign-off report in both modes, but
-the top's four clock tap nets to the lanes' centre pins are not routed, and
-the sign-off checks that this and the spine's clock spread break stand in
-`signoff/pending`. The RTL is frozen at commit `b9e8055`.
+off**: its sign-off run ends in `SIGNOFF OPEN`, 24 checks passing and every
+miss on `signoff/pending`. The four clock tap nets from the H-tree to the
+lanes' centre pins are not routed, the spine's clock spread misses the skew
+and insertion targets, and slew is over its limit on `test_mode` and the
+SRAMs' `wmask` pins. The RTL is frozen at commit `b9e8055`.
 
 ## Targets and results
 
