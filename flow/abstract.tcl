@@ -54,13 +54,30 @@ set holes 0
 set hole_layer ""
 if {[llength $centre_clock_pin]} {
   lassign $centre_clock_pin clock_name hole_layer clock_x clock_y clock_size clock_keepout
-  set clock_box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBBox]
+  set clock_box ""
+  foreach box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBoxes] {
+    if {[[$box getTechLayer] getName] eq $hole_layer} {
+      set clock_box $box
+    }
+  }
+  if {$clock_box eq ""} {
+    error "abstract: $clock_name has no $hole_layer shape"
+  }
   set dbu [$block getDbUnitsPerMicron]
   set hole_x1 [expr {[$clock_box xMin] / double($dbu) - $clock_keepout}]
   set hole_y1 [expr {[$clock_box yMin] / double($dbu) - $clock_keepout}]
   set hole_x2 [expr {[$clock_box xMax] / double($dbu) + $clock_keepout}]
   set hole_y2 [expr {[$clock_box yMax] / double($dbu) + $clock_keepout}]
 }
+
+# The pad on the clock pin is the level's only shape on its layer (the
+# final stage checks this), so that layer keeps no blockage: the top routes
+# over the lane on it.
+set pad_layer ""
+if {[llength $centre_clock_pad]} {
+  set pad_layer [lindex $centre_clock_pad 0]
+}
+set dropped 0
 
 set raw [open $build/$level.raw.lef]
 set lef [open $build/$level.lef w]
@@ -74,6 +91,13 @@ while {[gets $raw line] >= 0} {
   }
   if {$section eq "obs" && [regexp {^\s+LAYER (\S+)} $line -> layer]} {
     set obs_layer $layer
+    if {$layer eq $pad_layer} {
+      incr dropped
+    }
+  }
+  if {$section eq "obs" && $obs_layer ne "" && $obs_layer eq $pad_layer \
+      && ([regexp {^\s+LAYER } $line] || [regexp {^\s+RECT } $line])} {
+    continue
   }
   if {$section eq "obs" && $obs_layer eq $hole_layer \
       && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
@@ -102,4 +126,7 @@ close $raw
 close $lef
 if {[llength $centre_clock_pin] && $holes != 1} {
   error "abstract: expected one $hole_layer blockage, found $holes"
+}
+if {$pad_layer ne "" && $dropped > 1} {
+  error "abstract: expected at most one $pad_layer blockage, found $dropped"
 }

@@ -9,14 +9,6 @@ if {![grt::have_routes]} {
   error "detail_route: $::env(INPUT) holds no global route"
 }
 
-# The router finds no access point on a lane's centre clock pin, so the
-# tap nets stay out of detailed routing and are left open.
-source flow/tap_guides.tcl
-hold_tap_nets
-foreach net [tap_nets] {
-  $net clearGuides
-}
-
 # routing on the global route's guides
 set drc_report $build/reports/detail_route_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
@@ -34,9 +26,6 @@ set violations [detailed_route_num_drvs]
 
 # supplies of the diodes
 global_connect
-foreach net [tap_nets] {
-  $net clearSpecial
-}
 write_db $::env(OUTPUT)
 
 # extraction drops the router's patches, so it follows the database

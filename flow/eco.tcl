@@ -20,8 +20,6 @@ foreach inst [$block getInsts] {
 }
 
 # slew and capacitance, then setup and hold, on the routed layout
-source flow/tap_guides.tcl
-hold_tap_nets
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -78,9 +76,6 @@ if {[llength $changed]} {
     incr round
   }
   global_connect
-}
-foreach net [tap_nets] {
-  $net clearSpecial
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 write_summary eco changed_cells [llength $changed] antenna_nets $antennas \

@@ -1,7 +1,21 @@
 source flow/load.tcl
 source flow/settings/$level/place.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# One tie cell drove every constant input of its level, the srams' write
+# masks across the die among them; each load now gets a tie cell beside it.
+set tie_lib [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
+foreach port {HI LO} {
+  repair_tie_fanout -separation 2 $tie_lib/$tie_cell/$port
+}
+
 estimate_parasitics -placement
+
+# Port buffering and slew repair pass over inputs under case analysis,
+# which sign-off still holds to the slew limit, so their constants are
+# lifted for this stage; the next stage reads the constraints again.
+foreach port [get_ports -quiet {test_mode scan_en rst_n presetn}] {
+  unset_case_analysis $port
+}
 
 # port buffers, then slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell

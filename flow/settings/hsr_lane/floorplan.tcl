@@ -23,6 +23,12 @@ set pin_groups {
 # enough for a via from met5, and the lane's met4 keeps 1.3 um clear of it
 set centre_clock_pin {clk met4 375 240 1.6 1.3}
 
+# The top's router finds no access point on a met4 pin inside the lane's
+# met4 blockage, so the final stage stacks a via on the pin and adds a met5
+# pad to it, 3.2 by 1.6 um (met5's least area is 4 um2). The top lands on
+# the pad from met5, which is free over the lane.
+set centre_clock_pad {met5 M4M5_PR 3.2 1.6}
+
 # no macros
 set lane_pattern {}
 set lane_count 0
