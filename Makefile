@@ -53,7 +53,7 @@ SETTINGS_detail_route := place route
 SETTINGS_eco := place route
 SCRIPTS_global_place := flow/scan_stitch.tcl
 SCRIPTS_cts := flow/summary.tcl
-SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/spine_balance.tcl
+SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl
 SCRIPTS_detail_route := flow/summary.tcl
 SCRIPTS_eco := flow/summary.tcl flow/extract.tcl
@@ -158,7 +158,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 CORNERS := slow typical fast
 define final_rules
 FINAL_$(1) := build/$(1)/12_final.odb build/$(1)/$(1).gds build/$(1)/$(1).v $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).spef)
-$$(FINAL_$(1)) &: $$(call hashed,build/$(1)/11_eco.odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/floorplan.tcl $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
+$$(FINAL_$(1)) &: $$(call hashed,build/$(1)/11_eco.odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/$(1)/route.tcl $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
 	$$(call run_openroad,$(1),final,build/$(1)/11_eco.odb,build/$(1)/12_final.odb,GDS=build/$(1)/$(1).gds)
 
 $(1)-final $(1)-gds: $$(FINAL_$(1))

@@ -49,35 +49,127 @@ proc port_antenna {bterm} {
 
 write_abstract_lef -bloat_occupied_layers $build/$level.raw.lef
 
-# the top lands its clock via inside a hole cut in the met4 blockage
+# The top reaches the centre clock pin through a hole cut in the blockage
+# of the pin's layer. The hole is the largest box around the pin that holds
+# none of the lane's drawn shapes on that layer, read from an abstract of
+# every shape; the frame of routing blockage around the pin is no drawn
+# shape and is left out.
 set holes 0
 set hole_layer ""
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
 if {[llength $centre_clock_pin]} {
   lassign $centre_clock_pin clock_name hole_layer clock_x clock_y clock_size clock_keepout
+  set dbu [$block getDbUnitsPerMicron]
   set clock_box ""
   foreach box [[lindex [[$block findBTerm $clock_name] getBPins] 0] getBoxes] {
     if {[[$box getTechLayer] getName] eq $hole_layer} {
-      set clock_box $box
+      set clock_box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
     }
   }
   if {$clock_box eq ""} {
     error "abstract: $clock_name has no $hole_layer shape"
   }
-  set dbu [$block getDbUnitsPerMicron]
-  set hole_x1 [expr {[$clock_box xMin] / double($dbu) - $clock_keepout}]
-  set hole_y1 [expr {[$clock_box yMin] / double($dbu) - $clock_keepout}]
-  set hole_x2 [expr {[$clock_box xMax] / double($dbu) + $clock_keepout}]
-  set hole_y2 [expr {[$clock_box yMax] / double($dbu) + $clock_keepout}]
-}
+  lassign $clock_box pin_x1 pin_y1 pin_x2 pin_y2
+  set reach [expr {$clock_keepout + 4.0}]
+  set search [list [expr {$pin_x1 - $reach}] [expr {$pin_y1 - $reach}] \
+    [expr {$pin_x2 + $reach}] [expr {$pin_y2 + $reach}]]
 
-# The pad on the clock pin is the level's only shape on its layer (the
-# final stage checks this), so that layer keeps no blockage: the top routes
-# over the lane on it.
-set pad_layer ""
-if {[llength $centre_clock_pad]} {
-  set pad_layer [lindex $centre_clock_pad 0]
+  # the level's own blockages on the layer, which are no drawn shapes
+  set blockages {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $hole_layer} {
+      lappend blockages [format "%.3f %.3f %.3f %.3f" {*}[lmap value \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]]
+    }
+  }
+
+  # drawn shapes near the pin
+  write_abstract_lef -bloat_factor 0 $build/$level.shapes.lef
+  set shapes {}
+  set section ""
+  set layer ""
+  set file [open $build/$level.shapes.lef]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^  OBS} $line]} {
+      set section obs
+    } elseif {$section eq "obs" && [regexp {^\s+LAYER (\S+)} $line -> layer]} {
+    } elseif {$section eq "obs" && $layer eq $hole_layer \
+        && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+      set rect [list $x1 $y1 $x2 $y2]
+      if {![boxes_overlap $rect $search]} {
+        continue
+      }
+      if {[format "%.3f %.3f %.3f %.3f" {*}$rect] in $blockages} {
+        continue
+      }
+      # the pin's own net lands inside the pin
+      if {$x1 >= $pin_x1 && $x2 <= $pin_x2 && $y1 >= $pin_y1 && $y2 <= $pin_y2} {
+        continue
+      }
+      lappend shapes $rect
+    }
+  }
+  close $file
+  file delete $build/$level.shapes.lef
+  if {![llength $shapes]} {
+    error "abstract: no $hole_layer shapes read near $clock_name"
+  }
+
+  # Shrink the box from the search area until no shape overlaps it, each
+  # time on the side that leaves the widest narrowest clearance around the
+  # pin, then the larger box.
+  set hole $search
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach rect $shapes {
+      if {![boxes_overlap $rect $hole]} {
+        continue
+      }
+      lassign $rect x1 y1 x2 y2
+      lassign $hole hx1 hy1 hx2 hy2
+      set candidates {}
+      if {$x2 <= $pin_x1} {
+        lappend candidates [list $x2 $hy1 $hx2 $hy2]
+      }
+      if {$x1 >= $pin_x2} {
+        lappend candidates [list $hx1 $hy1 $x1 $hy2]
+      }
+      if {$y2 <= $pin_y1} {
+        lappend candidates [list $hx1 $y2 $hx2 $hy2]
+      }
+      if {$y1 >= $pin_y2} {
+        lappend candidates [list $hx1 $hy1 $hx2 $y1]
+      }
+      if {![llength $candidates]} {
+        error "abstract: a $hole_layer shape at $rect overlaps the clock pin at $clock_box"
+      }
+      set best ""
+      set best_score {-1 -1}
+      foreach candidate $candidates {
+        lassign $candidate cx1 cy1 cx2 cy2
+        set clearance [expr {min($pin_x1 - $cx1, $cx2 - $pin_x2, $pin_y1 - $cy1, $cy2 - $pin_y2)}]
+        set area [expr {($cx2 - $cx1) * ($cy2 - $cy1)}]
+        if {$clearance > [lindex $best_score 0]
+            || ($clearance == [lindex $best_score 0] && $area > [lindex $best_score 1])} {
+          set best $candidate
+          set best_score [list $clearance $area]
+        }
+      }
+      set hole $best
+      set changed 1
+    }
+  }
+  lassign $hole hole_x1 hole_y1 hole_x2 hole_y2
+  puts [format "abstract: hole %.3f %.3f %.3f %.3f around the clock pin, %.3f/%.3f/%.3f/%.3f um clear west/east/south/north" \
+    $hole_x1 $hole_y1 $hole_x2 $hole_y2 [expr {$pin_x1 - $hole_x1}] [expr {$hole_x2 - $pin_x2}] \
+    [expr {$pin_y1 - $hole_y1}] [expr {$hole_y2 - $pin_y2}]]
 }
-set dropped 0
 
 set raw [open $build/$level.raw.lef]
 set lef [open $build/$level.lef w]
@@ -91,13 +183,6 @@ while {[gets $raw line] >= 0} {
   }
   if {$section eq "obs" && [regexp {^\s+LAYER (\S+)} $line -> layer]} {
     set obs_layer $layer
-    if {$layer eq $pad_layer} {
-      incr dropped
-    }
-  }
-  if {$section eq "obs" && $obs_layer ne "" && $obs_layer eq $pad_layer \
-      && ([regexp {^\s+LAYER } $line] || [regexp {^\s+RECT } $line])} {
-    continue
   }
   if {$section eq "obs" && $obs_layer eq $hole_layer \
       && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
@@ -126,7 +211,4 @@ close $raw
 close $lef
 if {[llength $centre_clock_pin] && $holes != 1} {
   error "abstract: expected one $hole_layer blockage, found $holes"
-}
-if {$pad_layer ne "" && $dropped > 1} {
-  error "abstract: expected at most one $pad_layer blockage, found $dropped"
 }

@@ -99,6 +99,11 @@ puts "cts: $inserted balance buffers after clock gates"
 detailed_placement
 estimate_parasitics -placement
 
+# gated branches evened out by a script of its own where the level asks
+if {[info exists gate_balance_passes]} {
+  source flow/gate_balance.tcl
+}
+
 # The spine's registers are delayed to the lanes' registers, which the
 # lane clock pins reach through the H-tree and the lane's own tree.
 if {[info exists htree]} {

@@ -63,68 +63,6 @@ foreach net_name {VDD VSS} {
 }
 puts "final: $cut met1 rails cut at the macros"
 
-# A centre clock pin gets a via and a pad on the layer above, drawn on its
-# net and added to the pin, so that the top lands on the pad from above.
-source flow/settings/$level/floorplan.tcl
-if {[llength $centre_clock_pad]} {
-  lassign $centre_clock_pin pin_name pin_layer_name
-  lassign $centre_clock_pad pad_layer_name via_name pad_width pad_height
-  set tech [[ord::get_db] getTech]
-  set pin_layer [$tech findLayer $pin_layer_name]
-  set pad_layer [$tech findLayer $pad_layer_name]
-  set via [$tech findVia $via_name]
-  if {$pad_layer eq "NULL" || $via eq "NULL"} {
-    error "final: no layer $pad_layer_name or via $via_name"
-  }
-  set bterm [$block findBTerm $pin_name]
-  set bpin [lindex [$bterm getBPins] 0]
-  set pin_box ""
-  foreach box [$bpin getBoxes] {
-    if {[$box getTechLayer] eq $pin_layer} {
-      set pin_box $box
-    } elseif {[$box getTechLayer] eq $pad_layer} {
-      error "final: $pin_name already has a $pad_layer_name shape"
-    }
-  }
-  if {$pin_box eq ""} {
-    error "final: $pin_name has no $pin_layer_name shape"
-  }
-  # the pad's layer holds nothing else in this level
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq $pad_layer} {
-          error "final: [$net getName] has a $pad_layer_name shape, where the pad alone may be"
-        }
-      }
-    }
-  }
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set half_pin_x [expr {([$pin_box xMax] - [$pin_box xMin]) / 2}]
-  set half_pin_y [expr {([$pin_box yMax] - [$pin_box yMin]) / 2}]
-  set half_pad_x [expr {round($pad_width * 500)}]
-  set half_pad_y [expr {round($pad_height * 500)}]
-  # drawn pin, via and pad, encoded on a scratch net and appended to the
-  # pin's routed net
-  set net [$bterm getNet]
-  set scratch [odb::dbNet_create $block ${pin_name}_pad_scratch]
-  set wire [odb::dbWire_create $scratch]
-  set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
-  $encoder newPath $pin_layer ROUTED
-  $encoder addPoint $x $y
-  $encoder addRect -$half_pin_x -$half_pin_y $half_pin_x $half_pin_y
-  $encoder addTechVia $via
-  $encoder addRect -$half_pad_x -$half_pad_y $half_pad_x $half_pad_y
-  $encoder end
-  [$net getWire] append $wire
-  odb::dbNet_destroy $scratch
-  odb::dbBox_create $bpin $pad_layer [expr {$x - $half_pad_x}] [expr {$y - $half_pad_y}] \
-    [expr {$x + $half_pad_x}] [expr {$y + $half_pad_y}]
-  puts "final: $pin_name has a $pad_layer_name pad of $pad_width by $pad_height um at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
-}
-
 # decap and fill in every free site
 filler_placement $fill_cells
 check_placement -verbose -report_file $build/reports/final_placement.rpt

@@ -71,8 +71,11 @@ tee -file $build/reports/global_route_hold.rpt -quiet {
   report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3
 }
+# the route's length before the tap nets' own guides are read, since the
+# router's length query can crash on the routes read back from guides
+set wire_length [grt_length]
 release_tap_nets $build/global_route_guides.txt
-write_summary global_route overflow $overflow antenna_nets $antennas wire_length [grt_length] \
+write_summary global_route overflow $overflow antenna_nets $antennas wire_length $wire_length \
   clock_latency [latency_spread]
 
 # overflow stops the flow here, before detailed routing

@@ -43,9 +43,16 @@ while {1} {
   if {$mean >= $target - $spine_window || $delays >= $spine_delay_limit} {
     break
   }
-  set pins [lmap inst $spine_roots {get_pins [$inst getName]/A}]
-  set net [[[lindex $spine_roots 0] findITerm A] getNet]
-  lassign [[lindex $spine_roots 0] getLocation] x y
+  # every load of the feed buffer, which later steps may have changed
+  set feed [[ord::get_db_block] findInst $spine_feed_name]
+  set net [[$feed findITerm X] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  lassign [$feed getLocation] x y
   insert_buffer -buffer_cell $spine_delay_buffer -net [get_nets [$net getName]] -load_pins $pins \
     -location [list [expr {$x / 1000.0 + 3.0 * ($delays + 1)}] [expr {$y / 1000.0}]] \
     -buffer_name clk_spine_delay_$delays -net_name clk_spine_delay_net_$delays

@@ -1,7 +1,9 @@
 # The global router sends the tap nets straight across the lanes' blocked
 # layers. Those nets are therefore left out of global routing and given
-# guides of their own: up the channel beside the lane on met4, then across
-# the lane on met5 to the met5 pad of the lane's centre clock pin.
+# guides of their own: up the channel beside the lane on met4, across the
+# lane on met5, and down beside the lane's centre clock pin, which the
+# router reaches by a short met4 stub inside the hole of the lane's
+# blockage.
 proc tap_nets {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -57,6 +59,7 @@ proc release_tap_nets {guide_file} {
     puts $file [guide_box $bx $by $bx $py met4]
     puts $file [guide_box $bx $py $px $py met5]
     puts $file [guide_box $px $py $px $py met5]
+    puts $file [guide_box $px $py $px $py met4]
     puts $file ")"
   }
   close $file

@@ -19,15 +19,12 @@ set pin_groups {
   }}
 }
 
-# the clock pin sits at the centre, where the top's tree ends; it is wide
-# enough for a via from met5, and the lane's met4 keeps 1.3 um clear of it
-set centre_clock_pin {clk met4 375 240 1.6 1.3}
-
-# The top's router finds no access point on a met4 pin inside the lane's
-# met4 blockage, so the final stage stacks a via on the pin and adds a met5
-# pad to it, 3.2 by 1.6 um (met5's least area is 4 um2). The top lands on
-# the pad from met5, which is free over the lane.
-set centre_clock_pad {met5 M4M5_PR 3.2 1.6}
+# The clock pin sits at the centre, where the top's tree ends. A frame of
+# routing blockage keeps the lane's own met4 2.5 um clear of it: the top's
+# router reaches a macro pin by a short met4 stub and a via4 beside the
+# pin, which took 1.5 um of clearance in a one-lane test (1.4 failed with
+# DRT-0073). The abstract's hole follows the met4 actually drawn there.
+set centre_clock_pin {clk met4 375 240 1.6 2.5}
 
 # no macros
 set lane_pattern {}

@@ -43,3 +43,15 @@ set balance_passes 0
 set cts_setup_margin 0.6
 set hold_margin 0.1
 set hold_buffer_percent 8
+
+# The gated branches are balanced by flow/gate_balance.tcl instead, with
+# delay cells ahead of each early gate.
+set gate_balance_passes 12
+set gate_balance_window 0.1
+set gate_delay_cells(coarse) sky130_fd_sc_hd__clkdlybuf4s25_1
+set gate_delay_cells(fine) sky130_fd_sc_hd__clkbuf_2
+set gate_delay_cells(strong) sky130_fd_sc_hd__clkbuf_8
+# first guesses of the cells' delay in ns, before a pass has measured them
+set gate_delay_estimates(coarse) 0.45
+set gate_delay_estimates(fine) 0.12
+set gate_delay_estimates(strong) 0.3

@@ -19,7 +19,6 @@ set pin_groups {
   {right {met3} 20 80 {scan_en test_mode scan_in scan_out}}
 }
 set centre_clock_pin {}
-set centre_clock_pad {}
 
 # lanes in a row along the north edge, 750 x 480 on a 780 pitch
 set lane_pattern {u_lane(\d+)}
