@@ -208,16 +208,25 @@ the closest.
 The clock pin ``clk`` is a 1.6 um square on met4 at the lane's centre, from
 (374.1, 239.2) to (375.7, 240.8), with its centre at (374.9, 240.0) after
 snapping to a met4 track. In the four instances it stands at y 1,740.0 and
-x 424.9, 1,204.9, 1,984.9 and 2,764.9. The top lands a via from met5 on it.
-Inside the lane a met4 routing blockage frames the pin from 0.3 um to 1.3 um
-beyond its edges, so the lane's own met4 wires stay clear of the via while
-the lane's tree still reaches the pin. The nearest supply straps, VSS at
+x 424.9, 1,204.9, 1,984.9 and 2,764.9. The top's router reaches it from
+met5 through a short met4 stub and a via4 beside the pin. Inside the lane a
+met4 routing blockage frames the pin from 0.3 um to 2.5 um beyond its edges,
+so the lane's own met4 wires keep clear of the stub and the via while the
+lane's tree still reaches the pin. The nearest supply straps, VSS at
 x 367.415 to 369.015 and VDD at x 380.985 to 382.585, lie outside the frame.
+The lane of run s1 was routed with a frame of 1.3 um; its own met4 then
+stands 1.81 um or more from the pin.
 
 The abstract blocks met1 to met4 over the whole lane. Its met4 blockage has
-one hole, the pin with the 1.3 um frame, from (372.8, 237.9) to
-(377.0, 242.1). met5 is left free for the top. The supply pins are the
-lane's met4 straps, 1.6 um wide, 27 for each net, from y 10.64 to 468.08.
+one hole around the clock pin: the widest box that holds none of the lane's
+drawn met4 (``flow/abstract.tcl`` reads them from an abstract of every
+shape and writes the box to its log). For the lane of run s1 that box runs
+from (372.29, 236.465) to (377.51, 242.95), 1.81 um clear of the pin to the
+west and east, 2.735 um to the south and 2.15 um to the north. In a
+one-lane test the router found no access point with 1.4 um of clearance
+(DRT-0073) and routed with 1.5 um. met5 is left free for the top. The
+supply pins are the lane's met4 straps, 1.6 um wide, 27 for each net, from
+y 10.64 to 468.08.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~

@@ -865,7 +865,23 @@ The spine's flops and clock gates on ``clk`` (of 4,742 sequential cells and
 189 clock gates in all, some of them on ``pclk``, in
 ``build/manatee_hsr/reports/place_timing.rpt``) and the 16 SRAM clock pins
 hang on a tree from the same root, balanced so that they see the mean arrival
-of the lanes' registers. The SRAM clock pins sit on the macros' edges. In
+of the lanes' registers.
+
+The tree builder balances the gated branches against each other with chains
+of delay buffers ahead of the gates, and on the spine it misses by far: in
+run s1 the means of the gated branches spread from 3.8 to 6.3 ns at the slow
+corner, while the registers of one branch lay within 0.1 ns of each other.
+``flow/gate_balance.tcl`` therefore takes those delay buffers out again (109
+of them) and balances the spine itself. Its groups are the registers behind
+one clock gate, the ungated registers on one leaf net of the tree, and each
+scan lockup latch. Every group that arrives more than 0.1 ns before the
+latest group gets one delay cell a pass ahead of it: a
+``clkdlybuf4s25_1`` (0.47 ns at the slow corner) ahead of a gate while the
+gap holds one, a ``clkbuf_2`` (0.15 ns) for the rest, and a ``clkbuf_8``
+where the cell drives registers or a latch pin directly, so that the clock
+slew limit holds. Each pass measures what its cells added and sizes the next
+pass by that. ``flow/spine_balance.tcl`` then delays the whole spine behind
+its feed buffer to the lanes' register arrival, as before. The SRAM clock pins sit on the macros' edges. In
 row A ``clk0`` is on the west side at y 1,198.4 and ``clk1`` on the south face
 at y 824.0. In row B ``clk0`` is on the west side at y 338.7 and ``clk1`` on
 the north face at y 713.0. The spine tree thus reaches into the gaps, the

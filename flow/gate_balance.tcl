@@ -11,10 +11,42 @@
 #
 # Needs branch_latencies and clock_gate_of from flow/cts.tcl.
 
-# the tree builder's delay buffers: each one's loads go to its input net
+# the port that a clock net is driven from, through buffers and gates
+proc clock_source_of {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input ""
+    foreach name {A CLK} {
+      set iterm [$driver findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+        break
+      }
+    }
+    if {$input eq ""} {
+      return ""
+    }
+    set net $input
+  }
+}
+
+# the tree builder's delay buffers on clk (pclk keeps its own): each one's
+# loads go to its input net
 set delay_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] in $clock_buffers} {
+  if {[string match delaybuf_* [$inst getName]] && [[$inst getMaster] getName] in $clock_buffers
+      && [clock_source_of [[$inst findITerm A] getNet]] eq "clk"} {
     lappend delay_buffers $inst
   }
 }
@@ -32,6 +64,103 @@ foreach inst $delay_buffers {
 }
 estimate_parasitics -placement
 puts "gate balance: [llength $delay_buffers] delay buffers of the tree builder taken out"
+
+# Loads close together, each cluster within the radius of its first load.
+proc load_clusters {iterms radius} {
+  set clusters {}
+  set left $iterms
+  while {[llength $left]} {
+    lassign [[[lindex $left 0] getInst] getLocation] sx sy
+    set cluster {}
+    set rest {}
+    foreach iterm $left {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $sx) + abs($y - $sy) <= $radius} {
+        lappend cluster $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    lappend clusters $cluster
+    set left $rest
+  }
+  return $clusters
+}
+
+# A buffer driving one cluster of loads, at the cluster's centre.
+proc buffer_cluster {net cluster cell name} {
+  set x 0
+  set y 0
+  foreach iterm $cluster {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set pins [lmap iterm $cluster {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$x / [llength $cluster] / 1000.0}] [expr {$y / [llength $cluster] / 1000.0}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+# The tree builder leaves some leaf buffers far from their loads: in one
+# trial a clkbuf_16 drove ten registers 480 um away with 0.71 ns of slew at
+# the slow corner, against a clock slew limit of 150 ps at typical. On
+# every net of the spine's tree below the feed buffer, the clock sinks that
+# stand farther than the reach from the driver get a buffer for each
+# cluster of them, before the balancing measures the groups.
+set reach [expr {round($clock_leaf_reach * 1000)}]
+set radius [expr {round($clock_leaf_cluster * 1000)}]
+set tree_nets [list [[[$block findInst $spine_feed_name] findITerm X] getNet]]
+set far_buffers 0
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  # the tree goes on through buffers, delay cells and gates
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $clock_buffers || $master in $clock_gates || [string match *clkdlybuf* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend tree_nets [$output getNet]
+        }
+      }
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  # only clock sinks count: the tree's own nets between its buffers are
+  # long by design
+  lassign [$driver getLocation] dx dy
+  set far {}
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $clock_buffers || [$master getName] in $clock_gates
+        || [string match *clkdlybuf* [$master getName]] || [string match *clkinv* [$master getName]]
+        || [string match *inv_* [$master getName]]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      lappend far $iterm
+    }
+  }
+  foreach cluster [load_clusters $far $radius] {
+    buffer_cluster $net $cluster $gate_delay_cells(strong) clock_reach_$far_buffers
+    incr far_buffers
+  }
+}
+estimate_parasitics -placement
+puts "gate balance: $far_buffers buffers for loads more than $clock_leaf_reach um from their driver"
 
 # Groups that take a delay of their own: a gate with all its registers,
 # the ungated registers on one leaf net of the tree, or a macro's or a
@@ -75,7 +204,7 @@ proc group_spread {groups} {
 # buffer that clocks the group alone. Ungated registers that share their
 # leaf net with other groups get a strong buffer of their own instead,
 # since a delay cell would drive them all.
-proc delay_group {group cell} {
+proc delay_group {group cell gap} {
   lassign $group kind name pin
   set block [ord::get_db_block]
   if {$kind eq "gate"} {
@@ -101,8 +230,18 @@ proc delay_group {group cell} {
       }
     }
     if {$shared || $load eq ""} {
-      set cell $::gate_delay_cells(strong)
-      set load ""
+      # a strong buffer for each cluster of the group's registers, once the
+      # gap holds one
+      if {$gap < [dict get $::cell_delay strong] - $::gate_balance_window} {
+        return skip
+      }
+      set clusters [load_clusters [lmap inst $registers {$inst findITerm CLK}] \
+        [expr {round($::clock_leaf_cluster * 1000)}]]
+      foreach cluster $clusters {
+        buffer_cluster $net $cluster $::gate_delay_cells(strong) gate_delay_$::gate_delays
+        incr ::gate_delays
+      }
+      return strong
     }
   }
   if {$load ne ""} {
@@ -155,7 +294,10 @@ for {set pass 0} {$pass < $gate_balance_passes} {incr pass} {
     } else {
       continue
     }
-    if {[delay_group $group $gate_delay_cells($size)] eq "strong"} {
+    set kind [delay_group $group $gate_delay_cells($size) $gap]
+    if {$kind eq "skip"} {
+      continue
+    } elseif {$kind eq "strong"} {
       set size strong
     }
     dict set added $group [list $size $latency]
@@ -185,3 +327,16 @@ for {set pass 0} {$pass < $gate_balance_passes} {incr pass} {
     [dict get $cell_delay coarse] [dict get $cell_delay fine] [dict get $cell_delay strong]]
 }
 puts "gate balance: $gate_delays delay cells, [group_spread [balance_groups]]"
+
+# worst clock slew at the spine's sinks, for the log
+lassign [::clock_arrival::measure clk] slew_clock slew_pins slew_means
+set worst 0.0
+set worst_pin ""
+dict for {slew_pin slew_corners} $slew_pins {
+  set slew [get_property $slew_pin slew_max]
+  if {$slew ne "" && $slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $slew_pin]
+  }
+}
+puts [format "gate balance: worst sink slew %.3f ns at %s (slow corner, placement parasitics)" $worst $worst_pin]

@@ -54,4 +54,8 @@ set gate_delay_cells(strong) sky130_fd_sc_hd__clkbuf_8
 # first guesses of the cells' delay in ns, before a pass has measured them
 set gate_delay_estimates(coarse) 0.45
 set gate_delay_estimates(fine) 0.12
-set gate_delay_estimates(strong) 0.3
+set gate_delay_estimates(strong) 0.5
+# loads farther than this from their driver in the spine's tree get a
+# buffer for each cluster of them, clusters this wide (um)
+set clock_leaf_reach 100
+set clock_leaf_cluster 50
