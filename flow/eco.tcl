@@ -21,7 +21,14 @@ foreach inst [$block getInsts] {
 
 # slew and capacitance, then setup and hold, on the routed layout
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# A level may bound the wire that one driver takes: at the top, nets from
+# the south edge to the spine strip kept 1 mm of wire behind a clkbuf_1
+# through routing (4.5 ns of slew at the slow corner).
+set eco_design_args {}
+if {[info exists eco_max_wire_length]} {
+  lappend eco_design_args -max_wire_length $eco_max_wire_length
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}$eco_design_args
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 

@@ -34,3 +34,5 @@ set reroute_after_repair 1
 # timing repair on the routed layout, against extracted parasitics
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
+# longest wire behind one driver in the ECO's repair (um)
+set eco_max_wire_length 600
