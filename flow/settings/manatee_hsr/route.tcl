@@ -34,5 +34,7 @@ set reroute_after_repair 1
 # timing repair on the routed layout, against extracted parasitics
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
-# longest wire behind one driver in the ECO's repair (um)
-set eco_max_wire_length 600
+# The ECO's repair takes no bound on the wire behind one driver
+# (eco_max_wire_length): at 600 um it found 867 long wires in the routed
+# top, inserted 977 buffers and then spent over 28 minutes in one thread
+# before its detailed route, so the trial was stopped.
