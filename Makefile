@@ -183,6 +183,11 @@ build/$(1)/$(1)_%.lib: $$(call hashed,build/$(1)/12_final.odb build/$(1)/$(1)_%.
 
 build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib
 
+# Each corner's view is named as a target here, so that make takes the
+# pattern above for it also where only a hash asks for the view (make uses
+# the hash's pattern rule once in a chain of rules).
+$(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib): build/$(1)/12_final.odb
+
 # constraints with the layout's reference pins, one file a mode
 build/$(1)/$(1)_%.sdc: $$(call hashed,build/$(1)/12_final.odb build/$(1)/$(1)_slow.spef flow/handoff_sdc.tcl $$(INPUTS_$(1)))
 	$$(call run_openroad,$(1),handoff_sdc,build/$(1)/12_final.odb,$$@,SIGNOFF_MODE=$$* SPEF=build/$(1)/$(1)_slow.spef,handoff_sdc_$$*)
@@ -251,7 +256,9 @@ SIGNOFF_ARGS ?=
 signoff-lane: $(FINAL_hsr_lane)
 	signoff run signoff/hsr_lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/hsr_lane
 
-signoff-top: $(FINAL_manatee_hsr) signoff-lane
+# signoff runs the lane first; a miss of the lane's does not keep the top
+# from its own run
+signoff-top: $(FINAL_manatee_hsr)
 	signoff run signoff/manatee_hsr.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/manatee_hsr
 
 # every level from the sources to GDS, both sign-off runs and the own checks

@@ -19,6 +19,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# A clock gate that drives a long routed net gets the strongest gate: in
+# run s3 a sdlclkp_1 in the lane drove 64 fF with 0.97 ns of slew at the
+# slow corner and put its three registers 0.79 ns after the mean arrival.
+set clock_gate_slew_limit 0.4
+set strongest_gate sky130_fd_sc_hd__sdlclkp_4
+set weak_gates {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
+set gates_upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $weak_gates} {
+    continue
+  }
+  set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+  if {$slew ne "" && $slew > $clock_gate_slew_limit} {
+    $inst swapMaster [[ord::get_db] findMaster $strongest_gate]
+    incr gates_upsized
+  }
+}
+puts "eco: $gates_upsized clock gates over $clock_gate_slew_limit ns of slew given $strongest_gate"
+
 # slew and capacitance, then setup and hold, on the routed layout
 global_route -start_incremental
 # A level may bound the wire that one driver takes: at the top, nets from
@@ -74,12 +93,58 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
+# The router can stop with DRT-1231 on pins that it finds without an
+# access point, on nets that the repair did not touch. Those nets lose
+# their wires too and are routed again, up to three times.
+proc eco_route {} {
+  set log $::build/logs/eco_route.log
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    set failed [catch {
+      tee -file $log -quiet {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1}
+    } message]
+    if {!$failed} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set block [ord::get_db_block]
+    set stripped {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for $pin in: $message"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL"} {
+        dict set stripped [$net getName] $net
+      }
+    }
+    if {![dict size $stripped]} {
+      error "eco: DRT-1231 without a pin in $log"
+    }
+    puts "eco: [dict size $stripped] nets with pins without access point routed again: [dict keys $stripped]"
+    global_route -start_incremental
+    dict for {name net} $stripped {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+  error "eco: pins without access point after three attempts"
+}
+
 if {[llength $changed]} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  eco_route
   set round 0
   while {[check_antennas] && $round < $antenna_rounds} {
     repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    eco_route
     incr round
   }
   global_connect
