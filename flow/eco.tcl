@@ -94,49 +94,33 @@ puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
 # The router can stop with DRT-1231 on pins that it finds without an
-# access point, on nets that the repair did not touch. Those nets lose
-# their wires too and are routed again, up to three times.
+# access point, on nets that the repair did not touch. Routing only those
+# nets again left 550 violations that 27 iterations did not clear, so then
+# every signal net loses its wires and is routed again on its guides.
 proc eco_route {} {
   set log $::build/logs/eco_route.log
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
+  for {set attempt 0} {$attempt < 2} {incr attempt} {
     set failed [catch {
       tee -file $log -quiet {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1}
     } message]
     if {!$failed} {
       return
     }
-    if {![string match *DRT-1231* $message]} {
+    if {![string match *DRT-1231* $message] || $attempt > 0} {
       error $message
     }
     set file [open $log]
-    set text [read $file]
+    set pins [regexp -all -inline {Pin \S+ does not have access point} [read $file]]
     close $file
-    set block [ord::get_db_block]
-    set stripped {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for $pin in: $message"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL"} {
-        dict set stripped [$net getName] $net
-      }
-    }
-    if {![dict size $stripped]} {
-      error "eco: DRT-1231 without a pin in $log"
-    }
-    puts "eco: [dict size $stripped] nets with pins without access point routed again: [dict keys $stripped]"
-    global_route -start_incremental
-    dict for {name net} $stripped {
-      if {[$net getWire] ne "NULL"} {
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr nets
       }
     }
-    global_route -end_incremental
+    puts "eco: [llength $pins] pins without access point ([lrange $pins 0 3]); all $nets routed nets routed again on their guides"
   }
-  error "eco: pins without access point after three attempts"
 }
 
 if {[llength $changed]} {
@@ -150,6 +134,7 @@ if {[llength $changed]} {
   global_connect
 }
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
-write_summary eco changed_cells [llength $changed] antenna_nets $antennas \
+write_summary eco changed_cells [llength $changed] router_violations [detailed_route_num_drvs] \
+  antenna_nets $antennas \
   clock_latency [latency_spread]
 write_db $::env(OUTPUT)
