@@ -56,7 +56,7 @@ SCRIPTS_cts := flow/summary.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl
 SCRIPTS_detail_route := flow/summary.tcl
-SCRIPTS_eco := flow/summary.tcl flow/extract.tcl
+SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl
 
 .PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top

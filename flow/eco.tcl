@@ -93,48 +93,47 @@ dict for {name net} $nets {
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
 global_route -end_incremental
 
-# The router can stop with DRT-1231 on pins that it finds without an
-# access point, on nets that the repair did not touch. Routing only those
-# nets again left 550 violations that 27 iterations did not clear, so then
-# every signal net loses its wires and is routed again on its guides.
-proc eco_route {} {
-  set log $::build/logs/eco_route.log
-  for {set attempt 0} {$attempt < 2} {incr attempt} {
-    set failed [catch {
-      tee -file $log -quiet {detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1}
-    } message]
-    if {!$failed} {
-      return
-    }
-    if {![string match *DRT-1231* $message] || $attempt > 0} {
-      error $message
-    }
-    set file [open $log]
-    set pins [regexp -all -inline {Pin \S+ does not have access point} [read $file]]
-    close $file
-    set nets 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr nets
-      }
-    }
-    puts "eco: [llength $pins] pins without access point ([lrange $pins 0 3]); all $nets routed nets routed again on their guides"
-  }
+# The detailed route runs in sessions of its own (flow/eco_route.tcl), from
+# the database as repaired. The router can stop with DRT-1231 on pins that
+# it finds without an access point, on nets that the repair did not touch,
+# and a second route in the same session then kept 550 violations. Each
+# such pin's net therefore loses its wires in the next session, which
+# starts again from the repaired database; in a trial on the top of run s2
+# the route then ended clean.
+if {![llength $changed]} {
+  set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+  write_summary eco changed_cells 0 router_violations 0 antenna_nets $antennas \
+    clock_latency [latency_spread]
+  write_db $::env(OUTPUT)
+  exit 0
 }
-
-if {[llength $changed]} {
-  eco_route
-  set round 0
-  while {[check_antennas] && $round < $antenna_rounds} {
-    repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-    eco_route
-    incr round
+set repaired [file rootname $::env(OUTPUT)]_repaired.odb
+write_db $repaired
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+set access_pins {}
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  set log $build/logs/[file rootname [file tail $::env(OUTPUT)]]_route_$attempt.log
+  set ::env(INPUT) $repaired
+  set ::env(ACCESS_PINS) [join $access_pins " "]
+  set ::env(CHANGED_CELLS) [llength $changed]
+  if {![catch {exec $openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $log \
+      flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
+    file delete $repaired
+    exit 0
   }
-  global_connect
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if {$pin ni $access_pins} {
+      lappend found $pin
+    }
+  }
+  if {![string match *DRT-1231* $text] || ![llength $found]} {
+    error "eco: the route failed ($log): $message"
+  }
+  lappend access_pins {*}$found
+  puts "eco: [llength $found] pins without access point, their nets routed anew: $found"
 }
-set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
-write_summary eco changed_cells [llength $changed] router_violations [detailed_route_num_drvs] \
-  antenna_nets $antennas \
-  clock_latency [latency_spread]
-write_db $::env(OUTPUT)
+error "eco: pins without access point after three routes: $access_pins"
