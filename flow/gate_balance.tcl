@@ -7,7 +7,8 @@
 # are therefore taken out again, and each branch that then arrives early
 # gets a chain of delay cells ahead of its gate, until every branch stands
 # within the window of the latest one. Ungated registers are delayed by
-# leaf net of the tree, the scan lockup latches each on its own.
+# leaf net of the tree, the scan lockup latches and the srams' clock pins
+# each on its own.
 #
 # Needs branch_latencies and clock_gate_of from flow/cts.tcl.
 
@@ -187,6 +188,23 @@ proc balance_groups {} {
       set group [list gate $gate]
     }
     dict lappend times $group [dict get $corners slow]
+  }
+  # the srams' clock pins, which the measure above leaves out
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm clk0] eq "NULL"} {
+      continue
+    }
+    foreach name {clk0 clk1} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$name]
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $arrival clk slow]} {
+        dict lappend times [list pin [$inst getName] $name] [dict get $arrival clk slow]
+      }
+    }
   }
   return [dict map {group values} $times {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}

@@ -36,7 +36,7 @@ proc spine_mean {} {
 set delays 0
 while {1} {
   set taps [tap_arrivals]
-  set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + $lane_latency}]
+  set target [expr {[tcl::mathop::+ {*}$taps] / [llength $taps] + $lane_latency + $spine_target_offset}]
   set mean [spine_mean]
   puts [format "spine balance: taps %s ns, lane %.3f ns, target %.3f ns, spine %.3f ns" \
     [join [lmap tap $taps {format %.3f $tap}] /] $lane_latency $target $mean]

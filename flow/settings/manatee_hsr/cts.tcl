@@ -20,6 +20,11 @@ set spine_feed_name clk_spine_feed
 set spine_feed_point {1610 14}
 set spine_delay_buffer sky130_fd_sc_hd__clkbuf_8
 set spine_window 0.1
+# The spine's mean is aimed this far from the lanes' mean register arrival
+# (ns). Its balanced groups reach 0.35 ns above their mean and routing adds
+# 0.1 ns, and insertion is judged on the late arrival with 5% OCV: in run s2
+# the latest spine register came to 6.142 ns late against 6.0.
+set spine_target_offset -0.1
 set spine_delay_limit 24
 
 # tree buffers
