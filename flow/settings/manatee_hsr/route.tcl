@@ -33,7 +33,11 @@ set reroute_after_repair 1
 
 # timing repair on the routed layout, against extracted parasitics
 set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+# The lanes' fast views give the spine-to-lane hold paths about 60 ps more
+# than flat timing across both levels does: in run s2 the top met hold by
+# +0.037 ns on the views while flat timing missed by 0.022 ns on 16 lane
+# inputs. The ECO therefore repairs hold to 0.08 ns.
+set eco_hold_margin 0.08
 # The ECO's repair takes no bound on the wire behind one driver
 # (eco_max_wire_length): at 600 um it found 867 long wires in the routed
 # top, inserted 977 buffers and then spent over 28 minutes in one thread
