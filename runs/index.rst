@@ -58,3 +58,19 @@ s1     manatee_hsr  ECO and final   +0.125     0          +0.016     n/a       0
 
 The DRC column counts the router's own markers after detailed routing;
 sign-off's decks are in the record.
+
+Run s2 (record runs/second_pass.rst) routes the top again from its
+floorplan, with the tap nets routed and the spine's tree balanced by
+script; its lane is run s1's routed lane with new views. Extraction as in
+run s1; the global-route row of run s2 was overwritten before it was read.
+
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS   overflow  DRC  hold buffers
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+s2     manatee_hsr  clock tree      +0.691     0          +0.068     n/a       n/a  291, 1.18%
+s2     manatee_hsr  detail route    +0.500     0          +0.042     n/a       0    372, 1.39%
+s2     manatee_hsr  ECO and final   +0.090     0          +0.037     n/a       0    372, 1.38%
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+
+The ECO row's repair counted 71 and then 20 changed cells; its first round
+routed in a second session after DRT-1231 (runs/second_pass.rst).

@@ -9,65 +9,72 @@ implemented in sky130hd at 75 MHz as four copies of one hardened lane
 partition (`hsr_lane`) and a top level, the spine (`manatee_hsr`), which holds
 the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
-![Top level of run s1: four lanes along the north edge, SRAM rows A and B below the spine strip](runs/top_route.png)
+![Top level of run s2: four lanes along the north edge, SRAM rows A and B below the spine strip](runs/top_route.png)
 
 The lane is signed off: `signoff run signoff/hsr_lane.toml` ends in
-`SIGNOFF PASS` on its routed, filled GDS (run s1). The top is **not signed
-off**: its sign-off run ends in `SIGNOFF OPEN`, 24 checks passing and every
-miss on `signoff/pending`. The four clock tap nets from the H-tree to the
-lanes' centre pins are not routed, the spine's clock spread misses the skew
-and insertion targets, and slew is over its limit on `test_mode` and the
-SRAMs' `wmask` pins. The RTL is frozen at commit `b9e8055`.
+`SIGNOFF PASS` on its routed, filled GDS (runs s1 and s2). The top is **not
+signed off**. In run s2 every net is routed, the four clock tap nets to the
+lanes' centre pins included, and DRC, LVS, parasitics, slack at every corner
+and IR pass; the misses that remain stand in `signoff/pending`: a few late
+spine registers (port skew 0.661 ns against 0.5), clock slew on five pins
+(202 ps against 150), slew on long input wires (170 pins at the slow
+corner), and the throughput goal. The RTL is frozen at commit `b9e8055`.
 
 ## Targets and results
 
-Figures are from run s1 ([runs/first_pass.rst](runs/first_pass.rst)) unless a
-row names another run; [runs/index.rst](runs/index.rst) lists every run.
+Figures are from run s2 ([runs/second_pass.rst](runs/second_pass.rst)) unless
+a row names another run; [runs/index.rst](runs/index.rst) lists every run.
+Run s2 was run stage by stage; its clean `make signoff` (run s3) had not
+ended when these figures were written, and `runs/signoff.csv` still holds
+run s1.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.097 ns (sign-off); top +0.094 ns (sign-off); flat across both levels +0.027 ns | s1 |
-| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.083 ns (sign-off); top +0.017 ns (sign-off); flat +0.012 ns | s1 |
-| walk steps per lane per busy cycle | 1.0 | 0.990 (lowest lane, workload run), pending | q1, s1 |
-| skew between any two registers, both levels | 0.8 ns | 2.004 ns at ss, missed (spine 4.19 to 6.19 ns); 0.730 ns at ff | s1 |
-| insertion, `clk` pin to any register | 6.0 ns | 6.501 ns at ss, missed | s1 |
-| spread of the four lane tap arrivals | 150 ps | 20 ps at ss, 10 ps at ff, estimates without the unrouted tap nets | s1 |
-| hold buffers, share of cell area | under 8% a level | lane 1.81%, top 3.64% | s1 |
-| static IR drop | lane 1%, top 2% | lane 0.008%, top 0.41% on VDD and VSS | s1 |
+| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.097 ns (sign-off); top +0.211 ns (sign-off); flat across both levels +0.060 ns | s2 |
+| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.083 ns (sign-off); top +0.037 ns (sign-off); flat -0.022 ns on 16 spine-to-lane inputs, missed | s2 |
+| walk steps per lane per busy cycle | 1.0 | 0.990 (lowest lane, workload run), pending | q1, s2 |
+| skew between any two registers, both levels | 0.8 ns | 2.292 ns at ss, missed (SRAM clock pins at 3.56 ns, not yet balanced in s2); 0.768 ns at ff | s2 |
+| insertion, `clk` pin to any register | 6.0 ns | 6.142 ns at ss (late arrival), missed | s2 |
+| spread of the four lane tap arrivals | 150 ps | 12 ps at ss, 10 ps at ff, routed | s2 |
+| hold buffers, share of cell area | under 8% a level | lane 1.81%, top 1.38% | s2 |
+| static IR drop | lane 1%, top 2% | lane 0.008%, top 0.46% | s2 |
 | lane starting utilization | 50% | 50.3% (750 x 480 um); 67.2% routed | p4, s1 |
 | lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,003 synthesized, 26,321 placed | s1 |
-| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,986 synthesized, 25,116 placed with the clock tree, repair and hold buffers | s1 |
+| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,974 synthesized, 25,667 placed with the clock tree, repair and hold buffers | s2 |
 | block outline | near 1.6:1 | 3,190 x 2,000 um | p3 |
-| global route overflow | 0 | lane 0, top 0 | s1 |
-| DRC, LVS, antennas | clean | lane clean; top DRC and antennas clean, LVS clean but for the 4 open tap nets | s1 |
-| scan shift through every chain | pass | lane 2 chains, top 8 chains of 2,276 to 2,278 flops, pass | s1 |
-| four-state reset, control outputs known | pass | RTL and final netlists of both levels, pass | s1 |
-| coverage, lines and branches | 90% | lane 99.7% and 99.6%; top passes (90%) | s1 |
-| mutants, all and control | 85% of 30, 70% of 20 | lane 26 and 19; top 30 and 19 | s1 |
+| global route overflow | 0 | lane 0, top 0 | s2 |
+| DRC, LVS, antennas | clean | both levels clean | s2 |
+| scan shift through every chain | pass | lane 2 chains, top 8 chains, pass | s2 |
+| four-state reset, control outputs known | pass | RTL and final netlists of both levels, pass | s2 |
+| coverage, lines and branches | 90% | lane 99.7% and 99.6%; top passes (90%) | s2 |
+| mutants, all and control | 85% of 30, 70% of 20 | lane 26 and 19; top 30 and 19 | s2 |
 
 ## Status
 
 Done: the RTL of both levels (frozen), the testbench and its reference
 model, scan stitching by location with lockup latches, the lane's tree from
-its centre pin, the top's scripted H-tree and the spine's tree balanced to
-the lanes' registers, routing with antenna repair, an ECO stage on the
-routed layout, fill and GDS at both levels, views from the routed lane,
-the hand-off target, and the sign-off of the lane.
+its centre pin, the top's scripted H-tree with its tap nets routed to the
+lanes' pins, the spine's tree balanced group by group to the lanes'
+registers, routing with antenna repair, an ECO stage on the routed layout
+that routes in sessions of its own, fill and GDS at both levels, views from
+the routed lane, the hand-off target, and the sign-off of the lane.
 
 Open, with figures in `signoff/pending`:
 
-- The detailed router finds no access point on the lanes' centre clock pins
-  (DRT-0073), so the four tap nets from the H-tree to the lanes are not
-  routed. Sign-off's routing, lvs and parasitics checks fail on them, and
-  the flat timing and clock scripts fail on their missing parasitics.
-- The spine's registers spread over 2.0 ns at the slow corner, because the
-  tree builder leaves gated branches far apart across the strip. That
-  misses the skew (0.8 ns) and insertion (6.0 ns) targets and fails
-  sign-off's port skew at the top. Eight clock pins behind node-port gates
-  also exceed the clock slew limit.
-- Slew: `test_mode` reaches its loads unbuffered and the SRAMs' `wmask`
-  pins are driven slowly (electrical).
+- Clocks: after routing four spine port registers stand up to 0.661 ns from
+  the mean arrival (0.5 ns allowed) and five clock pins reach 202 ps of slew
+  at typical (150 ps allowed).
+- Slew on long wires: nets from the span port on the south edge to the
+  spine strip keep about 1 mm of wire behind one small buffer (170 pins over
+  1.5 ns at the slow corner, the worst 3.67 ns); three drivers exceed their
+  capacitance limit.
 - The throughput goal: 0.990 walk steps a cycle against 1.0.
+
+Misses of the project's own checks in run s2: flat hold at the fast corner
+(-0.022 ns on 16 spine-to-lane inputs), and skew and insertion at the slow
+corner. Commits `873c409` (SRAM clock pins balanced, spine aimed 0.1 ns
+below the lanes) and `878a287` (top ECO repairs hold to 0.08 ns) address
+them and are not yet measured on a routed top.
 
 Known weaknesses, found by analysis and not fixed:
 
@@ -76,15 +83,12 @@ Known weaknesses, found by analysis and not fixed:
   timing across both levels still meets setup.
 - Synthesis merges the per-lane reset and end-of-tile registers, so one flop
   drives all four lanes.
-- `test_mode` is held by case analysis, so port buffering skips it and it
-  reaches its loads unbuffered (5.6 ns of slew at the slow corner); the
-  SRAMs' `wmask` pins see 4.0 ns at typical.
-- The top was placed and routed with the views of the routed lane before
-  the lane's ECO (three cells resized); its ECO, final stage, flat timing
-  and sign-off use the views after it. The lane of run s1 had one ECO round,
-  and the flow now runs two.
-- The flat timing and clock scripts fail on run s1 because the four tap
-  nets have no parasitics; their slack figures leave that wiring out.
+- The lanes' fast timing views are about 60 ps kinder to spine-to-lane hold
+  paths than flat timing across both levels.
+- Run s2's lane is run s1's routed lane (keep-out frame 1.3 um around the
+  clock pin); lanes routed by the present flow get a 2.5 um frame.
+- The ECO's repair takes no bound on wire length: a 600 um bound inserted
+  977 buffers and stalled the stage, so it is not set.
 
 ## Layout
 
