@@ -74,10 +74,9 @@ levels in both modes at the slow and fast corners, skew, insertion and tap
 spread, the hold-buffer share and the utilization. It keeps going past a
 failure, so one run reports all the misses.
 
-In the present build the lane's GDS, LEF, Liberty, netlist and SPEF are
-written from its routed database. Its SDC files and the top's views are not
-yet written, and the top's views cannot be used until its tap nets are
-routed (see Clock tree).
+``make handoff`` writes the views of both levels from their routed
+databases. The top's views of run s2 come from a layout with every net
+routed; its sign-off misses are listed in ``signoff/pending``.
 
 Pins
 ----
@@ -288,12 +287,13 @@ strip at y 1,462, and the two branches run along the strip to x 815 and
 2,375. Each tap stands in the strip at the mouth of the channel beside its
 lane, lanes 0 and 1 sharing the channel at x 800 to 830 and lanes 2 and 3 the
 channel at x 2,360 to 2,390. Its net runs up the channel on met4 to y 1,740
-(260 um) and across the lane on met5 to the centre pin (381 um), where it
-drops onto the pin's met4. The global router finds no met5 track over a lane
-and would send the tap nets straight across the lanes' blocked layers, so
-the tap nets are held out of global routing and given guides of their own
-along this path (``flow/tap_guides.tcl``). Each lane pin is about 2.91 mm of
-wire from the ``clk`` pin. No buffer stands in a lane channel.
+(260 um) and across the lane on met5 to the centre pin (381 um), where a
+short met4 stub and a via4 inside the hole of the lane's met4 blockage reach
+the pin. The global router would send the tap nets straight across the
+lanes' blocked layers, so they are held out of global routing and given
+guides of their own along this path (``flow/tap_guides.tcl``); the detailed
+router then routes them like any other net. Each lane pin is about 2.91 mm
+of wire from the ``clk`` pin. No buffer stands in a lane channel.
 
 Spine tree
 ~~~~~~~~~~
@@ -301,80 +301,53 @@ Spine tree
 The spine's flops, clock gates and SRAM clock pins hang on a tree that the
 tree builder grows from the same ``clk`` pin. A feed buffer of its own,
 ``clk_spine_feed`` (``clkbuf_16`` at 1,610, 14), keeps the spine's load off
-the trunk. ``sky130_fd_sc_hd__clkbuf_8`` delay buffers are then inserted behind
-the feed, one at a time, until the mean arrival at the spine's registers is
-no more than 0.1 ns below the mean arrival at the lanes' registers
-(``flow/spine_balance.tcl``). That target is the mean tap arrival plus the
-lane's own insertion, the midpoint of ``min_clock_tree_path`` 2.695 ns and
-``max_clock_tree_path`` 3.130 ns in ``build/hsr_lane/hsr_lane_slow.lib``.
-
-=================================  =======================
-slow corner                        arrival (ns)
-=================================  =======================
-mean tap arrival                   2.488
-lane's insertion, mean             2.913
-target for the spine's registers   5.400
-spine, without delay buffers       4.838
-spine, one delay buffer            5.254
-spine, two delay buffers           5.444
-=================================  =======================
-
-Two delay buffers were inserted (``build/manatee_hsr/logs/cts.log``, lines
-beginning ``spine balance:``). Inside each lane the tree starts from the
-centre pin with a ``clkbuf_16`` root on met3 and met4.
+the trunk. ``flow/gate_balance.tcl`` then evens the spine out group by group
+(doc/plan.rst, Lane and spine trees), and ``flow/spine_balance.tcl`` inserts
+``sky130_fd_sc_hd__clkbuf_8`` delay buffers behind the feed, one at a time,
+until the mean arrival at the spine's registers is no more than 0.1 ns below
+its target: the mean tap arrival, plus the lane's own insertion (the
+midpoint of ``min_clock_tree_path`` and ``max_clock_tree_path`` in
+``build/hsr_lane/hsr_lane_slow.lib``, 2.912 ns), minus 0.1 ns since commit
+``873c409``. The stage's log lines that begin ``spine balance:`` give each
+step. Inside each lane the tree starts from the centre pin with a
+``clkbuf_16`` root on met3 and met4.
 
 Tap arrivals
 ~~~~~~~~~~~~
 
-Arrivals are taken from the ``clk`` pin to each lane's clock pin, midway
-between the early and the late arrival. The figures come from the top's
-clock-tree stage with placement parasitics (``build/manatee_hsr/logs/cts.log``,
-``spine balance:``), so they are estimates made before extraction, and the
-tap nets there are estimated wires, not the routed path. The fast corner is
-not reported at that stage.
+Arrivals are taken from the ``clk`` pin to each lane's tree root, midway
+between the early and the late arrival, by ``scripts/clock_figures.tcl`` on
+the routed layout of run s2 with extracted parasitics at both levels.
 
-===========  ============  ==================  =====================
-lane         tap buffer    clock pin (x, y)    slow arrival (ns)
-===========  ============  ==================  =====================
-``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.488
-``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.485
-``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.490
-``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.487
-===========  ============  ==================  =====================
+===========  ============  ==================  ==========  ==========
+lane         tap buffer    clock pin (x, y)    slow (ns)   fast (ns)
+===========  ============  ==================  ==========  ==========
+``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.419       0.904
+``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.413       0.901
+``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.411       0.895
+``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.406       0.894
+===========  ============  ==================  ==========  ==========
 
-The four must lie within 150 ps of each other. In this estimate they lie
-within 5 ps.
+The four must lie within 150 ps of each other; they lie within 12 ps at the
+slow corner and 10 ps at the fast one.
 
 Clock figures
 ~~~~~~~~~~~~~
 
-The figures below are estimates from the same stage at the slow corner.
-The spine's registers are measured after the stage's timing repair
-(``build/manatee_hsr/reports/cts_summary.txt``). The lanes' registers are
-the tap arrivals plus the lane's insertion from its slow Liberty view.
-
 =================================  ======  ===========================================
-target                             limit   estimate
+target (run s2, slow corner)       limit   measured
 =================================  ======  ===========================================
-skew between any two registers,    0.8 ns  2.395 ns, spine registers 4.198 to 6.593 ns,
-both levels                                lane registers 5.180 to 5.620 ns
-insertion, ``clk`` pin to any      6.0 ns  6.593 ns
+skew between any two registers,    0.8 ns  2.292 ns: SRAM clock pins from 3.558 ns,
+both levels                                spine registers to 5.849 ns, lane
+                                           registers 5.182 to 5.629 ns
+insertion, ``clk`` pin to any      6.0 ns  6.142 ns (late arrival)
 register
-spread of the four tap arrivals    150 ps  5 ps
+spread of the four tap arrivals    150 ps  12 ps
 =================================  ======  ===========================================
 
-The skew and insertion targets are not met in this estimate. Both are
-measured again on the extracted layout by the project's clock check, which
-is part of ``make signoff``.
-
-Routing of the tap nets
-~~~~~~~~~~~~~~~~~~~~~~~
-
-In this layout the detailed router finds no access point on the lanes'
-centre clock pins. The four tap nets, ``clk_tap0_net`` to ``clk_tap3_net``,
-are therefore held out of detailed routing (``flow/detail_route.tcl``) and
-left unrouted, so no lane receives the clock in the routed top. The top is
-not yet usable, and neither are its views. This is an open item.
+At the fast corner the skew is 0.768 ns and the insertion 2.237 ns. The SRAM
+clock pins and the spine's target, which set the two misses, changed in
+commit ``873c409`` and are not yet measured on a routed top.
 
 Scan
 ----

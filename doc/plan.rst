@@ -890,33 +890,38 @@ capture rows and the south band.
 Status
 ~~~~~~
 
-The figures come from run s1 (runs/first_pass.rst): the flat timing
-session of ``scripts/clock_figures.tcl`` at the slow corner, with extracted
-parasitics at both levels. The four tap nets are not routed in run s1, so
-the tap arrivals leave out the riser and feed wiring and are estimates.
+The figures come from run s2 (runs/second_pass.rst): the flat timing
+session of ``scripts/clock_figures.tcl`` with extracted parasitics at both
+levels, the tap nets routed. Skew and tap spread use each register's
+midpoint arrival, insertion its late arrival (5% OCV).
 
-===========================================  ======  ==========================
-target                                       limit   measured (run s1)
-===========================================  ======  ==========================
-skew between any two registers, both levels  0.8 ns  1.990 ns, missed
-insertion, ``clk`` pin to any register       6.0 ns  6.592 ns, missed
-spread of the four tap arrivals              150 ps  21 ps (estimate)
-===========================================  ======  ==========================
+===========================================  ======  ===============================
+target                                       limit   measured (run s2)
+===========================================  ======  ===============================
+skew between any two registers, both levels  0.8 ns  2.292 ns at ss, missed; 0.768 ns at ff
+insertion, ``clk`` pin to any register       6.0 ns  6.142 ns at ss, missed
+spread of the four tap arrivals              150 ps  12 ps at ss, 10 ps at ff
+===========================================  ======  ===============================
 
-The lane's own tree spreads its registers over 0.435 ns at the slow corner
-(sign-off's ``clock_skew_ns`` of run s1), from a mean latency of 3.07 ns. The
-spine's registers spread over 1.99 ns, from 4.29 to 6.28 ns, because the tree
-builder leaves its gated branches up to 2 ns apart across the 3.2 mm strip.
-That spread, and not the H-tree, sets both missed figures. A pass that
-delayed the early gated branches gained 0.5 ns of spread for 1.3 ns of
-insertion and 473 buffers, and is left out (``balance_passes 0``).
+The lane's own tree spreads its registers over 0.435 ns at the slow corner,
+and the four lanes' registers lie between 5.18 and 5.63 ns. The spine's
+registers lie within 0.66 ns of their mean (sign-off's port skew, four
+registers over 0.5 ns). The slow-corner skew of run s2 is set by the SRAMs'
+clock pins, which arrived at 3.56 ns: the arrival measure that the
+balancing used left them out. Since commit ``873c409`` they are balanced
+groups of their own (5.15 to 5.36 ns after the tree stage), and the spine's
+mean aims 0.1 ns below the lanes' mean, so that its latest registers stay
+below the insertion target on their late arrival. Those two changes are
+not yet measured on a routed top.
 
-The lane abstract leaves a hole of 1.3 um around the centre pin in its met4
-blockage, and the lane keeps a frame of routing blockage of the same size
-around the pin on met4. The global router still sees no track over a lane
-on met5, so the tap nets get guides of their own (``flow/tap_guides.tcl``).
-The detailed router then finds no access point on the centre pins
-(DRT-0073), so in run s1 the four tap nets are left unrouted. This is open.
+In run s1 the detailed router found no access point on the lanes' centre
+pins (DRT-0073). The router reaches a macro pin by a short met4 stub and a
+via4 beside the pin, and the abstract's 1.3 um hole left it no room; in a
+one-lane test 1.5 um of clearance routed and 1.4 um did not. The abstract's
+hole is now the widest box around the pin that holds none of the lane's
+drawn met4 (1.81 um or more on each side for the lane of run s1), and the
+lane's keep-out frame is 2.5 um for lanes routed from now on. In run s2 all
+four tap nets are routed.
 
 Power grid and IR drop
 ----------------------

@@ -538,7 +538,8 @@ its own message, in about 2 s.
 Results
 ~~~~~~~
 
-Both scripts were run on the final netlists of run s1
+Both scripts were run on the final netlists of run s1, and again on those
+of run s2 with the same results (the top: 2,342 shifts pass)
 (``build/hsr_lane/hsr_lane.v`` and ``build/manatee_hsr/manatee_hsr.v``,
 written by ``flow/final.tcl``). Times are for one thread.
 
@@ -728,37 +729,46 @@ run.
 Status
 ~~~~~~
 
-The scripts were run on run s1: the final netlists and the SPEFs of
-``flow/final.tcl`` at both levels, and the routed databases. The top's four
-tap nets are not routed in run s1 and carry no parasitics, so every flat
-timing and clock run fails on them, and the figures below leave that wiring
-out. Figures through an SRAM rest on its typical-only view.
+The scripts were run on run s2 (runs/second_pass.rst): the final netlists
+and the SPEFs of ``flow/final.tcl`` at both levels, and the routed
+databases. Every net of the top is routed and carries parasitics in run s2
+(``parasitics: 0 driven nets without parasitics``). Figures through an SRAM
+rest on its typical-only view.
 
 =================================  ==========  ==========
-figure (run s1)                    slow        fast
+figure (run s2)                    slow        fast
 =================================  ==========  ==========
-setup WNS, func, all groups (ns)   +0.027      +4.805
-hold WNS, func, all groups (ns)    +0.289      +0.012
-setup WNS, shift (ns)              +15.411     +18.138
-hold WNS, shift (ns)               +0.289      +0.012
-skew, both levels (ns)             2.004       0.730
-insertion (ns)                     6.501       2.294
-tap spread (ps)                    20          10
+setup WNS, func, all groups (ns)   +0.060      +4.897
+hold WNS, func, all groups (ns)    +0.324      -0.022
+setup WNS, shift (ns)              +15.495     +18.230
+hold WNS, shift (ns)               +0.324      -0.022
+skew, both levels (ns)             2.292       0.768
+insertion (ns)                     6.142       2.237
+tap spread (ps)                    12          10
 register spread in one lane (ns)   0.435       0.153
 =================================  ==========  ==========
+
+The flat timing fails hold at the fast corner in both modes, by 0.022 ns on
+16 spine-to-lane inputs (``lane_boundary`` group), where sign-off on the
+lanes' views met hold by +0.037 ns. The clock figures fail skew and
+insertion at the slow corner: the SRAMs' clock pins arrived at 3.558 ns and
+the latest spine register at 5.849 ns (6.142 ns late). Both misses stand as
+failing runs of the scripts; commits ``873c409`` and ``878a287`` change the
+flow for them and are not yet measured on a routed top.
 
 ===============  ==========================  ===========
 level            hold buffer share           utilization
 ===============  ==========================  ===========
 ``hsr_lane``     1.81% (396 cells)           67.2%
-``manatee_hsr``  3.64% (979 cells)           13.2%
+``manatee_hsr``  1.38% (372 cells)           13.3%
 ===============  ==========================  ===========
 
-The skew and insertion misses come from the spine, whose registers arrive
-from 4.19 to 6.19 ns at the slow corner, while each lane's arrive within
-0.435 ns. On the development data before run s1 (a routed lane and the
-placed top without a clock tree) every script was also seen to fail, and the
-tests in ``tests/test_own_checks.py`` make each one fail on a bad input.
+Run s1's figures, for comparison: setup +0.027 ns (slow), hold +0.012 ns
+(fast), skew 2.004 ns and insertion 6.501 ns at the slow corner, then with
+the four tap nets unrouted. On the development data before run s1 (a routed
+lane and the placed top without a clock tree) every script was also seen to
+fail, and the tests in ``tests/test_own_checks.py`` make each one fail on a
+bad input.
 
 Not covered
 ~~~~~~~~~~~
