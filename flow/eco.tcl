@@ -85,12 +85,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set changed_nets [dict size $nets]
+
+# A cell that abuts a changed one can lose the access point of a pin
+# whose wire stays (DRT-1231 on reset pins of untouched flops, one to four
+# of them an ECO round on the top). The nets of those neighbours are
+# routed again too.
+set rows {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set reach [[lindex [[$block getRows] 0] getSite] getWidth]
+set neighbours 0
+foreach name $changed {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry left right other
+    if {$other eq $inst || $right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
+puts "eco: [llength $changed] cells changed, $changed_nets of their nets and [expr {[dict size $nets] - $changed_nets}] nets of $neighbours abutting cells rerouted"
 global_route -end_incremental
 
 # The detailed route runs in sessions of its own (flow/eco_route.tcl), from
@@ -111,7 +146,7 @@ set repaired [file rootname $::env(OUTPUT)]_repaired.odb
 write_db $repaired
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 set access_pins {}
-for {set attempt 0} {$attempt < 3} {incr attempt} {
+for {set attempt 0} {$attempt < 5} {incr attempt} {
   set log $build/logs/[file rootname [file tail $::env(OUTPUT)]]_route_$attempt.log
   set ::env(INPUT) $repaired
   set ::env(ACCESS_PINS) [join $access_pins " "]
@@ -136,4 +171,4 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
   lappend access_pins {*}$found
   puts "eco: [llength $found] pins without access point, their nets routed anew: $found"
 }
-error "eco: pins without access point after three routes: $access_pins"
+error "eco: pins without access point after five routes: $access_pins"
