@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
 }
-set reach [[lindex [[$block getRows] 0] getSite] getWidth]
+set reach [[[lindex [$block getRows] 0] getSite] getWidth]
 set neighbours 0
 foreach name $changed {
   set inst [$block findInst $name]
