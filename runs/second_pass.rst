@@ -135,5 +135,26 @@ Run s3
 ------
 
 Run s3 is ``make signoff SIGNOFF_ARGS=--record`` in a clean clone, pinned
-to eight threads. It had not ended when this record was written, so
-``runs/signoff.csv`` still holds run s1.
+to eight threads, started at commit ``00ef36c``; later commits that changed
+no input of the stages already built were pulled into the clone as it ran.
+It has not produced a record, and ``runs/signoff.csv`` still holds run s1:
+
+- The lane was synthesized, placed, routed (0 violations) and taken through
+  its ECO and final stage. Its sign-off failed one check, ``clocks``:
+  ``port_skew/func/ss_100C_1v60/clk: 0.78561 ns (at most 0.3),
+  u_span_queue.entry_next[6]_reg/CLK at 3.873, mean 3.087; 3 of 3369 port
+  registers over``. The three registers sit behind a ``sdlclkp_1`` whose
+  routed output net carried 64 fF with 0.97 ns of slew. The ECO now gives
+  such gates a ``sdlclkp_4`` (commit ``0a12541``); on the lane it upsized
+  one gate, and that ECO round's route then ran its full 64 iterations with
+  3 to 5 violations left in the second attempt.
+- The top's stages did not start: make found no rule for the lane's typical
+  and fast views (fixed in ``0a12541``), and two later attempts stopped in
+  the lane's ECO on faults of the flow itself, a report path that the
+  route wrapper passed unexpanded (ODB-0269) and a wrong site-width lookup
+  in the abutting-cell step. Both are fixed (commits ``f0b5f7b`` and
+  ``feebc83``); no clean run has yet passed the lane's ECO with them.
+
+So ``make signoff`` has not yet rebuilt both levels from a clean checkout
+to a sign-off record, and the SRAM balancing, the spine target and the top
+ECO's 0.08 ns hold margin are not yet measured on a routed top.

@@ -24,9 +24,10 @@ corner), and the throughput goal. The RTL is frozen at commit `b9e8055`.
 
 Figures are from run s2 ([runs/second_pass.rst](runs/second_pass.rst)) unless
 a row names another run; [runs/index.rst](runs/index.rst) lists every run.
-Run s2 was run stage by stage; its clean `make signoff` (run s3) had not
-ended when these figures were written, and `runs/signoff.csv` still holds
-run s1.
+Run s2 was run stage by stage. The clean `make signoff` of this pass (run
+s3) stopped before the top on faults of the flow that are now fixed, and
+its lane missed sign-off's port skew (0.786 ns against 0.3), so
+`runs/signoff.csv` still holds run s1.
 
 | target | specified | measured | run |
 |---|---|---|---|
@@ -69,6 +70,11 @@ Open, with figures in `signoff/pending`:
   1.5 ns at the slow corner, the worst 3.67 ns); three drivers exceed their
   capacitance limit.
 - The throughput goal: 0.990 walk steps a cycle against 1.0.
+- `make signoff` has not yet rebuilt both levels from a clean checkout to a
+  sign-off record (run s3, runs/second_pass.rst). Its lane, routed with the
+  present flow, missed port skew: three registers behind a weak clock gate
+  on a long routed net stood 0.786 ns after the mean (0.3 ns allowed). The
+  ECO now upsizes such gates; that is not yet measured end to end.
 
 Misses of the project's own checks in run s2: flat hold at the fast corner
 (-0.022 ns on 16 spine-to-lane inputs), and skew and insertion at the slow
