@@ -7,7 +7,13 @@ set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# parasitics as sign-off extracts them, from a session of their own
+# Parasitics as sign-off extracts them, from a session of their own, over
+# an estimate from placement: nets that the repair below adds or changes
+# are estimated again as it goes, where with extraction alone it sized new
+# buffers for their pins only. In run s3b the second round put a clkbuf_2
+# 280 um up a 1.25 mm net from the south edge, which then drove 285 fF with
+# 2.3 ns of slew at the slow corner and left setup 0.68 ns short.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEF)_$corner.spef
 }

@@ -24,7 +24,12 @@ write_summary global_route_first wire_length [grt_length]
 
 # repair with route parasitics, then route the moved nets again
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+# a level may bound the wire behind one driver (route_max_wire_length, um)
+set route_design_args {}
+if {[info exists route_max_wire_length]} {
+  lappend route_design_args -max_wire_length $route_max_wire_length
+}
+repair_design -slew_margin 20 -cap_margin 20 {*}$route_design_args
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement
