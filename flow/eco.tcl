@@ -13,10 +13,13 @@ set block [ord::get_db_block]
 # buffers for their pins only. In run s3b the second round put a clkbuf_2
 # 280 um up a 1.25 mm net from the south edge, which then drove 285 fF with
 # 2.3 ns of slew at the slow corner and left setup 0.68 ns short.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)_$corner.spef
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)_$corner.spef
+  }
 }
+load_parasitics
 write_summary eco_start
 
 # the cells as routed, to find those that repair changes or moves
@@ -43,6 +46,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $gates_upsized clock gates over $clock_gate_slew_limit ns of slew given $strongest_gate"
+# a swapped master leaves the estimate beneath the extraction stale, which
+# the resizer refuses (EST-0104): both are loaded again
+if {$gates_upsized} {
+  load_parasitics
+}
 
 # slew and capacitance, then setup and hold, on the routed layout
 global_route -start_incremental

@@ -88,18 +88,25 @@ proc load_clusters {iterms radius} {
   return $clusters
 }
 
-# A buffer driving one cluster of loads, at the cluster's centre.
-proc buffer_cluster {net cluster cell name} {
-  set x 0
-  set y 0
-  foreach iterm $cluster {
-    lassign [[$iterm getInst] getLocation] ix iy
-    incr x $ix
-    incr y $iy
+# A buffer driving one cluster of loads, at the cluster's centre or at a
+# given point (database units).
+proc buffer_cluster {net cluster cell name {point {}}} {
+  if {[llength $point]} {
+    lassign $point x y
+  } else {
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] ix iy
+      incr x $ix
+      incr y $iy
+    }
+    set x [expr {$x / [llength $cluster]}]
+    set y [expr {$y / [llength $cluster]}]
   }
   set pins [lmap iterm $cluster {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
   insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
-    -location [list [expr {$x / [llength $cluster] / 1000.0}] [expr {$y / [llength $cluster] / 1000.0}]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name $name -net_name ${name}_net
 }
 
@@ -112,23 +119,13 @@ proc buffer_cluster {net cluster cell name} {
 set reach [expr {round($clock_leaf_reach * 1000)}]
 set radius [expr {round($clock_leaf_cluster * 1000)}]
 set tree_nets [list [[[$block findInst $spine_feed_name] findITerm X] getNet]]
-set far_buffers 0
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
-  set net [lindex $tree_nets $index]
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
   # the tree goes on through buffers, delay cells and gates
-  foreach iterm $loads {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {$master in $clock_buffers || $master in $clock_gates || [string match *clkdlybuf* $master]} {
+    if {[$iterm isInputSignal] && ($master in $clock_buffers || $master in $clock_gates
+        || [string match *clkdlybuf* $master])} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend tree_nets [$output getNet]
@@ -136,6 +133,47 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
       }
     }
   }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register_clock {iterm} {
+  return [expr {![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"
+    && [[[$iterm getInst] getMaster] getName] ni $::clock_gates}]
+}
+
+# leaf nets: a clock buffer's net that clocks registers, with its driver's
+# place and the gate (or the root) that it hangs from
+set leaf_nets {}
+foreach net $tree_nets {
+  set driver [net_driver $net]
+  if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+      lassign [$driver getLocation] x y
+      lappend leaf_nets [list $net $x $y [clock_gate_of $iterm]]
+      break
+    }
+  }
+}
+
+# A far register moves to the nearest leaf net of its own gate (or of the
+# root) whose driver stands within the reach. In run s3c the tree builder
+# had left one register 1.5 mm from its driver, a clkbuf_16 of the tree's
+# second level.
+set far_buffers 0
+set far_moved 0
+foreach net $tree_nets {
+  set driver [net_driver $net]
   if {$driver eq ""} {
     continue
   }
@@ -143,7 +181,10 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   # long by design
   lassign [$driver getLocation] dx dy
   set far {}
-  foreach iterm $loads {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     set master [[$iterm getInst] getMaster]
     if {[$master getName] in $clock_buffers || [$master getName] in $clock_gates
         || [string match *clkdlybuf* [$master getName]] || [string match *clkinv* [$master getName]]
@@ -155,18 +196,61 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
       lappend far $iterm
     }
   }
-  foreach cluster [load_clusters $far $radius] {
-    buffer_cluster $net $cluster $gate_delay_cells(strong) clock_reach_$far_buffers
+  set left {}
+  foreach iterm $far {
+    if {![is_register_clock $iterm]} {
+      lappend left $iterm
+      continue
+    }
+    set domain [clock_gate_of $iterm]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance [expr {$reach + 1}]
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net lx ly leaf_domain
+      if {$leaf_net eq $net || $leaf_domain ne $domain} {
+        continue
+      }
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr far_moved
+    } else {
+      lappend left $iterm
+    }
+  }
+  # The rest get a buffer for each cluster. Within four reaches it stands
+  # beside the driver and takes the long wire off the driver's net: placed
+  # at the cluster, in run s3b, it left 450 um of wire on a clkbuf_16 whose
+  # near registers saw 188 ps of slew at typical, while its own input slew
+  # put its cluster 0.35 ns after them. Farther out it stands at the
+  # cluster, which a lone buffer could not drive through the wire.
+  foreach cluster [load_clusters $left $radius] {
+    set point [list $dx $dy]
+    foreach iterm $cluster {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $dx) + abs($y - $dy) > 4 * $reach} {
+        set point {}
+      }
+    }
+    buffer_cluster $net $cluster $gate_delay_cells(strong) clock_reach_$far_buffers $point
     incr far_buffers
   }
 }
+puts "gate balance: $far_moved registers more than $clock_leaf_reach um from their driver moved to a nearer leaf net"
 estimate_parasitics -placement
 puts "gate balance: $far_buffers buffers for loads more than $clock_leaf_reach um from their driver"
 
 # Groups that take a delay of their own: a gate with all its registers,
 # the ungated registers on one leaf net of the tree, or a macro's or a
-# latch's clock pin. Each maps to its
-# mean slow-corner latency in seconds.
+# latch's clock pin. Each maps to the middle of its slow-corner
+# latencies in seconds.
 proc balance_groups {} {
   lassign [::clock_arrival::measure clk] name pins means
   set times {}
@@ -206,8 +290,12 @@ proc balance_groups {} {
       }
     }
   }
+  # Each group counts by the middle of its range: a register's port skew is
+  # its distance from the mean of all, so a group with a spread of its own
+  # stands best centred. By their means, in run s3b, one gate's branch put
+  # nine registers behind a far-load buffer 0.65 ns after the mean arrival.
   return [dict map {group values} $times {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
   }]
 }
 
