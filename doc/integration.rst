@@ -75,7 +75,7 @@ spread, the hold-buffer share and the utilization. It keeps going past a
 failure, so one run reports all the misses.
 
 ``make handoff`` writes the views of both levels from their routed
-databases. The top's views of run s2 come from a layout with every net
+databases. The top's views of run s3d come from a layout with every net
 routed; its sign-off misses are listed in ``signoff/pending``.
 
 Pins
@@ -317,37 +317,35 @@ Tap arrivals
 
 Arrivals are taken from the ``clk`` pin to each lane's tree root, midway
 between the early and the late arrival, by ``scripts/clock_figures.tcl`` on
-the routed layout of run s2 with extracted parasitics at both levels.
+the routed layout of run s3d with extracted parasitics at both levels.
 
 ===========  ============  ==================  ==========  ==========
 lane         tap buffer    clock pin (x, y)    slow (ns)   fast (ns)
 ===========  ============  ==================  ==========  ==========
-``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.419       0.904
-``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.413       0.901
-``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.411       0.895
-``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.406       0.894
+``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.407       0.897
+``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.402       0.895
+``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.417       0.900
+``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.404       0.894
 ===========  ============  ==================  ==========  ==========
 
-The four must lie within 150 ps of each other; they lie within 12 ps at the
-slow corner and 10 ps at the fast one.
+The four must lie within 150 ps of each other; they lie within 15 ps at the
+slow corner and 5 ps at the fast one.
 
 Clock figures
 ~~~~~~~~~~~~~
 
 =================================  ======  ===========================================
-target (run s2, slow corner)       limit   measured
+target (run s3d, slow corner)      limit   measured
 =================================  ======  ===========================================
-skew between any two registers,    0.8 ns  2.292 ns: SRAM clock pins from 3.558 ns,
-both levels                                spine registers to 5.849 ns, lane
-                                           registers 5.182 to 5.629 ns
-insertion, ``clk`` pin to any      6.0 ns  6.142 ns (late arrival)
+skew between any two registers,    0.8 ns  1.097 ns: SRAM clock pins from 4.535 ns,
+both levels                                spine registers to 5.533 ns, lane
+                                           registers 5.175 to 5.632 ns
+insertion, ``clk`` pin to any      6.0 ns  5.913 ns (late arrival)
 register
-spread of the four tap arrivals    150 ps  12 ps
+spread of the four tap arrivals    150 ps  15 ps
 =================================  ======  ===========================================
 
-At the fast corner the skew is 0.768 ns and the insertion 2.237 ns. The SRAM
-clock pins and the spine's target, which set the two misses, changed in
-commit ``873c409`` and are not yet measured on a routed top.
+At the fast corner the skew is 0.378 ns and the insertion 2.186 ns.
 
 Scan
 ----

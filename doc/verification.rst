@@ -539,7 +539,7 @@ Results
 ~~~~~~~
 
 Both scripts were run on the final netlists of run s1, and again on those
-of run s2 with the same results (the top: 2,342 shifts pass)
+of runs s2 and s3d with the same results (the top: 2,342 shifts pass)
 (``build/hsr_lane/hsr_lane.v`` and ``build/manatee_hsr/manatee_hsr.v``,
 written by ``flow/final.tcl``). Times are for one thread.
 
@@ -729,40 +729,44 @@ run.
 Status
 ~~~~~~
 
-The scripts were run on run s2 (runs/second_pass.rst): the final netlists
+The scripts were run on run s3d (runs/third_pass.rst): the final netlists
 and the SPEFs of ``flow/final.tcl`` at both levels, and the routed
-databases. Every net of the top is routed and carries parasitics in run s2
-(``parasitics: 0 driven nets without parasitics``). Figures through an SRAM
-rest on its typical-only view.
+databases. The lane is run s1's routed lane; the top was routed with the
+flow of commit ``2db953c``. Figures through an SRAM rest on its
+typical-only view.
 
 =================================  ==========  ==========
-figure (run s2)                    slow        fast
+figure (run s3d)                   slow        fast
 =================================  ==========  ==========
-setup WNS, func, all groups (ns)   +0.060      +4.897
-hold WNS, func, all groups (ns)    +0.324      -0.022
-setup WNS, shift (ns)              +15.495     +18.230
-hold WNS, shift (ns)               +0.324      -0.022
-skew, both levels (ns)             2.292       0.768
-insertion (ns)                     6.142       2.237
-tap spread (ps)                    12          10
+setup WNS, func, all groups (ns)   -0.188      +4.876
+hold WNS, func, all groups (ns)    +0.426      +0.020
+setup WNS, shift (ns)              +15.415     +18.209
+hold WNS, shift (ns)               +0.426      +0.020
+skew, both levels (ns)             1.097       0.378
+insertion (ns)                     5.913       2.186
+tap spread (ps)                    15          5
 register spread in one lane (ns)   0.435       0.153
 =================================  ==========  ==========
 
-The flat timing fails hold at the fast corner in both modes, by 0.022 ns on
-16 spine-to-lane inputs (``lane_boundary`` group), where sign-off on the
-lanes' views met hold by +0.037 ns. The clock figures fail skew and
-insertion at the slow corner: the SRAMs' clock pins arrived at 3.558 ns and
-the latest spine register at 5.849 ns (6.142 ns late). Both misses stand as
-failing runs of the scripts; commits ``873c409`` and ``878a287`` change the
-flow for them and are not yet measured on a routed top.
+The flat timing fails setup at the slow corner in func mode, by 0.188 ns
+(1.514 ns in all) on paths from ``lanes_ready_reg`` in the spine to lane 3's
+write-table clock gates, which pass four buffers in the spine and three in
+the lane; sign-off on the lanes' views met these paths. The clock figures
+fail skew at the slow corner: the SRAMs' clock pins arrive from 4.535 ns
+(``u_sram_link2`` ``clk0``) and the latest lane register at 5.632 ns. Both
+misses stand as failing runs of the scripts. Flat hold at the fast corner,
+which failed in run s2 by 0.022 ns, now passes (+0.020 ns): the top's ECO
+repairs hold to 0.08 ns since commit ``878a287``.
 
 ===============  ==========================  ===========
 level            hold buffer share           utilization
 ===============  ==========================  ===========
 ``hsr_lane``     1.81% (396 cells)           67.2%
-``manatee_hsr``  1.38% (372 cells)           13.3%
+``manatee_hsr``  1.65% (446 cells)           13.4%
 ===============  ==========================  ===========
 
+Run s2's figures, for comparison: setup +0.060 ns (slow), hold -0.022 ns
+(fast), skew 2.292 ns and insertion 6.142 ns at the slow corner.
 Run s1's figures, for comparison: setup +0.027 ns (slow), hold +0.012 ns
 (fast), skew 2.004 ns and insertion 6.501 ns at the slow corner, then with
 the four tap nets unrouted. On the development data before run s1 (a routed

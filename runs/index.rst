@@ -74,3 +74,41 @@ s2     manatee_hsr  ECO and final   +0.090     0          +0.037     n/a       0
 
 The ECO row's repair counted 71 and then 20 changed cells; its first round
 routed in a second session after DRT-1231 (runs/second_pass.rst).
+
+Runs s3b to s3e (record runs/third_pass.rst) take the top again from its
+clock tree stage in the working build, one flow commit each, on run s1's
+routed lane with run s2's views. "Routed, max RC" is the routed layout
+with sign-off's extraction before the ECO, "ECO round 1" the layout after
+the first round; the final rows use sign-off's rules. Rows of run s3c were
+overwritten before they were read, except its final one.
+
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS   overflow  DRC  hold buffers
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+s3b    manatee_hsr  clock tree      +0.706     0          +0.068     n/a       n/a  n/a
+s3b    manatee_hsr  global route    +0.120     0          +0.012     0         n/a  n/a
+s3b    manatee_hsr  detail route    +0.408     0          -0.081     n/a       0    n/a
+s3b    manatee_hsr  ECO round 1     -1.592     -4.059     +0.062     n/a       n/a  667, 2.45%
+s3b    manatee_hsr  ECO and final   -0.669     -13.757    +0.078     n/a       63   676, 2.48%
+s3c    manatee_hsr  ECO and final   not read   not read   -0.025     n/a       n/r  470, 1.74%
+s3d    manatee_hsr  detail route    +0.334     0          -0.058     n/a       0    371, 1.38%
+s3d    manatee_hsr  routed, max RC  -0.092     -0.322     +0.014     n/a       n/a  371, 1.38%
+s3d    manatee_hsr  ECO and final   +0.168     0          +0.073     n/a       59   446, 1.65%
+s3e    manatee_hsr  clock tree      +0.740     0          +0.053     n/a       n/a  342, 1.37%
+s3e    manatee_hsr  global route    +0.092     0          +0.002     0         n/a  415, 1.59%
+s3e    manatee_hsr  detail route    +0.166     0          -0.073     n/a       0    415, 1.54%
+s3e    manatee_hsr  routed, max RC  -0.200     -4.408     +0.002     n/a       n/a  415, 1.54%
+s3e    manatee_hsr  ECO round 1     -0.008     -0.023     +0.077     n/a       n/a  437, 1.61%
+s3e    manatee_hsr  ECO and final   +0.059     0          +0.080     n/a       59   444, 1.63%
+=====  ===========  ==============  =========  =========  =========  ========  ===  ==================
+
+The DRC column of the final rows counts the router's own check after fill
+(``build/manatee_hsr/reports/final_drc.rpt``): in run s3e 58 spacing markers
+on li1 and one on met2, which were not traced further; n/r is not read.
+Sign-off's DRC decks passed in all four runs.
+
+Sign-off's own figures for these runs are in runs/third_pass.rst: setup
+-0.684, +0.105, -0.007 and +0.099 ns, hold +0.081, +0.085, +0.079 and
++0.080 ns for runs s3b, s3c, s3d and s3e. Run s4 is the clean ``make
+signoff`` of commit ``2db953c``; it had not produced a record when this
+pass ended (runs/third_pass.rst).

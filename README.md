@@ -13,40 +13,44 @@ the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
 The lane is signed off: `signoff run signoff/hsr_lane.toml` ends in
 `SIGNOFF PASS` on its routed, filled GDS (runs s1 and s2). The top is **not
-signed off**. In run s2 every net is routed, the four clock tap nets to the
-lanes' centre pins included, and DRC, LVS, parasitics, slack at every corner
-and IR pass; the misses that remain stand in `signoff/pending`: a few late
-spine registers (port skew 0.661 ns against 0.5), clock slew on five pins
-(202 ps against 150), slew on long input wires (170 pins at the slow
-corner), and the throughput goal. The RTL is frozen at commit `b9e8055`.
+signed off**. In run s3d, the top routed with the present flow, every net is
+routed and DRC, LVS, routing, parasitics, hold at every corner, port skew
+and IR pass; the misses stand in `signoff/pending`: one setup endpoint by
+0.007 ns, clock slew on six pins (190 ps against 150), slew on long wires
+and the SRAMs' address pins (325 pins at the slow corner), and the
+throughput goal. The RTL is frozen at commit `b9e8055`.
+
+`make signoff` has not yet rebuilt both levels from a clean checkout to a
+sign-off record: the clean run of this pass (run s4) had not passed the
+lane's ECO when this pass ended, so `runs/signoff.csv` still holds run s1
+([runs/third_pass.rst](runs/third_pass.rst)).
 
 ## Targets and results
 
-Figures are from run s2 ([runs/second_pass.rst](runs/second_pass.rst)) unless
-a row names another run; [runs/index.rst](runs/index.rst) lists every run.
-Run s2 was run stage by stage. The clean `make signoff` of this pass (run
-s3) stopped before the top on faults of the flow that are now fixed, and
-its lane missed sign-off's port skew (0.786 ns against 0.3), so
-`runs/signoff.csv` still holds run s1.
+Figures are from run s3d ([runs/third_pass.rst](runs/third_pass.rst)) for
+the top and from runs s1 and s2 for the lane, unless a row names another
+run; [runs/index.rst](runs/index.rst) lists every run. Runs s2 to s3e were
+run stage by stage in the working build; run s3d's lane is run s1's routed
+lane with run s2's views.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.097 ns (sign-off); top +0.211 ns (sign-off); flat across both levels +0.060 ns | s2 |
-| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.083 ns (sign-off); top +0.037 ns (sign-off); flat -0.022 ns on 16 spine-to-lane inputs, missed | s2 |
-| walk steps per lane per busy cycle | 1.0 | 0.990 (lowest lane, workload run), pending | q1, s2 |
-| skew between any two registers, both levels | 0.8 ns | 2.292 ns at ss, missed (SRAM clock pins at 3.56 ns, not yet balanced in s2); 0.768 ns at ff | s2 |
-| insertion, `clk` pin to any register | 6.0 ns | 6.142 ns at ss (late arrival), missed | s2 |
-| spread of the four lane tap arrivals | 150 ps | 12 ps at ss, 10 ps at ff, routed | s2 |
-| hold buffers, share of cell area | under 8% a level | lane 1.81%, top 1.38% | s2 |
-| static IR drop | lane 1%, top 2% | lane 0.008%, top 0.46% | s2 |
+| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.097 ns (sign-off); top -0.007 ns on one endpoint (sign-off), missed; flat across both levels -0.188 ns, missed | s2, s3d |
+| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.083 ns (sign-off); top +0.079 ns (sign-off); flat +0.020 ns | s2, s3d |
+| walk steps per lane per busy cycle | 1.0 | 0.990 (lowest lane, workload run), pending | q1, s3d |
+| skew between any two registers, both levels | 0.8 ns | 1.097 ns at ss, missed (SRAM clock pins from 4.535 ns, lane registers to 5.632 ns); 0.378 ns at ff | s3d |
+| insertion, `clk` pin to any register | 6.0 ns | 5.913 ns at ss (late arrival) | s3d |
+| spread of the four lane tap arrivals | 150 ps | 15 ps at ss, 5 ps at ff, routed | s3d |
+| hold buffers, share of cell area | under 8% a level | lane 1.81%, top 1.65% | s2, s3d |
+| static IR drop | lane 1%, top 2% | lane 0.008%, top 0.46% | s1, s3d |
 | lane starting utilization | 50% | 50.3% (750 x 480 um); 67.2% routed | p4, s1 |
 | lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,003 synthesized, 26,321 placed | s1 |
-| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,974 synthesized, 25,667 placed with the clock tree, repair and hold buffers | s2 |
+| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,974 synthesized, 25,672 placed with the clock tree, repair and hold buffers | s3d |
 | block outline | near 1.6:1 | 3,190 x 2,000 um | p3 |
-| global route overflow | 0 | lane 0, top 0 | s2 |
-| DRC, LVS, antennas | clean | both levels clean | s2 |
-| scan shift through every chain | pass | lane 2 chains, top 8 chains, pass | s2 |
-| four-state reset, control outputs known | pass | RTL and final netlists of both levels, pass | s2 |
+| global route overflow | 0 | lane 0, top 0 | s1, s2, s3e |
+| DRC, LVS, antennas | clean | both levels clean | s2, s3d |
+| scan shift through every chain | pass | lane 2 chains, top 8 chains, pass | s3d |
+| four-state reset, control outputs known | pass | RTL and final netlists of both levels, pass | s3d |
 | coverage, lines and branches | 90% | lane 99.7% and 99.6%; top passes (90%) | s2 |
 | mutants, all and control | 85% of 30, 70% of 20 | lane 26 and 19; top 30 and 19 | s2 |
 
@@ -57,44 +61,48 @@ model, scan stitching by location with lockup latches, the lane's tree from
 its centre pin, the top's scripted H-tree with its tap nets routed to the
 lanes' pins, the spine's tree balanced group by group to the lanes'
 registers, routing with antenna repair, an ECO stage on the routed layout
-that routes in sessions of its own, fill and GDS at both levels, views from
-the routed lane, the hand-off target, and the sign-off of the lane.
+that repairs over a placement estimate beneath the extraction and routes in
+sessions of its own, fill and GDS at both levels, views from the routed
+lane, the hand-off target, and the sign-off of the lane.
 
 Open, with figures in `signoff/pending`:
 
-- Clocks: after routing four spine port registers stand up to 0.661 ns from
-  the mean arrival (0.5 ns allowed) and five clock pins reach 202 ps of slew
-  at typical (150 ps allowed).
-- Slew on long wires: nets from the span port on the south edge to the
-  spine strip keep about 1 mm of wire behind one small buffer (170 pins over
-  1.5 ns at the slow corner, the worst 3.67 ns); three drivers exceed their
-  capacitance limit.
+- Setup at the top: in run s3d one endpoint, `scan_en` to the APB response
+  clock gate's `SCE`, missed by 0.007 ns; runs s3c and s3e met setup.
+- Clocks: six spine clock pins reach 190 ps of slew at typical (150 ps
+  allowed), on a gate's net whose far cluster lies 450 um out.
+- Slew on long wires: 325 pins over 1.5 ns at the slow corner in run s3d,
+  the worst 2.372 ns; among them the SRAMs' address pins (up to 1.66 ns)
+  and registers fed from the south edge through about 1 mm of wire.
 - The throughput goal: 0.990 walk steps a cycle against 1.0.
-- `make signoff` has not yet rebuilt both levels from a clean checkout to a
-  sign-off record (run s3, runs/second_pass.rst). Its lane, routed with the
-  present flow, missed port skew: three registers behind a weak clock gate
-  on a long routed net stood 0.786 ns after the mean (0.3 ns allowed). The
-  ECO now upsizes such gates; that is not yet measured end to end.
+- The lane routed with the present floorplan (2.5 um frame round the clock
+  pin) missed port skew in run s3 (0.786 ns against 0.3); the ECO's
+  clock-gate upsizing since is not yet measured at sign-off.
+- The clean `make signoff` record (run s4): its lane's first ECO round was
+  still in detailed routing, after an antenna repair, when this pass ended.
 
-Misses of the project's own checks in run s2: flat hold at the fast corner
-(-0.022 ns on 16 spine-to-lane inputs), and skew and insertion at the slow
-corner. Commits `873c409` (SRAM clock pins balanced, spine aimed 0.1 ns
-below the lanes) and `878a287` (top ECO repairs hold to 0.08 ns) address
-them and are not yet measured on a routed top.
+Misses of the project's own checks in run s3d: flat setup at the slow corner
+(-0.188 ns, `lanes_ready_reg` in the spine to lane 3's write-table clock
+gates, a path whose views met) and skew at the slow corner (1.097 ns, set by
+the SRAMs' clock pins).
 
 Known weaknesses, found by analysis and not fixed:
 
-- `p0_valid` passes about a dozen gates in the node port before a register,
-  so its spine-side delay exceeds the 6.0 ns lane budget as placed. Flat
-  timing across both levels still meets setup.
+- `p0_valid` and `lanes_ready` pass several gates and buffers in the spine
+  before a lane input, so their spine-side delay exceeds the lane budget
+  as placed; flat timing misses on `lanes_ready` (above).
 - Synthesis merges the per-lane reset and end-of-tile registers, so one flop
   drives all four lanes.
 - The lanes' fast timing views are about 60 ps kinder to spine-to-lane hold
-  paths than flat timing across both levels.
-- Run s2's lane is run s1's routed lane (keep-out frame 1.3 um around the
-  clock pin); lanes routed by the present flow get a 2.5 um frame.
+  paths than flat timing across both levels; the top's ECO repairs hold to
+  0.08 ns for that reason.
+- The top of runs s3b to s3e uses run s1's routed lane (keep-out frame 1.3
+  um round the clock pin); lanes routed by the present flow get 2.5 um.
 - The ECO's repair takes no bound on wire length: a 600 um bound inserted
   977 buffers and stalled the stage, so it is not set.
+- The lane's ECO route can run long: in run s4 one antenna diode after a
+  clean first route brought 727 violations back, and the route was still
+  at 79 after 17 iterations.
 
 ## Layout
 
