@@ -75,7 +75,7 @@ spread, the hold-buffer share and the utilization. It keeps going past a
 failure, so one run reports all the misses.
 
 ``make handoff`` writes the views of both levels from their routed
-databases. The top's views of run s3d come from a layout with every net
+databases. The top's views of run s4 come from a layout with every net
 routed; its sign-off misses are listed in ``signoff/pending``.
 
 Pins
@@ -317,35 +317,35 @@ Tap arrivals
 
 Arrivals are taken from the ``clk`` pin to each lane's tree root, midway
 between the early and the late arrival, by ``scripts/clock_figures.tcl`` on
-the routed layout of run s3d with extracted parasitics at both levels.
+the routed layout of run s4 with extracted parasitics at both levels.
 
 ===========  ============  ==================  ==========  ==========
 lane         tap buffer    clock pin (x, y)    slow (ns)   fast (ns)
 ===========  ============  ==================  ==========  ==========
-``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.407       0.897
-``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.402       0.895
-``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.417       0.900
-``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.404       0.894
+``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.473       0.920
+``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.468       0.917
+``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.488       0.927
+``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.483       0.925
 ===========  ============  ==================  ==========  ==========
 
-The four must lie within 150 ps of each other; they lie within 15 ps at the
-slow corner and 5 ps at the fast one.
+The four must lie within 150 ps of each other; they lie within 19 ps at the
+slow corner and 9 ps at the fast one.
 
 Clock figures
 ~~~~~~~~~~~~~
 
 =================================  ======  ===========================================
-target (run s3d, slow corner)      limit   measured
+target (run s4, slow corner)       limit   measured
 =================================  ======  ===========================================
-skew between any two registers,    0.8 ns  1.097 ns: SRAM clock pins from 4.535 ns,
-both levels                                spine registers to 5.533 ns, lane
-                                           registers 5.175 to 5.632 ns
-insertion, ``clk`` pin to any      6.0 ns  5.913 ns (late arrival)
+skew between any two registers,    0.8 ns  1.320 ns: SRAM clock pins from 4.379 ns,
+both levels                                spine registers to 5.559 ns, lane
+                                           registers 5.273 to 5.699 ns
+insertion, ``clk`` pin to any      6.0 ns  5.984 ns (late arrival)
 register
-spread of the four tap arrivals    150 ps  15 ps
+spread of the four tap arrivals    150 ps  19 ps
 =================================  ======  ===========================================
 
-At the fast corner the skew is 0.378 ns and the insertion 2.186 ns.
+At the fast corner the skew is 0.431 ns and the insertion 2.213 ns.
 
 Scan
 ----

@@ -890,36 +890,38 @@ capture rows and the south band.
 Status
 ~~~~~~
 
-The figures come from run s3d (runs/third_pass.rst): the flat timing
-session of ``scripts/clock_figures.tcl`` with extracted parasitics at both
-levels, the tap nets routed. Skew and tap spread use each register's
-midpoint arrival, insertion its late arrival (5% OCV).
+The figures come from run s4 (runs/third_pass.rst), the clean build of
+commit ``2db953c``: the flat timing session of ``scripts/clock_figures.tcl``
+with extracted parasitics at both levels, the tap nets routed. Skew and tap
+spread use each register's midpoint arrival, insertion its late arrival
+(5% OCV).
 
 ===========================================  ======  ===============================
-target                                       limit   measured (run s3d)
+target                                       limit   measured (run s4)
 ===========================================  ======  ===============================
-skew between any two registers, both levels  0.8 ns  1.097 ns at ss, missed; 0.378 ns at ff
-insertion, ``clk`` pin to any register       6.0 ns  5.913 ns at ss
-spread of the four tap arrivals              150 ps  15 ps at ss, 5 ps at ff
+skew between any two registers, both levels  0.8 ns  1.320 ns at ss, missed; 0.431 ns at ff
+insertion, ``clk`` pin to any register       6.0 ns  5.984 ns at ss
+spread of the four tap arrivals              150 ps  19 ps at ss, 9 ps at ff
 ===========================================  ======  ===============================
 
-The lane's own tree spreads its registers over 0.435 ns at the slow corner,
-and the four lanes' registers lie between 5.18 and 5.63 ns. The spine's
-registers pass sign-off's port skew (0.5 ns from their mean) in run s3d.
-The SRAMs' clock pins have been balanced groups of their own since commit
+The lane's own tree spreads its registers over 0.405 ns at the slow corner,
+and the four lanes' registers lie between 5.27 and 5.70 ns. The spine's
+registers pass sign-off's port skew (0.442 ns from their mean, 0.5 ns
+allowed), and the lane's pass its own (0.225 ns, 0.3 ns allowed). The
+SRAMs' clock pins have been balanced groups of their own since commit
 ``873c409``, and the spine's mean aims 0.1 ns below the lanes' mean, so that
 its latest registers stay below the insertion target on their late
-arrival; in the routed top of run s3d the SRAM pins still arrive from
-4.535 ns, which sets the slow-corner skew.
+arrival; in the routed top the SRAM pins still arrive from 4.379 ns, which
+sets the slow-corner skew.
 
 Since commit ``2db953c`` each group of the spine's tree counts by the middle
 of its range, a register more than 100 um from its driver first moves to
 the nearest leaf net of its own gate whose driver lies within 100 um, and
 the remaining far clusters get a ``clkbuf_8``, beside the driver when they
 lie within 400 um. Run s3b, before these changes, left nine registers
-0.652 ns after the spine's mean; six clock pins still exceed the 150 ps slew
-limit at typical in run s3d (190 ps), where a gate's far cluster lies 450 um
-out (runs/third_pass.rst).
+0.652 ns after the spine's mean; four clock pins still exceed the 150 ps
+slew limit at typical in run s4 (181 ps), on gate nets whose far clusters
+lie several hundred um out (runs/third_pass.rst).
 
 In run s1 the detailed router found no access point on the lanes' centre
 pins (DRT-0073). The router reaches a macro pin by a short met4 stub and a

@@ -539,7 +539,7 @@ Results
 ~~~~~~~
 
 Both scripts were run on the final netlists of run s1, and again on those
-of runs s2 and s3d with the same results (the top: 2,342 shifts pass)
+of runs s2, s3d and s4 with the same results (the top: 2,342 shifts pass)
 (``build/hsr_lane/hsr_lane.v`` and ``build/manatee_hsr/manatee_hsr.v``,
 written by ``flow/final.tcl``). Times are for one thread.
 
@@ -729,40 +729,40 @@ run.
 Status
 ~~~~~~
 
-The scripts were run on run s3d (runs/third_pass.rst): the final netlists
-and the SPEFs of ``flow/final.tcl`` at both levels, and the routed
-databases. The lane is run s1's routed lane; the top was routed with the
-flow of commit ``2db953c``. Figures through an SRAM rest on its
-typical-only view.
+The scripts were run by ``make signoff`` in run s4 (runs/third_pass.rst),
+the clean build of commit ``2db953c``: the final netlists and the SPEFs of
+``flow/final.tcl`` at both levels, and the routed databases. Figures
+through an SRAM rest on its typical-only view.
 
 =================================  ==========  ==========
-figure (run s3d)                   slow        fast
+figure (run s4)                    slow        fast
 =================================  ==========  ==========
-setup WNS, func, all groups (ns)   -0.188      +4.876
-hold WNS, func, all groups (ns)    +0.426      +0.020
-setup WNS, shift (ns)              +15.415     +18.209
-hold WNS, shift (ns)               +0.426      +0.020
-skew, both levels (ns)             1.097       0.378
-insertion (ns)                     5.913       2.186
-tap spread (ps)                    15          5
-register spread in one lane (ns)   0.435       0.153
+setup WNS, func, all groups (ns)   -0.738      +4.849
+hold WNS, func, all groups (ns)    +0.368      +0.021
+setup WNS, shift (ns)              +15.220     +18.182
+hold WNS, shift (ns)               +0.368      +0.021
+skew, both levels (ns)             1.320       0.431
+insertion (ns)                     5.984       2.213
+tap spread (ps)                    19          9
+register spread in one lane (ns)   0.405       0.145
 =================================  ==========  ==========
 
-The flat timing fails setup at the slow corner in func mode, by 0.188 ns
-(1.514 ns in all) on paths from ``lanes_ready_reg`` in the spine to lane 3's
-write-table clock gates, which pass four buffers in the spine and three in
-the lane; sign-off on the lanes' views met these paths. The clock figures
-fail skew at the slow corner: the SRAMs' clock pins arrive from 4.535 ns
-(``u_sram_link2`` ``clk0``) and the latest lane register at 5.632 ns. Both
-misses stand as failing runs of the scripts. Flat hold at the fast corner,
-which failed in run s2 by 0.022 ns, now passes (+0.020 ns): the top's ECO
-repairs hold to 0.08 ns since commit ``878a287``.
+The flat timing fails setup at the slow corner in func mode: by 0.738 ns
+on four ``scan_en`` paths held by a maximum delay (the ``path delay``
+group), and by 0.255 ns on 96 register paths of ``clk`` (7.833 ns in all).
+The clock figures fail skew at the slow corner: the SRAMs' clock pins
+arrive from 4.379 ns (``u_sram_depth3`` ``clk1``) and the latest lane
+register at 5.699 ns. Both misses stand as failing runs of the scripts.
+Flat hold at the fast corner, which failed in run s2 by 0.022 ns, passes
+(+0.021 ns): the top's ECO repairs hold to 0.08 ns since commit
+``878a287``. In run s3d, the same flow on run s1's lane, flat setup missed
+by 0.188 ns and skew by 1.097 ns.
 
 ===============  ==========================  ===========
 level            hold buffer share           utilization
 ===============  ==========================  ===========
-``hsr_lane``     1.81% (396 cells)           67.2%
-``manatee_hsr``  1.65% (446 cells)           13.4%
+``hsr_lane``     1.87% (409 cells)           67.3%
+``manatee_hsr``  2.52% (685 cells)           13.5%
 ===============  ==========================  ===========
 
 Run s2's figures, for comparison: setup +0.060 ns (slow), hold -0.022 ns

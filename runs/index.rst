@@ -109,6 +109,30 @@ Sign-off's DRC decks passed in all four runs.
 
 Sign-off's own figures for these runs are in runs/third_pass.rst: setup
 -0.684, +0.105, -0.007 and +0.099 ns, hold +0.081, +0.085, +0.079 and
-+0.080 ns for runs s3b, s3c, s3d and s3e. Run s4 is the clean ``make
-signoff`` of commit ``2db953c``; it had not produced a record when this
-pass ended (runs/third_pass.rst).
++0.080 ns for runs s3b, s3c, s3d and s3e.
+
+Run s4 (record runs/third_pass.rst and runs/signoff.csv) is ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of commit ``2db953c``: both levels
+from the sources to GDS, sign-off and the own checks. Stage rows as above;
+hold buffers are the share of cell area.
+
+=====  ===========  ==============  =========  =========  ========  ========  ===  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC  hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ===  ==================
+s4     hsr_lane     clock tree      +0.613     0          +0.067    n/a       n/a  322, 1.50%
+s4     hsr_lane     global route    +0.103     0          +0.097    0         n/a  409, 1.87%
+s4     hsr_lane     detail route    +0.182     0          +0.073    n/a       0    409, 1.87%
+s4     hsr_lane     routed, max RC  -0.146     -0.397     +0.086    n/a       n/a  409, 1.87%
+s4     hsr_lane     ECO round 1     -0.001     -0.001     +0.087    n/a       n/a  409, 1.87%
+s4     hsr_lane     ECO and final   +0.074     0          +0.087    n/a       62   409, 1.87%
+s4     manatee_hsr  clock tree      +0.768     0          +0.055    n/a       n/a  384, 1.54%
+s4     manatee_hsr  global route    +0.304     0          -0.022    0         n/a  494, 1.90%
+s4     manatee_hsr  detail route    +0.272     0          -0.057    n/a       0    494, 1.84%
+s4     manatee_hsr  routed, max RC  -0.471     -1.873     -0.062    n/a       n/a  494, 1.84%
+s4     manatee_hsr  ECO round 1     -0.198     -0.782     +0.062    n/a       n/a  667, 2.46%
+s4     manatee_hsr  ECO and final   -0.275     -1.089     +0.081    n/a       79   685, 2.52%
+=====  ===========  ==============  =========  =========  ========  ========  ===  ==================
+
+Sign-off of run s4: lane ``SIGNOFF PASS`` (setup +0.074 ns, hold +0.087
+ns); top ``SIGNOFF FAIL`` on ``slack`` (setup -0.468 ns on four endpoints,
+hold +0.080 ns), with ``clocks``, ``electrical`` and ``goals`` open.

@@ -142,4 +142,64 @@ once run s3b had shown the ECO's blind repair.
 The lane was synthesized, placed and routed to 0 violations in 80 minutes.
 Its first ECO round routed clean, then its antenna check found one net,
 and the route after the diode began again at 727 violations and took 17
-optimization iterations, about 50 minutes, to reach 0. S4_STATUS
+optimization iterations, about 50 minutes, to reach 0. The second round,
+the final stage and the three views followed, then the top from its
+synthesis to GDS in about 35 minutes, both sign-off runs and the own
+checks. ``runs/signoff.csv`` is the record that this run wrote.
+
+Sign-off of run s4
+~~~~~~~~~~~~~~~~~~
+
+The lane ends ``SIGNOFF PASS hsr_lane: 27 passed``. It is the first lane
+routed with the 2.5 um keep-out frame to pass: port skew 0.225 ns (limit
+0.3 ns; run s3 missed at 0.786 ns before the ECO upsized weak clock gates,
+one gate here), clock slew 142 ps at typical, setup +0.074 ns, hold +0.087
+ns, IR drop 0.0076%, 26,389 placed cells at 67.3% utilization.
+
+The top ends ``SIGNOFF FAIL manatee_hsr (not signed off): 26 passed;
+failed: slack; open: clocks, electrical, goals``. DRC, LVS, routing,
+parasitics, antennas, IR (0.458%), port skew (0.442 ns) and hold at every
+corner (+0.080 ns) pass.
+
+=====================================  ============================================
+check                                  run s4, top
+=====================================  ============================================
+setup, ss (0 ns)                       -0.468 ns, 4 endpoints, 1.862 ns in all
+hold, ff (0 ns)                        +0.080 ns
+port skew, clk, ss (0.5 ns)            0.442 ns, passes
+clock slew, tt (150 ps)                181 ps, 4 pins
+signal slew, ss (1.5 ns)               241 pins, worst 1.742 ns
+power                                  175.69 mW
+=====================================  ============================================
+
+The setup miss is ``scan_en`` to the clock gates' ``SCE`` pins: the port's
+net reaches ``u_apb_regs.u_ctrl_gate`` through nine buffers that repair
+built, 6.76 ns after the port, against a budget that the port's input
+delay leaves. Run s3d missed the same path by 0.007 ns. The clock slew
+misses are spine registers on gate nets with far clusters
+(``lane_rd_data[126]_reg``), and the slew misses are, as in run s3d,
+registers fed from the south edge and the SRAMs' address pins.
+
+Own checks of run s4
+~~~~~~~~~~~~~~~~~~~~
+
+=============================  =================================================
+check                          run s4
+=============================  =================================================
+scan flush, both levels        pass (lane 1,749 shifts, top 2,342)
+four-state reset               pass, RTL and final netlists of both levels
+flat timing, ss, func          fail, -0.738 ns on four ``scan_en`` paths under a
+                               maximum delay; -0.255 ns on 96 ``clk`` paths
+flat timing, ss, shift         pass, setup +15.220 ns, hold +0.368 ns
+flat timing, ff, func/shift    pass, hold +0.021 ns
+clock figures, ss              fail, skew 1.320 ns (SRAM clock pins from
+                               4.379 ns); insertion 5.984 ns, tap spread 19 ps
+clock figures, ff              pass, skew 0.431 ns, insertion 2.213 ns,
+                               tap spread 9 ps
+hold-buffer share              lane 1.87%, top 2.52%
+utilization                    pass, lane 67.3%, top 13.5%
+=============================  =================================================
+
+``make signoff`` therefore ended with an error from ``own-checks``, as it
+does on any miss (it runs with ``-k``, so every check ran). The top's
+routed, filled layout of run s4 is ``runs/top_route.png``.

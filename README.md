@@ -9,50 +9,50 @@ implemented in sky130hd at 75 MHz as four copies of one hardened lane
 partition (`hsr_lane`) and a top level, the spine (`manatee_hsr`), which holds
 the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
-![Top level of run s2: four lanes along the north edge, SRAM rows A and B below the spine strip](runs/top_route.png)
+![Top level of run s4 (clean make signoff), routed and filled: four lanes along the north edge, SRAM rows A and B below the spine strip](runs/top_route.png)
 
 The lane is signed off: `signoff run signoff/hsr_lane.toml` ends in
-`SIGNOFF PASS` on its routed, filled GDS (runs s1 and s2). The top is **not
-signed off**. In run s3d, the top routed with the present flow, every net is
-routed and DRC, LVS, routing, parasitics, hold at every corner, port skew
-and IR pass; the misses stand in `signoff/pending`: one setup endpoint by
-0.007 ns, clock slew on six pins (190 ps against 150), slew on long wires
-and the SRAMs' address pins (325 pins at the slow corner), and the
-throughput goal. The RTL is frozen at commit `b9e8055`.
+`SIGNOFF PASS` on its routed, filled GDS, from the clean `make signoff` of
+run s4 as in runs s1 and s2. The top is **not signed off**. In run s4 every
+net is routed, and DRC, LVS, routing, parasitics, antennas, hold at every
+corner, port skew and IR pass; the misses stand in `signoff/pending`: setup
+on `scan_en` into the clock gates (-0.468 ns on four endpoints), clock slew
+on four pins (181 ps against 150), slew on long wires and the SRAMs'
+address pins (241 pins at the slow corner), and the throughput goal. The
+RTL is frozen at commit `b9e8055`.
 
-`make signoff` has not yet rebuilt both levels from a clean checkout to a
-sign-off record: the clean run of this pass (run s4) had not passed the
-lane's ECO when this pass ended, so `runs/signoff.csv` still holds run s1
-([runs/third_pass.rst](runs/third_pass.rst)).
+`make signoff` rebuilt both levels from a clean checkout of commit
+`2db953c` to GDS, ran `signoff` on both and the own checks (run s4,
+[runs/third_pass.rst](runs/third_pass.rst)); `runs/signoff.csv` is its
+record.
 
 ## Targets and results
 
-Figures are from run s3d ([runs/third_pass.rst](runs/third_pass.rst)) for
-the top and from runs s1 and s2 for the lane, unless a row names another
-run; [runs/index.rst](runs/index.rst) lists every run. Runs s2 to s3e were
-run stage by stage in the working build; run s3d's lane is run s1's routed
-lane with run s2's views.
+Figures are from run s4, the clean `make signoff`
+([runs/third_pass.rst](runs/third_pass.rst)), unless a row names another
+run; [runs/index.rst](runs/index.rst) lists every run. Runs s3b to s3e were
+trials of the top in the working build.
 
 | target | specified | measured | run |
 |---|---|---|---|
-| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.097 ns (sign-off); top -0.007 ns on one endpoint (sign-off), missed; flat across both levels -0.188 ns, missed | s2, s3d |
-| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.083 ns (sign-off); top +0.079 ns (sign-off); flat +0.020 ns | s2, s3d |
-| walk steps per lane per busy cycle | 1.0 | 0.990 (lowest lane, workload run), pending | q1, s3d |
-| skew between any two registers, both levels | 0.8 ns | 1.097 ns at ss, missed (SRAM clock pins from 4.535 ns, lane registers to 5.632 ns); 0.378 ns at ff | s3d |
-| insertion, `clk` pin to any register | 6.0 ns | 5.913 ns at ss (late arrival) | s3d |
-| spread of the four lane tap arrivals | 150 ps | 15 ps at ss, 5 ps at ff, routed | s3d |
-| hold buffers, share of cell area | under 8% a level | lane 1.81%, top 1.65% | s2, s3d |
-| static IR drop | lane 1%, top 2% | lane 0.008%, top 0.46% | s1, s3d |
-| lane starting utilization | 50% | 50.3% (750 x 480 um); 67.2% routed | p4, s1 |
-| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,003 synthesized, 26,321 placed | s1 |
-| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,974 synthesized, 25,672 placed with the clock tree, repair and hold buffers | s3d |
+| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.074 ns (sign-off); top -0.468 ns on four `scan_en` endpoints (sign-off), missed; flat across both levels -0.738 ns (`scan_en`) and -0.255 ns on 96 register paths, missed | s4 |
+| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.087 ns (sign-off); top +0.080 ns (sign-off); flat +0.021 ns | s4 |
+| walk steps per lane per busy cycle | 1.0 | 0.990 (lowest lane, workload run), pending | q1, s4 |
+| skew between any two registers, both levels | 0.8 ns | 1.320 ns at ss, missed (SRAM clock pins from 4.379 ns, lane registers to 5.699 ns); 0.431 ns at ff | s4 |
+| insertion, `clk` pin to any register | 6.0 ns | 5.984 ns at ss (late arrival) | s4 |
+| spread of the four lane tap arrivals | 150 ps | 19 ps at ss, 9 ps at ff, routed | s4 |
+| hold buffers, share of cell area | under 8% a level | lane 1.87%, top 2.52% | s4 |
+| static IR drop | lane 1%, top 2% | lane 0.008%, top 0.46% | s4 |
+| lane starting utilization | 50% | 50.3% (750 x 480 um); 67.3% routed | p4, s4 |
+| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,003 synthesized, 26,389 placed | s4 |
+| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 13,974 synthesized, 25,309 placed with the clock tree, repair and hold buffers | s4 |
 | block outline | near 1.6:1 | 3,190 x 2,000 um | p3 |
-| global route overflow | 0 | lane 0, top 0 | s1, s2, s3e |
-| DRC, LVS, antennas | clean | both levels clean | s2, s3d |
-| scan shift through every chain | pass | lane 2 chains, top 8 chains, pass | s3d |
-| four-state reset, control outputs known | pass | RTL and final netlists of both levels, pass | s3d |
+| global route overflow | 0 | lane 0, top 0 | s4 |
+| DRC, LVS, antennas | clean | both levels clean | s4 |
+| scan shift through every chain | pass | lane 2 chains, top 8 chains, pass | s4 |
+| four-state reset, control outputs known | pass | RTL and final netlists of both levels, pass | s4 |
 | coverage, lines and branches | 90% | lane 99.7% and 99.6%; top passes (90%) | s2 |
-| mutants, all and control | 85% of 30, 70% of 20 | lane 26 and 19; top 30 and 19 | s2 |
+| mutants, all and control | 85% of 30, 70% of 20 | lane and top pass | s4 |
 
 ## Status
 
@@ -67,42 +67,36 @@ lane, the hand-off target, and the sign-off of the lane.
 
 Open, with figures in `signoff/pending`:
 
-- Setup at the top: in run s3d one endpoint, `scan_en` to the APB response
-  clock gate's `SCE`, missed by 0.007 ns; runs s3c and s3e met setup.
-- Clocks: six spine clock pins reach 190 ps of slew at typical (150 ps
-  allowed), on a gate's net whose far cluster lies 450 um out.
-- Slew on long wires: 325 pins over 1.5 ns at the slow corner in run s3d,
-  the worst 2.372 ns; among them the SRAMs' address pins (up to 1.66 ns)
-  and registers fed from the south edge through about 1 mm of wire.
+- Setup at the top: `scan_en` reaches the clock gates' `SCE` pins through
+  nine buffers, 6.76 ns after the port; four endpoints missed by up to
+  0.468 ns in run s4 (0.007 ns in run s3d).
+- Clocks: four spine clock pins reach 181 ps of slew at typical (150 ps
+  allowed), on gate nets whose far clusters lie several hundred um out.
+- Slew on long wires: 241 pins over 1.5 ns at the slow corner in run s4,
+  the worst 1.742 ns; registers fed from the south edge through about 1 mm
+  of wire, and the SRAMs' address pins.
 - The throughput goal: 0.990 walk steps a cycle against 1.0.
-- The lane routed with the present floorplan (2.5 um frame round the clock
-  pin) missed port skew in run s3 (0.786 ns against 0.3); the ECO's
-  clock-gate upsizing since is not yet measured at sign-off.
-- The clean `make signoff` record (run s4): its lane's first ECO round was
-  still in detailed routing, after an antenna repair, when this pass ended.
 
-Misses of the project's own checks in run s3d: flat setup at the slow corner
-(-0.188 ns, `lanes_ready_reg` in the spine to lane 3's write-table clock
-gates, a path whose views met) and skew at the slow corner (1.097 ns, set by
-the SRAMs' clock pins).
+Misses of the project's own checks in run s4: flat setup at the slow corner
+(-0.738 ns on four `scan_en` paths under a maximum delay, -0.255 ns on 96
+register paths of `clk`) and skew at the slow corner (1.320 ns, set by the
+SRAMs' clock pins, which arrive from 4.379 ns).
 
 Known weaknesses, found by analysis and not fixed:
 
 - `p0_valid` and `lanes_ready` pass several gates and buffers in the spine
   before a lane input, so their spine-side delay exceeds the lane budget
-  as placed; flat timing misses on `lanes_ready` (above).
+  as placed; in run s3d flat timing missed on `lanes_ready` by 0.188 ns.
 - Synthesis merges the per-lane reset and end-of-tile registers, so one flop
   drives all four lanes.
 - The lanes' fast timing views are about 60 ps kinder to spine-to-lane hold
   paths than flat timing across both levels; the top's ECO repairs hold to
   0.08 ns for that reason.
-- The top of runs s3b to s3e uses run s1's routed lane (keep-out frame 1.3
-  um round the clock pin); lanes routed by the present flow get 2.5 um.
 - The ECO's repair takes no bound on wire length: a 600 um bound inserted
   977 buffers and stalled the stage, so it is not set.
 - The lane's ECO route can run long: in run s4 one antenna diode after a
-  clean first route brought 727 violations back, and the route was still
-  at 79 after 17 iterations.
+  clean first route brought 727 violations back, and the route took 17
+  iterations, about 50 minutes, to reach 0.
 
 ## Layout
 
