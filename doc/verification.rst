@@ -375,6 +375,83 @@ figure                                      run              meaning
 The throughput figures are reported, not judged by the bench. The target on
 ``walk_steps_per_cycle`` is held by the sign-off goal.
 
+Busy cycles without a step
+--------------------------
+
+The breakdown build adds ``tb/probes/hsr_walker_probe.sv``, which is bound
+into every ``hsr_walker`` and reads its signals without driving any. The
+sign-off bench must not reach inside the design, and the top's netlist has
+no walker to bind to, so the probes are kept out of ``tb/*.sv`` and the
+build runs beside the sign-off bench, from the project's root::
+
+   tb/probes/breakdown.sh
+
+It builds the testbench with the probes in ``build/breakdown/`` and runs
+``+test=workload`` and ``+test=write_heavy``. Without the probes, these runs
+print a line saying that there is no breakdown.
+
+Every busy cycle without a walk step is given exactly one cause, from the
+turn that was under decision (cycle 5 of the walk pipeline) in the cycle
+before the strobes. The ring positions are numbered by the core cycle modulo
+five, and a position has carried a walk once a walk has reached its decision
+in it since the filling tile began.
+
+==============  ==============================================================
+cause           the turn under decision
+==============  ==============================================================
+``idle_turn``   holds no walk, and its position has carried a walk of the
+                filling tile, so a scanline with work waits for a free turn
+``tile_start``  holds no walk, and its position has carried none since the
+                filling tile began
+``port0``       holds a refused walk whose writes do not fit in the free
+                forwarding table entries, or one held back behind a refused
+                step that lacked table entries
+``address``     holds a refused walk whose writes fit but whose allocations
+                exceed the free addresses in hand, or one held back behind a
+                step that lacked addresses
+``other``       any turn that none of the rules above covers
+==============  ==============================================================
+
+Table entries are freed only as port 0 issues queued writes, so ``port0``
+covers every reason for which port 0 falls behind: clip writes themselves,
+resolve reads, and the cycle in four that the lane leaves to the node port.
+
+The bench prints one line for each lane after the figure of the run::
+
+   BREAKDOWN lane=0 busy=9985 steps=9905 idle_turn=80 tile_start=0 port0=0 address=0 other=0
+
+and fails the run when the causes of a lane do not add up to ``busy`` less
+``steps``, or when ``busy`` and ``steps`` differ from the lane's ``BUSY`` and
+``BUSY_STEPS``. A copy of the probe that counted every idle turn under
+``tile_start`` as well failed the workload run with ``causes add up to 160,
+but 80 busy cycles had no step``.
+
+The figures below are from commit ``6d20b58``.
+
+===============  ====  ======  =====  =========  ==========  =====  =======  =====
+run              lane  busy    steps  idle_turn  tile_start  port0  address  other
+===============  ====  ======  =====  =========  ==========  =====  =======  =====
+``workload``     0     9,985   9,905  80         0           0      0        0
+``workload``     1     9,949   9,854  95         0           0      0        0
+``workload``     2     9,973   9,895  78         0           0      0        0
+``workload``     3     10,019  9,947  72         0           0      0        0
+``write_heavy``  0     558     254    26         0           278    0        0
+``write_heavy``  1     210     97     8          0           105    0        0
+``write_heavy``  2     109     57     10         0           42     0        0
+``write_heavy``  3     238     101    4          0           133    0        0
+===============  ====  ======  =====  =========  ==========  =====  =======  =====
+
+Every loss of the workload run is an idle turn. When a walk ends and no
+scanline can take its turn, and a scanline then gains work, the lane counts
+five scanlines with work at once, while the new walk can only be issued when
+the free position next reaches its decision. That decision decides no step.
+The busy strobe is taken from the scanlines with work in the decision cycle,
+whereas the specification (Throughput) counts those of four cycles earlier.
+Tile starts cost nothing, because a scanline gains work only once its head is
+installed, and its walk starts in the next free turn before five scanlines
+have work. The write-heavy run loses most to the forwarding table waiting on
+port 0, as its port 0 bound predicts.
+
 Mutants
 -------
 

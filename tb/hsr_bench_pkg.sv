@@ -62,6 +62,26 @@ package hsr_bench_pkg;
     return result;
   endfunction
 
+  // busy cycles without a walk step, by cause, from the walker probes that
+  // only the breakdown build binds into the lanes
+  typedef enum int {
+    CAUSE_IDLE_TURN,
+    CAUSE_TILE_START,
+    CAUSE_PORT0,
+    CAUSE_ADDRESS,
+    CAUSE_OTHER,
+    CAUSE_COUNT
+  } breakdown_cause_t;
+
+  typedef struct {
+    int unsigned busy;
+    int unsigned steps;
+    int unsigned causes[CAUSE_COUNT];
+  } breakdown_t;
+
+  breakdown_t breakdown[4];
+  bit [3:0] breakdown_lanes;
+
   // beat packing
   function automatic logic [63:0] span_beat(logic [12:0] tag, logic [4:0] line, logic [4:0] x_start,
                                             logic [4:0] x_end, logic [15:0] depth, logic [15:0] slope);

@@ -325,6 +325,9 @@ module hsr_tb;
   endtask
 
   // lowest BUSY_STEPS / BUSY of the four lanes, with the ratio's bounds checked
+  logic [31:0] lane_busy[4];
+  logic [31:0] lane_busy_steps[4];
+
   task automatic busy_ratio(input bit need_busy, input string where, output real lowest);
     logic [31:0] steps;
     logic [31:0] busy;
@@ -335,6 +338,8 @@ module hsr_tb;
       u_apb.read(steps_address(lane), steps);
       u_apb.read(busy_address(lane), busy);
       u_apb.read(busy_steps_address(lane), busy_steps);
+      lane_busy[lane] = busy;
+      lane_busy_steps[lane] = busy_steps;
       if (busy_steps > busy || busy_steps > steps)
         bench_fail($sformatf("%s lane %0d: BUSY_STEPS %0d exceeds BUSY %0d or STEPS %0d", where, lane, busy_steps, busy,
                              steps));
@@ -350,6 +355,34 @@ module hsr_tb;
                steps, busy, busy_steps, ratio);
       if (ratio < lowest)
         lowest = ratio;
+    end
+  endtask
+
+  // Busy cycles without a step, by cause, against the lanes' own BUSY and
+  // BUSY_STEPS. Only a build with the walker probes has the counts.
+  task automatic busy_breakdown(string where);
+    breakdown_t counts;
+    int unsigned causes;
+    if (breakdown_lanes == 0) begin
+      $display("[%t] %s: no walker probes in this build, so no breakdown", $realtime, where);
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!breakdown_lanes[lane])
+        bench_fail($sformatf("%s: lane %0d has no walker probe", where, lane));
+      counts = breakdown[lane];
+      causes = 0;
+      for (int i = 0; i < CAUSE_COUNT; i++)
+        causes += counts.causes[i];
+      $display("BREAKDOWN lane=%0d busy=%0d steps=%0d idle_turn=%0d tile_start=%0d port0=%0d address=%0d other=%0d", lane,
+               counts.busy, counts.steps, counts.causes[CAUSE_IDLE_TURN], counts.causes[CAUSE_TILE_START],
+               counts.causes[CAUSE_PORT0], counts.causes[CAUSE_ADDRESS], counts.causes[CAUSE_OTHER]);
+      if (causes != counts.busy - counts.steps)
+        bench_fail($sformatf("%s lane %0d: causes add up to %0d, but %0d busy cycles had no step", where, lane, causes,
+                             counts.busy - counts.steps));
+      if (counts.busy != lane_busy[lane] || counts.steps != lane_busy_steps[lane])
+        bench_fail($sformatf("%s lane %0d: probe saw %0d busy cycles and %0d steps in them, BUSY %0d and BUSY_STEPS %0d",
+                             where, lane, counts.busy, counts.steps, lane_busy[lane], lane_busy_steps[lane]));
     end
   endtask
 
@@ -606,6 +639,7 @@ module hsr_tb;
     check_totals(loaded.totals, "workload");
     busy_ratio(1'b1, "workload", lowest);
     $display("FIGURE walk_steps_per_cycle %.3f", lowest);
+    busy_breakdown("workload");
   endtask
 
   task automatic test_five_lines();
@@ -626,6 +660,7 @@ module hsr_tb;
     case_run("write_heavy", 1'b0, loaded, lowest, 1'b1);
     $display("FIGURE write_heavy_steps_per_cycle %.3f", lowest);
     $display("FIGURE write_heavy_predicted_steps_per_cycle %.3f", loaded.predicted);
+    busy_breakdown("write_heavy");
     held_step();
   endtask
 
