@@ -67,7 +67,7 @@ one period.
 port            dir    width  function
 ==============  =====  =====  ===================================================
 clk             in     1      core clock, pin at the lane's centre
-rst_n           in     1      synchronous reset, active low, from spine registers
+rst_n           in     1      reset, active low, from spine registers, registered in the lane
 scan_en         in     1      scan shift enable
 test_mode       in     1      test mode
 scan_in         in     2      scan chain inputs
@@ -100,10 +100,11 @@ packs ``{eos, line, x_end, x_start, tag}`` from bit 26 down. A run with
 ``eos`` set is an end-of-scanline mark and its other fields except ``line``
 are zero.
 
-A port 1 or port 0 read issued with the lane's ``rd_valid`` or ``p0_valid``
-in cycle ``t`` returns on ``rd_data`` or ``p0_rdata`` in cycle ``t + 3``,
-registered by the lane at the end of that cycle. A port 0 write issued in
-cycle ``t`` reaches the macro with a read issued in the same cycle.
+A port 1 read issued with the lane's ``rd_valid`` in cycle ``t`` returns on
+``rd_data`` in cycle ``t + 3``, and a port 0 read issued with ``p0_valid`` in
+cycle ``t`` returns on ``p0_rdata`` in cycle ``t + 4``, each registered by the
+lane at the end of that cycle. A port 0 write issued in cycle ``t`` reaches
+the macro together with a port 1 read issued in cycle ``t + 1``.
 
 The router keeps one credit for each entry of the lane's span queue and the
 lane one credit for each entry of the spine's run buffer for it. Each

@@ -221,8 +221,9 @@ cycle  where      what
 3      spine      read data follows the falling edge and is captured on the
                   next rising edge
 4      spine      the captured node crosses to the lane and is registered
-                  there, patched by the forwarding table
-5      lane       advance decision, next pointer registered
+                  there, beside the forwarding table's entry for its address
+5      lane       the table's entry replaces the read where one matched,
+                  advance decision, next pointer registered
 =====  =========  ==========================================================
 
 The decision in cycle 5 is a 5-bit compare of ``x_end``, a 9-bit equality of
@@ -258,9 +259,12 @@ depth word of a piece that starts at a crossing, which follows at the end of
 cycle 9. Such a piece is never the first piece of its step, so no walk can
 read it before then, and port 0 does not send its entry earlier.
 
-The port 0 queue and the writes issued in the last four cycles form the
-forwarding table. A node read from SRAM is patched at its
-capture in the lane by the newest table entry of its address. Because a
+The port 0 queue and the writes issued in the last five cycles form the
+forwarding table. When a node read from SRAM is captured in the lane, the
+newest table entry of its address is captured with it, and it replaces the
+read in cycle 5. The spine registers a port 0 request on entry before its
+SRAM registers, so a write reaches the macro one cycle after a port 1 read
+issued in the same cycle, and the table keeps it one cycle longer for that. Because a
 scanline's next walk reads its head no earlier than cycle 9 of the previous
 walk's last step, it always sees that walk's writes. A port 1 read of an
 address that port 0 writes in the same cycle returns undefined data from the
@@ -273,7 +277,8 @@ Accepting a step
 
 A step is accepted at its advance decision only if the free forwarding table
 entries and the free addresses in hand, less those reserved by accepted steps
-still in the clip pipeline, cover the step's largest write and allocation
+still in the clip pipeline and the entry of a write sent in the cycle before
+the decision, cover the step's largest write and allocation
 counts, found from its x ranges alone (at most four writes and three
 allocations). A step that is not accepted is dropped before the clipper, and
 its slot reads the same node again at its next turn. This is the ring stall.
@@ -292,8 +297,10 @@ A resolve read that is ready goes first, then queued clip writes in order.
 Resolve reads touch only the completed tile, whose writes have all been
 issued, so their order against new clip writes does not matter. The resolver
 needs at most one cycle in four, so neither side starves. The spine's node
-port grants the lane every cycle that the lane requests, and uses the other
-cycles for appends first, then free-list reads.
+port registers each request on entry and grants it in the next cycle, and
+uses the cycles that carry no request for appends first, then free-list
+reads. A resolve read sent by the lane in cycle ``t`` returns to the lane's
+register at the end of cycle ``t + 4``.
 
 Throughput
 ~~~~~~~~~~
@@ -399,8 +406,10 @@ presetn    4 cycles of ``pclk``       the APB registers and the APB side of
                                       both transfers
 =========  =========================  =====================================
 
-The synchronized core reset reaches each lane through two spine registers,
-and the lane uses it as a synchronous reset. Every clock gate is open while
+The synchronized core reset reaches each lane through two spine registers of
+that lane's own, placed by the lane, and a third register in the lane, whose
+output is the lane's synchronous reset. The span input waits one cycle more,
+until that third register has released every lane. Every clock gate is open while
 its domain's reset is asserted, so the synchronous reset reaches every bank.
 The held words of the clock-domain transfers are the exception: their gates
 open only to load a new word.
@@ -810,6 +819,14 @@ request counter through about a dozen gates before any register (5.7 ns of
 logic in lane 2), which breaks the rule that every lane output is registered
 on entry to the spine. The whole path still meets its period, because the
 lane drives ``p0_valid`` by 1.29 ns.
+
+The node port now registers ``p0_valid``, ``p0_write``, ``p0_addr``,
+``p0_wdata`` and ``alloc_request`` on entry, the router registers
+``span_credit``, the run merge ``run_valid`` and ``run_data``, and the port 1
+registers take ``rd_valid`` without a clock gate. The lane registers
+``rst_n``, ``rd_data`` and its valid and credit inputs without any logic in
+front. No lane port then passes a gate between a pin and its first register
+at either level, which the placements above have not yet measured.
 
 The 0.3 ns hold budget is not met either. Spine registers that drive a lane
 input through one buffer change it 0.22 to 0.23 ns after the clock. The lane

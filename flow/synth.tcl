@@ -33,6 +33,10 @@ set sources [exec python3 flow/sources.py $::env(DESIGN_JSON) files]
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $top
 
+# read_slang puts keep on the register's wire, which opt_merge and opt_dff
+# ignore; on the driving cell they leave the copy alone
+setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
+
 # slang passes a black box's local parameters on its instances; drop them
 foreach module $blackboxes {
   set text [tee -q -s result.string dump t:$module]
