@@ -177,6 +177,7 @@ $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
 # timing views and abstracts from the routed levels, one session a corner;
 # the lane's serve the top, the top's go to chip integration
+MODES := func shift
 define view_rules
 build/$(1)/$(1)_%.lib: $$(call hashed,build/$(1)/12_final.odb build/$(1)/$(1)_%.spef flow/abstract.tcl flow/settings/$(1)/floorplan.tcl $$(INPUTS_$(1)))
 	$$(call run_openroad,$(1),abstract,build/$(1)/12_final.odb,$$@,VIEW_CORNER=$$* SPEF=build/$(1)/$(1)_$$*.spef,abstract_$$*)
@@ -188,21 +189,43 @@ build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib
 # the hash's pattern rule once in a chain of rules).
 $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib): build/$(1)/12_final.odb
 
-# constraints with the layout's reference pins, one file a mode
-build/$(1)/$(1)_%.sdc: $$(call hashed,build/$(1)/12_final.odb build/$(1)/$(1)_slow.spef flow/handoff_sdc.tcl $$(INPUTS_$(1)))
-	$$(call run_openroad,$(1),handoff_sdc,build/$(1)/12_final.odb,$$@,SIGNOFF_MODE=$$* SPEF=build/$(1)/$(1)_slow.spef,handoff_sdc_$$*)
+# netlist with supply pins
+build/$(1)/$(1)_power.v: $$(call hashed,build/$(1)/12_final.odb scripts/power_netlist.tcl)
+	INPUT=build/$(1)/12_final.odb OUTPUT=$$@ $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit \
+	  -log build/$(1)/logs/power_netlist.log scripts/power_netlist.tcl
 
-HANDOFF_$(1) := build/$(1)/$(1).gds build/$(1)/$(1).lef build/$(1)/$(1).v \
+HANDOFF_$(1) := build/$(1)/$(1).gds build/$(1)/$(1).lef build/$(1)/$(1).v build/$(1)/$(1)_power.v \
   $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib build/$(1)/$(1)_$(corner).spef) \
-  $(foreach mode,func shift,build/$(1)/$(1)_$(mode).sdc)
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),build/$(1)/$(1)_$(mode)_$(corner).sdc))
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
-# hand-off views of both levels
+# constraints as sign-off reads them, one file a mode and corner, with the
+# layout's reference pins
+define sdc_rules
+build/$(1)/$(1)_$(2)_$(3).sdc: $$(call hashed,build/$(1)/12_final.odb build/$(1)/$(1)_$(3).spef flow/handoff_sdc.tcl $$(INPUTS_$(1)))
+	$$(call run_openroad,$(1),handoff_sdc,build/$(1)/12_final.odb,$$@,SIGNOFF_MODE=$(2) VIEW_CORNER=$(3) SPEF=build/$(1)/$(1)_$(3).spef,handoff_sdc_$(2)_$(3))
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call sdc_rules,$(level),$(mode),$(corner))))))
+
+# hand-off views of both levels, listed with their sources and the commit
 handoff: $(foreach level,$(LEVELS),$(HANDOFF_$(level)))
 	rm -rf build/handoff
 	$(foreach level,$(LEVELS),mkdir -p build/handoff/$(level) && cp $(HANDOFF_$(level)) build/handoff/$(level)/ &&) true
-	cd build/handoff && find . -type f | sort > MANIFEST
+	python3 scripts/handoff_manifest.py build/handoff > build/handoff/MANIFEST
+	cat build/handoff/MANIFEST
+
+# pin tables and lane port budgets for doc/integration.rst, from a routed run
+RUN ?= $(error name the run, as in RUN=s4)
+.PHONY: pin-tables lane-budgets
+pin-tables: build/hsr_lane/hsr_lane.lef build/manatee_hsr/manatee_hsr.lef
+	python3 scripts/pin_table.py --run $(RUN) --out doc/generated $^
+
+lane-budgets: $(FINAL_hsr_lane) $(FINAL_manatee_hsr) $(LANE_VIEWS)
+	mkdir -p build/checks
+	$(foreach corner,slow fast,RUN=$(RUN) CORNER=$(corner) OUTPUT=doc/generated/lane_budgets_$(corner).rst \
+	  sta -no_init -no_splash -exit scripts/lane_budgets.tcl > build/checks/lane_budgets_$(corner).log 2>&1 || status=1;) \
+	  tail -n 4 build/checks/lane_budgets_*.log; exit $${status:-0}
 
 # floorplan and scan targets of a placed level; the top is judged legalized
 CHECK_hsr_lane := 6_global_place

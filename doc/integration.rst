@@ -5,44 +5,70 @@ Manatee-HSR is a hard block of 3,190 x 2,000 um in sky130hd, built from the
 top level ``manatee_hsr`` with four instances of the hardened lane
 ``hsr_lane`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It runs
 the core at 75 MHz on ``clk`` and an APB slave on ``pclk``. It routes on met1
-to met5, and its pins are on the south, west and east edges. The ports and
-their protocols are specified in doc/interface.rst, and the floorplan, the
-budgets and the clock plan in doc/plan.rst.
+to met5, and its pins are on the south, west and east edges. The chip places
+it as one macro from its own abstract and timing views. The ports and their
+protocols are specified in doc/interface.rst, and the floorplan, the budgets
+and the clock plan in doc/plan.rst. Figures below name the run they come
+from. They are from run s4, the clean build of commit ``2db953c``, until the
+release run replaces them.
 
 Views
 -----
 
-``make handoff`` builds both levels from the sources and copies their views
-into ``build/handoff/<level>/``, where ``<level>`` is ``hsr_lane`` or
-``manatee_hsr``. ``build/handoff/MANIFEST`` lists the copied files. The build
-needs ``PDK_ROOT`` and ``FLOW_HOME`` in the environment, and ``THREADS`` sets
-the thread count (8 by default).
+``make handoff`` writes the views of both levels from their routed and
+filled databases, ``build/<level>/12_final.odb``, and copies them into
+``build/handoff/<level>/``, where ``<level>`` is ``hsr_lane`` or
+``manatee_hsr``. The build needs ``PDK_ROOT`` and ``FLOW_HOME`` in the
+environment, and ``THREADS`` sets the thread count (8 by default). Views
+stay under ``build/`` and are never committed.
 
-===========  ==================================================  =========================
-view         file in ``build/handoff/<level>/``                  written by
-===========  ==================================================  =========================
-layout       ``<level>.gds``                                     ``flow/final.tcl``
-abstract     ``<level>.lef``                                     ``flow/abstract.tcl``
-timing       ``<level>_slow.lib``, ``<level>_typical.lib``,      ``flow/abstract.tcl``
-             ``<level>_fast.lib``
-netlist      ``<level>.v``                                       ``flow/final.tcl``
-parasitics   ``<level>_slow.spef``, ``<level>_typical.spef``,    ``flow/final.tcl``
-             ``<level>_fast.spef``
-constraints  ``<level>_func.sdc``, ``<level>_shift.sdc``         ``flow/handoff_sdc.tcl``
-===========  ==================================================  =========================
+===========================  ===================================================  =========================
+view                         file in ``build/handoff/<level>/``                   written by
+===========================  ===================================================  =========================
+layout                       ``<level>.gds``                                      ``flow/final.tcl``
+abstract                     ``<level>.lef``                                      ``flow/abstract.tcl``
+timing                       ``<level>_slow.lib``, ``<level>_typical.lib``,       ``flow/abstract.tcl``
+                             ``<level>_fast.lib``
+netlist                      ``<level>.v``                                        ``flow/final.tcl``
+netlist with supply pins     ``<level>_power.v``                                  ``scripts/power_netlist.tcl``
+parasitics                   ``<level>_slow.spef``, ``<level>_typical.spef``,     ``flow/final.tcl``
+                             ``<level>_fast.spef``
+constraints                  ``<level>_<mode>_<corner>.sdc``, mode ``func`` or    ``flow/handoff_sdc.tcl``
+                             ``shift``, corner ``slow``, ``typical`` or ``fast``
+===========================  ===================================================  =========================
 
-The views are written from the level's routed and filled database,
-``build/<level>/12_final.odb``. The GDS is streamed with the cells' and the
-macros' own layout, so the top's GDS holds the lanes and the SRAMs. The
-netlist leaves out fill, decap and tap cells. The top's netlist instantiates
-``hsr_lane``, whose netlist is in the lane's folder.
+``build/handoff/MANIFEST`` lists every view with its md5, the database and
+parasitics it was written from with their md5, and the commit
+(``git rev-parse HEAD``) with the paths that differed from it when the
+target ran. A release is built from a clean tree, so its listing must say
+``tree clean``.
 
-The Liberty views are written by ``write_timing_model`` in one session a
-corner, each with that corner's parasitics, and the LEF abstract in the slow
-session. They are written without driving cells on the inputs, because
-``write_timing_model`` would count the driver into every arc. The lane's
-abstract carries, on its signal pins, the gate area behind an input or the
-diffusion area driving an output.
+The GDS is streamed with the cells' and the macros' own layout, so the top's
+GDS holds the lanes and the SRAMs. ``<level>.v`` leaves out fill, decap and
+tap cells and has no supply pins. ``<level>_power.v`` is written with
+``write_verilog -include_pwr_gnd``, connects ``VDD`` and ``VSS`` to every
+cell, macro and lane, and keeps the decap and tap cells, since they connect
+only to the supplies. Only fill cells are left out of it. The top's
+netlists instantiate ``hsr_lane``, whose netlists are in the lane's folder.
+
+The Liberty views are written by ``write_timing_model``, one openroad
+session a corner, each with that corner's parasitics. The LEF abstract is
+written in the slow session. The views are written without driving cells on
+the inputs, because ``write_timing_model`` would count the driver into
+every arc. Each session writes the boundary that is in force back out and
+stops if any input has a driving cell. Its log line says so, for example
+``abstract: slow view, 127 inputs, 0 with a driving cell`` in
+``build/manatee_hsr/logs/abstract_slow.log`` (run s4, and likewise for
+``typical`` and ``fast`` and for the lane's 173 inputs).
+
+The abstract carries, on each signal pin, the gate area behind an input
+(``ANTENNAGATEAREA``) or the diffusion area driving an output
+(``ANTENNADIFFAREA``), summed over the cells and macro pins on the pin's
+net. In run s4 the lane's abstract has them on 291 of its 292 signal pins;
+``test_mode`` reaches no cell in the lane. The top's has them on 170 of its
+203 signal pins; the 33 others are the unread inputs ``apb_pwdata[31:2]``
+and ``span_data[63:61]``. The top's abstract blocks li1 to met5 over the
+whole block, so nothing of the chip's may be routed over it.
 
 =========  ==================================  ===================================
 corner     cells                               parasitics
@@ -52,57 +78,71 @@ typical    ``sky130_fd_sc_hd__tt_025C_1v80``   nominal RC, ``<level>_typical.spe
 fast       ``sky130_fd_sc_hd__ff_n40C_1v95``   minimum RC, ``<level>_fast.spef``
 =========  ==================================  ===================================
 
-The SRAM has only the kit's typical Liberty, which serves at every corner.
-The build uses a copy of it without its 0.04 ns pin slew limit
-(``build/kit/``), because no cell meets that limit, and the top's constraints
-derate the macro by 10% in place of the cells' 5%. Every figure through an
-SRAM, and the top's slow and fast Liberty views, are therefore estimates.
-
 The constraints in ``constraints/<level>.sdc`` serve both modes and pick the
-mode from ``SIGNOFF_MODE`` (``func`` or ``shift``). They source the sign-off
-command's ``sdc.tcl`` for the mean clock arrival, so they read only where that
-command is installed. The hand-off SDC files are written from them, one a
-mode, in a session on the routed database with the slow parasitics. The
-reference pin that stands for the mean arrival is written there by name, so
-these files need no other file. They keep the boundary driver
+mode from ``SIGNOFF_MODE``. They source the sign-off command's ``sdc.tcl``
+for the mean clock arrival, so they read only where that command is
+installed. The hand-off SDC files are written from them as sign-off reads
+them: one session for each mode and corner, on the routed database with
+that corner's libraries and parasitics read first, with the clocks
+propagated. The reference pin that stands for the mean arrival is written
+by name, so these files need no other file. They keep the boundary driver
 (``sky130_fd_sc_hd__buf_4``) and the 10 fF load.
 
-``make signoff`` builds both levels to GDS, runs the sign-off command on the
-lane and then on the top, and runs the project's own checks: the scan shift
-through every chain, the four-state reset simulation, flat timing across both
-levels in both modes at the slow and fast corners, skew, insertion and tap
-spread, the hold-buffer share and the utilization. It keeps going past a
-failure, so one run reports all the misses.
+Which views to use
+~~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes the views of both levels from their routed
-databases. The top's views of run s4 come from a layout with every net
-routed; its sign-off misses are listed in ``signoff/pending``.
+================================  ===============================  ==========================  ==============================
+use                               timing                           parasitics                  constraints
+================================  ===============================  ==========================  ==============================
+setup, functional                 ``manatee_hsr_slow.lib``         ``*_slow.spef``             ``*_func_slow.sdc``
+hold, functional                  ``manatee_hsr_fast.lib``         ``*_fast.spef``             ``*_func_fast.sdc``
+setup and hold, scan shift        ``manatee_hsr_slow.lib``,        ``*_slow.spef``,            ``*_shift_slow.sdc``,
+                                  ``manatee_hsr_fast.lib``         ``*_fast.spef``             ``*_shift_fast.sdc``
+power, clock slew                 ``manatee_hsr_typical.lib``      ``*_typical.spef``          ``*_func_typical.sdc``
+================================  ===============================  ==========================  ==============================
+
+The chip places the block from ``manatee_hsr.lef`` and times it from its
+Liberty view at the chip's own corner. The netlists, the SPEF and the SDC of
+both levels serve a flat analysis of the block, with each ``u_laneN``
+linked to ``hsr_lane.v`` and annotated with ``hsr_lane_<corner>.spef``
+(``scripts/flat_session.tcl`` does this). The ``functional`` SDC holds
+``test_mode`` at 0, the ``shift`` SDC holds ``scan_en``, ``test_mode``,
+``rst_n`` and ``presetn`` at 1 with both clocks at 40.0 ns.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The SRAM has only the kit's typical Liberty, which serves at every corner.
+  The build uses a copy of it without its 0.04 ns pin slew limit
+  (``build/kit/``), because no cell meets that limit, and the top's
+  constraints derate the macro by 10% in place of the cells' 5%. Every
+  figure through an SRAM, and the top's slow and fast Liberty views, are
+  therefore estimates.
+- The Liberty views hold the boundary timing only. They model no power
+  beyond leakage and no internal paths, and their clock pins carry the
+  insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+- The SPEF is the flow's own extraction in ``flow/final.tcl``, with the
+  technology LEF's via resistances. Sign-off extracts afresh with the kit's
+  cut resistances, so its figures differ slightly, and the hand-off SDC of
+  run s4 names other reference pins than sign-off's (for example
+  ``u_node_port0.alloc_entry[42]_reg/CLK`` in place of
+  ``run_data[4]_reg/CLK`` for the span and run ports at the slow corner),
+  registers within a few picoseconds of the same mean.
+- The top is not signed off in run s4; its misses are listed in
+  ``signoff/pending`` and in the README.
 
 Pins
 ----
 
-Pins are listed from west to east on the south edge and from south to north
-on the west and east edges, buses in index order from bit 0. Positions are
-pin centres in um from the south-west corner of the die.
+The tables of this section and of Lane pins are generated from the
+abstracts by ``scripts/pin_table.py`` (``make pin-tables RUN=<run>``) into
+``doc/generated/``. Buses are listed in index order from bit 0. The
+alternating groups on the south edge start with the layer named first.
 
-=====  ======================================================  ==============  ==========  ==========
-edge   pins, in order                                          layer           first       last
-=====  ======================================================  ==============  ==========  ==========
-south  ``span_data[0]`` to ``span_data[63]``, ``span_valid``,  met2 and met4,  x 1,381.61  x 1,586.54
-       ``span_ready``                                          alternating
-south  ``clk``, ``rst_n``                                      met4            x 1,592.06  x 1,597.58
-south  ``run_data[0]`` to ``run_data[31]``, ``run_valid``,     met2 and met4,  x 1,603.33  x 1,698.78
-       ``run_ready``                                           alternating
-west   ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,   met3            y 21.42     y 288.66
-       ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``,
-       ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to
-       ``[31]``, ``apb_pready``, ``apb_pslverr``
-east   ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[7]``,  met3            y 21.42     y 78.54
-       ``scan_out[0]`` to ``[7]``
-=====  ======================================================  ==============  ==========  ==========
+.. include:: generated/pins_manatee_hsr.rst
 
-The alternating groups start on met2. The north edge has no pins. The supply
-pins are the block's met5 straps (see Power grid).
+The north edge has no pins. The supply pins are the block's met5 straps
+(see Power grid).
 
 Clocks and resets
 -----------------
@@ -152,9 +192,19 @@ Every budget counts from the mean arrival of ``clk`` or ``pclk`` at the
 spine's registers, not from the clock pin. The lanes and the SRAMs are left
 out of that mean, and the reference pin is the register clock pin nearest
 it. The integrator therefore adds that mean arrival on the outside when
-timing these ports. For ``clk`` it is 5.399 ns at the slow corner and
-2.119 ns at the fast corner, an estimate from the clock-tree stage with
-placement parasitics (``build/manatee_hsr/reports/cts_summary.txt``).
+timing these ports against the clock pin. The block's Liberty views already
+count from the clock pin.
+
+=========  ==========  ==========
+clock      slow (ns)   fast (ns)
+=========  ==========  ==========
+``clk``    5.116       1.862
+``pclk``   2.443       0.905
+=========  ==========  ==========
+
+These means are from run s4, read with ``mean_clock_arrival`` in a session
+on the routed top with extracted parasitics and the lanes' Liberty views,
+as the hand-off SDC is read.
 
 Lane partition
 --------------
@@ -163,46 +213,11 @@ Lane pins
 ~~~~~~~~~
 
 The lane is 750 x 480 um. Every pin but the clock is on its south edge,
-which faces the spine strip. The table is read from the lane's abstract
-(``build/hsr_lane/hsr_lane.lef``), with pin centres in um from the lane's
-south-west corner. Bits are in index order from the west.
+which faces the spine strip, and the layers alternate pin by pin from met2
+at ``p0_valid``, so the edge holds 146 pins on met2 (0.28 x 1.0 um) and 145
+on met4 (0.3 x 1.2 um).
 
-=============================  ====  ============  ======  ======
-pins, in order                 bits  layers        first   last
-=============================  ====  ============  ======  ======
-``p0_valid``                   1     met2          13.11
-``p0_write``                   1     met4          16.10
-``p0_addr[0]`` to ``[8]``      9     met2, met2    18.17   38.41
-``p0_wdata[0]`` to ``[63]``    64    met4, met2    40.94   198.03
-``p0_rdata[0]`` to ``[31]``    32    met4, met2    200.10  277.61
-``alloc_request``              1     met4          280.14
-``alloc_valid``                1     met2          282.67
-``alloc_addr[0]`` to ``[8]``   9     met4, met4    284.74  304.98
-``rd_valid``                   1     met2          307.51
-``rd_addr[0]`` to ``[8]``      9     met4, met4    310.50  329.82
-``rd_data[0]`` to ``[63]``     64    met2, met4    332.81  489.90
-``span_valid``                 1     met2          492.43
-``span_eot``                   1     met4          494.50
-``span_data[0]`` to ``[57]``   58    met2, met4    497.03  639.86
-``span_credit``                1     met2          641.93
-``run_valid``                  1     met4          644.46
-``run_data[0]`` to ``[26]``    27    met2, met2    646.99  711.85
-``run_credit``                 1     met4          714.38
-``step``                       1     met2          716.91
-``busy``                       1     met4          718.98
-``rst_n``                      1     met2          721.97
-``scan_en``                    1     met4          724.50
-``test_mode``                  1     met2          726.57
-``scan_in[0]`` to ``[1]``      2     met4, met2    729.10  731.63
-``scan_out[0]`` to ``[1]``     2     met4, met2    734.62  736.69
-=============================  ====  ============  ======  ======
-
-The layers column gives the layer of the first and the last bit. The layers
-alternate pin by pin from met2 at ``p0_valid``, so the edge holds 291 pins,
-146 on met2 (0.28 x 1.0 um) and 145 on met4 (0.3 x 1.2 um). From x 13.11 to
-736.69 the mean step is 2.495 um, between 2.07 and 2.99 um after snapping to
-the tracks, and each layer has a pin every 4.99 um on average and 4.60 um at
-the closest.
+.. include:: generated/pins_hsr_lane.rst
 
 The clock pin ``clk`` is a 1.6 um square on met4 at the lane's centre, from
 (374.1, 239.2) to (375.7, 240.8), with its centre at (374.9, 240.0) after
@@ -213,19 +228,16 @@ met4 routing blockage frames the pin from 0.3 um to 2.5 um beyond its edges,
 so the lane's own met4 wires keep clear of the stub and the via while the
 lane's tree still reaches the pin. The nearest supply straps, VSS at
 x 367.415 to 369.015 and VDD at x 380.985 to 382.585, lie outside the frame.
-The lane of run s1 was routed with a frame of 1.3 um; its own met4 then
-stands 1.81 um or more from the pin.
 
 The abstract blocks met1 to met4 over the whole lane. Its met4 blockage has
 one hole around the clock pin: the widest box that holds none of the lane's
 drawn met4 (``flow/abstract.tcl`` reads them from an abstract of every
-shape and writes the box to its log). For the lane of run s1 that box runs
-from (372.29, 236.465) to (377.51, 242.95), 1.81 um clear of the pin to the
-west and east, 2.735 um to the south and 2.15 um to the north. In a
+shape and writes the box to its log). For the lane of run s4 that box runs
+from (370.465, 236.450) to (379.335, 243.615), 3.635 um clear of the pin to
+the west and east, 2.750 um to the south and 2.815 um to the north. In a
 one-lane test the router found no access point with 1.4 um of clearance
 (DRT-0073) and routed with 1.5 um. met5 is left free for the top. The
-supply pins are the lane's met4 straps, 1.6 um wide, 27 for each net, from
-y 10.64 to 468.08.
+supply pins are the lane's met4 straps in the table above.
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -245,13 +257,42 @@ inputs      6.0       0.3       ``set_input_delay``, every input but ``clk``
 outputs     6.0       -0.3      ``set_output_delay``, every output
 ==========  ========  ========  ============================================
 
-The longest spine case is the lane reset from the south band to lane 0 or 3,
-which needs about 4.6 ns at the slow corner with 0.8 ns of arrival spread
-between the levels. That leaves 1.4 ns of the 6.0 ns. The specification
-(doc/plan.rst, Lane port budgets) derives this and gives the spine's figures
-in each of the four placements. Those were measured in the placed top with
-ideal clocks, where ``p0_valid`` and the 0.3 ns input hold were not yet met,
-and they have not been repeated with the clock tree.
+The spine's side of every lane pin is measured on the routed top by
+``scripts/lane_budgets.tcl`` (``make lane-budgets RUN=<run>``), which writes
+the two tables below into ``doc/generated/``. The session links the lanes
+by their Liberty views and reads the top's extracted parasitics and
+``constraints/manatee_hsr.sdc`` in the functional mode. The reference of
+each lane is the arrival at its clock pin plus the lane's own mean register
+arrival behind that pin, read from the lane alone as its sign-off reads it.
+For an input the figure is the arrival at the lane pin. For an output it is
+the external delay that the spine's required time at the pin amounts to,
+for setup the period less the 0.4 ns uncertainty, plus the reference, less
+the required time, and for hold the required time less the 0.05 ns
+uncertainty and the reference. The lane keeps its side of every budget by
+its own sign-off.
+
+The figures are from run s4 and will be replaced by the release run.
+
+.. include:: generated/lane_budgets_slow.rst
+
+.. include:: generated/lane_budgets_fast.rst
+
+In run s4 the budgets hold in all four placements with three exceptions,
+none of which fails the top's own timing. Each lane's ``scan_in`` pins are
+driven by the lockup latches at the ends of the spine's scan segments,
+which open while ``clk`` is low, so their data arrives half a period late by
+design. The paths behind them in the lane are short, and they have slack in
+the top's sign-off. ``p0_valid`` passes through about a dozen gates in the
+node port before any register, which breaks the rule that every lane output
+is registered on entry to the spine; the whole path meets its period
+because the lane drives ``p0_valid`` early. At the fast corner the spine
+changes most lane inputs earlier than the 0.3 ns that the lane's hold
+budget assumes, down to -0.053 ns on lane 0. The lane's registers absorb
+this, and the top's hold at the fast corner passes sign-off with
+0.080 ns of slack, but the figure in ``constraints/hsr_lane.sdc`` promises
+more than the spine gives. The pins without a timed path are ``test_mode``,
+which reaches no cell in the lane, and ``run_data[25:23]``, which the spine
+does not read.
 
 Clock tree
 ----------
@@ -294,6 +335,12 @@ lanes' blocked layers, so they are held out of global routing and given
 guides of their own along this path (``flow/tap_guides.tcl``); the detailed
 router then routes them like any other net. Each lane pin is about 2.91 mm
 of wire from the ``clk`` pin. No buffer stands in a lane channel.
+
+The clock pin ``clk`` is on met4 on the south edge at x 1,592.06. The trunk
+runs on met4 up the centre gap, the split on met5 along the strip, the
+risers on met4 in the channels and the feeds on met5 over the lanes, down
+to a met4 stub at each lane's centre pin. Each lane's own tree runs on met3
+and met4.
 
 Spine tree
 ~~~~~~~~~~
@@ -383,29 +430,34 @@ ends on a synchronizer's first stage. The longest chain takes 2,278 shift
 cycles.
 
 In the shift mode both clocks run at 40.0 ns (25 MHz), and the pins below
-are held. The clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with their
-test enable on ``scan_en``, so every gate is open during shift.
+are held by case analysis. The clock gates are ``sky130_fd_sc_hd__sdlclkp``
+cells with their test enable on ``scan_en``, so every gate is open during
+shift. ``scan_en`` itself is not held in the shift mode's constraints: it is
+timed from its pin into every SE and SCE pin, so that its tree is checked.
+The tester holds it at one while shifting and at zero for capture.
 
-=============  =====  ======================================================
-pin            value  reason
-=============  =====  ======================================================
-``scan_en``    1      shift path selected, clock gates open
-``test_mode``  1      reset synchronizers bypassed
-``rst_n``      1      core and lanes out of reset
-``presetn``    1      APB registers out of reset
-=============  =====  ======================================================
+=============  ==========  ==========  =========================================
+pin            functional  shift       reason
+=============  ==========  ==========  =========================================
+``scan_en``    0           timed       data inputs selected; shift path and open gates in shift
+``test_mode``  0           1           reset synchronizers bypassed in shift
+``rst_n``      timed       1           core and lanes out of reset in shift
+``presetn``    timed       1           APB registers out of reset in shift
+=============  ==========  ==========  =========================================
 
 The tester's budget on ``scan_en``, ``scan_in`` and ``scan_out`` is 10% of
 the period, 4.0 ns in the shift mode. The span, run and APB ports keep their
-functional budgets at the slower clock. The lane's shift mode holds
-``scan_en``, ``test_mode`` and ``rst_n`` at one in the same way.
+functional budgets at the slower clock. The lane's modes hold ``scan_en``,
+``test_mode`` and ``rst_n`` in the same way.
 
 Power grid
 ----------
 
 VDD and VSS are the block's met5 straps, 3.2 um wide and 36 for each net,
-running from x 10.12 to 3,179.98 with a strap every 27.2 um. They drop onto
-the top's met4 straps, the lanes' met4 straps and the SRAMs' supply rings.
+running from x 10.12 to 3,179.98 with a strap every 27.2 um (the supply
+table under Pins). They drop onto the top's met4 straps, the lanes' met4
+straps and the SRAMs' supply rings. The lane's supply pins are its met4
+straps, 1.6 um wide and 27 for each net.
 
 The straps are fed at their east and west ends. The feed points stand in
 ``signoff/manatee_hsr.power.toml``, which ``scripts/power_sources.tcl``
@@ -418,4 +470,15 @@ The static drop is held to 2% of the supply at the top, the lane's own grid
 taking 1% more, because the two drops add. Each SRAM is counted at 8 mW on
 top of the power that its Liberty view gives
 (``signoff/manatee_hsr.limits.toml``), which is the stricter reading of the
-requirement. No drop figure of the top is available yet.
+requirement.
+
+=====  =====  ====================  ====
+level  limit  drop (run s4)         mV
+=====  =====  ====================  ====
+lane   1%     0.008%                0.14
+top    2%     0.46%                 8.24
+=====  =====  ====================  ====
+
+The figures are sign-off's static analysis of run s4 at the two levels'
+own feed points. The chip must deliver the supply at the block's met5
+straps within the remaining share of its own budget.

@@ -17,22 +17,36 @@ if {[info exists ::env(SPEF)]} {
 # write_timing_model counts source latency into the model
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(VIEW_CORNER)
+
+# boundary as the model sees it, read back from the constraints in force
+set written $build/abstract_$corner.sdc
+write_sdc -no_timestamp $written
+set file [open $written]
+set drivers [regexp -all -line {^set_driving_cell} [read $file]]
+close $file
+file delete $written
+puts "abstract: $corner view, [llength [all_inputs]] inputs, $drivers with a driving cell"
+if {$drivers} {
+  error "abstract: $drivers inputs have a driving cell, which the model would count into its arcs"
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $::env(OUTPUT)
 if {$corner ne "slow"} {
   exit 0
 }
 
-# antenna figures of the cells' pins
+# antenna figures of the cells' and macros' pins
 set antenna {}
-set cell_lef [open [lindex $cell_lefs 0]]
-while {[gets $cell_lef line] >= 0} {
-  if {[regexp {^MACRO (\S+)} $line -> macro]} {
-  } elseif {[regexp {^  PIN (\S+)} $line -> pin]} {
-  } elseif {[regexp {^\s+(ANTENNAGATEAREA|ANTENNADIFFAREA) ([0-9.]+)} $line -> kind value]} {
-    dict set antenna $macro/$pin $kind $value
+foreach path [concat [lindex $cell_lefs 0] $macro_lefs] {
+  set pin_lef [open $path]
+  while {[gets $pin_lef line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} {
+    } elseif {[regexp {^\s+PIN (\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s+(ANTENNAGATEAREA|ANTENNADIFFAREA) ([0-9.]+)} $line -> kind value]} {
+      dict set antenna $macro/$pin $kind $value
+    }
   }
+  close $pin_lef
 }
-close $cell_lef
 
 # gate area behind each input port and diffusion area driving each output
 proc port_antenna {bterm} {
@@ -171,6 +185,7 @@ if {[llength $centre_clock_pin]} {
     [expr {$pin_y1 - $hole_y1}] [expr {$hole_y2 - $pin_y2}]]
 }
 
+set antenna_pins 0
 set raw [open $build/$level.raw.lef]
 set lef [open $build/$level.lef w]
 set section ""
@@ -203,12 +218,14 @@ while {[gets $raw line] >= 0} {
       lassign [port_antenna $bterm] kind area
       if {$area > 0} {
         puts $lef [format "    %s %.4f ;" $kind $area]
+        incr antenna_pins
       }
     }
   }
 }
 close $raw
 close $lef
+puts "abstract: antenna areas on $antenna_pins pins, [llength [$block getBTerms]] pins in all"
 if {[llength $centre_clock_pin] && $holes != 1} {
   error "abstract: expected one $hole_layer blockage, found $holes"
 }
