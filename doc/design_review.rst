@@ -102,8 +102,9 @@ First review
      - A shift mode that set only ``scan_en`` shifted zeros into the reset
        synchronizers and cleared the spine.
      - minor
-     - The shift mode holds ``scan_en``, ``test_mode`` and both resets
-       inactive, in its constraints and in the shift simulation.
+     - The shift simulation holds ``scan_en``, ``test_mode`` and both
+       resets inactive. The shift mode's constraints hold ``test_mode`` and
+       both resets, and time ``scan_en`` from its pin.
      - shift-mode constraints; ``scripts/scan_flush`` holds the same settings
    * - R11
      - About 400 lane pins did not fit at 2.5 um on a 700 um edge.
@@ -282,3 +283,64 @@ The plan was changed for S1 to S6, so it was reviewed again in the same way.
      - The core resets to the CTRL reset value, and the specification says
        when the resent word applies.
      - ``core_reset``, ``reset_cdc``
+
+Closure review
+--------------
+
+The change to the walker's issue rule (a span entering the queue can start a
+walk in the same turn) was reviewed by a reviewer who had only the
+specification and the change. Findings that needed no change (ordering
+within a scanline, tile rules, the forwarding table, the acceptance rule and
+the busy history across reset) are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - W2
+     - The arriving span's entry is taken from the queue in cycle 1, which is
+       right only if the walker's push inputs are the queue's own push at
+       the same edge.
+     - major
+     - The push inputs are the lane's input register, which is the queue's
+       push. An assertion in ``hsr_walker`` requires the line's first entry
+       to be ready wherever a walk started on an arriving span.
+     - every bench run with the assertion, both levels
+   * - W3
+     - A span arriving for the scanline whose walk ends, with no second span
+       queued, must not start the ended span again.
+     - minor
+     - None. The queue releases the old entry and takes the new one at the
+       same edge.
+     - ``workload`` starts 1 to 3 such walks a lane, checked against the
+       reference model (counted with a probe outside the repository)
+   * - W4
+     - ``stage_entry[1]`` holds a wrong entry during cycle 1 of an
+       arriving walk.
+     - minor
+     - None. Only the load of ``stage_entry[2]`` reads it, and that takes
+       the queue's entry instead.
+     - reading of ``hsr_walker``
+   * - W9
+     - The port table described ``busy`` as the work of the same cycle.
+     - minor
+     - ``busy`` is described as the work four cycles earlier.
+     - doc/interface.rst
+   * - W10
+     - The specification offered the arriving span as a plain alternative
+       to a queued one.
+     - minor
+     - It is taken only when the scanline has no queued span that can
+       start, and its entry is registered at the end of cycle 1.
+     - doc/plan.rst, Walk pipeline
+   * - W11
+     - New paths from the input register through the round-robin pick.
+     - minor
+     - None. At placement the walker's worst setup slack fell by 32 ps and
+       the new ``stage_arriving`` register has 2.57 ns of slack.
+     - lane placement at the slow corner (runs/fourth_pass.rst)

@@ -91,7 +91,7 @@ run_valid       out    1      run or end-of-scanline mark
 run_data        out    27     end of scanline, local line, x_end, x_start, tag
 run_credit      in     1      one run buffer entry freed in the spine
 step            out    1      walk step accepted this cycle
-busy            out    1      five or more scanlines have work this cycle
+busy            out    1      five or more scanlines had work four cycles earlier
 ==============  =====  =====  ===================================================
 
 ``span_data`` packs ``{slope, depth, x_end, x_start, line, tag}`` from bit 57

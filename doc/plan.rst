@@ -230,8 +230,17 @@ The decision in cycle 5 is a 5-bit compare of ``x_end``, a 9-bit equality of
 ``next`` with the node's address and a 9-bit select. A scanline holds one
 walk at a time. Its next walk can start in the slot turn right after the
 previous one ends, so back-to-back walks on one scanline lose no turn. A free
-slot takes a new walk from the scanlines whose oldest queued span can start,
-in round-robin order over the scanlines.
+slot takes a new walk, in round-robin order over the scanlines, from the
+scanlines that hold no walk, whose list in the filling tile is not empty,
+and that have a span of the filling tile to start. That span is the oldest
+queued one, or the second for the scanline whose walk ends in that turn.
+Only when a scanline has no such queued span can it start on a span of the
+filling tile that enters its queue from the lane's input register in the
+same cycle. The walk then takes that span's queue entry at the end of
+cycle 1, when the queue holds it, and nothing reads the entry before. A span
+that reached the queue one cycle after a free turn's decision would
+otherwise wait a whole rotation, and that empty turn would count as busy
+under the rule in Throughput.
 
 Clip pipeline
 ~~~~~~~~~~~~~

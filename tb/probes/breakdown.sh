@@ -15,6 +15,10 @@ status=0
 for test in workload write_heavy; do
   "$work/obj/bench" +test=$test +period_ns=13.333 > "$work/$test.log" || status=1
   grep -E '^(FIGURE|BREAKDOWN|BENCH)' "$work/$test.log"
-  tail -n 1 "$work/$test.log" | grep -q '^BENCH PASS' || status=1
+  # the simulator prints its own report after the bench's verdict
+  grep -q '^BENCH PASS' "$work/$test.log" || status=1
+  if grep -q '^BENCH FAIL' "$work/$test.log"; then
+    status=1
+  fi
 done
 exit $status
