@@ -52,6 +52,7 @@ SETTINGS_global_route := place route
 SETTINGS_detail_route := place route
 SETTINGS_eco := place route
 SCRIPTS_global_place := flow/scan_stitch.tcl
+SCRIPTS_repair := flow/scan_enable.tcl
 SCRIPTS_cts := flow/summary.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl

@@ -15,11 +15,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode holds the scan enable on and the reset off
+# test
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift holds test mode on and the reset off. The scan enable stays free,
+  # so that its tree is timed at the shift period from the spine's budget.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports rst_n]
+} else {
+  # functional operation holds scan_en and test_mode low
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # boundary

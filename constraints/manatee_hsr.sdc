@@ -32,13 +32,16 @@ set_max_transition 1.5 [current_design]
 
 # test
 if {$mode eq "shift"} {
-  # shift holds the scan enable and test mode on and both resets off
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift holds test mode on and both resets off. The scan enable stays
+  # free, so that its tree into every SE and SCE pin is timed at the shift
+  # period from the tester's budget below.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports rst_n]
   set_case_analysis 1 [get_ports presetn]
 } else {
-  # functional mode selects the synchronized resets over the bypass
+  # Functional operation holds scan_en and test_mode low, which selects the
+  # data inputs of the scan flops and the synchronized resets.
+  set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -76,8 +79,9 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb -max 12.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
 
-# The tester gets 10% of the core period on the scan ports, which leaves
-# the rest for scan_en to spread over the die and into every lane.
+# The tester gets 10% of the core period on the scan ports. In shift mode
+# that is 4 ns of the 40 ns period, and scan_en has the rest to spread over
+# the die and into every lane.
 set test_delay [expr {0.1 * $core_period}]
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core -max $test_delay $test_inputs

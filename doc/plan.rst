@@ -461,9 +461,18 @@ Every flop is a scan flop. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells
 behind ``hsr_clock_gate``, with the test enable on ``scan_en``. Each lane has
 two chains on ``scan_in[1:0]``. The top has eight chains, each a spine
 segment followed by one lane chain. A chain never changes clock domain
-without a lockup latch and never ends on a synchronizer's first stage. The
-shift mode holds ``scan_en`` and ``test_mode`` at one and both resets
-inactive.
+without a lockup latch and never ends on a synchronizer's first stage.
+
+The constraints define two modes as the block is operated. Functional mode
+holds ``scan_en`` and ``test_mode`` at zero, because functional operation
+never moves them. Shift mode runs both clocks at 40 ns, holds ``test_mode``
+at one and both resets inactive, and times ``scan_en`` as an input with the
+tester's 10% of the period, so that the scan-enable network into every SE
+and SCE pin is timed in shift mode. The scan shift simulation holds
+``scan_en`` at one. At the top, ``scan_en`` is distributed by a buffer tree
+from its east-edge pin, with a trunk along the spine strip and one along the
+south band, a trunk buffer in each lane's column and a leaf buffer for each
+cluster of about 48 enable pins (``flow/scan_enable.tcl``).
 
 Sizes
 -----

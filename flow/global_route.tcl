@@ -29,7 +29,17 @@ set route_design_args {}
 if {[info exists route_max_wire_length]} {
   lappend route_design_args -max_wire_length $route_max_wire_length
 }
+# Slew repair also covers the nets that functional mode holds
+# constant, since shift mode times them; the constants return for
+# timing repair.
+set test_ports [get_ports -quiet {test_mode scan_en}]
+foreach port $test_ports {
+  unset_case_analysis $port
+}
 repair_design -slew_margin 20 -cap_margin 20 {*}$route_design_args
+foreach port $test_ports {
+  set_case_analysis 0 $port
+}
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_hold_buffer_percent
 detailed_placement

@@ -8,6 +8,11 @@ foreach port {HI LO} {
   repair_tie_fanout -separation 2 $tie_lib/$tie_cell/$port
 }
 
+# the scan-enable tree, ahead of repair
+if {[info exists scan_enable_trunk]} {
+  source flow/scan_enable.tcl
+}
+
 estimate_parasitics -placement
 
 # Port buffering and slew repair pass over inputs under case analysis,

@@ -7,3 +7,26 @@ set place_density 0.55
 set place_args {-timing_driven -routability_driven}
 
 set setup_margin 1.0
+
+# The scan enable runs from its east-edge pin on two trunks, one along the
+# spine strip and one along the south band, with a buffer in each lane's
+# column. The strip's trunk feeds the lanes, the strip and the capture rows,
+# the south trunk the south band.
+set scan_enable_trunk_buffer sky130_fd_sc_hd__buf_16
+set scan_enable_leaf_buffer sky130_fd_sc_hd__buf_8
+set scan_enable_trunk {
+  {scan_enable_root 3150 45 scan_en}
+  {scan_enable_east 3140 760 scan_enable_root}
+  {scan_enable_north3 2765 1365 scan_enable_east}
+  {scan_enable_north2 1985 1365 scan_enable_north3}
+  {scan_enable_north1 1205 1365 scan_enable_north2}
+  {scan_enable_north0 425 1365 scan_enable_north1}
+  {scan_enable_south3 2765 150 scan_enable_root}
+  {scan_enable_south2 1985 150 scan_enable_south3}
+  {scan_enable_south1 1205 150 scan_enable_south2}
+  {scan_enable_south0 425 150 scan_enable_south1}
+}
+set scan_enable_feeders {north scan_enable_north middle scan_enable_north south scan_enable_south}
+set scan_enable_column_edges {815 1595 2375}
+set scan_enable_band_edges {297 1100}
+set scan_enable_leaf_pins 48
