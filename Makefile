@@ -119,8 +119,8 @@ $(1)-synth: build/$(1)/1_synth.v
 build/$(1)/reports/place_timing.rpt: $$(call hashed,build/$(1)/8_detail_place.odb flow/report.tcl flow/settings/$(1)/place.tcl $$(INPUTS_$(1)))
 	$$(call run_openroad,$(1),report,build/$(1)/8_detail_place.odb,$$@)
 
-build/$(1)/reports/place.png: $$(call hashed,build/$(1)/8_detail_place.odb flow/image.tcl)
-	INPUT=build/$(1)/8_detail_place.odb OUTPUT=$$@ xvfb-run -a \
+build/$(1)/reports/place.png: $$(call hashed,build/$(1)/8_detail_place.odb flow/image.tcl flow/settings/$(1)/cts.tcl)
+	LEVEL=$(1) INPUT=build/$(1)/8_detail_place.odb OUTPUT=$$@ xvfb-run -a \
 	  $$(OPENROAD) -gui -no_init -no_splash -no_settings -log build/$(1)/logs/image.log flow/image.tcl
 
 $(1)-report: build/$(1)/reports/place_timing.rpt build/$(1)/reports/place.png
@@ -168,8 +168,10 @@ redo-$(1)-final:
 	rm -f $$(FINAL_$(1))
 	$$(MAKE) $(1)-final
 
-build/$(1)/reports/route.png: $$(call hashed,build/$(1)/12_final.odb flow/image.tcl)
-	INPUT=build/$(1)/12_final.odb OUTPUT=$$@ WIDTH=2400 xvfb-run -a \
+# cells coloured by unit, macros labelled, straps and the clock tree shown;
+# runs/ keeps the pictures of the run that the README names
+build/$(1)/reports/route.png: $$(call hashed,build/$(1)/12_final.odb flow/image.tcl flow/settings/$(1)/cts.tcl)
+	LEVEL=$(1) INPUT=build/$(1)/12_final.odb OUTPUT=$$@ WIDTH=1600 xvfb-run -a \
 	  $$(OPENROAD) -gui -no_init -no_splash -no_settings -log build/$(1)/logs/route_image.log flow/image.tcl
 
 $(1)-route-image: build/$(1)/reports/route.png
