@@ -94,10 +94,10 @@ stalled run beat                          ``run_valid`` and ``run_data`` unchang
                                           until the beat is taken
 core reset                                ``span_ready`` and ``run_valid`` low while
                                           ``rst_n`` is asserted, and ``span_ready`` low
-                                          in the first four cycles after it (two with
+                                          in the first five cycles after it (three with
                                           ``test_mode`` high), which the release needs
-                                          to pass the synchronizer and the two spine
-                                          registers to the lanes
+                                          to pass the synchronizer, the two spine
+                                          registers and the lane's own reset register
 end-of-tile hold                          after the end of tile k + 1 is taken, no
                                           beat is taken before the last run beat of
                                           tile k has left
@@ -112,6 +112,11 @@ busy counters                             ``BUSY_STEPS`` no larger than ``BUSY``
                                           cycles of the run, in each lane
 ========================================  ============================================
 
+The core reset bound catches a span input that waits only for the spine's
+reset registers. A copy of the RTL with that fault fails ``reset_cdc`` with
+``span_ready`` high in cycle 5 after a release, which a bound of four cycles
+let pass.
+
 A counter check waits 24 ``pclk`` cycles after the traffic ends and then reads
 the counters up to 20 times until they match, because a snapshot lags the
 core by a few ``pclk`` cycles.
@@ -120,8 +125,9 @@ Runs
 ----
 
 Each run is selected by ``+test`` and, where it matters, ``+seed``. The
-findings are those of doc/design_review.rst. Times are Verilator RTL times as
-the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
+findings are those of doc/design_review.rst. Times are Verilator RTL times on
+commit ``bf02c0d`` as the sign-off bench check runs them, two at a time,
+11.4 s for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +145,13 @@ the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
        ``workload_end_ns`` for the power activity. Every lane must have busy
        cycles.
      - R3, R5, S6, T2, T6, T7
-     - 1.4 s
+     - 1.1 s
    * - ``+test=five_lines``
      - Exactly five busy scanlines a lane with back-to-back walks on each,
        ``run_ready`` as in ``workload``. Prints
        ``five_lines_steps_per_cycle``.
      - R5, T3, T7
-     - 0.5 s
+     - 0.3 s
    * - ``+test=write_heavy``
      - Head splits and right-to-left slivers. A lost or late write shows as a
        wrong run. Prints the measured ``write_heavy_steps_per_cycle`` and the
@@ -157,7 +163,7 @@ the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
        and heads trimmed under a full port 0 queue. Runs and counters of both
        cases are checked.
      - R3, T4, T5, T9
-     - 1.0 s
+     - 1.1 s
    * - ``+test=forwarding +seed=10``
      - Ten tiles in which every span crosses one piece of its list at a slope
        256 units apart from the piece's, so that an error of one unit in the
@@ -173,7 +179,7 @@ the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
        newer one. ``run_ready`` as in ``workload``, random data while
        ``span_valid`` is low.
      - R3, R5
-     - 1.1 s
+     - 0.9 s
    * - ``+test=clip_directed +seed=2``
      - Directed clipper cases: spans over two and three nodes, appends after
        the tail, splits of the tail, trimmed heads, the four-piece step, and
@@ -185,20 +191,20 @@ the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
        in any bit moves a crossing. Random ``run_ready`` and random data while
        ``span_valid`` is low.
      - R1, R2, R8, S1, T1, T3
-     - 0.6 s
+     - 0.5 s
    * - ``+test=freelist +seed=3``
      - The free-list case twice in a row, first with random ``run_ready`` and
        then with ``run_ready`` high, so appends and free-list reads meet at
        other cycles, and the second pass starts with every address used
        once. Counters checked over both passes.
      - R4, S2, S3, T2, T5
-     - 1.8 s
+     - 2.2 s
    * - ``+test=full_pool +seed=4``
      - Lists of 32 nodes filling all 512 nodes of a lane, with ``run_ready``
        held low for stretches of 200 to 1500 cycles, so that two tiles stay
        resident.
      - S2, S3
-     - 1.3 s
+     - 1.5 s
    * - ``+test=edge +seed=5``
      - Malformed spans, empty tiles, edge ranges and clamped depths from the
        model, with random reserved bits (63:61) in every beat and random
@@ -235,7 +241,7 @@ the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
        in an open tile closes it, so a resent CTRL of zero applies as soon as
        it arrives, and the next tile must leave the counters at zero.
      - R6, R7, T10
-     - 0.3 s
+     - 0.2 s
    * - ``+test=apb_reset +seed=7``
      - ``COUNT_CLEAR`` written and checked under traffic, then a 4-cycle
        ``presetn`` in the middle of two ``small`` replays. A CTRL read started
@@ -265,7 +271,7 @@ the sign-off bench check runs them, four at a time, 12.1 s for all twelve.
        totals. A CTRL value of 0, 3 or 2 is then written and must take effect
        on the next tile.
      - R7, S4, T10
-     - 3.0 s
+     - 2.7 s
    * - ``+test=apb_regs +seed=9``
      - Reset values of every register with the core still in reset and after
        it. ``apb_pslverr`` and a zero read on unmapped addresses (the gaps of
@@ -296,7 +302,7 @@ fails the run when the second is taken later than the bound after the first.
 ================  ==============  ==============  ============  ========
 check             first beat      second beat     bound         RTL
 ================  ==============  ==============  ============  ========
-held step         tag ``1FF0``    tag ``1FF1``    46 cycles     19
+held step         tag ``1FF0``    tag ``1FF1``    46 cycles     20
 round-robin turn  tag ``1FF2``    tag ``1FF3``    5 cycles      5
 ================  ==============  ==============  ============  ========
 
@@ -310,11 +316,12 @@ refused. The crossing walks need more than 100 cycles, so the first queue
 entry to be freed is the held span's, and ``1FF1`` is the beat that waits on
 it.
 
-The bound follows from the acceptance rule. Queued and reserved writes never
-exceed the 16 table entries. While a step is held no other step reserves any,
-and with no resolve read waiting, at least three queued writes leave port 0
-in any five cycles. A held step of up to three writes therefore fits at its
-first return and one of four writes at its second, 10 cycles after it was
+The bound follows from the acceptance rule. Queued and reserved writes,
+together with the write sent in the cycle before the decision, never exceed
+the 16 table entries. While a step is held no other step reserves any, and
+with no resolve read waiting, at least three queued writes leave port 0 in
+any five cycles. A held step of up to two writes therefore fits at its first
+return and one of four writes at its second, 10 cycles after it was
 refused, because the high-water counter refills the hand at one address a
 cycle. A step refused while another step is held waits until that step is
 accepted, and then for at most one held step of each slot that comes before
@@ -358,19 +365,19 @@ Every run prints ``FIGURE cycles``, the core cycles from time zero to its end.
 The throughput figures are the lowest ``BUSY_STEPS / BUSY`` of the four lanes,
 with three decimals.
 
-==========================================  ===============  =============================
-figure                                      run              meaning
-==========================================  ===============  =============================
-``walk_steps_per_cycle``                    ``workload``     walk steps per busy cycle,
+==========================================  ===============  =============================  ====================
+figure                                      run              meaning                        value (``12d0896``)
+==========================================  ===============  =============================  ====================
+``walk_steps_per_cycle``                    ``workload``     walk steps per busy cycle,     1.000
                                                              target 1.0
-``workload_start_ns``, ``workload_end_ns``  ``workload``     the span of the traffic, for
+``workload_start_ns``, ``workload_end_ns``  ``workload``     the span of the traffic, for   680.4, 223,525.5
                                                              the power window
-``five_lines_steps_per_cycle``              ``five_lines``   as above, five busy
+``five_lines_steps_per_cycle``              ``five_lines``   as above, five busy            1.000
                                                              scanlines a lane
-``write_heavy_steps_per_cycle``             ``write_heavy``  as above
-``write_heavy_predicted_steps_per_cycle``   ``write_heavy``  the model's lowest port 0
+``write_heavy_steps_per_cycle``             ``write_heavy``  as above                       0.406
+``write_heavy_predicted_steps_per_cycle``   ``write_heavy``  the model's lowest port 0      0.299
                                                              bound of a lane
-==========================================  ===============  =============================
+==========================================  ===============  =============================  ====================
 
 The throughput figures are reported, not judged by the bench. The target on
 ``walk_steps_per_cycle`` is held by the sign-off goal.
@@ -418,7 +425,7 @@ resolve reads, and the cycle in four that the lane leaves to the node port.
 
 The bench prints one line for each lane after the figure of the run::
 
-   BREAKDOWN lane=0 busy=9985 steps=9905 idle_turn=80 tile_start=0 port0=0 address=0 other=0
+   BREAKDOWN lane=0 busy=9894 steps=9894 idle_turn=0 tile_start=0 port0=0 address=0 other=0
 
 and fails the run when the causes of a lane do not add up to ``busy`` less
 ``steps``, or when ``busy`` and ``steps`` differ from the lane's ``BUSY`` and
@@ -426,76 +433,103 @@ and fails the run when the causes of a lane do not add up to ``busy`` less
 ``tile_start`` as well failed the workload run with ``causes add up to 160,
 but 80 busy cycles had no step``.
 
-The figures below are from commit ``6d20b58``.
+The figures below are from commit ``bf02c0d``, before the two changes to
+the walker, and from commit ``12d0896``, which holds them.
 
-===============  ====  ======  =====  =========  ==========  =====  =======  =====
-run              lane  busy    steps  idle_turn  tile_start  port0  address  other
-===============  ====  ======  =====  =========  ==========  =====  =======  =====
-``workload``     0     9,985   9,905  80         0           0      0        0
-``workload``     1     9,949   9,854  95         0           0      0        0
-``workload``     2     9,973   9,895  78         0           0      0        0
-``workload``     3     10,019  9,947  72         0           0      0        0
-``write_heavy``  0     558     254    26         0           278    0        0
-``write_heavy``  1     210     97     8          0           105    0        0
-``write_heavy``  2     109     57     10         0           42     0        0
-``write_heavy``  3     238     101    4          0           133    0        0
-===============  ====  ======  =====  =========  ==========  =====  =======  =====
+===============  ===========  ====  ======  ======  =========  =====
+run              commit       lane  busy    steps   idle_turn  port0
+===============  ===========  ====  ======  ======  =========  =====
+``workload``     ``bf02c0d``  0     9,950   9,868   82         0
+``workload``     ``bf02c0d``  1     9,799   9,704   95         0
+``workload``     ``bf02c0d``  2     10,090  10,012  78         0
+``workload``     ``bf02c0d``  3     10,161  10,089  72         0
+``write_heavy``  ``bf02c0d``  0     549     257     31         261
+``write_heavy``  ``bf02c0d``  1     158     72      3          83
+``write_heavy``  ``bf02c0d``  2     205     94      13         98
+``write_heavy``  ``bf02c0d``  3     160     65      8          87
+``workload``     ``12d0896``  0     9,894   9,894   0          0
+``workload``     ``12d0896``  1     9,843   9,843   0          0
+``workload``     ``12d0896``  2     9,876   9,876   0          0
+``workload``     ``12d0896``  3     9,933   9,933   0          0
+``write_heavy``  ``12d0896``  0     543     250     0          293
+``write_heavy``  ``12d0896``  1     152     69      0          83
+``write_heavy``  ``12d0896``  2     250     106     0          144
+``write_heavy``  ``12d0896``  3     138     56      0          82
+===============  ===========  ====  ======  ======  =========  =====
 
-Every loss of the workload run is an idle turn. When a walk ends and no
-scanline can take its turn, and a scanline then gains work, the lane counts
-five scanlines with work at once, while the new walk can only be issued when
-the free position next reaches its decision. That decision decides no step.
-The busy strobe is taken from the scanlines with work in the decision cycle,
-whereas the specification (Throughput) counts those of four cycles earlier.
-Tile starts cost nothing, because a scanline gains work only once its head is
-installed, and its walk starts in the next free turn before five scanlines
-have work. The write-heavy run loses most to the forwarding table waiting on
-port 0, as its port 0 bound predicts.
+``tile_start``, ``address`` and ``other`` are zero in every row. Before the
+walker's changes every loss of the workload run was an idle turn, from two
+causes. The busy strobe was taken from the scanlines with work in the
+decision cycle, whereas the specification (Throughput) counts those of four
+cycles earlier. And when a walk ended and no scanline could take its turn, a
+span that entered a queue one cycle after the free turn's decision waited a
+whole rotation. The busy strobe now follows the specification, and such a
+span can start in the same turn (doc/plan.rst, Walk pipeline), which leaves
+no idle turn. Tile starts cost nothing, because a scanline gains work only
+once its head is installed. The write-heavy run loses only to the forwarding
+table waiting on port 0, as its port 0 bound predicts.
 
-Mutants
--------
+Coverage and mutants
+--------------------
 
-The sign-off mutant check gives these scores on its default draw. Survivors
-are numbered as the check lists them.
+The sign-off coverage and mutant checks give these figures on commit
+``bf02c0d``, the mutants on the check's default draw. The specification asks
+for 90% of lines and branches, 85% of all mutants and 70% of the control
+mutants.
 
-===========  ===========  =============  ======================
-level        all modules  control logic  survivors
-===========  ===========  =============  ======================
-hsr_lane     26 of 30     19 of 20       5, 7, 15, 24 and 108
-manatee_hsr  30 of 30     19 of 20       93
-===========  ===========  =============  ======================
+===============  ========================  ======================  ===========  =============
+level            lines                     branches                all mutants  control logic
+===============  ========================  ======================  ===========  =============
+``hsr_lane``     99.741% (770 of 772)      99.628% (268 of 269)    26 of 30     19 of 20
+``manatee_hsr``  99.664% (1,186 of 1,190)  99.520% (415 of 417)    30 of 30     18 of 20
+===============  ========================  ======================  ===========  =============
 
-At the lane level the two timed checks and the ``held_step`` tiles catch four
-mutants that the other runs miss: a held flag that is never set, a start
-pointer forced to local lines 4 to 7 after a cycle without a start, a carry
-stuck high in the adder rows of the gap depth, and table entry 13 taken as
-below the tail when the tail is 13. The lane survivors change no port in
-legal traffic.
+The lines that no run reaches are the resolver's default state branch, which
+no legal state enters, and at the top the node port's branch that empties the
+free list when a free-list read returns its last node. Every free-list read
+of the runs finds more than one node in the list.
 
-======  ====================================================================
-mutant  why no run can see it
-======  ====================================================================
-5       The sign test of the table room is dropped. Queued and reserved
-        writes never exceed the 16 entries, so the room is never negative.
-7       Span queue entry 1 is stored on the falling edge of its push cycle.
-        No entry is read in the cycle it is pushed.
-15      A line's head and second registers move on when its only span
-        leaves. The line's next push loads both before they are read.
-24      Table entries never retire. An issued write that is still matched
-        holds what the SRAM returns, because every later write of a node
-        that a walk can read passes through the table.
-108     Entry 1's data gate stays shut in reset. Its data registers have no
-        reset, and its valid bit is reset on its own.
-======  ====================================================================
+At the top, one further mutant (a synchronizer's first stage without reset) is
+proved equivalent by the check. Survivors are numbered as the check lists
+them.
 
-At the top, mutant 93 starts lane 3's count of port 0 cycles at 2, which
-moves the cycle left to the node port and changes no run or exact counter.
+=======  ======  ====================================================================
+level    mutant  why no run can see it
+=======  ======  ====================================================================
+lane     5       The sign test of the table room is dropped. Queued and reserved
+                 writes and the write sent in the cycle before the decision never
+                 exceed the 16 entries, so the room is never negative.
+lane     7       Span queue entry 1 is stored on the falling edge of its push cycle.
+                 No entry is read in the cycle it is pushed.
+lane     15      A line's head and second registers move on when its only span
+                 leaves. The line's next push loads both before they are read.
+lane     23      Table entries never retire. An issued write that is still matched
+                 holds what the SRAM returns, because every later write of a node
+                 that a walk can read passes through the table.
+lane     109     Entry 1's data gate stays shut in reset. Its data registers have no
+                 reset, and its valid bit is reset on its own.
+top      92      Lane 3's count of port 0 cycles starts at 2, which moves the cycle
+                 left to the node port and changes no run or exact counter.
+top      108     Lane 2's register of resolve reads in flight is never reset. No
+                 read is granted while the lane is in reset, and the shortest core
+                 reset holds the lane in reset for more than the five cycles that
+                 the register needs to empty.
+=======  ======  ====================================================================
+
+At the lane level ``write_heavy``, which holds the two timed checks and the
+``held_step`` tiles, is the run that catches four mutants: a held flag that
+is never set, a start pointer forced to local lines 4 to 7 after a cycle
+without a start, a carry stuck high in the adder rows of the gap depth, and
+one table entry compared with the tail under the index of its neighbour. The survivors change
+no port in legal traffic.
 
 Not covered
 -----------
 
 The bench does not check ``BUSY`` or ``BUSY_STEPS`` against a value, since
-they depend on timing. Port 0 writes, the forwarding table and the free list
+they depend on timing. No run reads the last node of the free list, which
+leaves the list empty, so appends and free-list reads with one free node are
+not covered. Port 0 writes, the forwarding table and the free list
 are seen only through the runs and ``STEPS``. Tearing of a held transfer word
 cannot show in RTL simulation, so ``reset_cdc`` checks only what the APB side
 reads. The forwarding table's choice of the newer of two writes of one
@@ -627,11 +661,11 @@ lane, scan          2 chains of 1,685 and 1,684 flops, none off a    22 s
                     chain, 1,749 shifts pass
 top, scan           8 chains of 2,276 to 2,278 flops, each through   4.5 min
                     the lockup latches of its spine segment and one
-                    lane chain, 18,227 flops and latches, none off a
-                    chain, 2,342 shifts pass
+                    lane chain, 18,227 flops and latches, none off
+                    a chain, 2,342 shifts pass
 lane, reset         every control output known after reset, pass     5 s
 top, reset          every control output known after reset, pass     18 s
-RTL, reset          both levels, pass                                5 s
+RTL, reset          both levels, pass, again on commit ``bf02c0d``   1 s, 7 s
 ==================  ===============================================  =======
 
 Before the chains were stitched by the flow's own script, the top's placed

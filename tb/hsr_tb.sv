@@ -183,9 +183,9 @@ module hsr_tb;
     if (checks_armed) begin
       if (!rst_n && span_ready)
         bench_fail("span_ready is high while rst_n is asserted");
-      // the release passes two synchronizer stages, unless bypassed, and two
-      // spine registers before the lanes leave reset
-      if (samples_since_release > 0 && samples_since_release <= (test_mode ? 2 : 4) && span_ready)
+      // the release passes two synchronizer stages, unless bypassed, two
+      // spine registers and the lane's own register before spans are taken
+      if (samples_since_release > 0 && samples_since_release <= (test_mode ? 3 : 5) && span_ready)
         bench_fail($sformatf("span_ready is high in cycle %0d after rst_n is released, before the lanes can be out of reset",
                              samples_since_release));
 
