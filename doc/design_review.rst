@@ -180,10 +180,12 @@ Second review
        the span and run ports.
      - serious
      - Port budgets count from the mean clock arrival at the port registers,
-       as the interface specification states, and the port registers stand
-       beside their pins. The integrator adds the insertion delay on the
-       outside.
-     - port timing after the clock tree (not yet run)
+       as the interface specification states. The span input and run output
+       registers are placed in the south band above their pins by the flow
+       (doc/plan.rst, Regions), and the data crosses the SRAM rows on a
+       planned repeater chain. The integrator adds the insertion delay on
+       the outside.
+     - port timing at sign-off of trial t1 (runs/fourth_pass.rst)
    * - S6
      - First spans of empty lists occupied walk slots in busy cycles without a
        read, so the throughput target could not be met.

@@ -538,13 +538,25 @@ which keeps the channels between lanes plain. They hold only the top's met4
 straps and the clock risers.
 
 Apart from the blockages below, no region constraint holds the spine's cells
-in place, and the placer puts them by their connections. In the placed top
-the span input and run output registers stand in the strip beside the router
-and the merge, not in the south band. Synthesis merges identical registers,
-so one flop at (520, 287) drives the reset of all four lanes and one flop
-drives every lane's ``span_eot``. The strip holds 9,059 cells, the capture
-rows 797 (the 256 capture flops, 519 buffers and 22 other cells) and the
-south band 5,352, tap cells not counted.
+in place, and the placer puts them by their connections. Two groups of
+registers are placed by the flow and held through global placement
+(``flow/port_registers.tcl``):
+
+- The span input registers (``u_span_in``, ``span_ready``) stand in rows
+  from y 21.76 above the span pins, x 1,330 to 1,585, in pin order, and the
+  run output registers (``run_data``, ``run_valid`` and the run beat gate)
+  stand above the run pins, x 1,630 to 1,760. The rows start above the
+  clock root at the ``clk`` pin.
+- Each register that drives the inputs of one SRAM alone stands in rows or
+  columns just outside those pins, 6 um from the macro's edge and within
+  40 um of its pin along the edge.
+
+Nets between the south band's port box (x 1,300 to 1,800, y below 297) and
+the strip (from y 1,100) get a ``buf_4`` repeater at each level of the
+centre SRAM gap, in row B (y 505), in the capture rows (y 768) and in row A
+(y 1,032), and each load hangs on the segment that reaches its height
+(``flow/port_repeaters.tcl``). The span data thus crosses the die once, as
+the two-entry buffer's head, behind the registers at the pins.
 
 SRAM orientation
 ~~~~~~~~~~~~~~~~

@@ -11,7 +11,17 @@ dict for {layer adjustment} $layer_adjustments {
 # tie cells beside some cells break npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+if {[info exists port_register_groups]} {
+  source flow/port_registers.tcl
+}
+
 global_placement -density $place_density {*}$place_args
+
+if {[info exists port_register_groups]} {
+  foreach inst $port_register_insts {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # scan chains stitched by location on the existing test ports
 source flow/scan_stitch.tcl

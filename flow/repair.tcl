@@ -8,7 +8,10 @@ foreach port {HI LO} {
   repair_tie_fanout -separation 2 $tie_lib/$tie_cell/$port
 }
 
-# the scan-enable tree, ahead of repair
+# planned repeaters and the scan-enable tree, ahead of repair
+if {[info exists port_repeater_levels]} {
+  source flow/port_repeaters.tcl
+}
 if {[info exists scan_enable_trunk]} {
   source flow/scan_enable.tcl
 }

@@ -8,6 +8,15 @@ set place_args {-timing_driven -routability_driven}
 
 set setup_margin 1.0
 
+# The span input and run output registers stand in the south band above
+# their pins: patterns, then x range and lowest row (um). The rows start
+# above the clock root, which stands at the clk pin.
+set port_register_masters {__(sdf|df|sdl|dl)}
+set port_register_groups {
+  {{u_span_in.* span_ready_reg} 1330 1585 21.76}
+  {{run_data* run_valid_reg u_run_merge.u_beat_gate.*} 1630 1760 21.76}
+}
+
 # The scan enable runs from its east-edge pin on two trunks, one along the
 # spine strip and one along the south band, with a buffer in each lane's
 # column. The strip's trunk feeds the lanes, the strip and the capture rows,
@@ -30,3 +39,21 @@ set scan_enable_feeders {north scan_enable_north middle scan_enable_north south 
 set scan_enable_column_edges {815 1595 2375}
 set scan_enable_band_edges {297 1100}
 set scan_enable_leaf_pins 48
+
+# Nets between the south band's port registers (box, um) and the strip
+# (from y 1100) get a repeater at each level of the centre gap between the
+# SRAMs: in row B, in the capture rows and in row A.
+set port_repeater_buffer sky130_fd_sc_hd__buf_4
+set port_repeater_box {1300 10 1800 297}
+set port_repeater_far 1100
+set port_repeater_gap {1556 1630}
+set port_repeater_levels {505 768 1032}
+
+# Registers that drive one SRAM's inputs stand in rows just outside its
+# pins: a gap from the macro edge, rows or columns outward, and how far a
+# register may sit along the edge from its pin (um).
+set macro_register_pattern u_sram_*.u_macro
+set macro_register_offset 6
+set macro_register_depth 8
+set macro_register_column 22
+set macro_register_reach 40
