@@ -899,6 +899,13 @@ straps. Buffers stand only in the strip and the south band, never in a lane
 channel, and the channels have no rows. The last buffer in the strip
 therefore drives about 640 um of riser and feed to each lane pin.
 
+The tree has four levels of ``clkbuf_16``: one at the pin, one halfway up
+the trunk, two at the top of the trunk (one for each half of the strip,
+each driving its 780 um of split to two taps), and the four taps. Up to run
+s4 one buffer at the top of the trunk drove both halves (0.35 pF, 0.53 ns
+of slew at the slow corner) and a second level at x 815 and 2,375 passed
+that slew on; the two stages took 1.17 ns of the 2.5 ns to a tap.
+
 Lane and spine trees
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -913,6 +920,16 @@ The spine's flops and clock gates on ``clk`` (of 4,742 sequential cells and
 ``build/manatee_hsr/reports/place_timing.rpt``) and the 16 SRAM clock pins
 hang on a tree from the same root, balanced so that they see the mean arrival
 of the lanes' registers.
+
+Before the tree is built, a clock gate whose registers lie in clusters
+more than 100 um apart is cloned: each cluster gets its own
+``sdlclkp`` with the same ``CLK``, ``GATE`` and ``SCE`` nets, placed at the
+cluster. In run s4 three gates had such clusters, the worst 61 registers in
+the capture row and three in the strip 700 um away, and their stretched
+nets gave the four clock pins over the 150 ps slew limit at typical. The
+netlist change is covered by sign-off's ``rtl`` check against the RTL and
+its ``equiv`` check against the synthesized netlist, both of which prove
+clock gates as enables.
 
 The tree builder balances the gated branches against each other with chains
 of delay buffers ahead of the gates, and on the spine it misses by far: in
@@ -932,7 +949,11 @@ its feed buffer to the lanes' register arrival, as before. The SRAM clock pins s
 row A ``clk0`` is on the west side at y 1,198.4 and ``clk1`` on the south face
 at y 824.0. In row B ``clk0`` is on the west side at y 338.7 and ``clk1`` on
 the north face at y 713.0. The spine tree thus reaches into the gaps, the
-capture rows and the south band.
+capture rows and the south band. Delay cells for an SRAM clock pin stand at
+the pin, not at the macro's origin, and the pin counts by its falling edge,
+which launches the read data and is the edge that the skew figure takes.
+The spine tree's slow internal edges make a pin's fall arrive up to 0.7 ns
+before its rise, so balancing by the rise left the SRAMs early in run s4.
 
 Status
 ~~~~~~
@@ -960,6 +981,43 @@ SRAMs' clock pins have been balanced groups of their own since commit
 its latest registers stay below the insertion target on their late
 arrival; in the routed top the SRAM pins still arrive from 4.379 ns, which
 sets the slow-corner skew.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Insertion is judged on the late arrival, 5% above the midpoint at the slow
+corner, so the 6.0 ns limit allows a midpoint of 5.71 ns and the 5.7 ns
+aim a midpoint of 5.43 ns. The lane's own tree takes 2.81 to 3.21 ns from
+its clock pin to its registers, which leaves the H-tree 2.22 ns to the tap.
+The spine's registers and the SRAM clock pins must then lie within 0.8 ns
+of every lane register and below the same 5.43 ns.
+
+The table gives midpoint arrivals at the slow corner in ns. Run s4 routed
+is the flat figure of ``scripts/clock_figures.tcl``. The global-route
+columns load the routed database of that stage with placement parasitics
+and add the lane's own tree to the tap arrivals, so they are estimates.
+That estimate reads the spine about 0.3 ns later than the extraction does
+(run s4: latest spine register 5.84 against 5.56 ns).
+
+=====================  ============  ============  ============  ============
+level                  budget        s4, routed    s4, GR        c2, GR
+=====================  ============  ============  ============  ============
+H-tree, pin to tap     2.22          2.47 - 2.49   2.50 - 2.50   1.99 - 2.00
+lane tree              2.81 - 3.21   2.81 - 3.21   same          same
+lane registers         up to 5.43    5.27 - 5.70   5.30 - 5.72   4.80 - 5.21
+spine registers        up to 5.43    4.79 - 5.56   5.15 - 5.84   5.09 - 5.61
+SRAM pins (fall)       up to 5.43    4.38 - 5.13   4.71 - 5.35   5.08 - 5.26
+insertion, late        6.0 (5.7)     5.984         6.132         5.894
+skew, slow             0.8           1.320         1.126         0.814
+skew, fast             0.8           0.431         0.285         0.287
+tap spread, slow       0.150         0.019         0.007         0.004
+=====================  ============  ============  ============  ============
+
+In run c2 the H-tree is within its budget and the SRAM pins lie inside the
+spine's window. The spine's latest registers (``u_node_port0`` allocation
+entries) are the estimate's skew and insertion, 0.18 ns over the aim; by
+the estimate's offset in run s4 they would be about 5.3 ns once routed,
+which is not yet measured.
 
 Since commit ``2db953c`` each group of the spine's tree counts by the middle
 of its range, a register more than 100 um from its driver first moves to

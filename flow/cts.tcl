@@ -16,6 +16,102 @@ if {[info exists htree]} {
   }
 }
 
+# Clock gates cloned by location where a level asks for it. The placer
+# puts a gate near its enable logic, and one gate's registers can lie in
+# clusters several hundred um apart, which the tree builder then reaches
+# by one stretched net (181 ps of slew at typical in run s4). Registers
+# closer than the link distance form one cluster, every cluster gets a
+# gate of its own with the same inputs, and each gate stands at its cluster.
+proc location_clusters {iterms link} {
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set clusters {}
+  while {[llength $points]} {
+    set cluster [list [lindex $points 0]]
+    set rest [lrange $points 1 end]
+    for {set index 0} {$index < [llength $cluster]} {incr index} {
+      lassign [lindex $cluster $index] - cx cy
+      set outside {}
+      foreach point $rest {
+        lassign $point - x y
+        if {abs($x - $cx) + abs($y - $cy) <= $link} {
+          lappend cluster $point
+        } else {
+          lappend outside $point
+        }
+      }
+      set rest $outside
+    }
+    lappend clusters $cluster
+    set points $rest
+  }
+  return [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $clusters]
+}
+
+proc cluster_centre {cluster} {
+  set x 0
+  set y 0
+  foreach point $cluster {
+    incr x [lindex $point 1]
+    incr y [lindex $point 2]
+  }
+  return [list [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]]
+}
+
+if {[info exists gate_clone_link]} {
+  set link [expr {round($gate_clone_link * 1000)}]
+  set clones 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_gates} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set output_net [[$gate findITerm GCLK] getNet]
+    if {$output_net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set clusters [location_clusters $loads $link]
+    if {[llength $clusters] < 2} {
+      continue
+    }
+    lassign [cluster_centre [lindex $clusters 0]] x y
+    $gate setLocation $x $y
+    set number 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr number
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$number"]
+      lassign [cluster_centre $cluster] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK GATE SCE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set clone_net [odb::dbNet_create $block "[$output_net getName]_clone$number"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm GCLK] connect $clone_net
+      foreach point $cluster {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      incr clones
+    }
+    puts "cts: [$gate getName] split into [llength $clusters] gates of [lmap cluster $clusters {llength $cluster}] registers"
+  }
+  puts "cts: $clones clock gates cloned by location"
+}
+
 # tree from the lane's centre clock pin, or the top's spine tree from clk
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

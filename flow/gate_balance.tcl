@@ -66,16 +66,28 @@ foreach inst $delay_buffers {
 estimate_parasitics -placement
 puts "gate balance: [llength $delay_buffers] delay buffers of the tree builder taken out"
 
+# Where a load stands (database units). A macro's clock pin sits on the
+# macro's edge, up to 680 um from its origin: in run s4 a buffer placed at
+# an sram's origin drove its clk1 pin, 416 um away, with 0.71 ns of slew at
+# the slow corner.
+proc load_point {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
 # Loads close together, each cluster within the radius of its first load.
 proc load_clusters {iterms radius} {
   set clusters {}
   set left $iterms
   while {[llength $left]} {
-    lassign [[[lindex $left 0] getInst] getLocation] sx sy
+    lassign [load_point [lindex $left 0]] sx sy
     set cluster {}
     set rest {}
     foreach iterm $left {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [load_point $iterm] x y
       if {abs($x - $sx) + abs($y - $sy) <= $radius} {
         lappend cluster $iterm
       } else {
@@ -97,7 +109,7 @@ proc buffer_cluster {net cluster cell name {point {}}} {
     set x 0
     set y 0
     foreach iterm $cluster {
-      lassign [[$iterm getInst] getLocation] ix iy
+      lassign [load_point $iterm] ix iy
       incr x $ix
       incr y $iy
     }
@@ -191,7 +203,7 @@ foreach net $tree_nets {
         || [string match *inv_* [$master getName]]} {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [load_point $iterm] x y
     if {abs($x - $dx) + abs($y - $dy) > $reach} {
       lappend far $iterm
     }
@@ -234,7 +246,7 @@ foreach net $tree_nets {
   foreach cluster [load_clusters $left $radius] {
     set point [list $dx $dy]
     foreach iterm $cluster {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [load_point $iterm] x y
       if {abs($x - $dx) + abs($y - $dy) > 4 * $reach} {
         set point {}
       }
@@ -273,7 +285,11 @@ proc balance_groups {} {
     }
     dict lappend times $group [dict get $corners slow]
   }
-  # the srams' clock pins, which the measure above leaves out
+  # The srams' clock pins, which the measure above leaves out, count on
+  # the edge that launches their read data, the falling one, as the skew
+  # figure takes them. The tree's slow edges make the fall up to 0.7 ns
+  # earlier than the rise at a pin: balanced by the rise, the srams' falls
+  # arrived from 4.38 ns in run s4, against registers from 4.79 ns.
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst findITerm clk0] eq "NULL"} {
       continue
@@ -283,8 +299,12 @@ proc balance_groups {} {
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set pin [get_pins [$inst getName]/$name]
-      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set vertex [lindex [[get_pins [$inst getName]/$name] vertices] 0]
+      set edge [::clock_arrival::active_edge $vertex]
+      if {$edge eq ""} {
+        set edge rise
+      }
+      set arrival [::clock_arrival::at_vertex $vertex $edge]
       if {[dict exists $arrival clk slow]} {
         dict lappend times [list pin [$inst getName] $name] [dict get $arrival clk slow]
       }
@@ -360,7 +380,7 @@ proc delay_group {group cell gap} {
   set x 0
   set y 0
   foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] ix iy
+    lassign [load_point $iterm] ix iy
     incr x $ix
     incr y $iy
   }
@@ -375,12 +395,16 @@ proc delay_group {group cell gap} {
 
 # Each pass gives every group that is early on the latest one of the
 # first pass one cell: a coarse one while its gap holds one, else a fine
-# one while its gap holds half of one. A cell's delay is taken as the mean
-# that such cells added in the passes before.
+# one while its gap holds half of one. A cell's delay is taken as what the
+# group's own last cell of that size added, or else as the mean that such
+# cells added in the passes before. A fine cell added 0.15 ns on the mean
+# but up to 0.3 ns ahead of some gates, and by the mean alone such groups
+# ended 0.32 ns after the target in run c1.
 set gate_delays 0
 foreach size {coarse fine strong} {
   dict set cell_delay $size $gate_delay_estimates($size)
 }
+set own_delay {}
 set target ""
 for {set pass 0} {$pass < $gate_balance_passes} {incr pass} {
   set groups [balance_groups]
@@ -393,9 +417,15 @@ for {set pass 0} {$pass < $gate_balance_passes} {incr pass} {
     if {$gap < $gate_balance_window} {
       continue
     }
-    if {$gap >= [dict get $cell_delay coarse]} {
+    foreach size {coarse fine} {
+      set delay($size) [dict get $cell_delay $size]
+      if {[dict exists $own_delay $group $size] && [dict get $own_delay $group $size] > 0.05} {
+        set delay($size) [dict get $own_delay $group $size]
+      }
+    }
+    if {$gap >= $delay(coarse)} {
       set size coarse
-    } elseif {$gap >= [dict get $cell_delay fine] / 2.0} {
+    } elseif {$gap >= $delay(fine) / 2.0} {
       set size fine
     } else {
       continue
@@ -415,6 +445,12 @@ for {set pass 0} {$pass < $gate_balance_passes} {incr pass} {
   }
   estimate_parasitics -placement
   set after [balance_groups]
+  dict for {group entry} $added {
+    lassign $entry kind latency
+    if {[dict exists $after $group]} {
+      dict set own_delay $group $kind [expr {([dict get $after $group] - $latency) * 1e9}]
+    }
+  }
   foreach size {coarse fine strong} {
     set gained 0.0
     set cells 0

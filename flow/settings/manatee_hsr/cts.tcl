@@ -2,12 +2,16 @@
 # strip at the mouth of the channel beside its lane and reaches the lane's
 # centre pin up the channel on met4 and across the lane on met5
 set htree_buffer sky130_fd_sc_hd__clkbuf_16
+# The split is two buffers at the top of the trunk, one for each half of
+# the strip, which drive the taps directly. One buffer for both halves
+# drove 0.35 pF with 0.53 ns of slew at the slow corner, and a second level
+# at x 815 and 2,375 only passed that slew on, 1.17 ns for the two stages
+# in run s4.
 set htree {
   {clk_root 1595 14 clk}
   {clk_trunk 1595 760 clk_root}
-  {clk_centre 1595 1462 clk_trunk}
-  {clk_west 815 1462 clk_centre}
-  {clk_east 2375 1462 clk_centre}
+  {clk_west 1586 1462 clk_trunk}
+  {clk_east 1604 1462 clk_trunk}
   {clk_tap0 806 1480 clk_west u_lane0}
   {clk_tap1 824 1480 clk_west u_lane1}
   {clk_tap2 2366 1480 clk_east u_lane2}
@@ -21,10 +25,10 @@ set spine_feed_point {1610 14}
 set spine_delay_buffer sky130_fd_sc_hd__clkbuf_8
 set spine_window 0.1
 # The spine's mean is aimed this far from the lanes' mean register arrival
-# (ns). Its balanced groups reach 0.35 ns above their mean and routing adds
-# 0.1 ns, and insertion is judged on the late arrival with 5% OCV: in run s2
-# the latest spine register came to 6.142 ns late against 6.0.
-set spine_target_offset -0.1
+# (ns). The placement estimate reads the spine's long tree nets slow: in
+# run s4 the spine's mean fell from 5.42 ns at this stage to 5.12 ns
+# extracted, while the taps stayed at 2.49 and 2.47 ns.
+set spine_target_offset 0.25
 set spine_delay_limit 24
 
 # tree buffers
@@ -64,3 +68,7 @@ set gate_delay_estimates(strong) 0.5
 # buffer for each cluster of them, clusters this wide (um)
 set clock_leaf_reach 100
 set clock_leaf_cluster 50
+
+# registers of one clock gate farther apart than this get gates of their
+# own before the tree is built (um)
+set gate_clone_link 100
