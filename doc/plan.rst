@@ -1092,7 +1092,16 @@ connect elsewhere, as the connectivity check shows.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b9e8055``, whose last change gave a refused
+The RTL was frozen at commit ``b9e8055``, whose last change gave a refused
 walk step its line's priority (review finding T9). Later RTL changes need a
 reason from a report, a review or a failing test, and are listed with it in
 runs/index.rst.
+
+The closure pass changed the RTL in one batch from run s4's reports and the
+testbench's breakdown of busy cycles: lane ports registered at both levels,
+per-lane reset and end-of-tile registers and per-macro SRAM input registers
+(``bf02c0d``), and the walker's busy strobe and issue rule (``12d0896``,
+review rows W2 to W11). Bench, coverage and mutants pass on ``12d0896``. The
+freeze is not declared again at that commit, because the lane of that RTL
+overflows global route (runs/fourth_pass.rst): the next freeze waits for a
+lane that routes.

@@ -136,3 +136,35 @@ s4     manatee_hsr  ECO and final   -0.275     -1.089     +0.081    n/a       79
 Sign-off of run s4: lane ``SIGNOFF PASS`` (setup +0.074 ns, hold +0.087
 ns); top ``SIGNOFF FAIL`` on ``slack`` (setup -0.468 ns on four endpoints,
 hold +0.080 ns), with ``clocks``, ``electrical`` and ``goals`` open.
+
+Trials t1 to t3, L1 and L2 (record runs/fourth_pass.rst) test this pass's
+changes in builds of their own. The top's trials use run s4's lane. Stage
+rows as above; "final" is the flow's own figure after the ECO and fill, and
+sign-off figures are from ``signoff run --only timing``.
+
+=====  ===========  ==============  =========  =========  ========  ========  ===  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC  hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ===  ==================
+t1     manatee_hsr  clock tree      +0.638     0          +0.063    n/a       n/a  527, 2.09%
+t1     manatee_hsr  global route    +0.671     0          +0.046    0         n/a  673, 2.55%
+t1     manatee_hsr  detail route    +0.596     0          -0.079    n/a       0    673, 2.48%
+t1     manatee_hsr  ECO and final   +0.255     0          +0.081    n/a       114  742, 2.72%
+t1     manatee_hsr  sign-off        +0.486     0          +0.074    n/a       n/a  742, 2.72%
+t2     manatee_hsr  clock tree      +0.646     0          +0.002    n/a       n/a  1,049, 3.80%
+t2     manatee_hsr  global route    +0.522     0          -0.052    0         n/a  1,234, 4.27%
+t2     manatee_hsr  detail route    +0.673     0          -0.098    n/a       0    1,234, 4.14%
+t2     manatee_hsr  ECO and final   +0.209     0          +0.080    n/a       127  1,310, 4.38%
+t2     manatee_hsr  sign-off        +0.211     0          +0.080    n/a       n/a  1,310, 4.38%
+t3     hsr_lane     global route    not read   n/a        n/a       222       n/a  n/a
+t3c    hsr_lane     clock tree      +0.721     0          +0.037    n/a       n/a  583, 2.62%
+t3d    hsr_lane     global route    -2.738     -4.065     +0.007    0         n/a  713, 3.15%
+L1     hsr_lane     clock tree      +0.420     0          +0.081    n/a       n/a  340, 1.58%
+L1     hsr_lane     global route    -0.044     -0.044     +0.086    0         n/a  368, 1.69%
+=====  ===========  ==============  =========  =========  ========  ========  ===  ==================
+
+RTL changes of this pass, each with its reason: ``bf02c0d`` registers every
+lane port at both levels (run s4's path reports), keeps per-lane reset and
+end-of-tile registers and gives each SRAM its own input registers (run s4's
+slew and flat timing); ``12d0896`` takes the walker's busy strobe from the
+issue cycle and lets an arriving span start a walk (the testbench's
+breakdown of busy cycles, review rows W2 to W11).
