@@ -18,10 +18,13 @@ c2     global route          (c1); per-group delay, spine guard (c2); s4's
                              placement (``113ea79``)
 t2     top, synthesis to     RTL of ``bf02c0d`` and every flow change above, the
        final and sign-off    clock tree of c2 with the guard repaired
+t2e    top, ECO to final     t2's ECO rounds with a 25% repair margin; not
+       and sign-off          committed
 t3     lane, synthesis to    RTL of ``12d0896``, flow of ``f3d1476``
        global route
-t3a-d  lane, global route    t3 with other route adjustments or a partial
-                             placement blockage at the pins
+t3a-e  lane, global route    t3 with other route adjustments, a partial
+                             placement blockage at the pins or a lower antenna
+                             margin
 L1     lane, floorplan to    s4's lane netlist with the flow of this pass
        global route
 L2     lane, synthesis to    the lane RTL of ``bf02c0d``, before the walker's
@@ -117,6 +120,16 @@ hold buffers at the final stage        2.52%        not read     4.38%
 router markers after fill              79           not read     127
 =====================================  ===========  ===========  ===========
 
+Trial t2e repeated t2's ECO rounds with a repair margin of 25% in place of
+10%, since the ECO's placement estimate had read the ``rd_data`` wires at
+about 1.3 ns. The ``rd_data`` misses and the SRAM output's capacitance went,
+and sign-off timing passed every item but slew (setup +0.172 ns, hold +0.070
+ns), but the rerouted nets from lane 2's ``p0_wdata`` pins to the node
+port's entry registers took 7 to 13 antenna diodes each and 71 pins broke
+the limit, the worst 1.824 ns on ``place4511/A``. The margin is not
+committed; the wires from the lanes' pins and the capture rows need buffers
+planned like the span chain.
+
 Flat timing in t2 reads run s4's lane netlists and parasitics, so it does
 not include the lane RTL of this pass. The router's markers after fill were
 not traced. DRC, LVS, IR and the full sign-off were not run on t1 or t2.
@@ -150,10 +163,21 @@ t3c    partial blockage at 50% over x 0 to 330, y 0 to    148,115   0, then
 t3d    t3c with the adjustments of t3a                    138,128   0; setup
                                                                     -2.738 ns
 L1     run s4's lane netlist, this pass's flow            125,460   0
+L2     lane RTL of ``bf02c0d``, without the walker's      138,907   0, then
+       changes                                                      GRT-0232
+                                                                    after the
+                                                                    diodes
 =====  =================================================  ========  ========
 
 L1 shows that the flow and constraints of this pass route s4's lane as
-before, so the growth comes with the lane RTL. In t3d the path from
+before, and L2 that the growth comes with the lane ports registered at the
+boundary (``bf02c0d``), not with the walker's changes. Both L2 and t3c pass
+the first global route and stop when the antenna diodes go in. Trial t3e
+took t3c's placement with the antenna margin cut from 30% to 10% (581
+diodes in four rounds): it then found 652 hold misses, up to 1.198 ns on
+scan inputs, with the lane tree's arrivals spread from 2.69 to 3.68 ns over
+the thinned corner, and was stopped after 40 minutes of repair and
+rerouting. In t3d the path from
 ``lookup_addr[3]_reg`` through the forwarding table's lookup to
 ``u_walker.node_table[63]_reg`` misses by 2.738 ns at global route (+0.721
 ns at the clock tree). Neither setting is committed. The lane of this RTL

@@ -79,7 +79,9 @@ Open, in `signoff/pending` with their figures from trial t2:
 
 - Slew at the slow corner on the capture registers' wires to the lanes'
   `rd_data` pins: 108 pins, the worst 1.553 ns, and one SRAM output over its
-  capacitance limit (30.35 fF against 27.56).
+  capacitance limit (30.35 fF against 27.56). A wider repair margin in the
+  ECO (trial t2e) cleared both but left 71 pins on the lanes' `p0_wdata`
+  wires, so it is not used; these wires need planned buffers.
 - Skew at the slow corner, 0.889 ns against 0.8, the spine's own spread.
 
 Open outside the pending list, because no clean run has measured them:
@@ -87,7 +89,9 @@ Open outside the pending list, because no clean run has measured them:
 - The lane of the new RTL overflows global route (222 in trial t3); a
   partial blockage at its pins and lighter route adjustments routed it
   globally with a 2.7 ns setup miss through the forwarding table (trial
-  t3d). The lane must route before the RTL is frozen again.
+  t3d), and a lower antenna margin on that placement left 652 hold misses
+  and was stopped (trial t3e). The lane must route before the RTL is frozen
+  again.
 - The lane's route time after a late antenna diode (run s4); a 50% antenna
   margin made the detailed route slower (trial a1) and is not used.
 - The router's post-fill markers (114 and 127 in trials t1 and t2) have
