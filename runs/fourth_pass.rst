@@ -11,7 +11,7 @@ named where a figure depends on them.
 run    level and stages      what it holds against run s4
 =====  ====================  ======================================================
 t1     top, global place to  s4's RTL; modes as operated and the scan-enable tree
-       final and sign-off    (``93867d5``), span and run registers at their pins
+       final and sign-off    (``5d05856``), span and run registers at their pins
                              with the repeater chain (``f3d1476``)
 c1,    top, clock tree and   gate cloning, H-tree split, SRAM edges and pins
 c2     global route          (c1); per-group delay, spine guard (c2); s4's

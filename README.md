@@ -28,7 +28,7 @@ and no level of this commit has been built to GDS from a clean checkout.
 
 Each figure names its run and the commit that run was built from. s4 is the
 clean `make signoff` of `2db953c`; t1 and t2 are trials of the top built
-from `93867d5`, `f3d1476` and `113ea79` in working builds, with run s4's lane
+from `5d05856`, `f3d1476` and `113ea79` in working builds, with run s4's lane
 (t1 with s4's RTL, t2 with the RTL of `bf02c0d`); the bench figures are from
 commit `12d0896`. [runs/index.rst](runs/index.rst) lists every run.
 
