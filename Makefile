@@ -56,8 +56,8 @@ SCRIPTS_repair := flow/port_repeaters.tcl flow/scan_enable.tcl
 SCRIPTS_cts := flow/summary.tcl flow/clock_groups.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl
-SCRIPTS_detail_route := flow/summary.tcl
-SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_groups.tcl
+SCRIPTS_detail_route := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/eco_route.tcl
+SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl
 
 .PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top
@@ -80,8 +80,10 @@ ci-early: build/hsr_lane/6_global_place.odb build/manatee_hsr/1_synth.v
 	signoff run signoff/hsr_lane.toml --early build/hsr_lane/6_global_place.odb -j $(THREADS) --out build/ci/hsr_lane.early
 	signoff run signoff/manatee_hsr.toml --early build/manatee_hsr/1_synth.v -j $(THREADS) --out build/ci/manatee_hsr.early
 
-# built files that later rules need stay in place
-.SECONDARY:
+# Built files stay in place. A bare .SECONDARY: marks every file
+# intermediate, and make 4.4 then looks through a hash to its FORCE
+# prerequisite and redoes every stage from synthesis on a resumed run.
+.NOTINTERMEDIATE:
 
 # content hashes: a target is redone when the content of an input changes
 hashed = $(patsubst %,build/hash/%.md5,$(1))
@@ -110,7 +112,7 @@ define level_rules
 SOURCES_$(1) := $$(shell python3 flow/sources.py $$(JSON_$(1)) files)
 INPUTS_$(1) := $$(OPENROAD_COMMON) flow/supplies.tcl flow/settings/$(1)/views.tcl constraints/$(1).sdc $$(if $$(filter manatee_hsr,$(1)),$$(LANE_VIEWS) $$(SRAM_LEF))
 
-build/$(1)/1_synth.v: $$(call hashed,$$(SOURCES_$(1)) $$(JSON_$(1)) flow/synth.tcl flow/sources.py flow/settings/kit.tcl flow/settings/synth.tcl flow/settings/$(1)/synth.tcl) $$(SRAM_LIB)
+build/$(1)/1_synth.v: $$(call hashed,$$(SOURCES_$(1)) $$(JSON_$(1)) flow/synth.tcl flow/sources.py flow/settings/kit.tcl flow/settings/synth.tcl flow/settings/$(1)/synth.tcl $$(SRAM_LIB))
 	@mkdir -p build/$(1)/logs
 	LEVEL=$(1) DESIGN_JSON=$$(JSON_$(1)) OUTPUT=$$@ $$(YOSYS) -q -l build/$(1)/logs/1_synth.log -c flow/synth.tcl
 
@@ -190,7 +192,7 @@ build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib
 # Each corner's view is named as a target here, so that make takes the
 # pattern above for it also where only a hash asks for the view (make uses
 # the hash's pattern rule once in a chain of rules).
-$(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib): build/$(1)/12_final.odb
+$(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib): | build/$(1)/12_final.odb
 
 # netlist with supply pins
 build/$(1)/$(1)_power.v: $$(call hashed,build/$(1)/12_final.odb scripts/power_netlist.tcl)
