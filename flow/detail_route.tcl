@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/route.tcl
 source flow/summary.tcl
+source flow/reroute.tcl
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} {
@@ -14,19 +15,10 @@ set drc_report $build/reports/detail_route_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 
-# antennas that only the real wires show, each round routed again
-set round 0
-while {[check_antennas] && $round < $antenna_rounds} {
-  repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
-  detailed_route {*}$route_args
-  incr round
-}
 set antennas [check_antennas -report_file $build/reports/detail_route_antennas.rpt]
 set violations [detailed_route_num_drvs]
-
-# supplies of the diodes
-global_connect
-write_db $::env(OUTPUT)
+set routed [file rootname $::env(OUTPUT)]_first.odb
+write_db $routed
 
 # extraction drops the router's patches, so it follows the database
 use_kit_cut_resistances
@@ -38,3 +30,6 @@ read_spef $spef
 write_summary detail_route router_violations $violations antenna_nets $antennas \
   clock_latency [latency_spread]
 tee -file $build/reports/detail_route_wire.rpt -quiet {report_wire_length -summary -detailed_route}
+
+# antenna rounds, each on the last round's database
+antenna_sessions $routed $::env(OUTPUT)

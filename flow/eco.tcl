@@ -23,10 +23,8 @@ load_parasitics
 write_summary eco_start
 
 # the cells as routed, to find those that repair changes or moves
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source flow/reroute.tcl
+set before [cell_states $block]
 
 # A clock gate that drives a long routed net gets the strongest gate: in
 # run s3 a sdlclkp_1 in the lane drove 64 fF with 0.97 ns of slew at the
@@ -167,106 +165,18 @@ foreach inst $held {
 global_connect
 
 # nets on changed, moved or new cells lose their wires and are routed again
-set changed {}
-set nets {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  lappend changed $name
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-set changed_nets [dict size $nets]
-
-# A cell that abuts a changed one can lose the access point of a pin
-# whose wire stays (DRT-1231 on reset pins of untouched flops, one to four
-# of them an ECO round on the top). The nets of those neighbours are
-# routed again too.
-set rows {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-}
-set reach [[[lindex [$block getRows] 0] getSite] getWidth]
-set neighbours 0
-foreach name $changed {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if {$other eq $inst || $right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
-      continue
-    }
-    incr neighbours
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [llength $changed] cells changed, $changed_nets of their nets and [expr {[dict size $nets] - $changed_nets}] nets of $neighbours abutting cells rerouted"
+set changed [release_changed_nets $block $before]
 global_route -end_incremental
 
-# The detailed route runs in sessions of its own (flow/eco_route.tcl), from
-# the database as repaired. The router can stop with DRT-1231 on pins that
-# it finds without an access point, on nets that the repair did not touch,
-# and a second route in the same session then kept 550 violations. Each
-# such pin's net therefore loses its wires in the next session, which
-# starts again from the repaired database; in a trial on the top of run s2
-# the route then ended clean.
+set stem [file rootname $::env(OUTPUT)]
 if {![llength $changed]} {
   set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
   write_summary eco changed_cells 0 router_violations 0 antenna_nets $antennas \
     clock_latency [latency_spread]
-  write_db $::env(OUTPUT)
-  exit 0
+  write_db ${stem}_routed.odb
+} else {
+  write_db ${stem}_repaired.odb
+  route_sessions ${stem}_repaired.odb ${stem}_routed.odb eco [llength $changed]
 }
-set repaired [file rootname $::env(OUTPUT)]_repaired.odb
-write_db $repaired
-set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
-set access_pins {}
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-  set log $build/logs/[file rootname [file tail $::env(OUTPUT)]]_route_$attempt.log
-  set ::env(INPUT) $repaired
-  set ::env(ACCESS_PINS) [join $access_pins " "]
-  set ::env(CHANGED_CELLS) [llength $changed]
-  if {![catch {exec $openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $log \
-      flow/eco_route.tcl >@ stdout 2>@ stderr} message]} {
-    file delete $repaired
-    exit 0
-  }
-  set file [open $log]
-  set text [read $file]
-  close $file
-  set found {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    if {$pin ni $access_pins} {
-      lappend found $pin
-    }
-  }
-  if {![string match *DRT-1231* $text] || ![llength $found]} {
-    error "eco: the route failed ($log): $message"
-  }
-  lappend access_pins {*}$found
-  puts "eco: [llength $found] pins without access point, their nets routed anew: $found"
-}
-error "eco: pins without access point after five routes: $access_pins"
+antenna_sessions ${stem}_routed.odb $::env(OUTPUT)
+file delete ${stem}_repaired.odb ${stem}_routed.odb

@@ -17,8 +17,7 @@ set antenna_iterations 0
 set antenna_ratio_margin 30
 
 # detailed route, on a fixed thread count so that runs repeat; each
-# antenna round reroutes for 10 to 20 minutes, and a second follows only
-# where the first leaves antenna nets, since global route leaves them all
+# antenna round reroutes only the nets of its diodes and their neighbours
 set route_threads 8
 set antenna_rounds 2
 

@@ -1,0 +1,28 @@
+# Antenna repair of a routed database, in a session of its own. It writes
+# the repaired database, with the nets to route again stripped of their
+# wires, only where antennas remain.
+set ::clock_tree_built 1
+source flow/load.tcl
+source flow/settings/$level/place.tcl
+source flow/settings/$level/route.tcl
+source flow/reroute.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+set antennas [check_antennas]
+puts "antenna_repair: $antennas nets over the antenna ratio"
+if {!$antennas} {
+  exit 0
+}
+
+set before [cell_states $block]
+global_route -start_incremental
+repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+global_connect
+set changed [release_changed_nets $block $before]
+global_route -end_incremental
+
+set file [open [file rootname $::env(OUTPUT)].changed w]
+puts $file [llength $changed]
+close $file
+write_db $::env(OUTPUT)
