@@ -38,25 +38,29 @@ SETTINGS_repair := place
 SETTINGS_detail_place := place
 
 # both levels go on from placement to a routed, filled database and its GDS
-ROUTE_STAGES := cts global_route detail_route
+ROUTE_STAGES := cts global_route detail_route antennas
 STAGE_cts := 9_cts
 STAGE_global_route := 10_global_route
-STAGE_detail_route := 11_detail_route
+STAGE_detail_route := 11_route
+STAGE_antennas := 11_detail_route
 STAGE_eco := 11_eco
 INPUT_cts := 8_detail_place.odb
 INPUT_global_route := 9_cts.odb
 INPUT_detail_route := 10_global_route.odb
+INPUT_antennas := 11_route.odb
 INPUT_eco := 11_detail_route.odb
 SETTINGS_cts := place cts
 SETTINGS_global_route := place route
 SETTINGS_detail_route := place route
+SETTINGS_antennas := place route
 SETTINGS_eco := place route cts
 SCRIPTS_global_place := flow/scan_stitch.tcl flow/port_registers.tcl
 SCRIPTS_repair := flow/port_repeaters.tcl flow/scan_enable.tcl
 SCRIPTS_cts := flow/summary.tcl flow/clock_groups.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl
-SCRIPTS_detail_route := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/eco_route.tcl
+SCRIPTS_detail_route := flow/summary.tcl
+SCRIPTS_antennas := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/eco_route.tcl
 SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl
 
 .PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE

@@ -3,7 +3,6 @@ source flow/load.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/route.tcl
 source flow/summary.tcl
-source flow/reroute.tcl
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} {
@@ -17,8 +16,7 @@ detailed_route {*}$route_args
 
 set antennas [check_antennas -report_file $build/reports/detail_route_antennas.rpt]
 set violations [detailed_route_num_drvs]
-set routed [file rootname $::env(OUTPUT)]_first.odb
-write_db $routed
+write_db $::env(OUTPUT)
 
 # extraction drops the router's patches, so it follows the database
 use_kit_cut_resistances
@@ -31,5 +29,3 @@ write_summary detail_route router_violations $violations antenna_nets $antennas 
   clock_latency [latency_spread]
 tee -file $build/reports/detail_route_wire.rpt -quiet {report_wire_length -summary -detailed_route}
 
-# antenna rounds, each on the last round's database
-antenna_sessions $routed $::env(OUTPUT)
