@@ -17,7 +17,7 @@ if {!$antennas} {
 
 set before [cell_states $block]
 global_route -start_incremental
-repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+repair_antennas $diode_cell -ratio_margin $antenna_round_margin
 global_connect
 set changed [release_changed_nets $block $before]
 global_route -end_incremental

@@ -11,7 +11,8 @@ set route_hold_buffer_percent 8
 
 # Antennas are left to the detailed route. About 800 diodes placed after
 # the first global route crowd the pin row and its corners, and no full
-# route of the repaired netlist then ends without overflow.
+# route of the repaired netlist then ends without overflow (516 diodes and
+# GRT-0232 from the present clock tree, trial a5).
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 0
 set antenna_ratio_margin 30
@@ -20,6 +21,11 @@ set antenna_ratio_margin 30
 # antenna round reroutes only the nets of its diodes and their neighbours
 set route_threads 8
 set antenna_rounds 2
+
+# On the routed wires a 10% margin serves. With 30%, four of the seven nets
+# that one round repaired were under the limit, and their diodes went into
+# full rows (trial a3).
+set antenna_round_margin 10
 
 # fill after routing, decap first
 set fill_cells {

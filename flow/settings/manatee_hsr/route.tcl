@@ -15,6 +15,7 @@ set antenna_ratio_margin 30
 # detailed route on a fixed thread count, so that runs repeat
 set route_threads 8
 set antenna_rounds 2
+set antenna_round_margin 30
 
 # fill after routing, decap first
 set fill_cells {
