@@ -22,9 +22,13 @@ proc load_parasitics {} {
 load_parasitics
 write_summary eco_start
 
-# the cells as routed, to find those that repair changes or moves
+# The cells as routed, to find those that repair changes or moves. Every
+# edit below falls inside the incremental global route: the nets of cells
+# inserted ahead of it got no guides, and 103 outputs of the clock balance's
+# delay cells stayed unrouted with the router at 0 violations (trial t3).
 source flow/reroute.tcl
 set before [cell_states $block]
+global_route -start_incremental
 
 # A clock gate that drives a long routed net gets the strongest gate: in
 # run s3 a sdlclkp_1 in the lane drove 64 fF with 0.97 ns of slew at the
@@ -125,7 +129,6 @@ if {[info exists eco_macro_output_buffer]} {
 }
 
 # slew and capacitance, then setup and hold, on the routed layout
-global_route -start_incremental
 # A level may bound the wire that one driver takes: at the top, nets from
 # the south edge to the spine strip kept 1 mm of wire behind a clkbuf_1
 # through routing (4.5 ns of slew at the slow corner).
