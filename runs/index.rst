@@ -237,3 +237,24 @@ x3     manatee_hsr  ECO round 2     +0.103     0          +0.080    n/a       0 
 x4     manatee_hsr  ECO round 2     +0.083     0          +0.080    n/a       0    1,458, 4.85%
 x5     manatee_hsr  ECO round 3     +0.130     0          +0.080    n/a       0    1,459, 4.86%
 =====  ===========  ==============  =========  =========  ========  ========  ===  ==================
+
+Run s7 (record runs/seventh_pass.rst) is ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in a clean clone of ``09df54a``, whose antenna
+rounds reroute only the nets that the diodes touch. Trials a2 to a8 try
+antenna repair on s6's routed lane and at s7's global route; trial t3
+builds the top of ``09df54a`` on s6's routed lane after a3's first ECO
+round. The detail route rows are the first route's, before its antenna
+rounds.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+s7     hsr_lane     global route    +0.039     0          +0.081    0         n/a           357, 1.69%
+s7     hsr_lane     detail route    +0.341     0          +0.058    n/a       0             357, 1.69%
+a3     hsr_lane     ECO round 1     +0.142     0          +0.084    n/a       0             357, 1.68%
+a5     hsr_lane     global route    stopped    n/a        n/a       GRT-0232  n/a           n/a
+t3     manatee_hsr  clock tree      +0.664     0          +0.048    n/a       n/a           916, 3.33%
+t3     manatee_hsr  global route    +0.506     0          -0.056    0         n/a           1,098, 3.82%
+t3     manatee_hsr  detail route    +0.245     0          -0.095    n/a       0             1,098, 3.82%
+t3     manatee_hsr  final           +0.064     0          +0.063    n/a       102 markers   1,580, 5.19%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================

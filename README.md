@@ -26,9 +26,16 @@ The lane of the new RTL now ends global route with no overflow (trial v9,
 converged after four hours. Run s6, the clean `make signoff` of `cb534fb`
 with the lane's smaller clock tree, routed the lane to 0 router violations
 in two hours; its antenna diodes then restarted the lane's route twice,
-each time as a full route ([runs/sixth_pass.rst](runs/sixth_pass.rst)),
-and it had not ended when this status was written. No level of the current
-commit has been built to GDS and signed off from a clean checkout.
+each time as a full route ([runs/sixth_pass.rst](runs/sixth_pass.rst)).
+Run s7, the clean `make signoff` of `09df54a`, repeated s6's lane to the
+figure through the first route and was in its first antenna round, which
+now reroutes only the nets that the diodes touch, when the session ended
+([runs/seventh_pass.rst](runs/seventh_pass.rst)). The top of trial t3,
+built on a routed lane, met setup and hold after its ECO but left 103
+outputs of the ECO's clock delay cells unrouted and missed skew at the
+slow corner (0.929 ns); the ECO now opens its incremental route before
+its first edit. No level of the current commit has been built to GDS and
+signed off from a clean checkout.
 
 ## Targets and results
 
@@ -96,7 +103,11 @@ Open, in `signoff/pending` with their figures from trial t2:
   1.22 ns for both levels). The ECO now balances the routed tree on each
   round's extraction, with one delay cell ahead of the H-tree root for all
   four lanes; trial x3 estimates 0.76 ns from lane views of a global
-  route. The row stays until the flat clock figures of a clean run.
+  route. Trial t3, the first top on a routed lane since run s4, measured
+  0.929 ns with the project's clock figures script, the spine alone
+  spreading from 4.718 to 5.648 ns, with 103 of the ECO's delay cells
+  left unrouted (runs/seventh_pass.rst). The row stays until the flat
+  clock figures of a clean run.
 
 Open outside the pending list, because no clean run has measured them:
 
@@ -108,13 +119,16 @@ Open outside the pending list, because no clean run has measured them:
   hours (run s5's had 1,159 after four). The router's congestion map shows
   the lane full throughout (most gcells at 97 to 100% of the adjusted
   capacity in nearly every 50 um bin), not in one spot.
-- The router's restart after antenna diodes. The lane leaves antennas to
-  the detailed route; in run s6, 121 nets took 495 diodes and the route
-  began again at 14,625 violations and took nearly three hours more; 7
-  nets then took 34 diodes and the route began a third time. Jumpers
-  alone at global route fixed 28 of 258 nets (trial w2). The next step is
-  antenna repair in the manner of the ECO, which reroutes only the nets of
-  changed cells (first trial a1 unfinished).
+- The lane's antenna repair. The lane leaves antennas to the detailed
+  route, since diodes placed at global route overflow it (516 diodes and
+  GRT-0232, trial a5). Each antenna round now repairs on the routed
+  database and reroutes only the nets of the diodes and their neighbours
+  (`09df54a`), in a stage of its own (`f33b530`). For a few nets that
+  takes minutes at the top and tens of minutes at the lane, but run s7's
+  first round of 495 diodes began at 10,417 violations, nearly a full
+  route. A third of the lane's 121 antenna nets end at port registers of
+  the south band, where no diode finds room beside the gate; protection
+  planned at those registers before routing is the next step.
 - The RTL freeze waits for a lane of this RTL that is routed and signed off.
 - The router's post-fill markers (114 and 127 in trials t1 and t2) have
   not been traced.
