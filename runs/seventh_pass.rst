@@ -84,7 +84,7 @@ seventh pass, 55 minutes in, when it was stopped. The stubborn passes
 work one tile at a time and barely use the threads.
 
 The route of a routed database read back with no change ends its first
-pass at 0 violations (checked on s6's lane), so the violations of these
+pass at 0 violations (trial a7, on s6's lane), so the violations of these
 rounds come from the repair. Of a3's 11 diodes, eight stand within a few
 microns of their gates. The other three serve the three nets over the
 limit, long nets into the south band, where cell density is 89 to 97%,
@@ -98,6 +98,13 @@ Trial a4 repeated that antenna round with the nets of every cell within
 5 um of a diode rerouted as well (355 nets, against 42). Its route began
 at 2,728 violations and stood at 329 after eight passes and 60 minutes,
 so the wider release was dropped.
+
+Trial a8 repeated a3's antenna round with a 10% ratio margin, which
+repaired the three nets over the limit with 5 diodes and rerouted 19 nets.
+Its route began at 361 violations and stood at 64 after its fourth pass,
+about 40 minutes in, when it was stopped. The far diodes alone keep the
+router in its stubborn passes. ``3b44aa3`` takes the 10% margin for the
+lane's rounds, which costs fewer reroutes but does not remove the tail.
 
 Trial a5 repaired the antennas at global route instead, from run s7's
 clock tree, with five repair iterations and the 30% margin, so that the
