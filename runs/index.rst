@@ -240,7 +240,7 @@ x5     manatee_hsr  ECO round 3     +0.130     0          +0.080    n/a       0 
 
 Run s7 (record runs/seventh_pass.rst) is ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` in a clean clone of ``09df54a``, whose antenna
-rounds reroute only the nets that the diodes touch. Trials a2 to a8 try
+rounds reroute only the nets that the diodes touch. Trials a2 to a5, a7 and a8 try
 antenna repair on s6's routed lane and at s7's global route; trial t3
 builds the top of ``09df54a`` on s6's routed lane after a3's first ECO
 round. The detail route rows are the first route's, before its antenna
