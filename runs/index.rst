@@ -257,4 +257,5 @@ t3     manatee_hsr  clock tree      +0.664     0          +0.048    n/a       n/
 t3     manatee_hsr  global route    +0.506     0          -0.056    0         n/a           1,098, 3.82%
 t3     manatee_hsr  detail route    +0.245     0          -0.095    n/a       0             1,098, 3.82%
 t3     manatee_hsr  final           +0.064     0          +0.063    n/a       102 markers   1,580, 5.19%
+t4     manatee_hsr  final           +0.087     0          +0.063    n/a       98 markers    1,673, 5.48%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================

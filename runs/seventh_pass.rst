@@ -209,3 +209,30 @@ At the slow corner the spine's registers lie from 4.718 ns
 Insertion is 5.930 ns against 6.0 and the tap spread 0.119 ns against
 0.150. At the fast corner skew is 0.289 ns, insertion 2.141 ns and the tap
 spread 0.054 ns.
+
+Trial t4 ran both ECO rounds and the final stage again on t3's routed
+database with the incremental route opened first (``b3c2343``). Every
+delay cell output is now wired, and the clock figures script reads every
+driven net with parasitics. Skew stays over the target at the slow corner,
+since the spine's own spread is unchanged (the ECO's window of 0.65 ns
+cannot delay a group whose latest register is already near the spine's
+latest):
+
+=========================  ============  ============  ======
+top, final                 t3            t4            limit
+=========================  ============  ============  ======
+setup, slow corner         +0.064 ns     +0.087 ns     0
+hold, fast corner          +0.063 ns     +0.063 ns     0
+hold buffers               5.19%         5.48%         8%
+nets without parasitics    103           0             0
+skew, slow corner          0.929 ns      0.927 ns      0.800
+skew, fast corner          0.289 ns      0.288 ns      0.800
+insertion, slow corner     5.930 ns      5.930 ns      6.000
+tap spread, slow corner    0.119 ns      0.117 ns      0.150
+router markers after fill  102           98            0
+antenna nets               1             1             0
+=========================  ============  ============  ======
+
+Neither t3 nor t4 was given to ``signoff``, and the flat timing, scan,
+hold share and IR checks were not run on them. The post-fill router
+markers are still not traced.

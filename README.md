@@ -106,8 +106,9 @@ Open, in `signoff/pending` with their figures from trial t2:
   route. Trial t3, the first top on a routed lane since run s4, measured
   0.929 ns with the project's clock figures script, the spine alone
   spreading from 4.718 to 5.648 ns, with 103 of the ECO's delay cells
-  left unrouted (runs/seventh_pass.rst). The row stays until the flat
-  clock figures of a clean run.
+  left unrouted; with them routed (trial t4) it read 0.927 ns
+  (runs/seventh_pass.rst). The row stays until the flat clock figures of
+  a clean run.
 
 Open outside the pending list, because no clean run has measured them:
 
