@@ -214,9 +214,10 @@ Trial t4 ran both ECO rounds and the final stage again on t3's routed
 database with the incremental route opened first (``b3c2343``). Every
 delay cell output is now wired, and the clock figures script reads every
 driven net with parasitics. Skew stays over the target at the slow corner,
-since the spine's own spread is unchanged (the ECO's window of 0.65 ns
-cannot delay a group whose latest register is already near the spine's
-latest):
+since the spine's own spread is unchanged. The ECO delays a group only
+while its latest register stays below the latest of either level, and
+the group of the earliest register (``u_node_port3.busy_strobe_reg``) was
+not traced to see which bound held it:
 
 =========================  ============  ============  ======
 top, final                 t3            t4            limit
