@@ -58,10 +58,10 @@ SCRIPTS_global_place := flow/scan_stitch.tcl flow/port_registers.tcl
 SCRIPTS_repair := flow/port_repeaters.tcl flow/scan_enable.tcl
 SCRIPTS_cts := flow/summary.tcl flow/clock_groups.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
-SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl
+SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl flow/free_diodes.tcl
 SCRIPTS_detail_route := flow/summary.tcl
-SCRIPTS_antennas := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/eco_route.tcl
-SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl
+SCRIPTS_antennas := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl flow/eco_route.tcl
+SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl
 
 .PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top
@@ -147,15 +147,18 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-# Two rounds of repair on the routed layout, each against parasitics
-# extracted from the round before: the first round's new buffers have no
-# parasitics while it repairs.
+# Rounds of repair on the routed layout, each against parasitics extracted
+# from the round before: the first round's new buffers have no parasitics
+# while it repairs. The top takes a third round, since its clock balance
+# moves each group by one delay cell a round (flow/eco_clock.tcl).
+ECO_ROUNDS_hsr_lane := 1 2
+ECO_ROUNDS_manatee_hsr := 1 2 3
+eco_input = build/$(1)/$(if $(filter 1,$(2)),11_detail_route,11_eco_$(words $(wordlist 2,$(2),$(ECO_ROUNDS_$(1)))))
 define eco_rules
 build/$(1)/11_eco.odb: $$(call hashed,build/$(1)/11_detail_route.odb flow/eco.tcl flow/extract.tcl $$(SCRIPTS_eco) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_eco))) $$(INPUTS_$(1)))
-	$$(call run_openroad,$(1),extract,build/$(1)/11_detail_route.odb,build/$(1)/eco1,,extract_1)
-	$$(call run_openroad,$(1),eco,build/$(1)/11_detail_route.odb,build/$(1)/11_eco_1.odb,SPEF=build/$(1)/eco1,eco_1)
-	$$(call run_openroad,$(1),extract,build/$(1)/11_eco_1.odb,build/$(1)/eco2,,extract_2)
-	$$(call run_openroad,$(1),eco,build/$(1)/11_eco_1.odb,$$@,SPEF=build/$(1)/eco2,eco_2)
+	$$(foreach round,$$(ECO_ROUNDS_$(1)),$$(call run_openroad,$(1),extract,$$(call eco_input,$(1),$$(round)).odb,build/$(1)/eco$$(round),,extract_$$(round)) && \
+	  $$(call run_openroad,$(1),eco,$$(call eco_input,$(1),$$(round)).odb,build/$(1)/11_eco_$$(round).odb,SPEF=build/$(1)/eco$$(round),eco_$$(round)) && ) \
+	  mv build/$(1)/11_eco_$$(lastword $$(ECO_ROUNDS_$(1))).odb $$@
 
 $(1)-eco: build/$(1)/11_eco.odb
 endef

@@ -9,7 +9,8 @@ source flow/reroute.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-set antennas [check_antennas]
+set report $build/reports/[file tail [file rootname $::env(OUTPUT)]]_check.rpt
+set antennas [check_antennas -report_file $report]
 puts "antenna_repair: $antennas nets over the antenna ratio"
 if {!$antennas} {
   exit 0
@@ -17,9 +18,17 @@ if {!$antennas} {
 
 set before [cell_states $block]
 global_route -start_incremental
-repair_antennas $diode_cell -ratio_margin $antenna_round_margin
-global_connect
-set changed [release_changed_nets $block $before]
+if {[info exists antenna_free_diode_reach]} {
+  # a diode in a gap beside each gate over the ratio (flow/free_diodes.tcl)
+  source flow/free_diodes.tcl
+  place_free_diodes $report $diode_cell $antenna_free_diode_reach
+  global_connect
+  set changed [release_changed_nets $block $before 0]
+} else {
+  repair_antennas $diode_cell -ratio_margin $antenna_round_margin
+  global_connect
+  set changed [release_changed_nets $block $before]
+}
 global_route -end_incremental
 
 set file [open [file rootname $::env(OUTPUT)].changed w]

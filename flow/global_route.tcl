@@ -61,6 +61,20 @@ if {![info exists reroute_after_repair] || !$reroute_after_repair} {
   global_route -end_incremental -allow_congestion
   route_in_full $build/reports/global_route_repair_congestion.rpt
 }
+# A level may place diodes in the rows' gaps beside the gates that the
+# route's wires put over the antenna ratio (flow/free_diodes.tcl), so that
+# the detailed route draws them from the start; no placed cell moves, and
+# only the diodes' nets are routed again.
+if {[info exists antenna_diodes_at_global_route] && $antenna_diodes_at_global_route} {
+  source flow/free_diodes.tcl
+  set report $build/reports/global_route_antenna_diodes.rpt
+  if {[check_antennas -report_file $report]} {
+    global_route -start_incremental
+    place_free_diodes $report $diode_cell $antenna_free_diode_reach
+    global_connect
+    global_route -end_incremental -congestion_report_file $build/reports/global_route_diode_congestion.rpt
+  }
+}
 check_placement -verbose -report_file $build/reports/global_route_placement.rpt
 set antennas [check_antennas -report_file $build/reports/global_route_antennas.rpt]
 

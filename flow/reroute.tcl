@@ -11,8 +11,9 @@ proc cell_states {block} {
 # between global_route -start_incremental and -end_incremental. A cell that
 # abuts a changed one can lose the access point of a pin whose wire stays
 # (DRT-1231 on reset pins of untouched flops, one to four of them an ECO
-# round on the top), so the nets of those neighbours are routed again too.
-proc release_changed_nets {block before} {
+# round on the top), so the nets of those neighbours are routed again too,
+# unless the repair placed its cells in gaps without moving any.
+proc release_changed_nets {block before {neighbour_nets 1}} {
   set changed {}
   set nets {}
   foreach inst [$block getInsts] {
@@ -40,7 +41,7 @@ proc release_changed_nets {block before} {
   }
   set reach [[[lindex [$block getRows] 0] getSite] getWidth]
   set neighbours 0
-  foreach name $changed {
+  foreach name [expr {$neighbour_nets ? $changed : {}}] {
     set box [[$block findInst $name] getBBox]
     if {![dict exists $rows [$box yMin]]} {
       continue
