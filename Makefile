@@ -61,7 +61,9 @@ SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balan
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl flow/free_diodes.tcl
 SCRIPTS_detail_route := flow/summary.tcl
 SCRIPTS_antennas := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl flow/eco_route.tcl
-SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_clock.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl
+SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl
+# the clock balance of the routed tree, which only the top's settings ask for
+SCRIPTS_eco_manatee_hsr := flow/eco_clock.tcl
 
 .PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top
@@ -149,15 +151,16 @@ $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_ru
 
 # Rounds of repair on the routed layout, each against parasitics extracted
 # from the round before: the first round's new buffers have no parasitics
-# while it repairs. The top takes a third round, since its clock balance
-# moves each group by one delay cell a round (flow/eco_clock.tcl).
+# while it repairs. Each round knows its number and the count, since the
+# top's clock balance treats single registers in the last round only
+# (flow/eco_clock.tcl).
 ECO_ROUNDS_hsr_lane := 1 2
-ECO_ROUNDS_manatee_hsr := 1 2 3
+ECO_ROUNDS_manatee_hsr := 1 2
 eco_input = build/$(1)/$(if $(filter 1,$(2)),11_detail_route,11_eco_$(words $(wordlist 2,$(2),$(ECO_ROUNDS_$(1)))))
 define eco_rules
-build/$(1)/11_eco.odb: $$(call hashed,build/$(1)/11_detail_route.odb flow/eco.tcl flow/extract.tcl $$(SCRIPTS_eco) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_eco))) $$(INPUTS_$(1)))
+build/$(1)/11_eco.odb: $$(call hashed,build/$(1)/11_detail_route.odb flow/eco.tcl flow/extract.tcl $$(SCRIPTS_eco) $$(SCRIPTS_eco_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_eco))) $$(INPUTS_$(1)))
 	$$(foreach round,$$(ECO_ROUNDS_$(1)),$$(call run_openroad,$(1),extract,$$(call eco_input,$(1),$$(round)).odb,build/$(1)/eco$$(round),,extract_$$(round)) && \
-	  $$(call run_openroad,$(1),eco,$$(call eco_input,$(1),$$(round)).odb,build/$(1)/11_eco_$$(round).odb,SPEF=build/$(1)/eco$$(round),eco_$$(round)) && ) \
+	  $$(call run_openroad,$(1),eco,$$(call eco_input,$(1),$$(round)).odb,build/$(1)/11_eco_$$(round).odb,SPEF=build/$(1)/eco$$(round) ECO_ROUND=$$(round) ECO_ROUNDS=$$(words $$(ECO_ROUNDS_$(1))),eco_$$(round)) && ) \
 	  mv build/$(1)/11_eco_$$(lastword $$(ECO_ROUNDS_$(1))).odb $$@
 
 $(1)-eco: build/$(1)/11_eco.odb

@@ -48,6 +48,16 @@ set eco_hold_margin 0.08
 # latest register of either level get a delay cell in each ECO round (ns),
 # against a skew target of 0.8 ns.
 set eco_clock_window 0.65
+# In the last round, single registers: a delay cell of their own for those
+# earlier than this window below the latest register, and a fine cell in
+# place of a coarse one in a private delay chain for those later than the
+# lanes' latest by more than the margin (ns; flow/eco_clock.tcl). The
+# round reads the lanes from their views, which put their latest register
+# 0.05 ns earlier than flat timing did in trial t6: with a window of 0.72
+# the earliest register stood 0.046 ns under the floor, too little for a
+# fine cell, and the skew read 0.817 ns.
+set eco_clock_outlier_window 0.68
+set eco_clock_late_margin 0.05
 
 # buffers whose loads see more slew than this take a stronger buffer in
 # each ECO round (ns, at the slow corner), 10% inside the kit's 1.5 ns
