@@ -259,3 +259,27 @@ t3     manatee_hsr  detail route    +0.245     0          -0.095    n/a       0 
 t3     manatee_hsr  final           +0.064     0          +0.063    n/a       102 markers   1,580, 5.19%
 t4     manatee_hsr  final           +0.087     0          +0.063    n/a       98 markers    1,673, 5.48%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+
+Run s9 (record runs/eighth_pass.rst) is ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in a clean clone of ``a2bd006``, whose lane places
+its antenna diodes in the rows' gaps on the global route's wires; run s8,
+the same of ``567ea05``, was stopped in its lane's first detailed route.
+Trials g1 to g5 repair the antennas at the lane's global route from run
+s7's clock tree, a9 runs an antenna round with diodes in the gaps on s7's
+routed lane, and t5 to t7 run the top's last ECO round again on t4's
+database. The detail route row is the first route's, before its antenna
+rounds.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+g1     hsr_lane     global route    not read   n/a        n/a       0         n/a           n/a
+g3     hsr_lane     global route    stopped    n/a        n/a       152       n/a           n/a
+g4     hsr_lane     global route    stopped    n/a        n/a       GRT-0232  n/a           n/a
+g5     hsr_lane     global route    +0.018     0          +0.081    0         n/a           357, 1.69%
+s9     hsr_lane     global route    +0.018     0          +0.081    0         n/a           357, 1.69%
+s9     hsr_lane     detail route    +0.400     0          +0.063    n/a       0             357, 1.69%
+t5     manatee_hsr  final           +0.107     0          +0.070    n/a       98 markers    1,740, 5.68%
+t6     manatee_hsr  final           +0.087     0          +0.064    n/a       94 markers    1,675, 5.48%
+t7     manatee_hsr  final           +0.083     0          +0.063    n/a       94 markers    1,675, 5.48%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================

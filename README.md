@@ -34,8 +34,14 @@ now reroutes only the nets that the diodes touch, when the session ended
 built on a routed lane, met setup and hold after its ECO but left 103
 outputs of the ECO's clock delay cells unrouted and missed skew at the
 slow corner (0.929 ns); the ECO now opens its incremental route before
-its first edit. No level of the current commit has been built to GDS and
-signed off from a clean checkout.
+its first edit. The lane now places its antenna diodes in the rows' gaps
+on the global route's wires (`a2bd006`), and run s9, the clean `make
+signoff` of `a2bd006`, routed its lane to 0 violations with 28 nets over
+the antenna ratio (121 in s7) and was in its antenna stage when the
+session ended ([runs/eighth_pass.rst](runs/eighth_pass.rst)). The top's
+last ECO round now treats single registers (`481ac4f`), which took trial
+t7's skew at the slow corner to 0.739 ns. No level of the current commit
+has been built to GDS and signed off from a clean checkout.
 
 ## Targets and results
 
@@ -43,8 +49,12 @@ Each figure names its run and the commit that run was built from. s4 is the
 clean `make signoff` of `2db953c`; t1 and t2 are trials of the top built
 from `5d05856`, `f3d1476` and `113ea79` in working builds, with run s4's lane
 (t1 with s4's RTL, t2 with the RTL of `bf02c0d`); v9 is a trial of the lane
-with the flow of `d4db020`, which run s5 repeated; the bench figures are
-from commit `12d0896`. [runs/index.rst](runs/index.rst) lists every run.
+with the flow of `d4db020`, which run s5 repeated; t7 is the top of trial
+t4 (flow of `b3c2343` on run s6's routed lane after trial a3's first ECO
+round) with its last ECO round run
+again by the flow of `481ac4f`, measured with the project's clock figures
+script and not given to `signoff`; the bench figures are from commit
+`12d0896`. [runs/index.rst](runs/index.rst) lists every run.
 
 | target | specified | measured | run, commit |
 |---|---|---|---|
@@ -57,10 +67,13 @@ from commit `12d0896`. [runs/index.rst](runs/index.rst) lists every run.
 | walk steps per lane per busy cycle | 1.0 | 1.000 (workload run, every lane) | bench, `12d0896` |
 | skew between any two registers, both levels | 0.8 ns | 1.320 ns at ss, 0.431 ns at ff | s4, `2db953c` |
 | | | 0.889 ns at ss (missed, pending), 0.374 ns at ff | t2 |
+| | | 0.739 ns at ss, 0.265 ns at ff | t7 |
 | insertion, `clk` pin to any register | 6.0 ns | 5.984 ns at ss | s4, `2db953c` |
 | | | 5.553 ns at ss | t2 |
+| | | 5.812 ns at ss | t7 |
 | spread of the four lane tap arrivals | 150 ps | 19 ps at ss | s4, `2db953c` |
 | | | 34 ps at ss, 13 ps at ff | t2 |
+| | | 114 ps at ss | t7 |
 | clock slew at typical | 150 ps | 181.4 ps, missed | s4, `2db953c` |
 | | | pass | t2 |
 | slew at ss | 1.5 ns | 241 pins over | s4, `2db953c` |
@@ -107,8 +120,14 @@ Open, in `signoff/pending` with their figures from trial t2:
   0.929 ns with the project's clock figures script, the spine alone
   spreading from 4.718 to 5.648 ns, with 103 of the ECO's delay cells
   left unrouted; with them routed (trial t4) it read 0.927 ns
-  (runs/seventh_pass.rst). The row stays until the flat clock figures of
-  a clean run.
+  (runs/seventh_pass.rst), set by five single registers whose groups the
+  ECO moves as a whole. The last ECO round of `481ac4f` gives an early
+  register a delay cell of its own and makes a coarse cell fine in the
+  private delay chain of a late one: on t4's database (trial t7) the skew
+  read 0.739 ns and the insertion 5.812 ns (runs/eighth_pass.rst). The
+  margin rests on the lanes' views, which read their latest register about
+  0.05 ns earlier than flat timing. The row stays until the flat clock
+  figures of a clean run.
 
 Open outside the pending list, because no clean run has measured them:
 
@@ -120,16 +139,17 @@ Open outside the pending list, because no clean run has measured them:
   hours (run s5's had 1,159 after four). The router's congestion map shows
   the lane full throughout (most gcells at 97 to 100% of the adjusted
   capacity in nearly every 50 um bin), not in one spot.
-- The lane's antenna repair. The lane leaves antennas to the detailed
-  route, since diodes placed at global route overflow it (516 diodes and
-  GRT-0232, trial a5). Each antenna round now repairs on the routed
-  database and reroutes only the nets of the diodes and their neighbours
-  (`09df54a`), in a stage of its own (`f33b530`). For a few nets that
-  takes minutes at the top and tens of minutes at the lane, but run s7's
-  first round of 495 diodes began at 10,417 violations, nearly a full
-  route. A third of the lane's 121 antenna nets end at port registers of
-  the south band, where no diode finds room beside the gate; protection
-  planned at those registers before routing is the next step.
+- The lane's antenna repair. `repair_antennas` legalizes its diodes by
+  moving their neighbours, which overflowed the lane's global route
+  (trials a5, g3, g4) and, after the detailed route, rerouted 1,402 nets
+  for 121 (run s7); jumpers found a layer for 9 of 158 nets (trial g1).
+  The lane now puts one diode in the nearest gap of the rows beside each
+  gate over the ratio, moving no cell, on the global route's wires and in
+  each antenna round after the detailed route (`a2bd006`). Run s9's first
+  detailed route then left 28 nets over the ratio, against 121. A round
+  after the detailed route still starts the lane's router at thousands of
+  violations (2,643 for s9's 36 diodes, 6,420 for 143 in trial a9), so
+  the antenna stage costs most of an hour or more; s9's had not ended.
 - The RTL freeze waits for a lane of this RTL that is routed and signed off.
 - The router's post-fill markers (114 and 127 in trials t1 and t2) have
   not been traced.
