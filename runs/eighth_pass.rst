@@ -165,6 +165,21 @@ lane's first detailed route, when trial g5 showed the diodes at global
 route, and run s9, the same command in a clean clone of ``a2bd006``, was
 started at 22:18 on cores 0 to 7.
 
+Router markers after fill at the top
+------------------------------------
+
+The final stage's full check (``drt::check_drc``, after fill) found 94
+markers in t7, where the ECO's own route had reported 0. All 94 are
+metal spacing on li1 with a single net named as their source, each 0.17
+by 0.02 to 0.04 um: 90 on nets of the scan-enable tree
+(``scan_enable_leaf_*_net``) and 4 on two other nets. The four that were
+looked up lie on the ``SCE`` pin of an ``sdfxtp_1`` flip-flop, 2.56 um
+from the cell's west edge. The kit's DRC deck has not been run on t7. Run
+s3e's top had 58 li1 spacing markers of this check and run s4's top 79
+(runs/index.rst), and both passed sign-off's DRC decks, but no run has
+matched those markers to the deck's result one by one. Why the
+scan-enable pins draw them is not traced.
+
 Run s9's lane repeated g5 to the figure through global route (setup
 +0.018 ns, hold +0.111 and +0.081 ns, 212,028 um2, 0 overflow, 11 nets
 over the ratio on the route's wires). Its first detailed route, from

@@ -151,8 +151,11 @@ Open outside the pending list, because no clean run has measured them:
   violations (2,643 for s9's 36 diodes, 6,420 for 143 in trial a9), so
   the antenna stage costs most of an hour or more; s9's had not ended.
 - The RTL freeze waits for a lane of this RTL that is routed and signed off.
-- The router's post-fill markers (114 and 127 in trials t1 and t2) have
-  not been traced.
+- The router's post-fill markers at the top (114 and 127 in trials t1 and
+  t2, 94 in t7): in t7 all are li1 spacing with one net as their source,
+  90 of them at `SCE` pins of scan flip-flops on the scan-enable tree's
+  leaf nets (runs/eighth_pass.rst). Runs s3e and s4 had such markers and
+  passed sign-off's DRC decks; the cause is not traced.
 
 Known weaknesses:
 
