@@ -165,6 +165,35 @@ lane's first detailed route, when trial g5 showed the diodes at global
 route, and run s9, the same command in a clean clone of ``a2bd006``, was
 started at 22:18 on cores 0 to 7.
 
+Sign-off's layout and timing checks on t7
+-----------------------------------------
+
+``signoff run signoff/manatee_hsr.toml --only layout,timing`` on t7's
+final database (lane views of run s6's lane after trial a3's first ECO
+round) gave ``SIGNOFF FAIL``: 13 checks passed (grid, macros, power,
+parasitics, slack, corners, placement, clocks, constrained, sdc,
+exceptions, ir, routing), antenna failed and electrical stayed open on its
+pending row. The function, logic, decks and project groups were not run.
+Setup slack read +0.025 ns and hold +0.063 ns.
+
+* antenna: one net, ``net3731`` on met1 at
+  ``u_node_port1.link_p1_enable_copy_reg/RESET_B``, ratio 424 against 400,
+  the net that the final stage also counted.
+* electrical: 6 pins over 1.5 ns at the slow corner in each mode, the
+  worst ``u_sram_link3.u_macro/addr0[8]`` at 1.590 ns, then addr0[3] of
+  link3 (1.339 ns), addr0[3] of link2 (1.263 ns) and addr0[6] of link3
+  (1.253 ns), and ``gate_delay_3625566/A`` at 1.538 ns. The SRAM nets are
+  driven by the per-macro address copy ``link_p0_addr_copy[*]_reg``
+  (``sdfrbp_1``), which stands 238 to 284 um from the macro's pin, beside
+  the two other registers that its net feeds (``reading_address[*]_reg``
+  and the scan input of another register): the placement that puts a
+  macro's input register beside its pins takes only a register that
+  drives the macro alone. ``gate_delay_3625566`` is a delay cell of the
+  ECO's clock balance on ``clknet_4_6_0_clk_regs``, 1,255 um from that
+  net's driver ``clkbuf_4_6_0_clk_regs``, whose nine leaf buffers lie 81
+  to 380 um from the delay cell: the level-4 buffer of the spine's tree
+  stands far from its leaves, which is also the 1.412 ns hop above.
+
 Router markers after fill at the top
 ------------------------------------
 

@@ -109,7 +109,13 @@ Open, in `signoff/pending` with their figures from trial t2:
   buffer whose loads see more than 1.35 ns a stronger one and an SRAM
   output over its limit a buffer at the pin; on the top built on lane
   views from a global route (trials x4 and x5) no pin is then over either
-  limit. No clean run has measured it, so the row stays.
+  limit. On a routed lane (trial t7) sign-off's electrical check found 6
+  pins over 1.5 ns: SRAM address pins up to 1.590 ns, whose per-macro
+  address registers stand 240 to 290 um from the pins because their nets
+  also feed two other registers, and one input of a clock delay cell on a
+  level-4 net of the spine's tree 1,255 um long (runs/eighth_pass.rst).
+  The same run failed sign-off's antenna check on one net (ratio 424
+  against 400) that the top's two antenna rounds left.
 - Skew at the slow corner, 0.889 ns against 0.8 in trial t2. The routed
   spine spreads wider than the tree stage's placement parasitics show, and
   the spine balance had left the spine 0.21 ns after the lanes (trial x2:
