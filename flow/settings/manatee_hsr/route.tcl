@@ -14,7 +14,10 @@ set antenna_ratio_margin 30
 
 # detailed route on a fixed thread count, so that runs repeat
 set route_threads 8
-set antenna_rounds 2
+# Antenna rounds after each route, each only while nets stay over the
+# ratio: after two, one net stayed at 424 against 400 (trial t7), which
+# sign-off failed.
+set antenna_rounds 3
 set antenna_round_margin 30
 
 # fill after routing, decap first
