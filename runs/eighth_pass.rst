@@ -194,6 +194,25 @@ Setup slack read +0.025 ns and hold +0.063 ns.
   to 380 um from the delay cell: the level-4 buffer of the spine's tree
   stands far from its leaves, which is also the 1.412 ns hop above.
 
+The level-4 buffers of the spine's register tree (``clkbuf_4_*_0_clk_regs``
+in t7's final database) stand 0.5 to 1.4 mm from their farthest load, and
+several far from their loads' centre:
+
+==========================  ==================  ==================  ==========
+buffer                      at (um)             loads' centre (um)  farthest
+==========================  ==================  ==================  ==========
+``clkbuf_4_4_0_clk_regs``   849, 821            215, 1,368          1,377 um
+``clkbuf_4_3_0_clk_regs``   839, 133            1,150, 675          1,359 um
+``clkbuf_4_9_0_clk_regs``   2,329, 242          2,265, 839          1,288 um
+``clkbuf_4_6_0_clk_regs``   992, 729            1,473, 1,360        1,286 um
+``clkbuf_4_0_0_clk_regs``   659, 721            432, 260            1,023 um
+==========================  ==================  ==================  ==========
+
+Such a net is where the ECO's delay cells and the late and early single
+registers sit; moving the tree's inner buffers to their loads after the
+tree stage is the next step for the spine's skew, slew and insertion, and
+has not been tried.
+
 Router markers after fill at the top
 ------------------------------------
 
