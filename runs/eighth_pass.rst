@@ -208,8 +208,8 @@ buffer                      at (um)             loads' centre (um)  farthest
 ``clkbuf_4_0_0_clk_regs``   659, 721            432, 260            1,023 um
 ==========================  ==================  ==================  ==========
 
-Such a net is where the ECO's delay cells and the late and early single
-registers sit; moving the tree's inner buffers to their loads after the
+The 1.412 ns hop to t4's two latest registers and the delay cell over
+the slew limit are on one of them (``clkbuf_4_6_0_clk_regs``). Moving the tree's inner buffers to their loads after the
 tree stage is the next step for the spine's skew, slew and insertion, and
 has not been tried.
 
