@@ -154,8 +154,9 @@ Open outside the pending list, because no clean run has measured them:
   each antenna round after the detailed route (`a2bd006`). Run s9's first
   detailed route then left 28 nets over the ratio, against 121. A round
   after the detailed route still starts the lane's router at thousands of
-  violations (2,643 for s9's 36 diodes, 6,420 for 143 in trial a9), so
-  the antenna stage costs most of an hour or more; s9's had not ended.
+  violations (2,643 for s9's 36 diodes, 6,420 for 143 in trial a9) and
+  converges slowly: s9's round stood at 344 violations after 88 minutes
+  when the session ended.
 - The RTL freeze waits for a lane of this RTL that is routed and signed off.
 - The router's post-fill markers at the top (114 and 127 in trials t1 and
   t2, 94 in t7): in t7 all are li1 spacing with one net as their source,
