@@ -237,8 +237,8 @@ cores), ended at 0 violations with 28 nets over the antenna ratio, against
 extraction). The antenna stage's first round placed 36 diodes, 0.8 to 39.0
 um from their gates (median 2.8 um), and rerouted their 28 nets with no
 other net; the router's first pass ended at 2,643 violations, and its
-passes read 1,434, 1,274, 1,024, 655, 442, 432, 410 and 344 violations,
-the last at 02:05, 88 minutes into the round. The session's end stops s9
+passes read 1,434, 1,274, 1,024, 655, 442, 432, 410, 344, 308 and 301
+violations, the last by 02:27, 110 minutes into the round. The session's end stops s9
 there: a resumed ``make signoff`` starts the antenna stage again from
 ``11_route.odb``, which the stage's own database leaves unchanged. The
 round's slow tail is the lane's full routing, as in trial a9, and not the

@@ -155,7 +155,7 @@ Open outside the pending list, because no clean run has measured them:
   detailed route then left 28 nets over the ratio, against 121. A round
   after the detailed route still starts the lane's router at thousands of
   violations (2,643 for s9's 36 diodes, 6,420 for 143 in trial a9) and
-  converges slowly: s9's round stood at 344 violations after 88 minutes
+  converges slowly: s9's round stood at 301 violations after 110 minutes
   when the session ended.
 - The RTL freeze waits for a lane of this RTL that is routed and signed off.
 - The router's post-fill markers at the top (114 and 127 in trials t1 and
