@@ -54,8 +54,10 @@ First review
      - One head and tail register pair in the node port. An append waits for
        any free-list read in flight, and a free-list read waits for a granted
        append, one free node included.
-     - ``freelist`` (appends meeting free-list reads at varied cycles, one free
-       node and many), node port assertions
+     - ``freelist`` (appends meeting free-list reads at varied cycles with
+       many free nodes, and in ``free_drain`` every lane's free list read to
+       its last node and appends written behind a single free node), node
+       port assertions
    * - R5
      - The throughput ratio could exceed one, and exactly five busy scanlines
        left an idle slot turn after each walk.

@@ -154,6 +154,11 @@ case               tiles  beats  runs   cycles  rate        traffic
                                                             varied idle gaps
 ``full_pool``      3      1393   2083   2821    0x000038DE  two tiles of 32 one-pixel
                                                             nodes a list, then one light
+``free_drain``     5      5125   5125   11386   0x00003EA7  32 one-pixel nodes on every
+                                                            line in every tile, from the
+                                                            third on the last 0 to 20
+                                                            spans of each lane in small
+                                                            bursts behind idle gaps
 ``edge``           9      300    208    436     0x00004B8F  malformed, empty, one-span,
                                                             full-width, ties, extremes,
                                                             depths clamped at both ends

@@ -127,7 +127,9 @@ Runs
 Each run is selected by ``+test`` and, where it matters, ``+seed``. The
 findings are those of doc/design_review.rst. Times are Verilator RTL times on
 commit ``bf02c0d`` as the sign-off bench check runs them, two at a time,
-11.4 s for all twelve.
+11.4 s for all twelve. ``freelist`` is timed with ``free_drain`` added,
+in a later sign-off bench check that ran four at a time on a loaded machine
+and gave 39.8 s for all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -196,9 +198,17 @@ commit ``bf02c0d`` as the sign-off bench check runs them, two at a time,
      - The free-list case twice in a row, first with random ``run_ready`` and
        then with ``run_ready`` high, so appends and free-list reads meet at
        other cycles, and the second pass starts with every address used
-       once. Counters checked over both passes.
+       once. Then ``free_drain``, in which the tile being resolved and the
+       filling tile together hold every node of each lane. ``run_ready`` is
+       low while a span beat is offered, and high once the beat has waited
+       20 cycles or while none is offered, so the resolving tile's nodes
+       come back only when the lanes wait for addresses or in the idle gaps
+       before the last spans of a tile. Every lane's free list then runs
+       down to its last node in two or three of the case's five tiles, with
+       appends of refused lists arriving around it (see Free-list counts).
+       Runs checked in all three passes, counters over all three.
      - R4, S2, S3, T2, T5
-     - 2.2 s
+     - 12.0 s
    * - ``+test=full_pool +seed=4``
      - Lists of 32 nodes filling all 512 nodes of a lane, with ``run_ready``
        held low for stretches of 200 to 1500 cycles, so that two tiles stay
@@ -469,6 +479,70 @@ no idle turn. Tile starts cost nothing, because a scanline gains work only
 once its head is installed. The write-heavy run loses only to the forwarding
 table waiting on port 0, as its port 0 bound predicts.
 
+Free-list counts
+----------------
+
+The free list cannot be seen at the ports, so a second probe,
+``tb/probes/hsr_node_port_probe.sv``, is bound into every ``hsr_node_port``
+and counts its free-list events without driving any signal. It is kept out
+of ``tb/*.sv`` for the same reasons as the walker probe, and its build runs
+beside the sign-off bench, from the project's root::
+
+   tb/probes/free_list.sh
+
+It builds the testbench with the probes in ``build/free_list/`` and runs
+``+test=freelist +seed=3``, which then prints one line for each lane::
+
+   FREELIST lane=0 one_node=10 last_reads=2 meets=1,0,0,0,0 behind_one=1 to_empty=3
+
+and fails when no lane reads its last free node or no append meets a single
+free node. Without the probes the run prints a line saying that there are no
+free-list counts.
+
+==============  ==============================================================
+count           what is counted
+==============  ==============================================================
+``one_node``    cycles in which the free list holds one node, its head being
+                its tail
+``last_reads``  free-list reads that return a node pointing to itself, which
+                leave the list empty
+``meets``       refused lists queued for an append while the list holds one
+                node, by the cycle of that node's read: none in flight, the
+                grant cycle, and the three cycles until it returns
+``behind_one``  appends written to the link word of a single free node
+``to_empty``    appends taken by the head register of an empty list
+==============  ==============================================================
+
+The run gives these counts, all from ``free_drain``. Before that case was
+added, ``freelist`` and ``full_pool`` gave zero ``one_node``,
+``last_reads`` and ``meets`` in every lane, and one ``to_empty``, the first
+append after reset.
+
+====  ==========  ============  ==============  ==============  ============
+lane  one_node    last_reads    meets           behind_one      to_empty
+====  ==========  ============  ==============  ==============  ============
+0     10          2             1, 0, 0, 0, 0   1               3
+1     59          2             1, 0, 0, 0, 0   1               3
+2     234         2             1, 0, 0, 0, 0   1               3
+3     302         3             1, 0, 0, 0, 0   1               4
+====  ==========  ============  ==============  ==============  ============
+
+The first two tiles of ``free_drain`` use every address once. In each of
+the three later tiles every lane receives 236 to 256 of its 256 spans back
+to back, and the rest in bursts of one to three behind idle gaps of 10 to
+150 cycles. Each later tile draws these from its own seed of the case's
+generator. The seeds were chosen tile by tile with the probe build, because
+an append behind a single free node is rare. With one seed for all tiles,
+lanes 2 and 3 took no such append in the first ten tiles. The
+free list of a lane usually empties while the rest of a refused list is
+still waiting for the resolver, so the lane waits until that list is
+appended to the empty list and is read again. A list is refused only while
+the allocation FIFO is full, and the free list is read only once the FIFO
+is empty, so an append that meets a single node mostly finds no read of it
+in flight, and it is written behind that node. In the 82 other versions
+of the case that were run while the seeds were chosen, no append arrived in
+the grant cycle of the last node's read or while that read was in flight.
+
 Coverage and mutants
 --------------------
 
@@ -484,10 +558,13 @@ level            lines                     branches                all mutants  
 ``manatee_hsr``  99.664% (1,186 of 1,190)  99.520% (415 of 417)    30 of 30     18 of 20
 ===============  ========================  ======================  ===========  =============
 
-The lines that no run reaches are the resolver's default state branch, which
-no legal state enters, and at the top the node port's branch that empties the
-free list when a free-list read returns its last node. Every free-list read
-of the runs finds more than one node in the list.
+The lines that no run reached on that commit are the resolver's default
+state branch, which no legal state enters, and at the top the node port's
+branch that empties the free list when a free-list read returns its last
+node. ``free_drain`` in the ``freelist`` run now reaches that branch in
+every lane (see Free-list counts). With it the coverage check at the top
+gives 99.834% of lines (1,203 of 1,205) and 99.764% of branches (422 of
+423), and only the resolver's default branch is left.
 
 At the top, one further mutant (a synchronizer's first stage without reset) is
 proved equivalent by the check. Survivors are numbered as the check lists
@@ -527,10 +604,12 @@ Not covered
 -----------
 
 The bench does not check ``BUSY`` or ``BUSY_STEPS`` against a value, since
-they depend on timing. No run reads the last node of the free list, which
-leaves the list empty, so appends and free-list reads with one free node are
-not covered. Port 0 writes, the forwarding table and the free list
-are seen only through the runs and ``STEPS``. Tearing of a held transfer word
+they depend on timing. Every lane reads the last node of its free list and
+takes appends behind a single free node, but no append arrives in the grant
+cycle of the last node's read or while that read is in flight. Port 0
+writes, the forwarding table and the free list are seen only through the
+runs and ``STEPS``, and the free-list counts only in the probe build.
+Tearing of a held transfer word
 cannot show in RTL simulation, so ``reset_cdc`` checks only what the APB side
 reads. The forwarding table's choice of the newer of two writes of one
 address is tested across the table's wrap point. Where the older write sits

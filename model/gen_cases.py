@@ -604,6 +604,50 @@ def case_freelist():
     return stream
 
 
+def drain_order(stream, lanes):
+    """32 one-pixel nodes on every line of the lanes, lanes and lines taken in turn."""
+    orders = []
+    for lane in range(lanes):
+        lines = []
+        for line in range(lane, LINES, LANES):
+            lines.append([(stream.tag(), line, x, x, 1000 + 37 * x, 0) for x in range(31, -1, -1)])
+        orders.append([item for step in zip(*lines) for item in step])
+    return [item for step in zip(*orders) for item in step]
+
+
+# Each drain tile draws from its own seed. These seeds were kept because the
+# node port probe counts an append behind a single free node in every lane.
+FREE_DRAIN_SEEDS = (0x5EED0100, 0x5EED0203, 0x5EED031D)
+
+
+def case_free_drain():
+    stream = Stream()
+
+    # the first two tiles use every address once
+    for _ in range(2):
+        for item in drain_order(stream, LANES):
+            stream.span(*item)
+        stream.eot()
+
+    for seed in FREE_DRAIN_SEEDS:
+        rng = Random(seed)
+        spans = drain_order(stream, LANES)
+        drain = LANES * rng.between(236, 256)
+        for item in spans[:drain]:
+            stream.span(*item)
+
+        # the rest in bursts of one to three spans behind idle gaps
+        tail = spans[drain:]
+        while tail:
+            burst = rng.between(1, 3)
+            gap = rng.between(10, 150)
+            for index, item in enumerate(tail[:burst]):
+                stream.span(*item, idle=gap if index == 0 else 0)
+            tail = tail[burst:]
+        stream.eot()
+    return stream
+
+
 def full_pool_line(stream, line, pattern):
     tag = stream.tag
     if pattern == 0:
@@ -931,6 +975,7 @@ CASE_BUILDERS = {
     "clip_directed": case_clip_directed,
     "freelist": case_freelist,
     "full_pool": case_full_pool,
+    "free_drain": case_free_drain,
     "edge": case_edge,
     "small": case_small,
     "forwarding": case_forwarding,

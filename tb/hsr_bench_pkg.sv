@@ -82,6 +82,23 @@ package hsr_bench_pkg;
   breakdown_t breakdown[4];
   bit [3:0] breakdown_lanes;
 
+  // free-list events from the node port probes, which only the free-list
+  // build binds into the spine. An append that is pushed while the list holds
+  // one node is counted by the cycle of that node's read that it meets: 0
+  // with no read, 1 in the grant cycle, 2 to 4 while the read is in flight.
+  localparam int MEET_PHASES = 5;
+
+  typedef struct {
+    int unsigned one_node;
+    int unsigned last_reads;
+    int unsigned meets[MEET_PHASES];
+    int unsigned appends_behind_one;
+    int unsigned appends_to_empty;
+  } free_list_t;
+
+  free_list_t free_list[4];
+  bit [3:0] free_list_lanes;
+
   // beat packing
   function automatic logic [63:0] span_beat(logic [12:0] tag, logic [4:0] line, logic [4:0] x_start,
                                             logic [4:0] x_end, logic [15:0] depth, logic [15:0] slope);

@@ -18,6 +18,9 @@ module hsr_tb;
   localparam logic [12:0] MARK_TURN = 13'h1FF2;
   localparam logic [12:0] MARK_TURN_CREDIT = 13'h1FF3;
 
+  // cycles that an offered span beat waits before a paced run_ready rises
+  localparam int PACE_STALL = 20;
+
   // clocks
   real clk_period_ns;
   real pclk_phase_ns;
@@ -213,6 +216,27 @@ module hsr_tb;
       bench_fail("apb_pready is high while presetn is asserted");
   end
 
+  // While pacing, run_ready stays low while a span beat is offered, until it
+  // has waited PACE_STALL cycles. A resolve then frees nodes only in idle gaps
+  // of the input or once the lanes wait for addresses.
+  bit pace_runs;
+  int unsigned span_wait;
+
+  initial begin
+    pace_runs = 1'b0;
+    span_wait = 0;
+  end
+
+  always begin
+    @(negedge clk);
+    if (span_valid && !span_ready)
+      span_wait++;
+    else
+      span_wait = 0;
+    if (pace_runs)
+      u_runs.ready_mode = span_valid && span_wait < PACE_STALL ? READY_LOW : READY_ALWAYS;
+  end
+
   // stepping
   task automatic clk_cycles(int count);
     repeat (count) @(posedge clk);
@@ -384,6 +408,34 @@ module hsr_tb;
         bench_fail($sformatf("%s lane %0d: probe saw %0d busy cycles and %0d steps in them, BUSY %0d and BUSY_STEPS %0d",
                              where, lane, counts.busy, counts.steps, lane_busy[lane], lane_busy_steps[lane]));
     end
+  endtask
+
+  // free-list events of the node ports. Only a build with the node port
+  // probes has them, and there the run must have read the last free node.
+  task automatic free_list_report(string where);
+    free_list_t counts;
+    int unsigned last_reads;
+    int unsigned meets;
+    if (free_list_lanes == 0) begin
+      $display("[%t] %s: no node port probes in this build, so no free-list counts", $realtime, where);
+      return;
+    end
+    last_reads = 0;
+    meets = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!free_list_lanes[lane])
+        bench_fail($sformatf("%s: lane %0d has no node port probe", where, lane));
+      counts = free_list[lane];
+      $display("FREELIST lane=%0d one_node=%0d last_reads=%0d meets=%0d,%0d,%0d,%0d,%0d behind_one=%0d to_empty=%0d",
+               lane, counts.one_node, counts.last_reads, counts.meets[0], counts.meets[1], counts.meets[2],
+               counts.meets[3], counts.meets[4], counts.appends_behind_one, counts.appends_to_empty);
+      last_reads += counts.last_reads;
+      for (int i = 0; i < MEET_PHASES; i++)
+        meets += counts.meets[i];
+    end
+    if (last_reads == 0 || meets == 0)
+      bench_fail($sformatf("%s: %0d reads of the last free node and %0d appends with one free node", where, last_reads,
+                           meets));
   endtask
 
   // reference cases
@@ -725,7 +777,9 @@ module hsr_tb;
     case_run(name, garble, loaded, lowest, 1'b0);
   endtask
 
-  // the second pass starts with every address used once, under other timing
+  // The second pass starts with every address used once, under other timing.
+  // free_drain then brings every lane's free list down to its last node in
+  // most tiles, with run_ready paced by the span input.
   task automatic test_freelist();
     case_t loaded;
     real lowest;
@@ -739,7 +793,16 @@ module hsr_tb;
     load_case("freelist", 1'b0, loaded);
     wait_traffic("freelist again");
     check_totals(totals, "freelist twice");
-    busy_ratio(1'b0, "freelist twice", lowest);
+
+    pace_runs = 1'b1;
+    u_runs.restart("free_drain");
+    load_case("free_drain", 1'b0, loaded);
+    wait_traffic("free_drain");
+    pace_runs = 1'b0;
+    u_runs.ready_mode = READY_ALWAYS;
+    check_totals(add_totals(totals, loaded.totals), "freelist twice and free_drain");
+    busy_ratio(1'b0, "freelist", lowest);
+    free_list_report("freelist");
   endtask
 
   // edge cases, then bench-made empty and malformed tiles on top
