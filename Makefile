@@ -55,7 +55,8 @@ SETTINGS_detail_route := place route
 SETTINGS_antennas := place route
 SETTINGS_eco := place route cts
 SCRIPTS_global_place := flow/scan_stitch.tcl flow/port_registers.tcl
-SCRIPTS_repair := flow/port_repeaters.tcl flow/scan_enable.tcl
+# planned repeaters and the scan-enable tree, which only the top asks for
+SCRIPTS_repair_manatee_hsr := flow/port_repeaters.tcl flow/scan_enable.tcl
 SCRIPTS_cts := flow/summary.tcl flow/clock_groups.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl flow/free_diodes.tcl

@@ -124,3 +124,57 @@ foreach net [$block getNets] {
   incr chains
 }
 puts "port repeaters: $chains nets, $repeaters repeaters"
+
+# SRAM inputs driven from afar. A register that drives a macro's input and
+# also other cells is not placed beside the macro (flow/port_registers.tcl),
+# and in trial t7 such address copies stood 238 to 284 um from their pins,
+# with 1.59 ns of slew at the slow corner on one pin after the last ECO
+# route. Each macro input pin whose driver stands farther than
+# macro_input_reach um gets a buffer of its own just outside the macro's
+# nearest edge, which then drives the pin alone.
+if {[info exists macro_input_reach]} {
+  set reach [expr {round($macro_input_reach * 1000)}]
+  set offset [expr {round($macro_register_offset * 1000)}]
+  set macro_inputs 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || ![string match $macro_register_pattern [$macro getName]]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || [string match clk* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$iterm getAvgXY] - px py
+      lassign [$driver getAvgXY] - dx dy
+      if {abs($px - $dx) + abs($py - $dy) <= $reach} {
+        continue
+      }
+      set distances [list [expr {$py - [$box yMin]}] bottom [expr {[$box yMax] - $py}] top \
+        [expr {$px - [$box xMin]}] left [expr {[$box xMax] - $px}] right]
+      switch [lindex [lsort -integer -stride 2 -index 0 $distances] 1] {
+        bottom { set py [expr {[$box yMin] - $offset}] }
+        top { set py [expr {[$box yMax] + $offset}] }
+        left { set px [expr {[$box xMin] - $offset}] }
+        right { set px [expr {[$box xMax] + $offset}] }
+      }
+      insert_buffer -buffer_cell $macro_input_buffer \
+        -load_pins [get_pins "[$macro getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]] \
+        -buffer_name macro_input_$macro_inputs -net_name macro_input_net_$macro_inputs
+      incr macro_inputs
+    }
+  }
+  puts "port repeaters: $macro_inputs macro inputs farther than $macro_input_reach um from their driver given a buffer beside the pin"
+}

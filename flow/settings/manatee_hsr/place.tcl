@@ -57,3 +57,7 @@ set macro_register_offset 6
 set macro_register_depth 8
 set macro_register_column 22
 set macro_register_reach 40
+# any other driver of a macro input farther than this (um) from the pin
+# gets a buffer beside the pin (flow/port_repeaters.tcl)
+set macro_input_reach 100
+set macro_input_buffer sky130_fd_sc_hd__buf_4
