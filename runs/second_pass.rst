@@ -49,12 +49,12 @@ behind one gate, the ungated registers of one leaf net, each lockup latch,
 and each SRAM clock pin (from commit ``873c409``; before that the SRAMs'
 pins arrived 1.6 ns early in the routed top).
 
-==================================  =================  =================
-slow corner, after the tree stage   run s1             run s2
-==================================  =================  =================
-spine registers, earliest to latest 3.78 to 6.27 ns    5.04 to 5.76 ns
-hold buffers after the tree stage   946                291
-==================================  =================  =================
+====================================  =================  =================
+slow corner, after the tree stage     run s1             run s2
+====================================  =================  =================
+spine registers, earliest to latest   3.78 to 6.27 ns    5.04 to 5.76 ns
+hold buffers after the tree stage     946                291
+====================================  =================  =================
 
 Figures from ``build/manatee_hsr/reports/cts_summary.txt`` (placement
 parasitics). Run s2's tree stage is the one before commit ``873c409``.

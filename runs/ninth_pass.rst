@@ -1,0 +1,155 @@
+Run s9 resumed, SRAM input buffers and the spine tree's wires
+=============================================================
+
+Run s9 (runs/eighth_pass.rst) stopped in the lane's first antenna round
+when the session ended. This record covers its resumption and the trials
+of the top that ran beside it on the other cores.
+
+Run s9 resumed
+--------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was started again at
+02:47 in s9's clone, after ``git pull`` to ``9f53033``. The commits since
+``a2bd006`` change the top's flow and the records only, so the lane's
+stages up to the detailed route kept their databases (their inputs' hashes
+matched), and the antenna stage began again from ``11_route.odb``: the
+same 28 nets over the ratio, the same 36 diodes, and the router's passes
+repeated the first attempt's counts one for one (2,643, 1,729, 1,434,
+1,274, 1,024, 741, 655, 442, 432 violations), as a run at a fixed thread
+count should.
+
+Why an antenna round restarts the router
+----------------------------------------
+
+Trial e1 ran the route of that round from its repaired database with the
+guides of every net that kept its wires taken away, so that the router
+had only the 107 nets without wires to route (2,670 guides against
+207,233). Its passes read 2,689, 1,668 and 1,410 violations, against
+2,643, 1,729 and 1,434 in s9, with 1,195 met1 and 702 met2 shorts in the
+first: the violations are those of the few rerouted nets in the crowded
+rows around the diodes, not of a full route, and dropping the other nets'
+guides gains nothing. The trial was stopped after its third pass.
+
+Inner tree buffers at their loads' centre (trial t13a)
+------------------------------------------------------
+
+The level-4 buffers of the spine's tree stand up to 1.4 mm from their
+farthest load (runs/eighth_pass.rst). Trial t13a moved every inner buffer
+of the tree builder (``clkbuf_<level>_*``, level 1 and deeper) to the
+centre of its loads right after ``clock_tree_synthesis``, deepest level
+first, and otherwise repeated trial t8's clock tree stage (same placement,
+with the SRAM input buffers below). 36 buffers moved. Figures at the slow
+corner on placement parasitics, from the stage's own summaries:
+
+==============================  ==========================  ==========================
+figure                          t8 (tree as built)          t13a (inner buffers moved)
+==============================  ==========================  ==========================
+spine tree before balancing     3.733 / 4.942 / 5.999 ns    3.966 / 5.347 / 6.281 ns
+after the gate balance          4.858 / 4.985 / 5.324 ns    5.257 / 5.380 / 5.702 ns
+end of the stage                4.825 / 4.955 / 5.311 ns    5.162 / 5.345 / 5.767 ns
+hold buffers                    916                         1,093
+==============================  ==========================  ==========================
+
+(earliest / mean / latest register arrival). Moving a buffer to its loads
+lengthens the net that feeds it by as much as it shortens its own, and on
+the upper levels that wire is slower: the mean arrival rose by 0.39 ns
+and the latest by 0.46 ns, toward the 6.0 ns insertion limit, and the
+spread grew from 0.49 to 0.61 ns. The move was dropped; no commit
+carries it.
+
+Inner clock nets on met1 and met2
+---------------------------------
+
+The delay cell over the slew limit in t7 (``gate_delay_3625566/A``,
+1.538 ns) hangs on ``clknet_4_6_0_clk_regs``. Its wires in t7's final
+database are 978 um of met1, 1,134 um of met2, 87 um of met3 and 75 um of
+met4, although the level sets clock nets to met3 to met5: the net had
+those wires from the detailed route of t8 on, and the global route's
+guides of t8 already held 1,621 um of met1 and 1,428 um of met2 for it.
+With about 0.42 pF on the net, the clkbuf_16 that drives it has 0.41 ns
+of slew at its output and its ten loads see 1.41 to 1.54 ns.
+
+The global router keeps clock nets to the clock layers only where the net
+clocks no register directly, and this net clocks none, yet a plain
+``global_route`` of t13's clock tree database (trial g1, no repair, no
+incremental route) gave ``clknet_4_4_0_clk_regs`` 791 um of met2 guides
+beside 912 um of met3, and the routed database of t13 holds
+``clknet_2_3_0_clk`` with 1,134 um of met2 and ``clknet_4_4_0_clk_regs``
+with 772 um. The met2 runs are vertical and lie in the 97 um channels
+between the SRAM columns (``clknet_2_3_0_clk`` at x 1,628 um from y 442 to
+890 um, between ``u_sram_depth1`` and ``u_sram_depth2``) and along the
+die's west edge (``clknet_4_4_0_clk_regs`` at x 55 um from y 800 to
+1,270 um). Too little met4, the only vertical clock layer, in those
+channels is the likely cause; the congestion map of the channels has not
+been read. Which net goes down changes from run to run (``clknet_4_6_0_clk_regs`` kept to met3 and met4 in t13). Across
+t13's 2,937 clock nets, 37 have more than 200 um on met1 and met2, most of
+them leaf nets of register groups, which the router routes on every layer
+by design. Room for the inner clock nets in the channels is the next step
+for the spine's clock slew and has not been tried.
+
+SRAM input buffers (trial t13)
+------------------------------
+
+Trial t13 took trial t8's global placement of the top (lane views of run
+s6's lane after trial a3's first ECO round, as in t7) through the flow of
+``05c50e8`` on seven threads: repair, detailed placement, clock tree,
+global and detailed route, three antenna rounds, two ECO rounds and the
+final stage. The repair stage now gives every SRAM input whose driver
+stands more than 100 um away a ``buf_4`` of its own, 6 um outside the
+macro's nearest edge. It placed 33; the per-macro address copies that
+also feed other registers, which the placement beside the macro leaves
+where the placer puts them, are among them. Stage figures from the
+flow's summaries (slow setup, fast hold, both on the stage's own
+parasitics):
+
+==============  ==========  =========  ============  ============  ==============
+stage           setup (ns)  hold (ns)  hold buffers  antenna nets  clock (ns, ss)
+==============  ==========  =========  ============  ============  ==============
+clock tree      +0.664      +0.048     3.34%         n/a           4.825 to 5.311
+global route    -0.021      -0.131     3.69%         571           4.603 to 5.554
+detailed route  -0.387      -0.131     3.69%         509           4.292 to 5.210
+ECO, round 2    +0.025      +0.080     4.28%         3             4.594 to 5.301
+final           +0.062      +0.077     4.28%         2             4.592 to 5.289
+==============  ==========  =========  ============  ============  ==============
+
+The detailed route's worst setup path ends at ``run_data[5]_reg/D``, a run
+output register, which the ECO repairs. The project's clock figures on the
+final database and the four lane views, at the slow corner: skew
+0.754 ns (``u_control_apply.pending_reg`` to
+``u_lane0/u_span_queue.entry_next[20]_reg``, limit 0.8), insertion
+5.613 ns (limit 6.0, aim 5.7), tap spread 12 ps; the spine from 4.592 to
+5.289 ns and each lane from about 4.84 to 5.34 ns. t7 read 0.739 ns,
+5.812 ns and 114 ps. At the fast corner t13 reads skew 0.352 ns and tap spread 4 ps.
+
+Sign-off's layout and timing checks on t13
+------------------------------------------
+
+``signoff run signoff/manatee_hsr.toml --only layout,timing`` on t13's
+final database gave ``SIGNOFF FAIL``: 12 checks passed (placement, grid,
+routing, parasitics, slack, corners, constrained, exceptions, sdc, power,
+macros, ir), antenna and clocks failed, and electrical stayed open on its
+pending row. Setup slack read +0.022 ns and hold +0.077 ns. The function,
+logic and deck groups were not run.
+
+* electrical: the SRAM inputs are inside the limit (the worst,
+  ``u_sram_link2.u_macro/addr0[0]``, at 1.002 ns; 1.590 ns in t7), and no
+  clock pin is over it. 24 pins on two nets are over 1.5 ns at the slow
+  corner: ``u_node_port2.lane_p0_wdata[49]`` at 1.757 ns and
+  ``u_node_port2.lane_p0_wdata[62]`` at 1.562 ns, each driven by an output
+  of ``u_lane2`` and carrying eleven antenna diodes beside the buffer that
+  it feeds. Sign-off counts the diodes as capacitance.
+* antenna: two nets over the ratio on met1, ``net3731`` at
+  ``u_node_port1.link_p1_enable_copy_reg/RESET_B`` (419.6 against 400, the
+  net of t7's miss) and ``net4471`` at ``u_node_port3.request_wdata[38]_reg/D``
+  (592.2). Every antenna round of the antenna stage and of both ECO rounds
+  found these two nets and gave each a diode, and the net stayed over:
+  ``net3731`` ends with ten diodes and 252 um of met1. The rule is broken
+  by the met1 piece at the gate, and the diodes join the net elsewhere, so
+  they add capacitance and no protection. ``repair_antennas -jumper_only``
+  on the final database found the two violations and placed no jumper.
+* clocks: 78 clock pins over 150 ps of slew at the typical corner, the
+  worst ``lane_rd_data[44]_reg/CLK`` at 238.8 ps. Its net is driven by a
+  ``clkbuf_2`` that the last ECO round put ahead of twelve capture
+  registers of one leaf net, which arrived under the round's floor for
+  single registers (4.621 ns). In t7 that rule met one register; in t13 it
+  met 94.

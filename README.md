@@ -37,10 +37,16 @@ slow corner (0.929 ns); the ECO now opens its incremental route before
 its first edit. The lane now places its antenna diodes in the rows' gaps
 on the global route's wires (`a2bd006`), and run s9, the clean `make
 signoff` of `a2bd006`, routed its lane to 0 violations with 28 nets over
-the antenna ratio (121 in s7) and was in its antenna stage when the
-session ended ([runs/eighth_pass.rst](runs/eighth_pass.rst)). The top's
-last ECO round now treats single registers (`481ac4f`), which took trial
-t7's skew at the slow corner to 0.739 ns. No level of the current commit
+the antenna ratio (121 in s7). Resumed at `9f53033` with the lane's
+earlier stages kept, its first antenna round repeated the first attempt
+pass for pass and was near its end after three and a half hours
+([runs/ninth_pass.rst](runs/ninth_pass.rst)). The top's last ECO round
+now treats single registers (`481ac4f`), and far SRAM inputs get a
+buffer beside the macro (`05c50e8`): trial t13 read 0.754 ns of skew and
+5.613 ns of insertion at the slow corner and the worst SRAM input at
+1.002 ns, and sign-off's layout and timing checks on it failed on two
+antenna nets and on clock slew at typical behind that ECO round's delay
+cells. No level of the current commit
 has been built to GDS and signed off from a clean checkout.
 
 ## Targets and results
@@ -53,33 +59,42 @@ with the flow of `d4db020`, which run s5 repeated; t7 is the top of trial
 t4 (flow of `b3c2343` on run s6's routed lane after trial a3's first ECO
 round) with its last ECO round run
 again by the flow of `481ac4f`, measured with the project's clock figures
-script and not given to `signoff`; the bench figures are from commit
+script and not given to `signoff`; t13 is trial t8's placement of the top taken through the flow of `05c50e8` on
+the same lane views, with sign-off's layout and timing checks; the bench figures are from commit
 `12d0896`. [runs/index.rst](runs/index.rst) lists every run.
 
 | target | specified | measured | run, commit |
 |---|---|---|---|
 | core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.074 ns; top -0.468 ns | s4, `2db953c` |
 | | | top +0.211 ns (sign-off timing only) | t2 |
+| | | top +0.022 ns (sign-off timing only) | t13 |
 | hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.087 ns; top +0.080 ns | s4, `2db953c` |
 | | | top +0.080 ns | t2 |
+| | | top +0.077 ns | t13 |
 | flat timing across both levels, ss and ff, both modes | no negative slack | func ss setup -0.738 ns, missed | s4, `2db953c` |
 | | | func ss +0.083 ns, ff hold +0.023 ns, shift ss +15.029 ns, pass (run s4's lane netlists) | t2 |
 | walk steps per lane per busy cycle | 1.0 | 1.000 (workload run, every lane) | bench, `12d0896` |
 | skew between any two registers, both levels | 0.8 ns | 1.320 ns at ss, 0.431 ns at ff | s4, `2db953c` |
 | | | 0.889 ns at ss (missed, pending), 0.374 ns at ff | t2 |
 | | | 0.739 ns at ss, 0.265 ns at ff | t7 |
+| | | 0.754 ns at ss, 0.352 ns at ff | t13 |
 | insertion, `clk` pin to any register | 6.0 ns | 5.984 ns at ss | s4, `2db953c` |
 | | | 5.553 ns at ss | t2 |
 | | | 5.812 ns at ss | t7 |
+| | | 5.613 ns at ss | t13 |
 | spread of the four lane tap arrivals | 150 ps | 19 ps at ss | s4, `2db953c` |
 | | | 34 ps at ss, 13 ps at ff | t2 |
 | | | 114 ps at ss | t7 |
+| | | 12 ps at ss, 4 ps at ff | t13 |
 | clock slew at typical | 150 ps | 181.4 ps, missed | s4, `2db953c` |
 | | | pass | t2 |
+| | | 238.8 ps, 78 pins over, missed | t13 |
 | slew at ss | 1.5 ns | 241 pins over | s4, `2db953c` |
 | | | 108 pins over, worst 1.553 ns (pending) | t2 |
+| | | 24 pins over, worst 1.757 ns; SRAM inputs 1.002 ns (pending) | t13 |
 | hold buffers, share of cell area | under 8% a level | lane 1.87%, top 2.52% | s4, `2db953c` |
 | | | top 4.38% | t2 |
+| | | top 4.28% | t13 |
 | static IR drop | lane 1%, top 2% | lane 0.008%, top 0.46% | s4, `2db953c` |
 | lane outline | 360,000 um2 | 750 x 480 um (360,000 um2) | floorplan |
 | top outline | 6,380,000 um2 | 3,190 x 2,000 um (6,380,000 um2) | floorplan |
@@ -87,6 +102,7 @@ script and not given to `signoff`; the bench figures are from commit
 | spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,391 synthesized | t2, `bf02c0d` |
 | global route overflow | 0 | lane 0 (setup +0.006 ns, hold +0.072 ns at global route); top 0 | v9 and s5, `a7e6a5c`; t2 |
 | DRC, LVS, antennas | clean | both levels clean | s4, `2db953c` |
+| | | top: 2 nets over the antenna ratio (pending); decks not run | t13 |
 | scan shift through every chain | pass | lane 2 chains, top 8 chains | s4, `2db953c` |
 | four-state reset, control outputs known | pass | RTL of both levels | `bf02c0d` |
 | coverage, lines and branches | 90% | lane 99.7% and 99.6%, top 99.7% and 99.5% | `12d0896` |
@@ -102,20 +118,20 @@ its pins), the span wires' slew (span and run registers at their pins and a
 repeater chain through the centre gap), insertion (5.553 ns), flat timing,
 and the throughput goal (1.000).
 
-Open, in `signoff/pending` with their figures from trial t2:
+Open, in `signoff/pending` with their figures from trials t2 to t13:
 
-- Slew at the slow corner on the wires to the lanes' `rd_data` pins, and
-  one SRAM output over its capacitance limit. The ECO of `282a0f1` gives a
-  buffer whose loads see more than 1.35 ns a stronger one and an SRAM
-  output over its limit a buffer at the pin; on the top built on lane
-  views from a global route (trials x4 and x5) no pin is then over either
-  limit. On a routed lane (trial t7) sign-off's electrical check found 6
-  pins over 1.5 ns: SRAM address pins up to 1.590 ns, whose per-macro
-  address registers stand 240 to 290 um from the pins because their nets
-  also feed two other registers, and one input of a clock delay cell on a
-  level-4 net of the spine's tree 1,255 um long (runs/eighth_pass.rst).
-  The same run failed sign-off's antenna check on one net (ratio 424
-  against 400) that the top's two antenna rounds left.
+- Slew at the slow corner. On a routed lane (trial t7) sign-off's
+  electrical check found 6 pins over 1.5 ns, SRAM address pins up to
+  1.590 ns among them, whose per-macro address registers also feed other
+  registers and stood 240 to 290 um from the pins. Every SRAM input driven
+  from more than 100 um now gets a buffer beside the macro (`05c50e8`), and
+  in trial t13 the worst SRAM input read 1.002 ns; the 24 pins over the
+  limit there are on two nets from `u_lane2`'s `p0_wdata` outputs, each
+  carrying eleven antenna diodes, up to 1.757 ns (runs/ninth_pass.rst).
+- Antennas at the top. Two nets stay over the ratio on met1 after every
+  antenna round in t13 (`net3731`, 419.6 against 400, also t7's only miss,
+  and `net4471`, 592.2): each round's diode joins the net away from the
+  met1 piece at the gate, so the diodes pile up and protect nothing.
 - Skew at the slow corner, 0.889 ns against 0.8 in trial t2. The routed
   spine spreads wider than the tree stage's placement parasitics show, and
   the spine balance had left the spine 0.21 ns after the lanes (trial x2:
@@ -130,7 +146,8 @@ Open, in `signoff/pending` with their figures from trial t2:
   ECO moves as a whole. The last ECO round of `481ac4f` gives an early
   register a delay cell of its own and makes a coarse cell fine in the
   private delay chain of a late one: on t4's database (trial t7) the skew
-  read 0.739 ns and the insertion 5.812 ns (runs/eighth_pass.rst). The
+  read 0.739 ns and the insertion 5.812 ns (runs/eighth_pass.rst), and
+  trial t13 of `05c50e8` 0.754 ns and 5.613 ns (runs/ninth_pass.rst). The
   margin rests on the lanes' views, which read their latest register about
   0.05 ns earlier than flat timing. The row stays until the flat clock
   figures of a clean run.
@@ -166,8 +183,11 @@ Open outside the pending list, because no clean run has measured them:
 
 Known weaknesses:
 
-- Coverage reads no last node of the free list, so the one-free-node case
-  of the design review has no test.
+- The one-free-node case of the design review is reached in every lane by
+  the `free_drain` case of the `freelist` run (`38674da`), as the node-port
+  probe build counts it (`tb/probes/free_list.sh`), but no append arrives
+  in the grant cycle of the last node's read or while that read is in
+  flight.
 - The hand-off SDC picks its reference register from the flow's
   extraction, which now takes the technology LEF's cut resistances as
   sign-off does (`200066a`); no run has yet compared the two.
