@@ -282,9 +282,19 @@ if {[info exists eco_clock_outlier_window] && [info exists ::env(ECO_ROUND)]
     if {$size eq ""} {
       continue
     }
-    buffer_cluster [$block findNet $net_name] [lmap load $loads {lindex $load 0}] \
-      $gate_delay_cells($size) gate_delay_$::gate_delays
-    incr ::gate_delays
+
+    # A delay cell drives few registers. In trial t13 one clkbuf_2 took
+    # twelve capture registers of one leaf net, whose clock pins then saw
+    # 239 ps of slew at the typical corner against 150.
+    set iterms [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} [lmap load $loads {lindex $load 0}]]
+    set fanout [dict get $eco_clock_outlier_fanout $size]
+    for {set start 0} {$start < [llength $iterms]} {incr start $fanout} {
+      buffer_cluster [$block findNet $net_name] [lrange $iterms $start [expr {$start + $fanout - 1}]] \
+        $gate_delay_cells($size) gate_delay_$::gate_delays
+      incr ::gate_delays
+    }
     incr outliers_delayed [llength $loads]
   }
   puts [format "eco clock: latest %.3f ns once trimmed; %d delay cells made fine for registers over %.3f ns,\

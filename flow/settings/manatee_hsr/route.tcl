@@ -61,6 +61,9 @@ set eco_clock_window 0.65
 # fine cell, and the skew read 0.817 ns.
 set eco_clock_outlier_window 0.68
 set eco_clock_late_margin 0.05
+# registers that one delay cell of that round may clock, by cell: about
+# 100 ps of slew at the typical corner with the registers' pins and wires
+set eco_clock_outlier_fanout {coarse 2 fine 4}
 
 # buffers whose loads see more slew than this take a stronger buffer in
 # each ECO round (ns, at the slow corner), 10% inside the kit's 1.5 ns
