@@ -288,7 +288,8 @@ Run s9 was resumed at ``9f53033`` (record runs/ninth_pass.rst). Trial t13
 takes trial t8's global placement of the top through the flow of
 ``05c50e8``, which buffers far SRAM inputs, on the lane views of t7; t13a
 moved the spine tree's inner buffers to their loads and was stopped after
-the clock tree stage. The detail route row is the first route's, before
+the clock tree stage, and t15 runs t13's last ECO round again with the
+flow of ``6627cd9``. The detail route row is the first route's, before
 its antenna rounds; its figures use the route's own extraction, the
 others as above.
 
@@ -300,4 +301,5 @@ t13    manatee_hsr  clock tree      +0.664     0          +0.048    n/a       n/
 t13    manatee_hsr  global route    -0.021     -0.021     -0.131    0         n/a           1,060, 3.69%
 t13    manatee_hsr  detail route    -0.387     -0.512     -0.131    n/a       0             1,060, 3.69%
 t13    manatee_hsr  final           +0.062     0          +0.077    n/a       105 markers   1,283, 4.28%
+t15    manatee_hsr  final           +0.042     0          +0.070    n/a       105 markers   1,282, 4.28%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================

@@ -153,3 +153,34 @@ logic and deck groups were not run.
   registers of one leaf net, which arrived under the round's floor for
   single registers (4.621 ns). In t7 that rule met one register; in t13 it
   met 94.
+
+Delay cells of the early-register rule (trial t15)
+--------------------------------------------------
+
+The last ECO round gives each leaf net's registers that arrive under its
+floor one delay cell, a ``clkdlybuf4s25_1`` (coarse) or a ``clkbuf_2``
+(fine). At the typical corner these reach 150 ps of output slew at about
+13 fF and 26 fF, so one cell for twelve registers broke the clock slew
+limit in t13. ``6627cd9`` splits each such net's early registers, in x
+order, into runs of at most two (coarse) or four (fine), each with a cell
+of its own. Trial t15 ran t13's second ECO round again with that change,
+then the final stage and the clock figures. The round met the same 94
+registers. The clock pins' slew at the typical corner was read by a short
+OpenSTA script over every ``CLK`` pin with the final database's typical
+extraction; on t13's database it counts the same 78 pins and the same
+worst pin as sign-off's check.
+
+=================================  ==============  ==============
+figure                             t13             t15
+=================================  ==============  ==============
+clock pins over 150 ps, typical    78              0
+worst clock pin slew, typical      238.8 ps        139.4 ps
+skew, slow corner                  0.754 ns        0.766 ns
+insertion, slow corner             5.613 ns        5.630 ns
+skew, fast corner                  0.352 ns        0.352 ns
+setup, slow (final stage)          +0.062 ns       +0.042 ns
+hold, fast (final stage)           +0.077 ns       +0.070 ns
+antenna nets (final stage)         2               2
+=================================  ==============  ==============
+
+Sign-off was not run on t15.
