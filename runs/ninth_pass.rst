@@ -16,7 +16,25 @@ matched), and the antenna stage began again from ``11_route.odb``: the
 same 28 nets over the ratio, the same 36 diodes, and the router's passes
 repeated the first attempt's counts one for one (2,643, 1,729, 1,434,
 1,274, 1,024, 741, 655, 442, 432 violations), as a run at a fixed thread
-count should.
+count should. The route ended at 0 violations after 21 passes and
+3 h 29 min (8 h 23 min of processor time), with no net over the antenna
+ratio, and the stage's second round found none. The lane's setup slack
+was then +0.744 ns and its hold slack +0.095 ns on the route's own
+extraction.
+
+The first ECO round repaired 21 slew violations and one setup endpoint
+on sign-off's extraction (slack -0.000 ns before, +0.252 ns after; hold
++0.089 ns at the fast corner), changed 22 cells, and routed them to 0
+violations in about 40 minutes. One net was then over the antenna ratio,
+and its antenna round was running when this record was written.
+
+At 07:23 the clone was pulled to ``9729f5d`` while the lane's ECO ran.
+No input of the lane's stages differs between the two commits, so the
+running stages are unaffected, and every later stage (the lane's sign-off
+run and the whole top) takes ``9729f5d``'s files; the make process keeps
+``9f53033``'s Makefile, which differs only in listing the planned
+repeaters and the scan-enable tree as inputs of the lane's repair stage,
+which is long done.
 
 Why an antenna round restarts the router
 ----------------------------------------
@@ -184,3 +202,18 @@ antenna nets (final stage)         2               2
 =================================  ==============  ==============
 
 Sign-off was not run on t15.
+
+Less met1 at the top's global route (trial t14)
+-----------------------------------------------
+
+The two antenna nets of t13 break the rule on met1 pieces that the global
+route already draws: its guides hold 434 um of met1 for ``net3731``.
+Trial t14 repeated t13 from its clock tree database with the top's met1
+adjustment at global route raised from 0.45 to 0.8 (the top's route used
+18% of met1 in t13), on four threads. The global route then read setup
++0.802 ns and hold -0.044 ns (t13: -0.021 and -0.131 ns), the detailed
+route +0.720 and -0.102 ns (t13: -0.387 and -0.131 ns) with 534 nets over
+the antenna ratio (509). The antenna rounds left 9 and then 2 nets, and
+``net3731`` was one of them again, on met1 at the same pin, with a clock
+net (``clknet_2_0_0_clk``, met2) the other: less met1 in the guides does
+not keep that net off met1, and the setting was not taken.

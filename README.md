@@ -39,7 +39,8 @@ on the global route's wires (`a2bd006`), and run s9, the clean `make
 signoff` of `a2bd006`, routed its lane to 0 violations with 28 nets over
 the antenna ratio (121 in s7). Resumed at `9f53033` with the lane's
 earlier stages kept, its first antenna round repeated the first attempt
-pass for pass and was near its end after three and a half hours
+pass for pass and ended clean after three and a half hours, and the
+lane was in its ECO when this session's records were written
 ([runs/ninth_pass.rst](runs/ninth_pass.rst)). The top's last ECO round
 now treats single registers (`481ac4f`), and far SRAM inputs get a
 buffer beside the macro (`05c50e8`): trial t13 read 0.754 ns of skew and
@@ -174,8 +175,10 @@ Open outside the pending list, because no clean run has measured them:
   detailed route then left 28 nets over the ratio, against 121. A round
   after the detailed route still starts the lane's router at thousands of
   violations (2,643 for s9's 36 diodes, 6,420 for 143 in trial a9) and
-  converges slowly: s9's round stood at 301 violations after 110 minutes
-  when the session ended.
+  converges slowly: resumed, s9's round took 3 h 29 min on eight threads
+  to 0 violations and 0 nets over the ratio, and the lane's first ECO
+  round then routed its 22 changed cells in about 40 minutes
+  (runs/ninth_pass.rst).
 - The RTL freeze waits for a lane of this RTL that is routed and signed off.
 - The router's post-fill markers at the top (114 and 127 in trials t1 and
   t2, 94 in t7): in t7 all are li1 spacing with one net as their source,
