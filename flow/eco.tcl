@@ -54,6 +54,40 @@ if {$gates_upsized} {
   load_parasitics
 }
 
+# A clock buffer whose registers see more slew than the level allows takes
+# the strongest clock buffer, where the level asks. The limit is at the
+# slow corner, since the round times only the slow and fast corners. In run
+# s9 the lane's clkbuf_4 leaves of 25 registers left 730 clock pins over
+# 150 ps at the typical corner, the worst at 395 ps.
+if {[info exists eco_clock_sink_slew_limit]} {
+  set strongest_clock_buffer sky130_fd_sc_hd__clkbuf_16
+  set clock_buffers_upsized 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__clkbuf_[1248]$} $master]} {
+      continue
+    }
+    set worst 0.0
+    set output [get_pins [$inst getName]/X]
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
+      if {[get_property $pin is_register_clock]} {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst > $eco_clock_sink_slew_limit} {
+      $inst swapMaster [[ord::get_db] findMaster $strongest_clock_buffer]
+      incr clock_buffers_upsized
+    }
+  }
+  puts "eco: $clock_buffers_upsized clock buffers with registers over $eco_clock_sink_slew_limit ns of slew given $strongest_clock_buffer"
+  if {$clock_buffers_upsized} {
+    load_parasitics
+  }
+}
+
 # clock groups balanced again on the routed tree, where the level asks
 if {[info exists eco_clock_window]} {
   source flow/eco_clock.tcl
