@@ -53,7 +53,8 @@ SETTINGS_cts := place cts
 SETTINGS_global_route := place route
 SETTINGS_detail_route := place route
 SETTINGS_antennas := place route
-SETTINGS_eco := place route cts
+# a level's own ECO settings, where it has them
+SETTINGS_eco := place route cts eco
 SCRIPTS_global_place := flow/scan_stitch.tcl flow/port_registers.tcl
 # planned repeaters and the scan-enable tree, which only the top asks for
 SCRIPTS_repair_manatee_hsr := flow/port_repeaters.tcl flow/scan_enable.tcl

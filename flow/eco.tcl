@@ -2,6 +2,9 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/route.tcl
+if {[file exists flow/settings/$level/eco.tcl]} {
+  source flow/settings/$level/eco.tcl
+}
 source flow/summary.tcl
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers

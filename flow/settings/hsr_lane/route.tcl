@@ -52,11 +52,6 @@ set fill_cells {
 set eco_setup_margin 0.05
 set eco_hold_margin 0.02
 
-# Clock buffers whose registers see more slew than this at the slow
-# corner take clkbuf_16 (ns). About 125 ps at the typical corner, where
-# sign-off allows 150; the leaves' clkbuf_4 reached 395 ps in run s9.
-set eco_clock_sink_slew_limit 0.2
-
 # the repaired netlist is routed again in full, since the incremental
 # route after timing repair can end congested
 set reroute_after_repair 1
