@@ -25,16 +25,42 @@ extraction.
 The first ECO round repaired 21 slew violations and one setup endpoint
 on sign-off's extraction (slack -0.000 ns before, +0.252 ns after; hold
 +0.089 ns at the fast corner), changed 22 cells, and routed them to 0
-violations in about 40 minutes. One net was then over the antenna ratio,
-and its antenna round was running when this record was written.
+violations in about 40 minutes. Its antenna round placed one diode for
+the one net over the ratio, the second round changed one cell, and the
+final stage ended at 07:31 with setup +0.239 ns, hold +0.088 ns, no net
+over the antenna ratio and 50 router markers after fill.
 
-At 07:23 the clone was pulled to ``9729f5d`` while the lane's ECO ran.
-No input of the lane's stages differs between the two commits, so the
-running stages are unaffected, and every later stage (the lane's sign-off
-run and the whole top) takes ``9729f5d``'s files; the make process keeps
-``9f53033``'s Makefile, which differs only in listing the planned
-repeaters and the scan-enable tree as inputs of the lane's repair stage,
-which is long done.
+At 07:23 the clone was pulled to ``9729f5d`` while the lane's ECO ran; no
+input of the lane's stages differs between the two commits. The lane's
+sign-off run that followed gave::
+
+   FAIL  clocks       8 of 10 items passed, 259 s
+           fail slew/func/tt_025C_1v80: 395.16 ps (at most 150), u_clipper.s8_node_slope[3]_reg/CLK; 730 of 3442 pins over
+   ...
+   SIGNOFF FAIL hsr_lane (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+Every other check passed, DRC, LVS, antenna, electrical, slack (setup
++0.239 ns, hold +0.088 ns), gatesim, coverage and mutants among them. An
+OpenSTA count at the typical corner on the same database put all 730 pins
+behind 36 ``clkbuf_4`` leaves of the lane's tree, which has clusters of
+25 registers since ``cb534fb``; no check had read the lane's clock slew
+at typical since then. ``17802af`` gives the ECO a rule for a level that
+asks for it: a ``clkbuf_1`` to ``clkbuf_8`` whose registers see more than
+0.2 ns at the slow corner (about 125 ps at typical for these cells)
+becomes a ``clkbuf_16``. On s9's final lane the rule picks 45 leaves.
+
+The limit first went into the lane's route settings, which every stage
+from global route on reads, and the run, restarted at 07:47, began the
+lane again at global route. It was stopped within a minute, before that
+stage wrote anything. ``757e946`` moves the limit to
+``flow/settings/hsr_lane/eco.tcl``, which only the ECO stage reads, and
+restores the route settings. The content hash of the route settings in
+s9's build had been rewritten when the file changed, so it was written
+back from the restored file with its earlier date, and the run was
+restarted at 07:55 at ``757e946``: it began at the lane's ECO, from the
+antenna stage's database, and was in that stage when this record was
+written. The lane's sign-off, the top and the own checks follow in the
+same run.
 
 Why an antenna round restarts the router
 ----------------------------------------

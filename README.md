@@ -39,8 +39,14 @@ on the global route's wires (`a2bd006`), and run s9, the clean `make
 signoff` of `a2bd006`, routed its lane to 0 violations with 28 nets over
 the antenna ratio (121 in s7). Resumed at `9f53033` with the lane's
 earlier stages kept, its first antenna round repeated the first attempt
-pass for pass and ended clean after three and a half hours, and the
-lane was in its ECO when this session's records were written
+pass for pass and ended clean after three and a half hours. The lane
+then reached its final stage (setup +0.239 ns, hold +0.088 ns, no
+antenna net) and sign-off gave `SIGNOFF FAIL` on one check only, clock
+slew at typical: 730 clock pins over 150 ps behind the tree's `clkbuf_4`
+leaves, the worst at 395 ps. The ECO now makes such leaves `clkbuf_16`
+(`17802af`, `757e946`), and s9, restarted at `757e946`, was repeating the
+lane's ECO when this session's records were written; its lane sign-off,
+the top and the own checks follow in the same run
 ([runs/ninth_pass.rst](runs/ninth_pass.rst)). The top's last ECO round
 now treats single registers (`481ac4f`), and far SRAM inputs get a
 buffer beside the macro (`05c50e8`): trial t13 read 0.754 ns of skew and
@@ -53,7 +59,9 @@ has been built to GDS and signed off from a clean checkout.
 ## Targets and results
 
 Each figure names its run and the commit that run was built from. s4 is the
-clean `make signoff` of `2db953c`; t1 and t2 are trials of the top built
+clean `make signoff` of `2db953c`; "s9 lane" is the lane of the clean run
+s9, started at `a2bd006` and resumed at `9f53033`, whose lane inputs are
+the same, and given to sign-off at `9729f5d`; t1 and t2 are trials of the top built
 from `5d05856`, `f3d1476` and `113ea79` in working builds, with run s4's lane
 (t1 with s4's RTL, t2 with the RTL of `bf02c0d`); v9 is a trial of the lane
 with the flow of `d4db020`, which run s5 repeated; t7 is the top of trial
@@ -68,9 +76,11 @@ t13's last ECO round again with the flow of `6627cd9`; the bench figures are fro
 | target | specified | measured | run, commit |
 |---|---|---|---|
 | core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.074 ns; top -0.468 ns | s4, `2db953c` |
+| | | lane +0.239 ns (sign-off) | s9 lane, `9f53033` |
 | | | top +0.211 ns (sign-off timing only) | t2 |
 | | | top +0.022 ns (sign-off timing only) | t13 |
 | hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.087 ns; top +0.080 ns | s4, `2db953c` |
+| | | lane +0.088 ns (sign-off) | s9 lane, `9f53033` |
 | | | top +0.080 ns | t2 |
 | | | top +0.077 ns | t13 |
 | flat timing across both levels, ss and ff, both modes | no negative slack | func ss setup -0.738 ns, missed | s4, `2db953c` |
@@ -92,6 +102,7 @@ t13's last ECO round again with the flow of `6627cd9`; the bench figures are fro
 | | | pass | t2 |
 | | | 238.8 ps, 78 pins over, missed | t13 |
 | | | 139.4 ps, pass (own count, sign-off not run) | t15 |
+| | | lane 395.16 ps, 730 of 3442 pins over, missed (pending) | s9 lane, `9f53033` |
 | slew at ss | 1.5 ns | 241 pins over | s4, `2db953c` |
 | | | 108 pins over, worst 1.553 ns (pending) | t2 |
 | | | 24 pins over, worst 1.757 ns; SRAM inputs 1.002 ns (pending) | t13 |
@@ -106,6 +117,7 @@ t13's last ECO round again with the flow of `6627cd9`; the bench figures are fro
 | global route overflow | 0 | lane 0 (setup +0.006 ns, hold +0.072 ns at global route); top 0 | v9 and s5, `a7e6a5c`; t2 |
 | DRC, LVS, antennas | clean | both levels clean | s4, `2db953c` |
 | | | top: 2 nets over the antenna ratio (pending); decks not run | t13 |
+| | | lane clean (DRC, LVS, antenna) | s9 lane, `9f53033` |
 | scan shift through every chain | pass | lane 2 chains, top 8 chains | s4, `2db953c` |
 | four-state reset, control outputs known | pass | RTL of both levels | `bf02c0d` |
 | coverage, lines and branches | 90% | lane 99.7% and 99.6%, top 99.7% and 99.5% | `12d0896` |
