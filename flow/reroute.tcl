@@ -145,6 +145,9 @@ proc antenna_sessions {routed output} {
   array set ::env [list INPUT $input_was OUTPUT $output_was]
   if {$current eq $routed} {
     file copy -force $routed $output
+    # a copy keeps its source's date, which would leave it older than the
+    # content hash of its input and have make build it again
+    file mtime $output [clock seconds]
   } else {
     file rename -force $current $output
   }
