@@ -47,6 +47,8 @@ STAGE_eco := 11_eco
 INPUT_cts := 8_detail_place.odb
 INPUT_global_route := 9_cts.odb
 INPUT_detail_route := 10_global_route.odb
+# the top routes on guides that keep its inner clock nets on the clock layers
+INPUT_detail_route_manatee_hsr := 10_clock_lift.odb
 INPUT_antennas := 11_route.odb
 INPUT_eco := 11_detail_route.odb
 SETTINGS_cts := place cts
@@ -137,8 +139,8 @@ $(1)-report: build/$(1)/reports/place_timing.rpt build/$(1)/reports/place.png
 endef
 
 define stage_rules
-build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(INPUT_$(2)) flow/$(2).tcl $$(SCRIPTS_$(2)) $$(SCRIPTS_$(2)_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
-	$$(call run_openroad,$(1),$(2),build/$(1)/$(INPUT_$(2)),$$@)
+build/$(1)/$(STAGE_$(2)).odb: $$(call hashed,build/$(1)/$(or $(INPUT_$(2)_$(1)),$(INPUT_$(2))) flow/$(2).tcl $$(SCRIPTS_$(2)) $$(SCRIPTS_$(2)_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_$(2)))) $$(INPUTS_$(1)))
+	$$(call run_openroad,$(1),$(2),build/$(1)/$(or $(INPUT_$(2)_$(1)),$(INPUT_$(2))),$$@)
 
 $(1)-$(2): build/$(1)/$(STAGE_$(2)).odb
 
@@ -150,6 +152,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(foreach level,$(LEVELS),$(foreach stage,$(ROUTE_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# The top's global route lays some inner clock nets (those that clock no
+# register directly) on met1 and met2 after its repairs, although their
+# layers are met3 to met5. Their runs there are lifted onto the clock
+# layers before the detailed route (flow/clock_lift.tcl).
+build/manatee_hsr/10_clock_lift.odb: $(call hashed,build/manatee_hsr/10_global_route.odb flow/clock_lift.tcl flow/guide_lift.tcl flow/settings/manatee_hsr/place.tcl flow/settings/manatee_hsr/route.tcl $(INPUTS_manatee_hsr))
+	$(call run_openroad,manatee_hsr,clock_lift,build/manatee_hsr/10_global_route.odb,$@)
+
+manatee_hsr-clock_lift: build/manatee_hsr/10_clock_lift.odb
 
 # Rounds of repair on the routed layout, each against parasitics extracted
 # from the round before: the first round's new buffers have no parasitics
@@ -168,7 +179,7 @@ ECO_INPUT_manatee_hsr := 11_detail_route_lift
 FINAL_INPUT_hsr_lane := 11_eco
 FINAL_INPUT_manatee_hsr := 11_eco_lift
 define lift_rules
-build/manatee_hsr/$(1)_lift.odb: $$(call hashed,build/manatee_hsr/$(1).odb flow/antenna_lift.tcl flow/antenna_lift_repair.tcl flow/reroute.tcl flow/eco_route.tcl flow/summary.tcl flow/settings/manatee_hsr/place.tcl flow/settings/manatee_hsr/route.tcl $$(INPUTS_manatee_hsr))
+build/manatee_hsr/$(1)_lift.odb: $$(call hashed,build/manatee_hsr/$(1).odb flow/antenna_lift.tcl flow/antenna_lift_repair.tcl flow/guide_lift.tcl flow/reroute.tcl flow/eco_route.tcl flow/summary.tcl flow/settings/manatee_hsr/place.tcl flow/settings/manatee_hsr/route.tcl $$(INPUTS_manatee_hsr))
 	$$(call run_openroad,manatee_hsr,antenna_lift,build/manatee_hsr/$(1).odb,$$@,,$(1)_lift)
 
 manatee_hsr-$(1)_lift: build/manatee_hsr/$(1)_lift.odb
