@@ -66,8 +66,9 @@ SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl flow/free_diodes.tc
 SCRIPTS_detail_route := flow/summary.tcl
 SCRIPTS_antennas := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl flow/eco_route.tcl
 SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl
-# the clock balance of the routed tree, which only the top's settings ask for
-SCRIPTS_eco_manatee_hsr := flow/eco_clock.tcl
+# the clock balance of the routed tree and the lanes' input hold budget,
+# which only the top's settings ask for
+SCRIPTS_eco_manatee_hsr := flow/eco_clock.tcl flow/lane_hold.tcl scripts/lane_budgets.tcl
 
 .PHONY: all lane top views handoff signoff ci ci-model ci-function ci-lane ci-early clean FORCE
 all: lane top

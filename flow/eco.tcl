@@ -185,6 +185,10 @@ foreach port $test_ports {
   set_case_analysis 0 $port
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# lane inputs held to the lanes' hold budget, where the level asks
+if {[info exists eco_lane_input_min]} {
+  source flow/lane_hold.tcl
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
 # only new and resized cells move in legalization

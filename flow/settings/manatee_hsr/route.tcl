@@ -46,6 +46,10 @@ set eco_setup_margin 0.05
 # +0.037 ns on the views while flat timing missed by 0.022 ns on 16 lane
 # inputs. The ECO therefore repairs hold to 0.08 ns.
 set eco_hold_margin 0.08
+# The ECO also holds each lane input to the lanes' hold budget, 0.3 ns
+# after the lane's mean clock arrival (constraints/hsr_lane.sdc), which
+# the lane views' own hold checks do not ask for (flow/lane_hold.tcl).
+set eco_lane_input_min 0.3
 # The ECO's repair takes no bound on the wire behind one driver
 # (eco_max_wire_length): at 600 um it found 867 long wires in the routed
 # top, inserted 977 buffers and then spent over 28 minutes in one thread
