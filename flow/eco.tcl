@@ -132,14 +132,18 @@ if {[info exists eco_load_slew_limit]} {
 # A macro output whose net holds more capacitance than the pin allows gets
 # a buffer beside the pin, which then drives the wire. The repair below
 # left u_sram_link2.u_macro/dout0[14] of trial x4 driving 30 fF against
-# 28 fF into a buffer that it had placed 61 um away.
+# 28 fF into a buffer that it had placed 61 um away. So does a macro output
+# whose loads see more slew than the level's limit, which the repair below
+# leaves alone: in run s9 a lane output drove a long net with eleven
+# antenna diodes from the global route, and its load read 1.552 ns at the
+# slow corner.
 if {[info exists eco_macro_output_buffer]} {
   set report $build/reports/eco_capacitance.rpt
   report_check_types -max_capacitance -violators > $report
   set file [open $report]
   set lines [split [read $file] "\n"]
   close $file
-  set macro_buffers 0
+  set macro_outputs {}
   foreach line $lines {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
       continue
@@ -150,16 +154,43 @@ if {[info exists eco_macro_output_buffer]} {
       continue
     }
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {$iterm ne "NULL" && $iterm ni $macro_outputs} {
+      lappend macro_outputs $iterm
+    }
+  }
+  if {[info exists eco_load_slew_limit]} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || $iterm in $macro_outputs} {
+          continue
+        }
+        set loads [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction==input"]
+        foreach pin $loads {
+          set slew [get_property $pin slew_max]
+          if {$slew ne "" && $slew > $eco_load_slew_limit} {
+            lappend macro_outputs $iterm
+            break
+          }
+        }
+      }
+    }
+  }
+  set macro_buffers 0
+  set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+  foreach iterm $macro_outputs {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $eco_macro_output_buffer -net [get_nets [[$iterm getNet] getName]] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_macro_output_$macro_buffers -net_name eco_macro_output_net_$macro_buffers
+      -buffer_name eco_macro_output_${round}_$macro_buffers -net_name eco_macro_output_net_${round}_$macro_buffers
     incr macro_buffers
   }
-  puts "eco: $macro_buffers macro outputs over their capacitance limit given a buffer beside the pin"
+  puts "eco: $macro_buffers macro outputs over their capacitance limit or with loads over the slew limit given a buffer beside the pin"
   if {$macro_buffers} {
     load_parasitics
   }
