@@ -124,19 +124,62 @@ if {[warnings $text]} {
   fail "[warnings $text] warnings while reading the parasitics"
 }
 
+# The constraints count the port budgets from the mean clock arrival at the
+# spine's registers, with the lanes and the SRAMs left out
+# (doc/integration.rst), as sign-off's helper does by leaving out every
+# macro. Linked flat, the lanes' registers are no macros, so once the
+# constraints have sourced the helper, its register list is narrowed to the
+# spine's registers.
+proc spine_registers_only {args} {
+  if {[info commands ::clock_arrival::latencies] eq "" || [info commands ::clock_arrival::spine_only] ne ""} {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  proc ::clock_arrival::spine_only {} {}
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::every_latency $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set cell [[[$pin instance] cell] name]
+        if {[lsearch -exact $::lanes [lindex [split $name /] 0]] < 0 && $cell ni $::typical_names} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    dict for {clock pins} $found {
+      dict set ::reference_registers $clock [dict size $pins]
+    }
+    return $found
+  }
+}
+
 # constraints as the flow reads them once the tree stands
 set ::clock_tree_built 1
+set typical_names {}
+foreach library $typical_libraries {
+  foreach cell [get_lib_cells $library/*] {
+    lappend typical_names [get_name $cell]
+  }
+}
+set reference_registers {}
+trace add execution source leave spine_registers_only
 set text [captured {read_sdc $sdc}]
+trace remove execution source leave spine_registers_only
 if {[warnings $text]} {
   fail "[warnings $text] warnings while reading $sdc"
+}
+dict for {clock count} $reference_registers {
+  puts "port reference of $clock: mean arrival at $count spine registers, lanes and SRAMs left out"
+}
+if {[info commands ::at_mean_arrival] ne "" && ![dict size $reference_registers]} {
+  fail "$sdc takes a mean clock arrival that was not narrowed to the spine's registers"
 }
 set_propagated_clock [all_clocks]
 
 # clk and pclk share no period, and their crossings are bounded by
 # set_max_delay, so the timer's note on it is dropped
 suppress_msg 1010
-
-set typical_names {}
 
 # The srams have a typical view only, so their cell delays carry 10% in
 # place of the 5% of the cells, as sign-off expects.
@@ -145,7 +188,6 @@ foreach library $typical_libraries {
   set_timing_derate -early 0.90 -cell_delay $typical_cells
   set_timing_derate -late 1.10 -cell_delay $typical_cells
   foreach cell $typical_cells {
-    lappend typical_names [get_name $cell]
     set count [llength [get_cells -quiet -hierarchical -filter "ref_name == [get_name $cell]" *]]
     if {$count} {
       puts "note: $count instances of [get_name $cell] have a typical view only ($library), cell delays derated by 10% (early 0.90, late 1.10)"

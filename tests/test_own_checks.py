@@ -61,6 +61,19 @@ def test_flat_timing_groups_lane_boundary(tmp_path):
     assert "Path Group: lane_boundary" in (tmp_path / "flat_func_slow.rpt").read_text()
 
 
+def test_flat_timing_port_reference_leaves_out_lanes(tmp_path):
+    status, output = run_sta("flat_timing", tmp_path, SDC=CASES / "manatee_hsr_mean.sdc")
+    assert status == 0, output
+    assert "port reference of clk: mean arrival at 6 spine registers" in output
+    assert "flat_timing: pass" in output
+
+
+def test_flat_timing_fails_on_unnarrowed_reference(tmp_path):
+    status, output = run_sta("flat_timing", tmp_path, SDC=CASES / "manatee_hsr_unnarrowed.sdc")
+    assert status != 0
+    assert "not narrowed to the spine's registers" in output
+
+
 def test_flat_timing_fails_on_late_path(tmp_path):
     status, output = run_sta("flat_timing", tmp_path, TOP_SPEF=CASES / "manatee_hsr_late.spef")
     assert status != 0
