@@ -168,8 +168,12 @@ manatee_hsr-clock_lift: build/manatee_hsr/10_clock_lift.odb
 # while it repairs. Each round knows its number and the count, since the
 # top's clock balance treats single registers in the last round only
 # (flow/eco_clock.tcl).
+# The top takes a third round: in trial t16 the second round's routing
+# lengthened a buf_2's 600 um net with eleven antenna diodes from 0.157 to
+# 0.205 pF, over the cell's 0.199 pF and 1.5 ns of slew at the slow corner,
+# after that round's repair.
 ECO_ROUNDS_hsr_lane := 1 2
-ECO_ROUNDS_manatee_hsr := 1 2
+ECO_ROUNDS_manatee_hsr := 1 2 3
 
 # At the top, nets still over the antenna ratio on met1 are routed again
 # with met1 only at their pins (flow/antenna_lift.tcl), after the antenna
