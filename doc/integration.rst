@@ -128,8 +128,10 @@ What the views leave out
   ``u_node_port0.alloc_entry[42]_reg/CLK`` in place of
   ``run_data[4]_reg/CLK`` for the span and run ports at the slow corner),
   registers within a few picoseconds of the same mean.
-- The top is not signed off in run s9; its misses are listed in
-  ``signoff/pending`` and in the README.
+- The top is not signed off in run s9. Its misses there (slew at the slow
+  corner and skew, both from one clock net) are closed in trial t16 of the
+  flow that the release run builds (runs/eleventh_pass.rst), and
+  ``signoff/pending`` is empty.
 
 Pins
 ----
@@ -290,7 +292,10 @@ down to -0.057 ns (``p0_rdata[7]`` of lane 0), and at the slow corner on 15,
 37, 1 and 0 of them, down to 0.038 ns. The lane's registers absorb this,
 and the top's hold at the fast corner passes sign-off with 0.068 ns of
 slack, but the figure in ``constraints/hsr_lane.sdc`` promises more than
-the spine gives. ``p0_valid`` is registered on entry to the spine since the
+the spine gives. The top's ECO now holds every lane input to the budget
+(``flow/lane_hold.tcl``), and trial t16 reads the earliest input change at
+0.435 ns at the fast corner and 1.433 ns at the slow corner, with no input
+under 0.3 ns in any placement. ``p0_valid`` is registered on entry to the spine since the
 closure's RTL change, and no longer breaks the budget. The pins without a timed path are ``test_mode``,
 which reaches no cell in the lane, and ``run_data[25:23]``, which the spine
 does not read.
@@ -397,9 +402,10 @@ spread of the four tap arrivals    150 ps  69 ps
 =================================  ======  ===========================================
 
 At the fast corner the skew is 0.500 ns and the insertion 2.353 ns. The
-late east SRAMs hang on ``clknet_2_2_0_clk``, whose route holds met1 and
-met2 (see the README's open items); the skew row stays in
-``signoff/pending``.
+late east SRAMs hang on ``clknet_2_2_0_clk``, whose route in s9 holds met1
+and met2. With that net's runs lifted onto the clock layers, trial t16
+reads 0.720 ns of skew, 5.470 ns of insertion and 81 ps of tap spread at
+the slow corner, and 0.302 ns, 2.020 ns and 29 ps at the fast one.
 
 Scan
 ----

@@ -862,7 +862,11 @@ The 0.3 ns hold budget is not met either. Spine registers that drive a lane
 input through one buffer change it 0.22 to 0.23 ns after the clock. The lane
 absorbs this, since its worst input hold slack against 0.3 ns is 0.35 ns,
 but the figure in ``constraints/hsr_lane.sdc`` promises more than the spine
-gives.
+gives. The lane views' own hold checks do not ask for the budget, so the
+top's ECO gives every lane input a minimum delay that does
+(``flow/lane_hold.tcl``), and its hold repair delays the early inputs. In
+trial t16 the earliest input change is 0.435 ns at the fast corner and
+1.433 ns at the slow corner in all four placements (runs/eleventh_pass.rst).
 
 Clock tree
 ----------
@@ -967,6 +971,19 @@ routed; each spine group outside the same window gets a delay cell ahead of
 it, as long as its latest register stays below the latest one. In trial x3
 this took both levels from 1.22 to an estimated 0.76 ns at the slow corner
 (runs/sixth_pass.rst).
+
+The spine's inner clock nets, those that clock no register directly, are
+routed on met3 to met5. The global router keeps them there in its first
+route, but its routes of the repaired netlist laid some of them on met1 and
+met2 where the upper layers were crowded (run s9: ``clknet_2_2_0_clk``, the
+net from a ``clkbuf_16`` in the centre gap to 13 leaf buffers over the east
+half, with 1,238 um of met1 and 1,173 um of met2, up to 2.33 ns of slew at
+its leaves at the slow corner, and the east SRAMs' clock pins late enough
+to set the skew). Before the detailed route, ``flow/clock_lift.tcl`` moves
+each such run two layers up and keeps the lower layers only at the net's
+pins and at each run's ends. In trial t16 this lifted 89 runs of 19 nets,
+and the skew at the slow corner fell from 0.825 to 0.720 ns
+(runs/eleventh_pass.rst).
 
 The SRAM clock pins sit on the macros' edges. In
 row A ``clk0`` is on the west side at y 1,198.4 and ``clk1`` on the south face

@@ -321,3 +321,18 @@ s9     manatee_hsr  global route    +0.537     0          -0.172    0         n/
 s9     manatee_hsr  detail route    +0.403     0          -0.299    n/a       0             1,066, 3.73%
 s9     manatee_hsr  final           +0.069     0          +0.068    n/a       110 markers   1,446, 4.78%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+
+Trial t16 takes s9's top from its global route through the clock lift, the
+lanes' input hold budget in the ECO and three ECO rounds (record
+runs/eleventh_pass.rst). The first final row is the trial's two-round ECO,
+whose sign-off failed electrical on one net; the second is after the third
+round. Run s10, the clean ``make signoff`` of the flow, was started beside
+it and has no rows yet.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+t16    manatee_hsr  detail route    +0.137     0          -0.029    n/a       0             1,066, 3.73%
+t16    manatee_hsr  final, 2 ECOs   +0.006     0          +0.077    n/a       109 markers   2,066, 6.77%
+t16    manatee_hsr  final, 3 ECOs   +0.006     0          +0.082    n/a       109 markers   2,068, 6.77%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================

@@ -11,56 +11,61 @@ the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
 ![Top level of run s9, routed: cells coloured by unit (legend in the picture), SRAMs and lanes outlined, H-tree in red](runs/s9_top_route.png)
 
-**The lane is signed off; the top is not.** Run s9 is a `make signoff`
-from a clean clone at eight threads with `SIGNOFF_ARGS=--record`
-([runs/tenth_pass.rst](runs/tenth_pass.rst), earlier parts in
-[runs/eighth_pass.rst](runs/eighth_pass.rst) and
-[runs/ninth_pass.rst](runs/ninth_pass.rst)). It was resumed across
-sessions, and each stage was redone only where its inputs' content
-changed: the lane's stages to the antenna stage are from `a2bd006`, its ECO
-and final stage from `757e946`, and the top from `93d85b4`. The own checks
-ran in the same make at `93d85b4`. Both sign-off runs were made again at
-`a1fd290`, whose RTL is that of `12d0896` and whose synthesis gives both
-netlists byte for byte. The lane gave `SIGNOFF PASS`. The top gave
-`SIGNOFF OPEN` (28 checks passed): slew at the slow corner on two nets is
-open in `signoff/pending`. The project's
-own checks miss skew at the slow corner (0.825 ns against 0.8) and flat
-setup on three port paths (-0.026 ns). Every other check of both levels
-passes. `make handoff` wrote every view of both levels from s9's databases
-at `a1fd290` with a clean tree. No release has been declared: the top's
-misses are open, and no clean clone of one commit has yet been built
-through to both verdicts in one go.
+**The lane is signed off. The top's last misses are closed in a trial, and
+the clean build that is to sign both off is under way.** Run s9 is a
+`make signoff` from a clean clone at eight threads with
+`SIGNOFF_ARGS=--record` ([runs/tenth_pass.rst](runs/tenth_pass.rst),
+earlier parts in [runs/eighth_pass.rst](runs/eighth_pass.rst) and
+[runs/ninth_pass.rst](runs/ninth_pass.rst)), resumed across sessions, with
+each stage redone only where its inputs' content changed. Its lane gave
+`SIGNOFF PASS`. Its top gave `SIGNOFF OPEN` on slew at the slow corner, and
+the own checks missed skew at the slow corner (0.825 ns) and flat setup on
+three port paths (-0.026 ns).
+
+Trial t16 ([runs/eleventh_pass.rst](runs/eleventh_pass.rst)) takes s9's top
+from its global route through the flow of `0442d30`: the spine's inner clock
+nets lifted back onto the clock layers, each lane input held to the lanes'
+hold budget in the ECO, a buffer beside macro outputs with slow loads, and a
+third ECO round. Its sign-off passed 29 checks
+and failed electrical only on the pending row that had nothing left to
+excuse (electrical passed once the row was removed), and every own
+check passes on it: skew 0.720 ns at the slow corner, flat setup +0.053 ns
+with the port reference that the constraints specify (`c71c126`). Run s10,
+a clean `make signoff` of the flow, started at `b58d01e` and is to be
+resumed at the release commit. No release has been declared: no clean clone
+of one commit has yet been built through both verdicts.
 
 ## Targets and results
 
-Figures are from run s9 (see above) unless the row names another run; s4 is
-the clean `make signoff` of `2db953c`, the last complete one before the
-closure pass. `runs/signoff.csv` holds s9's sign-off figures.
-[runs/index.rst](runs/index.rst) lists every run.
+Figures are from run s9 for the lane and from trial t16 for the top, unless
+the row says otherwise; s4 is the clean `make signoff` of `2db953c`, the
+last complete one before the closure pass. `runs/signoff.csv` holds s9's
+sign-off figures. [runs/index.rst](runs/index.rst) lists every run.
 
-| target | specified | measured (run s9) | earlier (run s4, `2db953c`) |
-|---|---|---|---|
-| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.244 ns, top +0.113 ns (sign-off) | lane +0.074 ns, top -0.468 ns |
-| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.038 ns, top +0.068 ns (sign-off) | lane +0.087 ns, top +0.080 ns |
-| flat timing across both levels, ss and ff, both modes | no negative slack | func ss setup -0.026 ns on 3 paths from `run_ready` to `run_data` registers, missed; func ff hold +0.038 ns; shift ss +15.362 ns, shift ff hold +0.038 ns | func ss setup -0.738 ns, missed |
-| walk steps per lane per busy cycle | 1.0 | 1.000 (workload run, every lane; bench of the sign-off) | 0.990 |
-| skew between any two registers, both levels | 0.8 ns | 0.825 ns at ss, missed; 0.500 ns at ff | 1.320 ns at ss, 0.431 ns at ff |
-| insertion, `clk` pin to any register | 6.0 ns | 5.935 ns at ss, 2.353 ns at ff | 5.984 ns at ss |
-| spread of the four lane tap arrivals | 150 ps | 69 ps at ss, 23 ps at ff | 19 ps at ss |
-| clock slew at typical | 150 ps | lane 148.8 ps, top 112.7 ps | 181.4 ps, missed |
-| slew at ss | 1.5 ns | lane pass; top 25 pins over, worst 2.331 ns (pending) | 241 pins over |
-| hold buffers, share of cell area | under 8% a level | lane 1.68%, top 4.78% | lane 1.87%, top 2.52% |
-| static IR drop | lane 1%, top 2% | lane 0.007%, top 0.465% | lane 0.008%, top 0.46% |
-| lane outline | 360,000 um2 | 750 x 480 um (360,000 um2) | same |
-| top outline | 6,380,000 um2 | 3,190 x 2,000 um (6,380,000 um2) | same |
-| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,304 synthesized, 25,568 placed | |
-| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,379 synthesized, 28,395 placed | |
-| global route overflow | 0 | lane 0, top 0 | 0 |
-| DRC, LVS, antennas | clean | both levels clean (sign-off) | both levels clean |
-| scan shift through every chain | pass | lane 2 chains of 1,721, top 8 chains of 2,376 and 2,377 | pass |
-| four-state reset, control outputs known | pass | RTL and netlists of both levels | pass |
-| coverage, lines and branches | 90% | top 99.83% and 99.76% (sign-off) | |
-| mutants, all and control | 85% of 30, 70% of 20 | top 100% and 90% (sign-off); lane pass | |
+| target | specified | measured (lane s9, top t16) | run s9 top | earlier (run s4, `2db953c`) |
+|---|---|---|---|---|
+| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.244 ns, top +0.053 ns (sign-off) | +0.113 ns | lane +0.074 ns, top -0.468 ns |
+| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.038 ns, top +0.082 ns (sign-off) | +0.068 ns | lane +0.087 ns, top +0.080 ns |
+| flat timing across both levels, ss and ff, both modes | no negative slack | func ss setup +0.053 ns, func ff hold +0.038 ns, shift ss +13.827 ns, shift ff hold +0.038 ns | func ss -0.026 ns on 3 port paths (all-register reference), missed | func ss setup -0.738 ns, missed |
+| walk steps per lane per busy cycle | 1.0 | 1.000 (workload run, every lane; bench of the sign-off) | 1.000 | 0.990 |
+| skew between any two registers, both levels | 0.8 ns | 0.720 ns at ss, 0.302 ns at ff | 0.825 ns at ss, missed | 1.320 ns at ss, 0.431 ns at ff |
+| insertion, `clk` pin to any register | 6.0 ns | 5.470 ns at ss, 2.020 ns at ff | 5.935 ns | 5.984 ns at ss |
+| spread of the four lane tap arrivals | 150 ps | 81 ps at ss, 29 ps at ff | 69 ps | 19 ps at ss |
+| clock slew at typical | 150 ps | lane 148.8 ps, top 111.5 ps | 112.7 ps | 181.4 ps, missed |
+| slew at ss | 1.5 ns | lane pass, top pass (sign-off) | 25 pins over, worst 2.331 ns | 241 pins over |
+| lane input hold budget, all four placements | at least 0.3 ns | 0.435 ns at ff, 1.433 ns at ss | -0.057 ns at ff, missed | |
+| hold buffers, share of cell area | under 8% a level | lane 1.68%, top 6.77% | 4.78% | lane 1.87%, top 2.52% |
+| static IR drop | lane 1%, top 2% | lane 0.007%, top 0.46% | 0.465% | lane 0.008%, top 0.46% |
+| lane outline | 360,000 um2 | 750 x 480 um (360,000 um2) | same | same |
+| top outline | 6,380,000 um2 | 3,190 x 2,000 um (6,380,000 um2) | same | same |
+| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,304 synthesized, 25,568 placed | | |
+| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,379 synthesized, 28,561 placed | 28,395 | |
+| global route overflow | 0 | lane 0, top 0 | 0 | 0 |
+| DRC, LVS, antennas | clean | lane clean (s9 sign-off); top clean (t16 sign-off) | clean | both levels clean |
+| scan shift through every chain | pass | lane 2 chains of 1,721 (s9), top 8 chains, pass | pass | pass |
+| four-state reset, control outputs known | pass | RTL and netlists of both levels (top netlist of t16) | pass | pass |
+| coverage, lines and branches | 90% | top pass (t16 sign-off) | 99.83% and 99.76% | |
+| mutants, all and control | 85% of 30, 70% of 20 | top pass (t16 sign-off); lane pass (s9) | 100% and 90% | |
 
 ## Status
 
@@ -75,35 +80,27 @@ detailed route and antenna repair (diodes in the rows' gaps, so that each
 round reroutes only their nets), and the top's antennas (nets still over the
 ratio on met1 are routed again with met1 only at their pins).
 
-Open, in `signoff/pending` with their figures from run s9:
-
-- Slew at the slow corner at the top (`manatee_hsr:electrical`). 13 of the
-  25 pins are the inputs of leaf buffers on `clknet_2_2_0_clk`, up to
-  2.331 ns: the global route stage's guides hold 1,238 um of met1 and
-  1,173 um of met2 for that net of the spine's tree, although the clock
-  layers are met3 to met5, and the ECO leaves them. The other 12 are one
-  net from a lane output with eleven diodes from the global route's
-  antenna repair, at 1.552 ns. The same net puts the east SRAMs' clock pins
-  late, which sets the skew miss below.
-- Skew at the slow corner (`clock_skew_ss`): 0.825 ns against 0.8, from
-  `tile_open_reg/CLK` (4.828 ns) to `u_sram_link3.u_macro/clk0`.
-
-Open outside the pending list, because the project's own checks find them:
-
-- Flat setup at the slow corner, -0.026 ns on three paths from `run_ready`
-  to `run_data` registers. In the flat session the constraints' reference
-  for port budgets is the mean over every register, the lanes' included,
-  which stands 0.392 ns after the mean over the spine's registers that the
-  specification and sign-off use (5.447 against 5.055 ns). The paths are
-  not re-timed against the specified reference, and the check stays as it
-  is.
-- The lanes' hold budget: the spine changes lane inputs earlier than the
-  0.3 ns that `constraints/hsr_lane.sdc` assumes, down to -0.057 ns at the
-  fast corner (doc/integration.rst, Lane port budgets). The top's hold
-  passes in sign-off and in flat timing.
+Closed since run s9, in trial t16: slew at the slow corner and skew at the
+top (the global route laid some of the spine's inner clock nets on met1 and
+met2 after its repairs; a stage now lifts their runs onto met3 to met5), the
+lanes' input hold budget (the top's ECO asks every lane input for it), and
+the flat setup miss, which came from the flat session's port reference and
+not from the design. `signoff/pending` is empty. These closures rest on the
+trial until run s10 repeats them in a clean build.
 
 Known weaknesses:
 
+- Trial t16 is not a `make` run: its stages were run by script from s9's
+  global route with the flow files of `0442d30`, and its LVS and levels
+  passed only in its second sign-off, once the clone could read the lane's
+  sign-off.
+- The top's setup slack at sign-off is +0.053 ns, against +0.113 ns in s9,
+  and its 2,068 hold buffers (1,446 in s9) are 6.77% of its cell area,
+  against 8% allowed, after the ECO's repair of the lanes' input hold
+  budget.
+- Each lane's two `scan_in` pins arrive after the 6.0 ns input budget in
+  functional mode (lockup latches open while `clk` is low), as in every
+  run; shift mode times them at its own period and passes.
 - The one-free-node case of the design review is reached in every lane by
   the `free_drain` case of the `freelist` run (`38674da`), as the node-port
   probe build counts it (`tb/probes/free_list.sh`), but no append arrives
@@ -116,11 +113,7 @@ Known weaknesses:
   flat timing; the top's ECO repairs hold to 0.08 ns for that reason.
 - The met1 lift moved 110 of 112 nets off met1 in trial a4b; the router
   does not hold a guide's layer as a bound, so a net can stay over the
-  ratio after the lift.
-- The antenna stage copies its input when no round writes a database, as
-  the top's lift did until `9021859`; a copy keeps its source's date, so a
-  later `make` would take it for stale and build it again. The shared
-  script is unchanged, since changing it rebuilds the lane.
+  ratio after the lift. The clock lift rests on the same guides.
 - The design's checks are off until the first reset has been low for two
   edges (`a1fd290`): the lane registers its reset on entry without a reset
   of its own, so a gate-level run from random starts reads the reset as
