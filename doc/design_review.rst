@@ -98,8 +98,8 @@ First review
      - serious
      - Lane pitch 780 um, gaps 96.9 um, row A mirrored. The net count is
        repeated from the netlist in the specification.
-     - top-level global route of run s9, the release run: no overflow
-       after repair (runs/tenth_pass.rst)
+     - top-level global route of run s9: no overflow after repair
+       (runs/tenth_pass.rst)
    * - R10
      - A shift mode that set only ``scan_en`` shifted zeros into the reset
        synchronizers and cleared the spine.
@@ -113,7 +113,7 @@ First review
      - minor
      - The lane edge is 750 um and the lane has about 300 pins on met2 and met4.
        The counters stay in the spine.
-     - lane abstract of run s9, the release candidate: 291 signal pins on
+     - lane abstract of run s9: 291 signal pins on
        the south edge, 146 on met2 and 145 on met4 (doc/integration.rst,
        Lane pins)
    * - R12
