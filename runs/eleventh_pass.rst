@@ -186,6 +186,40 @@ as specified, t16 reads +0.053 ns, the figure of sign-off's own slack.
 
 The layout of t16's top is in ``runs/t16_top_route.png``.
 
+The top by make at ``c4c2b01`` (trial t17)
+------------------------------------------
+
+Trial t17 is ``make manatee_hsr-final THREADS=8`` in a clean clone of
+``c4c2b01``, with s9's lane outputs copied into ``build/hsr_lane`` and held
+by make's ``-o``, on cores 8 to 14 from 20:05 to 21:55. Every stage of the
+top ran, from synthesis to GDS, in 1 h 50 min. Its clock tree and global
+route summaries equal s9's, and its detailed route and final summaries
+equal t16's second final, figure for figure, so the top's stages repeat at
+a fixed thread count and t16 stands for the flow of ``c4c2b01``. Sign-off of
+the top at ``c4c2b01``, with ``signoff/pending`` empty and s9's lane
+sign-off folder linked in:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 295 s
+   PASS  slack        42 of 42 items passed, 298 s
+   PASS  clocks       16 of 16 items passed, 451 s
+   PASS  lvs          11 of 11 items passed, 1199 s
+   PASS  drc          3 of 3 items passed, 1971 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS manatee_hsr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Setup slack +0.053 ns, hold +0.082 ns, power 169.7 mW. The lock check was
+not applicable in the clone, which has no lock folder beside it.
+
+The own checks on t17 read as on t16: skew 0.720 and 0.302 ns, insertion
+5.470 ns, tap spread 81 ps, flat setup +0.053 ns and flat hold +0.038 ns,
+every session passing, and the scan flush (2,441 shifts) and the four-state
+simulation of the top's netlist pass. Run through a sub-make, the own-checks target
+does not pass ``-o`` on and began to synthesize the lane again, so it was
+stopped and the checks were run by their commands.
+
 Run s10
 -------
 

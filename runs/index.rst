@@ -335,4 +335,8 @@ run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DR
 t16    manatee_hsr  detail route    +0.137     0          -0.029    n/a       0             1,066, 3.73%
 t16    manatee_hsr  final, 2 ECOs   +0.006     0          +0.077    n/a       109 markers   2,066, 6.77%
 t16    manatee_hsr  final, 3 ECOs   +0.006     0          +0.082    n/a       109 markers   2,068, 6.77%
+t17    manatee_hsr  final           +0.006     0          +0.082    n/a       109 markers   2,068, 6.77%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+
+Trial t17 is the top alone by ``make`` at ``c4c2b01`` on s9's lane outputs;
+its sign-off gave ``SIGNOFF PASS``.

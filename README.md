@@ -11,8 +11,9 @@ the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
 ![Top level of run s9, routed: cells coloured by unit (legend in the picture), SRAMs and lanes outlined, H-tree in red](runs/s9_top_route.png)
 
-**The lane is signed off. The top's last misses are closed in a trial, and
-the clean build that is to sign both off is under way.** Run s9 is a
+**The lane is signed off, and the top's flow at `c4c2b01` gives
+`SIGNOFF PASS` on s9's lane; the clean build that is to sign both off in
+one run is under way.** Run s9 is a
 `make signoff` from a clean clone at eight threads with
 `SIGNOFF_ARGS=--record` ([runs/tenth_pass.rst](runs/tenth_pass.rst),
 earlier parts in [runs/eighth_pass.rst](runs/eighth_pass.rst) and
@@ -30,7 +31,10 @@ third ECO round. Its sign-off passed 29 checks
 and failed electrical only on the pending row that had nothing left to
 excuse (electrical passed once the row was removed), and every own
 check passes on it: skew 0.720 ns at the slow corner, flat setup +0.053 ns
-with the port reference that the constraints specify (`c71c126`). Run s10,
+with the port reference that the constraints specify (`c71c126`). Trial
+t17 built the top by `make` at `c4c2b01` from synthesis, on s9's lane
+outputs, and repeated t16 figure for figure; its sign-off gave
+`SIGNOFF PASS` (30 checks). Run s10,
 a clean `make signoff` of the flow, started at `b58d01e` and is to be
 resumed at the release commit. No release has been declared: no clean clone
 of one commit has yet been built through both verdicts.
@@ -90,10 +94,9 @@ trial until run s10 repeats them in a clean build.
 
 Known weaknesses:
 
-- Trial t16 is not a `make` run: its stages were run by script from s9's
-  global route with the flow files of `0442d30`, and its LVS and levels
-  passed only in its second sign-off, once the clone could read the lane's
-  sign-off.
+- Trials t16 and t17 use s9's lane; t16's stages were run by script, and
+  t17 built only the top by `make`. Neither is the clean build of both
+  levels that the release needs.
 - The top's setup slack at sign-off is +0.053 ns, against +0.113 ns in s9,
   and its 2,068 hold buffers (1,446 in s9) are 6.77% of its cell area,
   against 8% allowed, after the ECO's repair of the lanes' input hold
