@@ -320,7 +320,9 @@ check-hold-share: $(FINAL_VIEWS)
 check-utilization: $(FINAL_VIEWS)
 	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
 
-own-checks:
+# the levels are built by this make before the checks' own make starts, so
+# that under -j the two never build one target side by side
+own-checks: $(FINAL_VIEWS)
 	$(MAKE) -k $(OWN_CHECKS)
 
 # sign-off of the lane, then of the top that holds it; SIGNOFF_ARGS=--record
