@@ -25,16 +25,16 @@ manatee_hsr,bench_workload_end_ns,223526
 manatee_hsr,bench_workload_start_ns,680.4
 manatee_hsr,bench_write_heavy_predicted_steps_per_cycle,0.299
 manatee_hsr,bench_write_heavy_steps_per_cycle,0.406
-manatee_hsr,cell_area_um2,302574
+manatee_hsr,cell_area_um2,305708
 manatee_hsr,core_area_um2,6.26821e+06
 manatee_hsr,die_area_um2,6.38e+06
 manatee_hsr,excepted_endpoints,3036
 manatee_hsr,exceptions,13
-manatee_hsr,hold_slack_ns,0.068377
+manatee_hsr,hold_slack_ns,0.082085
 manatee_hsr,max_delays_ns,78.333
 manatee_hsr,period_ns,13.333
-manatee_hsr,power_mw,171.354
-manatee_hsr,setup_slack_ns,0.112802
+manatee_hsr,power_mw,169.713
+manatee_hsr,setup_slack_ns,0.052676
 manatee_hsr,synth_cells,14379
 manatee_hsr,timed_endpoints,31206
-manatee_hsr,wire_length_um,2.16921e+06
+manatee_hsr,wire_length_um,2.1729e+06
