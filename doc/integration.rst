@@ -9,8 +9,8 @@ to met5, and its pins are on the south, west and east edges. The chip places
 it as one macro from its own abstract and timing views. The ports and their
 protocols are specified in doc/interface.rst, and the floorplan, the budgets
 and the clock plan in doc/plan.rst. Figures below name the run they come
-from: run s9, the clean build whose lane and top are the release's
-(runs/tenth_pass.rst), unless the text names run s4.
+from: run s10, the clean build of release 1.0 at commit ``54df437``
+(runs/twelfth_pass.rst), unless the text names another run.
 
 Views
 -----
@@ -58,13 +58,13 @@ the inputs, because ``write_timing_model`` would count the driver into
 every arc. Each session writes the boundary that is in force back out and
 stops if any input has a driving cell. Its log line says so, for example
 ``abstract: slow view, 127 inputs, 0 with a driving cell`` in
-``build/manatee_hsr/logs/abstract_slow.log`` (run s9, and likewise for
+``build/manatee_hsr/logs/abstract_slow.log`` (run s10, and likewise for
 ``typical`` and ``fast`` and for the lane's 173 inputs).
 
 The abstract carries, on each signal pin, the gate area behind an input
 (``ANTENNAGATEAREA``) or the diffusion area driving an output
 (``ANTENNADIFFAREA``), summed over the cells and macro pins on the pin's
-net. In run s9 the lane's abstract has them on 291 of its 292 signal pins;
+net. In run s10 the lane's abstract has them on 291 of its 292 signal pins;
 ``test_mode`` reaches no cell in the lane. The top's has them on 170 of its
 203 signal pins; the 33 others are the unread inputs ``apb_pwdata[31:2]``
 and ``span_data[63:61]``. The top's abstract blocks li1 to met5 over the
@@ -122,16 +122,13 @@ What the views leave out
   beyond leakage and no internal paths, and their clock pins carry the
   insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 - The SPEF is the flow's own extraction in ``flow/final.tcl``, with the
-  technology LEF's via resistances. Sign-off extracts afresh with the kit's
-  cut resistances, so its figures differ slightly, and the hand-off SDC of
-  run s4 names other reference pins than sign-off's (for example
-  ``u_node_port0.alloc_entry[42]_reg/CLK`` in place of
-  ``run_data[4]_reg/CLK`` for the span and run ports at the slow corner),
-  registers within a few picoseconds of the same mean.
-- The top is not signed off in run s9. Its misses there (slew at the slow
-  corner and skew, both from one clock net) are closed in trial t16 of the
-  flow that the release run builds (runs/eleventh_pass.rst), and
-  ``signoff/pending`` is empty.
+  technology LEF's via resistances. Sign-off extracts afresh, so its
+  figures can differ slightly. In run s4 the hand-off SDC named other
+  reference pins than sign-off's, registers within a few picoseconds of the
+  same mean. In run s10 the hand-off SDC names the same reference pin as
+  sign-off's constraints for every port, in every mode and corner at both
+  levels (for example ``lane_rd_data[132]_reg/CLK`` for the top's span and
+  run ports at the slow corner).
 
 Pins
 ----
@@ -200,11 +197,11 @@ count from the clock pin.
 =========  ==========  ==========
 clock      slow (ns)   fast (ns)
 =========  ==========  ==========
-``clk``    5.055       1.840
-``pclk``   2.349       0.875
+``clk``    4.677       1.711
+``pclk``   2.351       0.876
 =========  ==========  ==========
 
-These means are sign-off's figures ``clock_arrival_*`` of run s9's top,
+These means are sign-off's figures ``clock_arrival_*`` of run s10's top,
 read on the routed top with its extraction and the lanes' Liberty views,
 as the hand-off SDC is read.
 
@@ -234,7 +231,7 @@ x 367.415 to 369.015 and VDD at x 380.985 to 382.585, lie outside the frame.
 The abstract blocks met1 to met4 over the whole lane. Its met4 blockage has
 one hole around the clock pin: the widest box that holds none of the lane's
 drawn met4 (``flow/abstract.tcl`` reads them from an abstract of every
-shape and writes the box to its log). For the lane of run s9 that box runs
+shape and writes the box to its log). For the lane of run s10 that box runs
 from (369.015, 234.425) to (379.335, 247.300), 5.085 um clear of the pin to
 the west, 3.635 um to the east, 4.775 um to the south and 6.500 um to the
 north. In a
@@ -274,31 +271,30 @@ the required time, and for hold the required time less the 0.05 ns
 uncertainty and the reference. The lane keeps its side of every budget by
 its own sign-off.
 
-The figures are from run s9.
+The figures are from run s10.
 
 .. include:: generated/lane_budgets_slow.rst
 
 .. include:: generated/lane_budgets_fast.rst
 
-In run s9 the output budgets hold in all four placements, for setup and for
-hold. The input budgets do not hold in two ways, and neither fails the top's
-own timing. Each lane's two ``scan_in`` pins are driven by the lockup
-latches at the ends of the spine's scan segments, which open while ``clk``
-is low, so their data arrives half a period late by design. The paths behind
-them in the lane are short, and they have slack in the top's sign-off. And
-the spine changes lane inputs earlier than the 0.3 ns that the lane's hold
-budget assumes: at the fast corner on 77 to 142 of each lane's 170 inputs,
-down to -0.057 ns (``p0_rdata[7]`` of lane 0), and at the slow corner on 15,
-37, 1 and 0 of them, down to 0.038 ns. The lane's registers absorb this,
-and the top's hold at the fast corner passes sign-off with 0.068 ns of
-slack, but the figure in ``constraints/hsr_lane.sdc`` promises more than
-the spine gives. The top's ECO now holds every lane input to the budget
-(``flow/lane_hold.tcl``), and trial t16 reads the earliest input change at
-0.435 ns at the fast corner and 1.433 ns at the slow corner, with no input
-under 0.3 ns in any placement. ``p0_valid`` is registered on entry to the spine since the
-closure's RTL change, and no longer breaks the budget. The pins without a timed path are ``test_mode``,
-which reaches no cell in the lane, and ``run_data[25:23]``, which the spine
-does not read.
+In run s10 the output budgets hold in all four placements, for setup and
+for hold, and so do the input budgets but one pair of pins. Each lane's two
+``scan_in`` pins are driven by the lockup latches at the ends of the spine's
+scan segments, which open while ``clk`` is low, so their data arrives half
+a period late in the functional mode by design (7.76 to 8.03 ns at the fast
+corner, 9.75 to 10.58 ns at the slow corner). The paths behind them in the
+lane are short, they have slack in the top's sign-off, and the shift mode
+times them at its own period. The spine changes no lane input earlier than
+the 0.3 ns that the lane's hold budget assumes: the earliest change is
+0.435 ns at the fast corner and 1.433 ns at the slow corner. The top's ECO
+holds every lane input to that budget (``flow/lane_hold.tcl``), because the
+lane views' own hold checks ask only for what the lane's paths need; in
+run s9, before that, 77 to 142 of each lane's 170 inputs changed earlier at
+the fast corner, down to -0.057 ns. ``p0_valid`` is registered on entry to
+the spine since the closure's RTL change, and no longer breaks the budget.
+The pins without a timed path in the functional mode are ``scan_en`` and
+``test_mode``, which the mode holds at zero (``test_mode`` reaches no cell
+in the lane), and ``run_data[25:23]``, which the spine does not read.
 
 Clock tree
 ----------
@@ -360,7 +356,7 @@ the trunk. ``flow/gate_balance.tcl`` then evens the spine out group by group
 until the mean arrival at the spine's registers is no more than 0.1 ns below
 its target: the mean tap arrival, plus the lane's own insertion (the
 midpoint of ``min_clock_tree_path`` and ``max_clock_tree_path`` in
-``build/hsr_lane/hsr_lane_slow.lib``, 2.548 ns in run s9), minus 0.1 ns since commit
+``build/hsr_lane/hsr_lane_slow.lib``, 2.548 ns in run s10), minus 0.1 ns since commit
 ``873c409``. The stage's log lines that begin ``spine balance:`` give each
 step. Inside each lane the tree starts from the centre pin with a
 ``clkbuf_16`` root on met3 and met4.
@@ -370,42 +366,41 @@ Tap arrivals
 
 Arrivals are taken from the ``clk`` pin to each lane's tree root, midway
 between the early and the late arrival, by ``scripts/clock_figures.tcl`` on
-the routed layout of run s9 with extracted parasitics at both levels
+the routed layout of run s10 with extracted parasitics at both levels
 (``make check-clocks``).
 
 ===========  ============  ==================  ==========  ==========
 lane         tap buffer    clock pin (x, y)    slow (ns)   fast (ns)
 ===========  ============  ==================  ==========  ==========
-``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.657       0.983
-``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.655       0.982
-``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.599       0.964
-``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.588       0.960
+``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.349       0.883
+``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.347       0.882
+``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.279       0.858
+``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.268       0.854
 ===========  ============  ==================  ==========  ==========
 
-The four must lie within 150 ps of each other; they lie within 69 ps at the
-slow corner and 23 ps at the fast one.
+The four must lie within 150 ps of each other; they lie within 81 ps at the
+slow corner and 29 ps at the fast one.
 
 Clock figures
 ~~~~~~~~~~~~~
 
 =================================  ======  ===========================================
-target (run s9, slow corner)       limit   measured
+target (run s10, slow corner)      limit   measured
 =================================  ======  ===========================================
-skew between any two registers,    0.8 ns  0.825 ns, missed: midpoint arrivals
-both levels                                from 4.828 ns (``tile_open_reg``) to
-                                           5.653 ns (``u_sram_link3``'s clock
-                                           pin), lane registers 4.981 to
-                                           5.518 ns
-insertion, ``clk`` pin to any      6.0 ns  5.935 ns, late arrival at
-register                                   ``u_sram_link3.u_macro/clk0``
-spread of the four tap arrivals    150 ps  69 ps
+skew between any two registers,    0.8 ns  0.720 ns: midpoint arrivals from
+both levels                                4.490 ns (spine registers, up to
+                                           5.190 ns) to 5.210 ns (``u_lane0``,
+                                           whose registers lie from 4.743 ns)
+insertion, ``clk`` pin to any      6.0 ns  5.470 ns, late arrival at
+register                                   ``u_lane0/u_span_queue.entry_next[1]_reg``
+spread of the four tap arrivals    150 ps  81 ps
 =================================  ======  ===========================================
 
-At the fast corner the skew is 0.500 ns and the insertion 2.353 ns. The
-late east SRAMs hang on ``clknet_2_2_0_clk``, whose route in s9 holds met1
-and met2. With that net's runs lifted onto the clock layers, trial t16
-reads 0.720 ns of skew, 5.470 ns of insertion and 81 ps of tap spread at
-the slow corner, and 0.302 ns, 2.020 ns and 29 ps at the fast one.
+At the fast corner the skew is 0.302 ns, the insertion 2.020 ns and the
+tap spread 29 ps. In run s9 the east SRAMs' clock net lay partly on met1
+and met2 and the skew at the slow corner was 0.825 ns; since ``b58d01e`` a
+stage after the global route lifts the spine's inner clock nets back onto
+met3 to met5 (doc/plan.rst, Lane and spine trees).
 
 Scan
 ----
@@ -437,7 +432,7 @@ chain  spine segment                     lane chain                  flops
 The counts are from ``build/manatee_hsr/reports/scan_chains.txt`` (5,245
 spine flops, 9 lockup latches), ``build/manatee_hsr/logs/global_place.log``
 (530 on ``pclk`` and 4,715 on ``clk``) and
-``build/hsr_lane/reports/scan_chains.txt`` (3,442 lane flops) of run s9.
+``build/hsr_lane/reports/scan_chains.txt`` (3,442 lane flops) of run s10.
 The last column counts the flops of the whole chain, without its latches.
 No chain ends on a synchronizer's first stage. The longest chain takes
 2,377 shift cycles.
@@ -486,12 +481,12 @@ top of the power that its Liberty view gives
 requirement.
 
 =====  =====  ====================  ====
-level  limit  drop (run s9)         mV
+level  limit  drop (run s10)        mV
 =====  =====  ====================  ====
 lane   1%     0.007%                0.13
-top    2%     0.465%                8.36
+top    2%     0.462%                8.31
 =====  =====  ====================  ====
 
-The figures are sign-off's static analysis of run s9 at the two levels'
+The figures are sign-off's static analysis of run s10 at the two levels'
 own feed points. The chip must deliver the supply at the block's met5
 straps within the remaining share of its own budget.

@@ -865,8 +865,11 @@ but the figure in ``constraints/hsr_lane.sdc`` promises more than the spine
 gives. The lane views' own hold checks do not ask for the budget, so the
 top's ECO gives every lane input a minimum delay that does
 (``flow/lane_hold.tcl``), and its hold repair delays the early inputs. In
-trial t16 the earliest input change is 0.435 ns at the fast corner and
-1.433 ns at the slow corner in all four placements (runs/eleventh_pass.rst).
+run s10, the release build, the earliest input change is 0.435 ns at the
+fast corner and 1.433 ns at the slow corner in all four placements, and
+every lane port budget holds there but the two ``scan_in`` pins of each
+lane in functional mode, which the lockup latches drive half a period late
+by design (doc/integration.rst, Lane port budgets).
 
 Clock tree
 ----------
@@ -998,8 +1001,12 @@ before its rise, so balancing by the rise left the SRAMs early in run s4.
 Status
 ~~~~~~
 
-The figures come from run s4 (runs/third_pass.rst), the clean build of
-commit ``2db953c``: the flat timing session of ``scripts/clock_figures.tcl``
+In run s10, the release build at ``54df437`` (runs/twelfth_pass.rst), the
+skew is 0.720 ns at ss and 0.302 ns at ff, the insertion 5.470 ns at ss
+(2.020 ns at ff), and the tap spread 81 ps at ss and 29 ps at ff; the
+s10 column of the insertion budget below gives the levels. The table here
+and the paragraph after it are from run s4 (runs/third_pass.rst), the
+clean build of commit ``2db953c``, before the closure pass: the flat timing session of ``scripts/clock_figures.tcl``
 with extracted parasitics at both levels, the tap nets routed. Skew and tap
 spread use each register's midpoint arrival, insertion its late arrival
 (5% OCV).
@@ -1039,19 +1046,26 @@ and add the lane's own tree to the tap arrivals, so they are estimates.
 That estimate reads the spine about 0.3 ns later than the extraction does
 (run s4: latest spine register 5.84 against 5.56 ns).
 
-=====================  ============  ============  ============  ============
-level                  budget        s4, routed    s4, GR        c2, GR
-=====================  ============  ============  ============  ============
-H-tree, pin to tap     2.22          2.47 - 2.49   2.50 - 2.50   1.99 - 2.00
-lane tree              2.81 - 3.21   2.81 - 3.21   same          same
-lane registers         up to 5.43    5.27 - 5.70   5.30 - 5.72   4.80 - 5.21
-spine registers        up to 5.43    4.79 - 5.56   5.15 - 5.84   5.09 - 5.61
-SRAM pins (fall)       up to 5.43    4.38 - 5.13   4.71 - 5.35   5.08 - 5.26
-insertion, late        6.0 (5.7)     5.984         6.132         5.894
-skew, slow             0.8           1.320         1.126         0.814
-skew, fast             0.8           0.431         0.285         0.287
-tap spread, slow       0.150         0.019         0.007         0.004
-=====================  ============  ============  ============  ============
+=====================  ============  ============  ============  ============  ============
+level                  budget        s4, routed    s4, GR        c2, GR        s10, routed
+=====================  ============  ============  ============  ============  ============
+H-tree, pin to tap     2.22          2.47 - 2.49   2.50 - 2.50   1.99 - 2.00   2.27 - 2.35
+lane tree              2.81 - 3.21   2.81 - 3.21   same          same          2.39 - 2.86
+lane registers         up to 5.43    5.27 - 5.70   5.30 - 5.72   4.80 - 5.21   4.66 - 5.21
+spine registers        up to 5.43    4.79 - 5.56   5.15 - 5.84   5.09 - 5.61   4.49 - 5.19
+SRAM pins (fall)       up to 5.43    4.38 - 5.13   4.71 - 5.35   5.08 - 5.26   in the above
+insertion, late        6.0 (5.7)     5.984         6.132         5.894         5.470
+skew, slow             0.8           1.320         1.126         0.814         0.720
+skew, fast             0.8           0.431         0.285         0.287         0.302
+tap spread, slow       0.150         0.019         0.007         0.004         0.081
+=====================  ============  ============  ============  ============  ============
+
+In run s10 the spine row counts the SRAM clock pins with the spine's
+registers (``scripts/clock_figures.tcl`` reports them as one region), and
+the lane tree is each lane's registers less its tap arrival. The H-tree
+takes 0.05 to 0.13 ns more than its budget and the lane tree 0.35 to
+0.42 ns less. The latest registers lie 0.22 ns under the 5.43 ns midpoint,
+and the insertion 0.23 ns under the 5.7 ns aim.
 
 In run c2 the H-tree is within its budget and the SRAM pins lie inside the
 spine's window. The spine's latest registers (``u_node_port0`` allocation
@@ -1129,6 +1143,9 @@ of the SRAM rings (y 719.14 and 828.26), and 84 are met1 to met4 at y 718.22,
 where the first rail above row B's halo is clipped. The straps around them
 connect elsewhere, as the connectivity check shows.
 
+In run s10, the release build, sign-off reads 0.007% (0.13 mV) at the
+lane and 0.462% (8.31 mV) at the top (runs/twelfth_pass.rst).
+
 RTL freeze
 ----------
 
@@ -1150,3 +1167,16 @@ RTL is frozen again at ``12d0896``, the last commit whose ``rtl/`` differs
 from today's. The top's gate-level runs from random starts then failed on
 the lane's checks at the first edge; the bench now holds every check off
 until the first reset has acted (``a1fd290``), and the RTL is unchanged.
+
+Release 1.0
+-----------
+
+Release 1.0 is built from commit ``54df437``. Run s10
+(runs/twelfth_pass.rst), a ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+from a clean clone, gave ``SIGNOFF PASS`` at both levels, every own check
+passed, ``signoff run --release`` gave ``SIGNOFF PASS`` at both levels, and
+``make handoff`` wrote every view of both levels from its databases
+(doc/integration.rst, Views). ``signoff/pending`` is empty. The commits
+after ``54df437`` change records and ``doc/`` only, so a clean clone of any
+of them builds the same levels. The RTL of the release is the frozen RTL
+of ``12d0896``.

@@ -184,7 +184,7 @@ sourced it, prints the count, and fails where the constraints take a mean
 arrival that was not narrowed; both cases have tests. With the reference
 as specified, t16 reads +0.053 ns, the figure of sign-off's own slack.
 
-The layout of t16's top is in ``runs/t16_top_route.png``.
+The layout of t16's top is byte for byte the one of run s10, ``runs/s10_top_route.png`` (runs/twelfth_pass.rst).
 
 The top by make at ``c4c2b01`` (trial t17)
 ------------------------------------------

@@ -327,7 +327,7 @@ lanes' input hold budget in the ECO and three ECO rounds (record
 runs/eleventh_pass.rst). The first final row is the trial's two-round ECO,
 whose sign-off failed electrical on one net; the second is after the third
 round. Run s10, the clean ``make signoff`` of the flow, was started beside
-it and has no rows yet.
+it; its rows follow below.
 
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
@@ -340,3 +340,21 @@ t17    manatee_hsr  final           +0.006     0          +0.082    n/a       10
 
 Trial t17 is the top alone by ``make`` at ``c4c2b01`` on s9's lane outputs;
 its sign-off gave ``SIGNOFF PASS``.
+
+Run s10, the release build: ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+from a clean clone, with every stage from the lane's ECO on, and the top's
+from floorplan on, at ``54df437`` (record runs/twelfth_pass.rst). Both
+levels gave ``SIGNOFF PASS`` and every own check passed. The detail route
+rows are the first route's, with its own extraction.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+s10    hsr_lane     global route    +0.018     0          +0.081    0         n/a           357, 1.69%
+s10    hsr_lane     detail route    +0.400     0          +0.063    n/a       0             357, 1.69%
+s10    hsr_lane     final           +0.244     0          +0.038    n/a       48 markers    357, 1.68%
+s10    manatee_hsr  clock tree      +0.619     0          +0.050    n/a       n/a           919, 3.36%
+s10    manatee_hsr  global route    +0.537     0          -0.172    0         n/a           1,066, 3.73%
+s10    manatee_hsr  detail route    +0.137     0          -0.029    n/a       0             1,066, 3.73%
+s10    manatee_hsr  final           +0.006     0          +0.082    n/a       109 markers   2,068, 6.77%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
