@@ -856,7 +856,9 @@ The node port now registers ``p0_valid``, ``p0_write``, ``p0_addr``,
 registers take ``rd_valid`` without a clock gate. The lane registers
 ``rst_n``, ``rd_data`` and its valid and credit inputs without any logic in
 front. No lane port then passes a gate between a pin and its first register
-at either level, which the placements above have not yet measured.
+at either level. The placements above predate this; on the routed top of
+run s10 every lane port budget holds in all four placements but the two
+``scan_in`` pins of each lane (doc/integration.rst, Lane port budgets).
 
 The 0.3 ns hold budget is not met either. Spine registers that drive a lane
 input through one buffer change it 0.22 to 0.23 ns after the clock. The lane
@@ -1070,8 +1072,8 @@ and the insertion 0.23 ns under the 5.7 ns aim.
 In run c2 the H-tree is within its budget and the SRAM pins lie inside the
 spine's window. The spine's latest registers (``u_node_port0`` allocation
 entries) are the estimate's skew and insertion, 0.18 ns over the aim; by
-the estimate's offset in run s4 they would be about 5.3 ns once routed,
-which is not yet measured.
+the estimate's offset in run s4 they would be about 5.3 ns once routed.
+Routed in run s10, the spine's latest register arrives at 5.19 ns.
 
 Since commit ``2db953c`` each group of the spine's tree counts by the middle
 of its range, a register more than 100 um from its driver first moves to
