@@ -62,6 +62,49 @@ package hsr_bench_pkg;
     return result;
   endfunction
 
+  // every counter, in register order
+  localparam int COUNTERS = 15;
+
+  typedef struct {
+    logic [31:0] value[COUNTERS];
+  } counters_t;
+
+  function automatic logic [11:0] counter_address(int index);
+    if (index < 3)
+      return ADDRESS_SPANS + 12'(4 * index);
+    return 12'h020 + 12'(16 * ((index - 3) / 3) + 4 * ((index - 3) % 3));
+  endfunction
+
+  function automatic string counter_name(int index);
+    string names[3];
+    names = '{"SPANS", "DROPPED", "TILES"};
+    if (index < 3)
+      return names[index];
+    names = '{"STEPS", "BUSY", "BUSY_STEPS"};
+    return $sformatf("%s%0d", names[(index - 3) % 3], (index - 3) / 3);
+  endfunction
+
+  function automatic counters_t zero_counters();
+    counters_t result;
+    for (int i = 0; i < COUNTERS; i++) result.value[i] = 0;
+    return result;
+  endfunction
+
+  // exact counts of some tiles, with BUSY and BUSY_STEPS zero
+  function automatic counters_t counters_of(totals_t totals);
+    counters_t result;
+    result = zero_counters();
+    result.value[0] = totals.spans;
+    result.value[1] = totals.dropped;
+    result.value[2] = totals.tiles;
+    for (int lane = 0; lane < 4; lane++) result.value[3 + 3 * lane] = totals.steps[lane];
+    return result;
+  endfunction
+
+  function automatic bit is_busy_counter(int index);
+    return index >= 3 && (index - 3) % 3 != 0;
+  endfunction
+
   // busy cycles without a walk step, by cause, from the walker probes that
   // only the breakdown build binds into the lanes
   typedef enum int {

@@ -596,13 +596,148 @@ module hsr_tb;
     u_spans.push({16'(draw(3)), 64'h1000_0000_0000_0000});
   endtask
 
+  // Staircase tiles: span j of a scanline covers x 2j to 31 and lies in front
+  // of every earlier span of it, so its walk takes exactly j steps and each
+  // earlier span keeps a two-pixel piece. The caller sets the span count of
+  // each scanline in stair_counts, at most 16. With stair_grouped, the spans
+  // of one lane come before those of the next.
+  int stair_counts[32];
+  bit stair_grouped;
+
+  task automatic stair_tile(input int malformed_count, input int lead_cycles, input int pause_at, input int pause_cycles,
+                            input bit close, output totals_t tile);
+    logic [12:0] tags[32][16];
+    logic [15:0] start_depth[32];
+    int placed[32];
+    int remaining;
+    int lane_left[4];
+    int lane;
+    int malformed_left;
+    int beat;
+    int line;
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [15:0] gap;
+
+    tile = zero_totals();
+    tile.tiles = 1;
+    remaining = 0;
+    for (int i = 0; i < 4; i++) lane_left[i] = 0;
+    for (int i = 0; i < 32; i++) begin
+      placed[i] = 0;
+      lane_left[i % 4] += stair_counts[i];
+      start_depth[i] = 16'(4096 + draw(50000));
+      remaining += stair_counts[i];
+      tile.spans += stair_counts[i];
+      tile.steps[i % 4] += stair_counts[i] * (stair_counts[i] - 1) / 2;
+    end
+
+    malformed_left = malformed_count;
+    for (beat = 0; remaining > 0 || malformed_left > 0; beat++) begin
+      gap = 16'(beat == 0 ? lead_cycles : 0) + 16'(beat == pause_at ? pause_cycles : 0);
+      if (malformed_left > 0 && (remaining == 0 || draw(4) == 0)) begin
+        high = 5'(1 + draw(31));
+        low = 5'(draw(int'(high)));
+        u_spans.push({gap, span_beat(13'(draw(8192)), 5'(draw(32)), high, low, 16'(draw(65536)), 16'(draw(65536)))});
+        tile.spans++;
+        tile.dropped++;
+        malformed_left--;
+        continue;
+      end
+      lane = 0;
+      while (stair_grouped && lane_left[lane] == 0)
+        lane++;
+      do line = int'(draw(32)); while (placed[line] == stair_counts[line] || (stair_grouped && line % 4 != lane));
+      lane_left[line % 4]--;
+      tags[line][placed[line]] = 13'(draw(8192));
+      u_spans.push({gap, span_beat(tags[line][placed[line]], 5'(line), 5'(2 * placed[line]), 5'd31,
+                                   start_depth[line] - 16'(100 * placed[line]), 16'h0)});
+      placed[line]++;
+      remaining--;
+    end
+    if (close)
+      u_spans.push({beat == pause_at ? 16'(pause_cycles) : 16'h0, 64'h1000_0000_0000_0000});
+
+    for (int i = 0; i < 32; i++)
+      for (int j = 0; j < stair_counts[i]; j++)
+        u_runs.expect_beat(run_beat(tags[i][j], 5'(i), 5'(2 * j), j == stair_counts[i] - 1 ? 5'd31 : 5'(2 * j + 1)));
+    if (close)
+      u_runs.expect_beat(RUN_END_OF_TILE);
+  endtask
+
+  // a tile on every scanline, which keeps all four lanes busy
+  task automatic busy_counts();
+    stair_grouped = 1'b1;
+    for (int line = 0; line < 32; line++)
+      stair_counts[line] = 4 + int'(draw(3));
+  endtask
+
+  // one long staircase and up to three short ones, at most four scanlines a
+  // lane, so that no lane has a busy cycle
+  task automatic light_counts(int long_spans, int extra_lines);
+    int lines[4];
+    int line;
+    stair_grouped = 1'b0;
+    for (int lane = 0; lane < 4; lane++) lines[lane] = 0;
+    for (int i = 0; i < 32; i++) stair_counts[i] = 0;
+    line = int'(draw(32));
+    stair_counts[line] = long_spans;
+    lines[line % 4]++;
+    for (int i = 0; i < extra_lines; i++) begin
+      do line = int'(draw(32)); while (stair_counts[line] != 0 || lines[line % 4] == 4);
+      stair_counts[line] = 1 + int'(draw(3));
+      lines[line % 4]++;
+    end
+  endtask
+
+  // every counter
+  task automatic read_counters(output counters_t counters);
+    for (int i = 0; i < COUNTERS; i++)
+      u_apb.read(counter_address(i), counters.value[i]);
+  endtask
+
+  function automatic string show_counters(counters_t counters);
+    string text;
+    text = "";
+    for (int i = 0; i < COUNTERS; i++)
+      text = {text, i == 0 ? "" : " ", $sformatf("%s %0d", counter_name(i), counters.value[i])};
+    return text;
+  endfunction
+
+  function automatic string counter_mismatches(counters_t expected_counters, counters_t seen, bit skip_busy);
+    string text;
+    text = "";
+    for (int i = 0; i < COUNTERS; i++)
+      if (seen.value[i] !== expected_counters.value[i] && !(skip_busy && is_busy_counter(i)))
+        text = {text, text == "" ? "" : ", ", $sformatf("%s %0d, expected %0d", counter_name(i), seen.value[i],
+                                                        expected_counters.value[i])};
+    return text;
+  endfunction
+
+  // as settle_totals, for every counter; with skip_busy, BUSY and BUSY_STEPS
+  // are read but not compared
+  task automatic settle_counters(input counters_t expected_counters, input bit skip_busy, input string where,
+                                 output counters_t seen);
+    pclk_cycles(24);
+    for (int poll = 0; poll < 20; poll++) begin
+      read_counters(seen);
+      if (counter_mismatches(expected_counters, seen, skip_busy) == "") begin
+        $display("[%t] counters %s: %s", $realtime, where, show_counters(seen));
+        return;
+      end
+    end
+    bench_fail($sformatf("counters %s: %s", where, counter_mismatches(expected_counters, seen, skip_busy)));
+  endtask
+
   // heavy steps run in one process, which keeps the compiled bench small
   typedef enum int {
     SERVICE_NONE,
     SERVICE_MADE_TILE,
     SERVICE_LOAD_CASE,
     SERVICE_CHECK_TOTALS,
-    SERVICE_WAIT_STATUS
+    SERVICE_WAIT_STATUS,
+    SERVICE_STAIR_TILE,
+    SERVICE_CHECK_COUNTERS
   } service_t;
 
   service_t service;
@@ -615,6 +750,11 @@ module hsr_tb;
   logic [31:0] service_value;
   totals_t service_totals;
   case_t service_case;
+  int service_lead;
+  int service_pause_at;
+  int service_pause;
+  bit service_skip_busy;
+  counters_t service_counters;
 
   initial service = SERVICE_NONE;
 
@@ -625,6 +765,9 @@ module hsr_tb;
       SERVICE_LOAD_CASE: read_case(service_text, service_garble, service_case);
       SERVICE_CHECK_TOTALS: settle_totals(service_totals, service_text);
       SERVICE_WAIT_STATUS: poll_status(service_value, service_text);
+      SERVICE_STAIR_TILE: stair_tile(service_malformed, service_lead, service_pause_at, service_pause, service_close,
+                                     service_totals);
+      SERVICE_CHECK_COUNTERS: settle_counters(service_counters, service_skip_busy, service_text, service_counters);
       default: ;
     endcase
     service = SERVICE_NONE;
@@ -662,6 +805,26 @@ module hsr_tb;
     service_value = value;
     service_text = where;
     request(SERVICE_WAIT_STATUS);
+  endtask
+
+  task automatic push_stair_tile(input int malformed_count, input int lead_cycles, input int pause_at,
+                                 input int pause_cycles, output totals_t tile);
+    service_malformed = malformed_count;
+    service_lead = lead_cycles;
+    service_pause_at = pause_at;
+    service_pause = pause_cycles;
+    service_close = 1'b1;
+    request(SERVICE_STAIR_TILE);
+    tile = service_totals;
+  endtask
+
+  task automatic check_counters(input counters_t expected_counters, input string where, input bit skip_busy,
+                                output counters_t seen);
+    service_counters = expected_counters;
+    service_text = where;
+    service_skip_busy = skip_busy;
+    request(SERVICE_CHECK_COUNTERS);
+    seen = service_counters;
   endtask
 
   // reference case runs
@@ -846,6 +1009,7 @@ module hsr_tb;
   task automatic test_core_reset();
     case_t loaded;
     totals_t tile;
+    totals_t part;
     logic [31:0] data;
     logic [31:0] control;
     bit error;
@@ -974,8 +1138,8 @@ module hsr_tb;
 
     // the core holds a CTRL word other than its reset value when the reset
     // starts, and the tile offered right after it opens before the resent
-    // word arrives. The tile must count under the CTRL reset value, and the
-    // resent word applies only when the tile closes.
+    // word arrives. The whole tile, its end-of-tile run beat included, counts
+    // under the CTRL reset value, and the resent word applies when it closes.
     for (int variant = 0; variant < 2; variant++) begin
       control = variant == 0 ? 32'h0 : 32'h2;
       write_ctrl(control);
@@ -985,14 +1149,15 @@ module hsr_tb;
       clk_cycles(1);
       u_runs.restart($sformatf("made tile after a reset with CTRL %08h", control));
       push_made_tile(24, 3, 2, tile, 1'b0);
-      tile.tiles = 0;
+      part = tile;
+      part.tiles = 0;
       clk_cycles(CORE_RESET_CYCLES - 2);
       @(posedge clk);
       #1ns;
       rst_n = 1'b1;
       while (!u_spans.idle())
         @(posedge clk);
-      check_totals(tile, "with the first tile after the reset still open");
+      check_totals(part, "with the first tile after the reset still open");
       close_made_tile();
       wait_traffic("made tile after a reset");
       check_totals(control[1] ? zero_totals() : tile, "once the resent CTRL word applied");
@@ -1365,15 +1530,409 @@ module hsr_tb;
       check_totals(add_totals(totals, part), "with the tile still open");
       close_made_tile();
       wait_traffic("made tile");
-      if (variant == 0)
-        totals = add_totals(totals, part);
-      else if (variant == 1)
+      if (variant == 1)
         totals = zero_totals();
       else
         totals = add_totals(totals, tile);
       check_totals(totals, "once the tile closed");
       write_ctrl(CTRL_RESET);
     end
+  endtask
+
+  // counting rule: every count of a tile follows the CTRL word in force when
+  // the tile opened
+  bit started;
+
+  initial started = 1'b0;
+
+  // The core holds CTRL 0 when the reset starts, and the tile offered from
+  // the first cycle after it opens before the resent word arrives, so the
+  // whole tile counts under the CTRL reset value. Its walks run well after
+  // its end-of-tile beat has passed the span input. Every eighth round holds
+  // COUNT_CLEAR instead, which must leave every counter at zero.
+  task automatic test_reset_tile();
+    totals_t tile;
+    counters_t seen;
+    logic [31:0] control;
+    int spans;
+    int lines;
+    int line;
+
+    if (!started)
+      start_up();
+    u_runs.ready_mode = READY_ALWAYS;
+
+    for (int round = 0; round <= 64; round++) begin
+      control = round % 8 == 7 ? 32'h2 : 32'h0;
+      write_ctrl(control);
+      wait_traffic("before a core reset");
+      clk_cycles(round == 0 ? 0 : int'(draw(16)));
+      @(posedge clk);
+      #1ns;
+      start_core_reset();
+      clk_cycles(1);
+
+      // the driver may take the abort at this very edge, after a push here
+      wait (!u_spans.abort_request);
+      u_runs.restart($sformatf("first tile after core reset %0d", round));
+
+      // six spans on scanline 5 first, then 3 to 12 spans on up to three scanlines
+      stair_grouped = 1'b0;
+      for (int i = 0; i < 32; i++) stair_counts[i] = 0;
+      if (round == 0) begin
+        tile = zero_totals();
+        tile.spans = 6;
+        tile.tiles = 1;
+        tile.steps[1] = 15;
+        for (int k = 0; k < 6; k++) begin
+          u_spans.push({16'h0, span_beat(13'(k), 5'd5, 5'(2 * k), 5'd31, 16'(2000 - 100 * k), 16'h0)});
+          u_runs.expect_beat(run_beat(13'(k), 5'd5, 5'(2 * k), k == 5 ? 5'd31 : 5'(2 * k + 1)));
+        end
+        u_spans.push({16'h0, 64'h1000_0000_0000_0000});
+        u_runs.expect_beat(RUN_END_OF_TILE);
+      end else begin
+        spans = 3 + int'(draw(10));
+        lines = 1 + int'(draw(3));
+        for (int i = 0; i < spans; i++) begin
+          line = i < lines ? int'(draw(32)) : -1;
+          while (line >= 0 && stair_counts[line] != 0)
+            line = int'(draw(32));
+          if (line < 0)
+            do line = int'(draw(32)); while (stair_counts[line] == 0);
+          stair_counts[line]++;
+        end
+        push_stair_tile(draw(4) == 0 ? 1 : 0, 0, -1, 0, tile);
+      end
+
+      clk_cycles(CORE_RESET_CYCLES - 2);
+      @(posedge clk);
+      #1ns;
+      rst_n = 1'b1;
+      wait_traffic("first tile after a core reset");
+      wait_status(32'h0, "after the first tile");
+      check_counters(control[1] ? zero_counters() : counters_of(tile),
+                     $sformatf("after core reset %0d with CTRL %08h", round, control), 1'b0, seen);
+    end
+    write_ctrl(CTRL_RESET);
+  endtask
+
+  // Each episode of ctrl_tile runs twice from a core reset with the same
+  // beats at the same cycles, first with CTRL at its reset value and then
+  // with the CTRL writes. BUSY and BUSY_STEPS depend on timing alone, so the
+  // first pass measures them for the second. A tile with at most four
+  // scanlines in a lane has no busy cycle.
+  localparam int EPISODE_START = 200;
+  localparam int PAUSE_CYCLES = 600;
+  localparam int WALK_CYCLES = 1200;
+  localparam int RESIDENT_CYCLES = 2500;
+  localparam int DRAIN_CYCLES = 6000;
+
+  bit reference_pass;
+  logic [63:0] episode_state;
+  longint unsigned release_cycle;
+  int unsigned episode_base;
+  string episode_name;
+  counters_t reference_window;
+  counters_t reference_final;
+  longint unsigned reference_length;
+
+  task automatic until_cycle(longint unsigned target, string what);
+    if (cycle >= target)
+      bench_fail($sformatf("%s: %s is %0d cycles late", episode_name, what, cycle - target + 1));
+    while (cycle < target) begin
+      @(posedge clk);
+      #1ns;
+    end
+  endtask
+
+  task automatic set_ready(ready_mode_t mode);
+    @(negedge clk);
+    u_runs.ready_mode = mode;
+  endtask
+
+  task automatic episode_start(logic [31:0] control, string name);
+    episode_name = {name, reference_pass ? " (reference)" : ""};
+    if (reference_pass)
+      episode_state = random_state;
+    else
+      random_state = episode_state;
+    set_ready(READY_ALWAYS);
+    write_ctrl(reference_pass ? CTRL_RESET : control);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    release_cycle = cycle;
+    wait_status(32'h0, {"after the core reset of ", episode_name});
+    until_cycle(release_cycle + EPISODE_START, "the first beat");
+    episode_base = u_spans.accepted;
+    u_runs.restart(episode_name);
+  endtask
+
+  // the write lands in the pause before beat `index` of the episode, and the
+  // core must acknowledge it before that beat is taken
+  task automatic write_in_pause(int index, logic [31:0] control);
+    if (reference_pass)
+      return;
+    wait_accepted(episode_base + index);
+    u_apb.write(ADDRESS_CTRL, control);
+    wait_status(32'h0, $sformatf("after CTRL %08h in %s", control, episode_name));
+    if (u_spans.accepted != episode_base + index)
+      bench_fail($sformatf("%s: CTRL %08h acknowledged after beat %0d was taken", episode_name, control, index));
+  endtask
+
+  // counters read twice while no tile moves, before the cycle deadline and
+  // before the episode's beat `beats` is taken; the reference pass keeps them
+  task automatic window_counters(counters_t expected_counters, longint unsigned deadline, int beats, string where);
+    counters_t seen;
+    counters_t again;
+    pclk_cycles(24);
+    read_counters(seen);
+    read_counters(again);
+    if (counter_mismatches(seen, again, 1'b0) != "")
+      bench_fail($sformatf("%s, %s: counters moved within the window, %s", episode_name, where,
+                           counter_mismatches(seen, again, 1'b0)));
+    if (cycle >= deadline || u_spans.accepted > episode_base + beats)
+      bench_fail($sformatf("%s, %s: the window closed before the counters were read", episode_name, where));
+    if (counter_mismatches(expected_counters, seen, reference_pass) != "")
+      bench_fail($sformatf("%s, %s: %s", episode_name, where, counter_mismatches(expected_counters, seen,
+                                                                                  reference_pass)));
+    $display("[%t] %s, %s: %s", $realtime, episode_name, where, show_counters(seen));
+    if (reference_pass)
+      reference_window = seen;
+  endtask
+
+  task automatic episode_end(counters_t expected_counters, bit need_busy);
+    counters_t seen;
+    wait_traffic(episode_name);
+
+    // CTRL changes no beat, so the replay must end in the same cycle
+    if (reference_pass)
+      reference_length = cycle - release_cycle;
+    else if (cycle - release_cycle != reference_length)
+      bench_fail($sformatf("%s: traffic ended %0d cycles after the reset, %0d in the reference pass", episode_name,
+                           cycle - release_cycle, reference_length));
+    check_counters(expected_counters, {"after ", episode_name}, reference_pass, seen);
+    if (!reference_pass)
+      return;
+    reference_final = seen;
+    for (int lane = 0; lane < 4; lane++)
+      if (need_busy && seen.value[4 + 3 * lane] == 0)
+        bench_fail($sformatf("%s: lane %0d had no busy cycle", episode_name, lane));
+  endtask
+
+  // BUSY and BUSY_STEPS of the reference pass between two of its readings
+  function automatic counters_t busy_from(counters_t exact, counters_t later, counters_t earlier);
+    for (int i = 0; i < COUNTERS; i++)
+      if (is_busy_counter(i))
+        exact.value[i] = later.value[i] - earlier.value[i];
+    return exact;
+  endfunction
+
+  function automatic int stair_spans();
+    int spans;
+    spans = 0;
+    for (int i = 0; i < 32; i++) spans += stair_counts[i];
+    return spans;
+  endfunction
+
+  function automatic counters_t tiles_only(int tiles);
+    counters_t result;
+    result = zero_counters();
+    result.value[2] = tiles;
+    return result;
+  endfunction
+
+  function automatic counters_t without_tiles(totals_t totals);
+    totals.tiles = 0;
+    return counters_of(totals);
+  endfunction
+
+  // One pass of an episode. Tiles t0 to t3 follow in that order, beat counts
+  // include the end of tile.
+  task automatic episode(int which);
+    totals_t t0;
+    totals_t t1;
+    totals_t t2;
+    totals_t t3;
+    totals_t all;
+    int n0;
+    int n1;
+    int n2;
+    longint unsigned held;
+
+    case (which)
+
+      // COUNT_EN cleared inside a busy tile, and a light tile opened right
+      // behind its end of tile while its walks still run
+      0: begin
+        episode_start(CTRL_RESET, "COUNT_EN cleared, next tile at once");
+        busy_counts();
+        push_stair_tile(2, 0, 60, PAUSE_CYCLES, t0);
+        light_counts(14, 2);
+        push_stair_tile(1, 0, -1, 0, t1);
+        write_in_pause(60, 32'h0);
+        all = add_totals(t0, t1);
+        episode_end(reference_pass ? counters_of(all) : busy_from(counters_of(t0), reference_final, zero_counters()),
+                    1'b1);
+      end
+
+      // COUNT_EN cleared after the first span of a light tile, whose walks
+      // run on after its end of tile. It then resolves with run_ready low
+      // while a busy tile fills.
+      1: begin
+        episode_start(CTRL_RESET, "COUNT_EN cleared, two tiles resident");
+        set_ready(READY_LOW);
+        light_counts(14, 2);
+        n0 = stair_spans() + 2;
+        push_stair_tile(1, 0, 1, PAUSE_CYCLES, t0);
+        busy_counts();
+        n1 = stair_spans() + 3;
+        push_stair_tile(2, 300, -1, 0, t1);
+        all = add_totals(t0, t1);
+        fork
+          begin
+            wait_accepted(episode_base + n0 + n1);
+            until_cycle(cycle + RESIDENT_CYCLES, "the release of run_ready");
+            set_ready(READY_ALWAYS);
+          end
+          begin
+            write_in_pause(1, 32'h0);
+            wait_accepted(episode_base + n0 + n1);
+            held = cycle;
+            clk_cycles(WALK_CYCLES);
+            window_counters(reference_pass ? without_tiles(all) : without_tiles(t0), held + RESIDENT_CYCLES, n0 + n1,
+                            "with both tiles resident");
+          end
+        join
+        episode_end(counters_of(reference_pass ? all : t0), 1'b1);
+      end
+
+      // COUNT_EN set after the first of ten spans on one scanline, whose walks
+      // run on after its end of tile, and a busy tile right behind it
+      2: begin
+        episode_start(32'h0, "COUNT_EN set, next tile at once");
+        stair_grouped = 1'b0;
+        for (int i = 0; i < 32; i++) stair_counts[i] = 0;
+        stair_counts[draw(32)] = 10;
+        push_stair_tile(0, 0, 1, PAUSE_CYCLES, t0);
+        busy_counts();
+        push_stair_tile(2, 0, -1, 0, t1);
+        write_in_pause(1, CTRL_RESET);
+        all = add_totals(t0, t1);
+        episode_end(reference_pass ? counters_of(all) : busy_from(counters_of(t1), reference_final, zero_counters()),
+                    1'b1);
+      end
+
+      // COUNT_EN set inside a busy tile, which then resolves with run_ready
+      // low while a light tile fills
+      3: begin
+        episode_start(32'h0, "COUNT_EN set, two tiles resident");
+        set_ready(READY_LOW);
+        busy_counts();
+        n0 = stair_spans() + 3;
+        push_stair_tile(2, 0, 60, PAUSE_CYCLES, t0);
+        light_counts(14, 2);
+        n1 = stair_spans() + 2;
+        push_stair_tile(1, 300, -1, 0, t1);
+        all = add_totals(t0, t1);
+        fork
+          begin
+            wait_accepted(episode_base + n0 + n1);
+            until_cycle(cycle + RESIDENT_CYCLES, "the release of run_ready");
+            set_ready(READY_ALWAYS);
+          end
+          begin
+            write_in_pause(60, CTRL_RESET);
+            wait_accepted(episode_base + n0 + n1);
+            held = cycle;
+            clk_cycles(WALK_CYCLES);
+            window_counters(reference_pass ? without_tiles(all) : without_tiles(t1), held + RESIDENT_CYCLES, n0 + n1,
+                            "with both tiles resident");
+          end
+        join
+        episode_end(counters_of(reference_pass ? all : t1), 1'b1);
+      end
+
+      // After a counted light tile, COUNT_CLEAR set inside a busy tile, which
+      // then resolves with run_ready low while a light tile fills, with
+      // COUNT_CLEAR cleared inside it. A busy tile follows once both have left.
+      4: begin
+        episode_start(CTRL_RESET, "COUNT_CLEAR set and cleared, two tiles resident");
+        light_counts(12, 2);
+        n0 = stair_spans() + 2;
+        push_stair_tile(1, 0, -1, 0, t0);
+        busy_counts();
+        n1 = stair_spans() + 3;
+        push_stair_tile(2, 2000, 60, PAUSE_CYCLES, t1);
+        light_counts(14, 2);
+        n2 = stair_spans() + 2;
+        push_stair_tile(1, 0, n2 - 1, PAUSE_CYCLES, t2);
+        busy_counts();
+        push_stair_tile(2, DRAIN_CYCLES, -1, 0, t3);
+        all = add_totals(add_totals(t0, t1), t2);
+        fork
+          begin
+            wait_accepted(episode_base + n0 + 1);
+            if (ends_out != 1)
+              bench_fail($sformatf("%s: the first tile had not left when the second opened", episode_name));
+            set_ready(READY_LOW);
+            wait_accepted(episode_base + n0 + n1 + n2);
+            until_cycle(cycle + RESIDENT_CYCLES, "the release of run_ready");
+            set_ready(READY_ALWAYS);
+          end
+          begin
+            write_in_pause(n0 + 60, 32'h3);
+            write_in_pause(n0 + n1 + n2 - 1, CTRL_RESET);
+            wait_accepted(episode_base + n0 + n1 + n2);
+            held = cycle;
+            clk_cycles(WALK_CYCLES);
+            all.tiles = 1;
+            window_counters(reference_pass ? counters_of(all) : tiles_only(1), held + RESIDENT_CYCLES, n0 + n1 + n2,
+                            "with both tiles resident");
+            while (ends_out < 3)
+              @(posedge clk);
+            clk_cycles(100);
+            all.tiles = 3;
+            window_counters(reference_pass ? counters_of(all) : zero_counters(), held + DRAIN_CYCLES, n0 + n1 + n2,
+                            "once both tiles have left");
+          end
+        join
+        episode_end(reference_pass ? counters_of(add_totals(all, t3)) :
+                    busy_from(counters_of(t3), reference_final, reference_window), 1'b1);
+      end
+
+      // COUNT_CLEAR set inside a busy tile and cleared inside the next busy
+      // tile, each opened right behind the end of tile before it, then a light tile
+      default: begin
+        episode_start(CTRL_RESET, "COUNT_CLEAR set and cleared, next tiles at once");
+        busy_counts();
+        push_stair_tile(2, 0, 60, PAUSE_CYCLES, t0);
+        n0 = t0.spans + 1;
+        busy_counts();
+        push_stair_tile(2, 0, 60, PAUSE_CYCLES, t1);
+        light_counts(14, 2);
+        push_stair_tile(1, 0, -1, 0, t2);
+        write_in_pause(60, 32'h3);
+        write_in_pause(n0 + 60, CTRL_RESET);
+        all = add_totals(add_totals(t0, t1), t2);
+        episode_end(counters_of(reference_pass ? all : t2), 1'b1);
+      end
+    endcase
+  endtask
+
+  task automatic test_ctrl_tile();
+    int only;
+    only = -1;
+    void'($value$plusargs("episode=%d", only));
+    if (!started)
+      start_up();
+    for (int which = 0; which < 6; which++) begin
+      if (only >= 0 && which != only)
+        continue;
+      reference_pass = 1'b1;
+      episode(which);
+      reference_pass = 1'b0;
+      episode(which);
+    end
+    write_ctrl(CTRL_RESET);
   endtask
 
   // both resets fall a fraction of a nanosecond after time zero, with the
@@ -1393,6 +1952,8 @@ module hsr_tb;
   end
 
   initial begin
+    string names[$];
+    int first;
     $timeformat(-9, 3, " ns", 12);
     test_mode = 1'b1;
     rst_n = 1'b1;
@@ -1413,7 +1974,28 @@ module hsr_tb;
     $display("[%t] test %s, seed %0d, clk %.3f ns, pclk phase %.1f ns", $realtime, test_name, seed, clk_period_ns,
              pclk_phase_ns);
 
-    case (test_name)
+    // tests after the first start from an idle design
+    names = {};
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (names[i]) begin
+      if (i > 0 && names[i] != "reset_tile" && names[i] != "ctrl_tile")
+        bench_fail($sformatf("test %s can only run first", names[i]));
+      run_test(names[i]);
+      started = 1'b1;
+    end
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "five_lines": test_five_lines();
       "write_heavy": test_write_heavy();
@@ -1426,12 +2008,10 @@ module hsr_tb;
       "apb_reset": test_apb_reset();
       "reset_cdc": test_reset_cdc();
       "apb_regs": test_apb_regs();
-      default: bench_fail($sformatf("unknown test %s", test_name));
+      "reset_tile": test_reset_tile();
+      "ctrl_tile": test_ctrl_tile();
+      default: bench_fail($sformatf("unknown test %s", name));
     endcase
-
-    $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
 endmodule
