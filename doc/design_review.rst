@@ -82,8 +82,9 @@ First review
        left the two copies of control disagreeing.
      - serious
      - Held words have no reset and load only with request and acknowledge
-       low. The APB side sees the core reset, returns reset values while it
-       lasts, and after either reset resends control and takes a new snapshot.
+       low. The APB side sees the core reset, returns zero for the counters
+       while it lasts, and after either reset resends control and takes a new
+       snapshot.
      - ``reset_cdc`` (each reset at its minimum length in each cycle of both
        transfers), ``apb_reset``, ``core_reset`` (access in the first cycle
        after each reset)

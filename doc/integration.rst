@@ -105,9 +105,8 @@ The chip places the block from ``manatee_hsr.lef`` and times it from its
 Liberty view at the chip's own corner. The netlists, the SPEF and the SDC of
 both levels serve a flat analysis of the block, with each ``u_laneN``
 linked to ``hsr_lane.v`` and annotated with ``hsr_lane_<corner>.spef``
-(``scripts/flat_session.tcl`` does this). The ``functional`` SDC holds
-``test_mode`` at 0, the ``shift`` SDC holds ``scan_en``, ``test_mode``,
-``rst_n`` and ``presetn`` at 1 with both clocks at 40.0 ns.
+(``scripts/flat_session.tcl`` does this). The ``func`` and ``shift`` SDC
+files hold or time the test and reset pins as the table under Scan gives.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,8 +154,8 @@ clock     functional          shift    notes
 
 The constraints allow 0.4 ns of setup and 0.05 ns of hold uncertainty on
 each clock. SRAM read data follows the falling edge of ``clk``, so the duty
-cycle must stay near 50%. In functional operation ``test_mode`` is held at
-zero.
+cycle must stay near 50%. In functional operation ``scan_en`` and
+``test_mode`` are held at zero.
 
 ===========  ====================  ==================================
 reset        minimum assertion     release
@@ -167,8 +166,8 @@ reset        minimum assertion     release
 
 Both resets are active low, asserted asynchronously and released through
 their synchronizers, which ``test_mode`` bypasses. Each pin is timed to one
-period of its own clock with no hold check. ``span_ready`` rises within 8
-cycles of ``clk`` after ``rst_n`` is released.
+period of its own clock with no hold check. The Manatee-HSR interface (Span
+input) gives when ``span_ready`` rises after ``rst_n``.
 
 Port timing
 -----------
@@ -437,10 +436,10 @@ The last column counts the flops of the whole chain, without its latches.
 No chain ends on a synchronizer's first stage. The longest chain takes
 2,377 shift cycles.
 
-In the shift mode both clocks run at 40.0 ns (25 MHz), and the pins below
-are held by case analysis. The clock gates are ``sky130_fd_sc_hd__sdlclkp``
-cells with their test enable on ``scan_en``, so every gate is open during
-shift. ``scan_en`` itself is not held in the shift mode's constraints: it is
+In the shift mode both clocks run at 40.0 ns (25 MHz). The pins below are
+held by case analysis or timed. The clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells with their test enable on ``scan_en``, so
+every gate is open during shift. ``scan_en`` itself is not held in the shift mode's constraints: it is
 timed from its pin into every SE and SCE pin, so that its tree is checked.
 The tester holds it at one while shifting and at zero for capture.
 

@@ -40,8 +40,9 @@ scan_out            out    8      scan chain outputs
 Span input
 ~~~~~~~~~~
 
-``span_ready`` is low while the core reset is asserted and for a few cycles
-after, until the lanes are out of reset. A beat is accepted exactly when
+``span_ready`` is low while the core reset is asserted and after it until the
+lanes are out of reset. It is high at the eighth rising edge of ``clk`` after
+``rst_n`` rises, at the latest. A beat is accepted exactly when
 ``span_valid`` and ``span_ready`` are both high. ``span_data`` must stay
 stable while ``span_valid`` is high and ``span_ready`` low. An end-of-tile
 beat is taken like any other, but it waits in the input register, and
@@ -115,8 +116,11 @@ APB registers
 -------------
 
 Accesses complete in their first access cycle (``apb_pready`` high), except
-while the synchronized APB reset is asserted, up to two ``pclk`` cycles after
-``presetn`` rises, when ``apb_pready`` is low. ``apb_pslverr`` is high
+during an APB reset. ``apb_pready`` is low while ``presetn`` is low and in
+access cycles that end at the first two rising edges of ``pclk`` after
+``presetn`` rises, and high from the third (from the fourth if ``presetn``
+rises too close to the first edge to be sampled by it). An address with
+``apb_paddr[1:0]`` not zero is unmapped. ``apb_pslverr`` is high
 for an unmapped address and for a write to a read-only register, which is
 otherwise ignored. Reads of unmapped addresses return zero. Counters are
 32 bits and wrap.
@@ -127,9 +131,10 @@ offset  name          type  reset        function
 0x000   ID            RO    0x48535201   block identity and version
 0x004   CTRL          RW    0x00000001   bit 0 COUNT_EN: counters count; bit 1 COUNT_CLEAR:
                                          counters held at zero. Other bits read zero.
-0x008   STATUS        RO    0x00000001   bit 0 CORE_RESET: the core is in reset; bit 1
+0x008   STATUS        RO    0x00000003   bit 0 CORE_RESET: the core is in reset; bit 1
                                          CTRL_BUSY: a control transfer is pending or in flight
-0x00C   SPANS         RO    0            spans accepted, malformed ones included
+0x00C   SPANS         RO    0            span beats other than end of tile, malformed
+                                         ones included
 0x010   DROPPED       RO    0            malformed spans dropped
 0x014   TILES         RO    0            end-of-tile run beats sent
 0x020   STEPS0        RO    0            walk steps of lane 0
@@ -148,7 +153,8 @@ offset  name          type  reset        function
 
 The counters from ``SPANS`` on are read from the latest snapshot that reached
 the APB side. A snapshot is taken in the core as soon as the previous one has
-been delivered, so a counter read lags the core by a few ``pclk`` cycles. All
+been delivered, and a counter read returns a value that the counter held at
+most 10 ``pclk`` and 6 ``clk`` cycles before the access completes. All
 snapshot registers read zero, and ``STATUS.CORE_RESET`` reads one, while the
 synchronized core reset is asserted in the APB domain, and they are cleared
 then, so no snapshot from before the reset is read after it. A write of
@@ -156,9 +162,10 @@ then, so no snapshot from before the reset is read after it. A write of
 tile is open. If two writes reach the core within one tile, the later one is
 applied. After either reset the APB side sends its current ``CTRL`` again.
 ``STATUS.CTRL_BUSY`` is set from a ``CTRL`` write, or from the end of either
-reset, until the core has acknowledged the word. ``SPANS`` counts span beats
-without end of tile. ``STEPS``, ``SPANS``, ``DROPPED`` and ``TILES`` are exact
-for a given input; ``BUSY`` and ``BUSY_STEPS`` depend on timing.
+reset, until the core has acknowledged the word. ``SPANS`` and ``DROPPED``
+count a span when the span input passes it on or drops it. ``STEPS``,
+``SPANS``, ``DROPPED`` and ``TILES`` are exact for a given input; ``BUSY`` and
+``BUSY_STEPS`` depend on timing.
 
 Where requests meet
 -------------------
@@ -187,14 +194,18 @@ spans of one scanline                    inserted in arrival order. Spans of dif
                                          does not change any run.
 run merge                                scanline 0 to 31, each from lane ``s mod 4``,
                                          then the end-of-tile beat
-APB access during a core reset           status reads return reset values and
-                                         ``STATUS.CORE_RESET`` reads one. A CTRL write is
-                                         kept and sent after the reset ends.
+APB access during a core reset           counter reads return zero and
+                                         ``STATUS.CORE_RESET`` one.
+                                         ``STATUS.CTRL_BUSY`` keeps its meaning. A CTRL
+                                         write is kept and sent after the reset ends.
 APB access in the first cycle after      an access started in the first ``pclk`` cycle
 either reset ends                        with ``presetn`` high waits with ``apb_pready``
                                          low until the synchronized release and then
-                                         completes. A read returns reset values until the
-                                         first snapshot arrives.
-span beat in the first cycle after the   not accepted until ``span_ready`` rises, within
-core reset ends                          eight cycles
+                                         completes. Counter reads return zero until the
+                                         first snapshot arrives. ``STATUS.CORE_RESET``
+                                         reads one until the core's state has passed its
+                                         synchronizer, which after an APB reset is two
+                                         ``pclk`` cycles after the synchronized release.
+span beat in the first cycle after the   not accepted until ``span_ready`` rises (see
+core reset ends                          Span input)
 =======================================  ==================================================

@@ -56,7 +56,8 @@ Predicted rate
 A lane needs one port 0 access for every written piece and install and one
 for every node that its resolver reads, and it may use port 0 in at most
 three cycles of every four. With ``S`` steps, ``W`` writes and ``R`` nodes
-resolved, the port 0 bound on a lane's rate in busy cycles is
+resolved, the port 0 bound on the steps a cycle of a lane that is busy in
+every cycle (Manatee-HSR specification, Throughput) is
 
 .. code-block:: none
 
@@ -66,8 +67,10 @@ resolved, the port 0 bound on a lane's rate in busy cycles is
 
 coded with 16 fraction bits, so ``0x00010000`` is one step a cycle. A case in
 which no lane steps predicts ``0x00010000``. Free-list reads and appends are
-left out because they depend on timing, so the prediction is an upper bound
-that a lane allocating from the free list may not reach.
+left out because they depend on timing, so a lane allocating from the free
+list may not reach the prediction. The prediction does not bound
+``BUSY_STEPS / BUSY``, because writes and resolve reads also use the cycles
+that are not busy.
 
 Readings of the specification
 -----------------------------

@@ -426,8 +426,8 @@ open only to load a new word.
 A core reset alone drops every span, node and run in flight and clears the
 counters. ``span_ready`` and ``run_valid`` stay low until the lanes are out
 of reset. The APB side sees the core reset through a synchronizer, returns
-reset values for every status register while it is asserted, and after it
-ends sends the control register again and takes a fresh snapshot.
+zero for every counter while it is asserted, and after it ends sends the
+control register again and takes a fresh snapshot.
 
 An APB reset alone returns the APB registers to their reset values. The core
 keeps running with the control word it last received. After the reset ends,
@@ -453,6 +453,18 @@ reset. The core's own reset value of the control word is the CTRL reset value
 (``COUNT_EN`` set, ``COUNT_CLEAR`` clear), so the first tile after a core
 reset is counted under it if the resent word arrives after that tile has
 opened.
+
+A counter read can return a snapshot that is one whole round of the status
+transfer old. Each of the four crossings of a round is sampled by its first
+synchronizer stage at most one cycle of the receiving clock after it changes
+and acted on two cycles later. A snapshot loaded at a ``clk`` edge is thus
+captured within 3 ``pclk`` cycles, the next one is loaded within 3 ``clk``, 3
+``pclk`` and 3 ``clk`` cycles after that capture, and is captured within 3
+``pclk`` cycles more. A read registers its data at the end of its setup
+phase, one ``pclk`` cycle before it completes, so it can just miss that
+capture. The value read was therefore held by the counter at most
+3 + 3 + 3 + 1 = 10 ``pclk`` and 3 + 3 = 6 ``clk`` cycles before the access
+completes.
 
 Test
 ----

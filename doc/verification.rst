@@ -119,7 +119,7 @@ let pass.
 
 A counter check waits 24 ``pclk`` cycles after the traffic ends and then reads
 the counters up to 20 times until they match, because a snapshot lags the
-core by a few ``pclk`` cycles.
+core (Manatee-HSR interface, APB registers).
 
 Runs
 ----
