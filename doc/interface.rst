@@ -159,7 +159,10 @@ snapshot registers read zero, and ``STATUS.CORE_RESET`` reads one, while the
 synchronized core reset is asserted in the APB domain, and they are cleared
 then, so no snapshot from before the reset is read after it. A write of
 ``CTRL`` is sent to the core, which applies it in the first cycle in which no
-tile is open. If two writes reach the core within one tile, the later one is
+tile is open. A tile is open from its first span beat, passed on or dropped,
+to its end-of-tile beat. Every count of a tile follows the control word in
+force when the tile opened, and ``COUNT_CLEAR`` holds a counter at zero in
+the same terms. If two writes reach the core within one tile, the later one is
 applied. After either reset the APB side sends its current ``CTRL`` again.
 ``STATUS.CTRL_BUSY`` is set from a ``CTRL`` write, or from the end of either
 reset, until the core has acknowledged the word. ``SPANS`` and ``DROPPED``

@@ -449,17 +449,16 @@ acknowledge low. The core side starts a new snapshot as soon as the last one
 completes. The core keeps one pending control word; a newer one replaces it. The core
 applies the pending word in the first cycle in which no tile is open, that
 is, when the span input has passed on or dropped no span since the last end
-of tile or reset. Every count of a tile follows the control word in force
-when the tile opened, although the tile's walks, resolve and end-of-tile run
-beat come after the span input has closed it. For ``TILES`` the spine keeps
+of tile or reset. A tile's walks, resolve and end-of-tile run beat come
+after the span input has closed it, so its counts need the word it opened
+under (Manatee-HSR interface, APB registers). For ``TILES`` the spine keeps
 the closed tile's word until its end-of-tile run beat leaves. For each lane it
 keeps the closed tile's word and the number of that tile's spans whose queue
 credit the lane has not returned. A lane returns the last credit of a tile
 no earlier than the tile's last step and busy strobe, since a busy cycle
 needs five spans still queued or walking, and starts the next tile's walks
 only after that. The lane's counters therefore follow the closed tile's word
-until its last credit is back, and the word in force after it. ``COUNT_CLEAR``
-holds a counter at zero in the same terms. The core's own reset value of the
+until its last credit is back, and the word in force after it. The core's own reset value of the
 control word is the CTRL reset value (``COUNT_EN`` set, ``COUNT_CLEAR``
 clear), so the first tile after a core reset is counted under it if the
 resent word arrives after that tile has opened.
