@@ -298,8 +298,11 @@ OWN_CHECKS := check-scan check-four-state check-flat-timing check-clocks check-h
 check-scan: $(FINAL_VIEWS)
 	$(foreach level,$(LEVELS),python3 scripts/scan_flush/scan_flush.py $(level) $(NETLISTS_$(level)) --work build/checks/scan_$(level) &&) true
 
+# the top's netlists take the same span traffic as its RTL
+TRAFFIC_manatee_hsr := --case clip_directed
+
 check-four-state: $(FINAL_VIEWS)
-	$(foreach level,$(LEVELS),python3 scripts/four_state/four_state.py $(level) $(NETLISTS_$(level)) --work build/checks/reset_$(level) &&) true
+	$(foreach level,$(LEVELS),python3 scripts/four_state/four_state.py $(level) $(NETLISTS_$(level)) $(TRAFFIC_$(level)) --work build/checks/reset_$(level) &&) true
 	$(foreach level,$(LEVELS),python3 scripts/four_state/four_state.py $(level) --rtl --work build/checks/reset_rtl_$(level) &&) true
 
 check-flat-timing: $(FINAL_VIEWS)
