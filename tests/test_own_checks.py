@@ -1,4 +1,6 @@
 import os
+import re
+import shutil
 import subprocess
 from pathlib import Path
 
@@ -7,6 +9,20 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases" / "own_checks"
 SRAM_LIB = "sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+FOUR_STATE_FILES = ["design.json", "designs", "rtl", "tb/models", "scripts/four_state", "scripts/scan_flush",
+                    "tests/cases/clip_directed"]
+
+# the forwarding table's bank rotation before it took an unsigned piece index
+UNSIGNED_ROTATION = """    logic [1:0] piece;
+    for (int b = 0; b < 4; b++) begin
+      piece = 2'(b - int'(tail[1:0]));
+      bank_addr[b] = push_addr[piece];
+      bank_data[b] = push_data[piece];
+"""
+SIGNED_ROTATION = """    for (int b = 0; b < 4; b++) begin
+      bank_addr[b] = push_addr[2'(b - int'(tail[1:0]))];
+      bank_data[b] = push_data[2'(b - int'(tail[1:0]))];
+"""
 
 
 def run(command, **settings):
@@ -14,6 +30,10 @@ def run(command, **settings):
     environment.update({name: str(value) for name, value in settings.items()})
     result = subprocess.run(command, cwd=ROOT, env=environment, capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
+
+
+def run_four_state(root, work):
+    return run(["python3", str(root / "scripts/four_state/four_state.py"), "manatee_hsr", "--rtl", "--work", str(work)])
 
 
 def run_sta(script, report_dir, **settings):
@@ -132,3 +152,30 @@ def test_utilization_fails_over_limit(databases):
     status, output = run_openroad("utilization", databases["crowded"])
     assert status != 0
     assert "of the core is used" in output
+
+
+def test_four_state_rtl_passes(tmp_path):
+    status, output = run_four_state(ROOT, tmp_path)
+    assert status == 0, output
+    assert len(re.findall(r"^[0-3] +(\d+ +){8}pass$", output, re.M)) == 4, output
+    assert "four state: PASS" in output
+
+
+def test_four_state_fails_on_signed_bank_index(tmp_path):
+    copy = tmp_path / "copy"
+    for name in FOUR_STATE_FILES:
+        if (ROOT / name).is_dir():
+            shutil.copytree(ROOT / name, copy / name, ignore=shutil.ignore_patterns("__pycache__"))
+        else:
+            (copy / name).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / name, copy / name)
+    table = copy / "rtl/hsr_write_table.sv"
+    text = table.read_text()
+    assert UNSIGNED_ROTATION in text
+    table.write_text(text.replace(UNSIGNED_ROTATION, SIGNED_ROTATION))
+
+    status, output = run_four_state(copy, tmp_path / "work")
+    assert status == 1, output
+    assert re.search(r"^span_ready +clk +never +x at cycle", output, re.M), output
+    assert "not every span beat was accepted" in output
+    assert "four state: FAIL" in output
