@@ -674,30 +674,60 @@ flop and latch count, the lane chain it passes through and its result, and
 exits with status 1 on any fault, mismatch, unknown value, missing file or
 tool error.
 
-Four-state reset
-~~~~~~~~~~~~~~~~
+Four-state reset and traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/four_state/four_state.py`` simulates the level from the unknown
 state that the cell models start in. It runs in the functional mode
 (``test_mode`` and ``scan_en`` at zero) with ``clk`` at 13.333 ns and
-``pclk`` at 25 ns, asserts both resets 1 ns after time zero and releases
-them after 16 ``clk`` cycles. Every other input is held at zero. Each control
-output is sampled at every falling edge of its clock and must be 0 or 1 from
-16 cycles of that clock after the release to the end of the run, 32
-``pclk`` cycles later. Data buses are not checked.
+``pclk`` at 25 ns. Both resets are asserted 1 ns after time zero and each is
+released after its minimum length, ``rst_n`` after 8 ``clk`` cycles and
+``presetn`` after 4 ``pclk`` cycles. Every other input is held at zero until
+48 cycles of the slower checked clock after the release. Each control output
+is sampled at every falling edge of its clock and must be 0 or 1 from 16
+cycles of that clock after the release of ``rst_n`` to the end of the run.
 
 ============  =====  ==========================================================
 level         clock  control outputs
 ============  =====  ==========================================================
-manatee_hsr   clk    ``span_ready``, ``run_valid``
+manatee_hsr   clk    ``span_ready``, ``run_valid``, and ``run_data`` under
+                     traffic
 manatee_hsr   pclk   ``apb_pready``, ``apb_pslverr``
 hsr_lane      clk    ``span_credit``, ``rd_valid``, ``p0_valid``, ``p0_write``,
                      ``alloc_request``, ``run_valid``, ``step``, ``busy``
 ============  =====  ==========================================================
 
-With ``--rtl`` the script reads the level's sources from ``design.json`` or
-``designs/hsr_lane.json``, converts them with ``read_slang`` in Yosys to
-plain Verilog, which flattens the hierarchy, and runs the same bench.
+With ``--case NAME`` the top then takes the span beats of
+``tests/cases/NAME/`` with their idle gaps and with ``run_ready`` high, while
+the APB side reads the registers from ``ID`` to ``BUSY_STEPS3`` in turn.
+Every read must return a known ``apb_prdata`` with ``apb_pready`` high and
+``apb_pslverr`` low. Every span beat must be accepted and the run beats must
+equal ``runs.hex`` in order, within four cycles for each beat and idle cycle
+of the case plus 4,000. After the last run beat and 64 more ``pclk`` cycles
+every register is read once more and compared as below. A failed assertion
+of the RTL also fails the run.
+
+===================================  ============================================
+register                             expected after the traffic
+===================================  ============================================
+``ID``, ``CTRL``                     reset value
+``STATUS``                           zero
+``SPANS``, ``DROPPED``, ``TILES``,   the words of ``counts.hex``
+``STEPS0`` to ``STEPS3``
+``BUSY``, ``BUSY_STEPS`` of a lane   known
+===================================  ============================================
+
+With ``--rtl`` the script compiles the level's sources, as listed in
+``design.json`` or ``designs/hsr_lane.json``, with ``iverilog -g2012``, the
+SRAM model and the PDK's model of the clock gate cell. Every variable then
+starts unknown, and a read of an unpacked array outside its range returns X
+as IEEE 1800-2017 (7.4.6) defines it. The top's RTL takes the traffic of
+``clip_directed`` unless ``--case`` names another case. Through hierarchical
+references the bench also counts the steps of three and four pieces at each
+lane's write table by ``tail[1:0]``, and the run fails unless every lane has
+written all eight pairs. ``clip_directed`` gives each pair at least twice in
+every lane. A netlist keeps no write table to watch, so the netlists of the
+top take the same case without the count.
 
 Running
 ~~~~~~~
@@ -709,7 +739,7 @@ From the project's root:
    python3 scripts/scan_flush/scan_flush.py hsr_lane build/hsr_lane/hsr_lane.v
    python3 scripts/scan_flush/scan_flush.py manatee_hsr build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v
    python3 scripts/four_state/four_state.py hsr_lane build/hsr_lane/hsr_lane.v
-   python3 scripts/four_state/four_state.py manatee_hsr build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v
+   python3 scripts/four_state/four_state.py manatee_hsr build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v --case clip_directed
    python3 scripts/four_state/four_state.py hsr_lane --rtl
    python3 scripts/four_state/four_state.py manatee_hsr --rtl
    python3 -m pytest -q tests/test_netlist_checks.py
@@ -718,12 +748,15 @@ Benches and logs go to ``build/netlist_checks/LEVEL/`` unless ``--work``
 names another folder. Each script runs one simulator process.
 
 ``tests/test_netlist_checks.py`` runs both scripts on the small netlists in
-``tests/netlists/``, a two-chain lane and a top with one lane, lockup latches
-and both clocks. The faulty copies have a broken chain link, two links
-swapped between chains, a flop with its scan enable tied low, a missing
-lockup latch between ``pclk`` and ``clk``, and ``busy`` driven from a flop
-without reset. Every good netlist must pass and every faulty one fail with
-its own message, in about 2 s.
+``tests/cases/netlists/``, a two-chain lane and a top with one lane, lockup
+latches and both clocks. The faulty copies have a broken chain link, two
+links swapped between chains, a flop with its scan enable tied low, a
+missing lockup latch between ``pclk`` and ``clk``, and ``busy`` driven from a
+flop without reset. Every good netlist must pass and every faulty one fail with
+its own message, in about 2 s. ``tests/test_own_checks.py`` runs the top's
+RTL check on the RTL as it is, which must pass, and on a copy whose write
+table indexes its banks with the signed value of commit ``8bb1c1f``, which
+must fail with ``span_ready`` unknown. The two take about 45 s.
 
 Results
 ~~~~~~~
@@ -744,8 +777,25 @@ top, scan           8 chains of 2,276 to 2,278 flops, each through   4.5 min
                     a chain, 2,342 shifts pass
 lane, reset         every control output known after reset, pass     5 s
 top, reset          every control output known after reset, pass     18 s
-RTL, reset          both levels, pass, again on commit ``bf02c0d``   1 s, 7 s
+RTL, lane, reset    pass on commit ``8713050``                       0.2 s
+RTL, top, traffic   ``clip_directed``, 1,996 span beats, 2,921 run   30 s
+                    beats and every register as expected after
+                    7,118 cycles, every pair at least twice in every
+                    lane, pass on commit ``8713050``
 ==================  ===============================================  =======
+
+The netlist rows come from the reset check before it held each reset for its
+minimum length and before the top took span traffic. The top's traffic has
+not yet been run on final netlists. On the synthesized netlists of both
+levels at commit ``8713050`` (``1_synth.v``) it passes in 80 to 95 s.
+
+On the RTL of commit ``8bb1c1f``, whose write table indexed its banks with a
+signed value, two of the four banks read X at every value of ``tail``. The
+check fails there: ``span_ready`` is unknown from cycle 221 after the
+release, 88 of 1,996 span beats are accepted, no run beat leaves, the
+counters differ from ``counts.hex``, no lane reaches all eight pairs and the
+RTL's assertions fail. The same bench on the Yosys conversion of that RTL
+fails too, with ``run_valid`` and ``run_data`` unknown as well.
 
 Before the chains were stitched by the flow's own script, the top's placed
 netlist failed the scan check, because each ``scan_in`` forked to a spine
@@ -761,10 +811,14 @@ The scan shift is a zero-delay simulation with both clocks on one edge, so
 it shows neither hold faults in the shift path nor a missing lockup latch.
 The latch rule is checked only on the structure. Capture cycles, pattern
 coverage and the rule that a chain never ends on a synchronizer's first
-stage are not checked. The four-state check covers only a reset of both
-domains together with idle inputs, and only the control outputs after it.
-Resets of one domain alone and behaviour in mid-traffic are left to the
-testbench.
+stage are not checked. The four-state check covers a reset of both domains
+together at their minimum lengths, then idle inputs or, at the top, one case
+of span traffic with ``run_ready`` high. Resets of one domain alone, a reset
+during traffic, ``run_ready`` low and APB writes are left to the testbench,
+and the lane alone has idle inputs only. In the RTL an ``if`` or ``case`` on
+an unknown value takes one branch, so an X can become a wrong known value
+instead of reaching an output. The run beats and counters show it only where
+it changes them.
 
 Timing across both levels
 -------------------------
@@ -889,7 +943,9 @@ Tests
 
 ``tests/test_own_checks.py`` runs each script on small inputs in
 ``tests/own_checks/`` and expects a pass on a good one and a failure on a bad
-one. It takes a few seconds (``python3 -m pytest -q tests/test_own_checks.py``).
+one. The timing and database tests take a few seconds, and the two tests of
+the four-state check (Four-state reset and traffic) about 45 s
+(``python3 -m pytest -q tests/test_own_checks.py``).
 
 =============================  ==================================================
 input                          contents
