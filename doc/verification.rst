@@ -82,6 +82,16 @@ in such a tile has the same range and slope, so the nearest start depth wins
 step, and the runs and counters follow without the model. Start depths lie
 between 4096 and 61439, so no depth is clamped.
 
+Staircase tiles, also made by the bench, have slope 0 and put the spans of a
+scanline in order of nearness. Span ``j`` covers x ``2j`` to 31 in front of
+every earlier span, so its walk takes exactly ``j`` steps, and the scanline
+resolves to a two-pixel run of each span but the last, which keeps x ``2j``
+to 31. A scanline of ``n`` spans costs ``n(n-1)/2`` steps, and a long
+staircase keeps its lane walking well after the tile's end-of-tile beat. A
+busy staircase tile gives every scanline four to six spans and sends the
+spans lane by lane, which gives every lane busy cycles. A light one has at
+most four scanlines in any lane, so its lanes have no busy cycle.
+
 Checks in every run
 -------------------
 
@@ -124,12 +134,18 @@ core (Manatee-HSR interface, APB registers).
 Runs
 ----
 
-Each run is selected by ``+test`` and, where it matters, ``+seed``. The
+Each run is selected by ``+test`` and, where it matters, ``+seed``. A run
+can name several tests, separated by commas, which then follow each other in
+one simulation. This keeps the bench within the twelve runs that the
+sign-off check allows. Only ``reset_tile`` and ``ctrl_tile`` can follow
+another test, and they start from the idle design that it leaves. The
 findings are those of doc/design_review.rst. Times are Verilator RTL times on
 commit ``bf02c0d`` as the sign-off bench check runs them, two at a time,
 11.4 s for all twelve. ``freelist`` is timed with ``free_drain`` added,
 in a later sign-off bench check that ran four at a time on a loaded machine
-and gave 39.8 s for all twelve.
+and gave 39.8 s for all twelve. The two runs that hold ``reset_tile`` and
+``ctrl_tile`` are timed on commit ``27b5f94``, three at a time, where all
+twelve took 23.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +244,7 @@ and gave 39.8 s for all twelve.
        ``run_ready`` low.
      - T6
      - 0.3 s
-   * - ``+test=core_reset +seed=6``
+   * - ``+test=core_reset,reset_tile +seed=6``
      - Both resets at their minimum length from the power-up state, random
        span traffic and ``run_ready`` with both inactive, then ``presetn``
        alone and ``rst_n`` alone at 8 cycles. Four replays of the
@@ -244,14 +260,18 @@ and gave 39.8 s for all twelve.
        resets, one with CTRL written to 0 beforehand and one with 2
        (``COUNT_CLEAR``), each with a bench-made tile offered from the first
        cycle after it. The tile opens before the resent CTRL word arrives, so
-       its spans and steps must be counted under the CTRL reset value, read
-       while the tile is still open. The resent word applies when the tile closes,
-       before its end-of-tile run beat, so the tile itself is not counted, and
-       a resent ``COUNT_CLEAR`` then holds the counters at zero. A core reset
-       in an open tile closes it, so a resent CTRL of zero applies as soon as
-       it arrives, and the next tile must leave the counters at zero.
+       the whole tile is counted under the CTRL reset value: its spans and
+       steps, read while it is still open, and then its end-of-tile run beat.
+       The resent word applies when the tile closes, and a resent
+       ``COUNT_CLEAR`` holds the counters at zero once the tile has left. A
+       core reset in an open tile closes it, so a resent CTRL of zero applies
+       as soon as it arrives, and the next tile must leave the counters at
+       zero. Then ``reset_tile`` (see Counting rule): 65 core resets of 8
+       cycles, each with CTRL 0 held (2 in every eighth) and a staircase
+       tile offered from the first cycle after it, and every counter read
+       once the tile has left.
      - R6, R7, T10
-     - 0.2 s
+     - 2.2 s
    * - ``+test=apb_reset +seed=7``
      - ``COUNT_CLEAR`` written and checked under traffic, then a 4-cycle
        ``presetn`` in the middle of two ``small`` replays. A CTRL read started
@@ -282,7 +302,7 @@ and gave 39.8 s for all twelve.
        on the next tile.
      - R7, S4, T10
      - 2.7 s
-   * - ``+test=apb_regs +seed=9``
+   * - ``+test=apb_regs,ctrl_tile +seed=9``
      - Reset values of every register with the core still in reset and after
        it. ``apb_pslverr`` and a zero read on unmapped addresses (the gaps of
        the map, the end of the space and random word addresses), and on
@@ -291,10 +311,12 @@ and gave 39.8 s for all twelve.
        after a write. ``COUNT_EN`` clear stops the counters and
        ``COUNT_CLEAR`` holds every counter at zero, ``BUSY`` and
        ``BUSY_STEPS`` included. A CTRL word written while a tile is open does
-       not apply before the tile's end (the spans after it are still counted),
-       and a newer word written in the same tile replaces it.
+       not apply to that tile, whose later spans and end-of-tile run beat are
+       still counted, and a newer word written in the same tile replaces it.
+       Then ``ctrl_tile`` (see Counting rule): six episodes with CTRL written
+       inside a tile, every counter checked.
      - R7
-     - 0.3 s
+     - 4.2 s
 
 Findings R9 to R13 concern the floorplan, scan, cell counts and power, and no
 run of the testbench covers them.
@@ -367,6 +389,93 @@ rounds of two steps, while four crossing walks keep port 0 full. Each step
 reads a head that the step before it rewrote, often with older writes of it
 still in the forwarding table. The five tiles start the trimming 0 to 6
 cycles apart, so that those writes fall on other table entries.
+
+Counting rule
+~~~~~~~~~~~~~
+
+Every count of a tile follows the CTRL word in force when the tile opened
+(Manatee-HSR interface, APB registers). A tile's walks and its end-of-tile
+run beat come after its end-of-tile beat has passed the span input, often
+after the next word has been applied, so both tests keep walks running past
+that beat. Both read all fifteen counters.
+
+``reset_tile`` writes CTRL 0 and waits until ``STATUS`` reads zero, then
+holds ``rst_n`` low for 8 cycles with the tile offered from the first cycle
+after the release and ``run_ready`` high. The first round has six spans on
+scanline 5, span ``k`` with tag ``k``, x ``2k`` to 31 and start depth
+``2000 - 100k``, followed at once by the end of tile. The tile opens before
+the resent word arrives, so it must give ``SPANS`` 6, ``TILES`` 1,
+``STEPS1`` 15 (an install, then walks of 1 to 5 steps) and zero in every
+other counter. 64 more rounds follow, each with 3 to 12 spans on one to
+three scanlines, some with a malformed span, and a reset that starts 0 to
+15 cycles after the design is idle. Every eighth round holds CTRL 2 instead,
+and ``COUNT_CLEAR`` must then leave every counter at zero once the tile has
+left.
+
+``ctrl_tile`` runs six episodes. Each starts with an 8-cycle core reset and
+offers its first beat 200 cycles after the release. Each CTRL write is made
+in a pause of 600 cycles before a beat, and the core must acknowledge it
+(``STATUS`` reads zero) before that beat is taken. In the episodes with two
+tiles resident, ``run_ready`` is low from the start of the older tile until
+2,500 cycles after the newer one's end-of-tile beat has been taken, and the
+counters are read 1,200 cycles after that beat, when the newer tile's walks
+are over. A reading inside an episode is taken twice and must not change.
+
+=======  ====================  =======================  =====================  ==========================
+episode  CTRL                  tiles                    counted                reading inside the episode
+=======  ====================  =======================  =====================  ==========================
+0        1, then 0 in the      busy, light right        the first              none
+         first, before beat    behind it
+         60
+1        1, then 0 in the      light, busy 300 cycles   the first              the first's counts,
+         first, after its      after it, two resident                          ``TILES`` 0
+         first span
+2        0, then 1 in the      ten spans on one         the second             none
+         first, after its      scanline, busy right
+         first span            behind it
+3        0, then 1 in the      busy, light 300 cycles   the second             the second's counts,
+         first, before beat    after it, two resident                          ``TILES`` 0
+         60
+4        1, then 3 in the      light, busy 2,000        the first, then the    ``TILES`` 1 and every
+         second, before beat   cycles later, light      fourth; the second     other counter zero with
+         60, then 1 in the     right behind it (two     and third are held at  the second and third
+         third, before its     resident), busy 6,000    zero                   resident; every counter
+         end of tile           cycles later                                    zero once they have left
+5        1, then 3 in the      busy, busy and light,    the third only         none
+         first, then 1 in      each right behind the
+         the second, each      one before
+         before beat 60
+=======  ====================  =======================  =====================  ==========================
+
+``BUSY`` and ``BUSY_STEPS`` depend on timing, but CTRL changes no beat. Each
+episode therefore runs twice from its core reset with the same beats in the
+same cycles, first with CTRL at its reset value, where every tile counts,
+and then with the writes. The replay must end in the same cycle as the first
+pass. The first pass gives the busy counts of a counted busy tile as the
+difference of its readings before and after that tile, and every lane must
+have busy cycles in the episode. A light tile adds none. ``+episode=N`` runs
+episode ``N`` alone.
+
+On commit ``8713050``, before the RTL followed the rule, each test fails at
+its first check of a tile that a CTRL word reached after the tile had
+opened (seeds 6 and 9 of their runs):
+
+=========================  ==========================================================
+test                       first failure
+=========================  ==========================================================
+``reset_tile``             round 0: ``TILES`` 0, expected 1, ``STEPS1`` 0, expected 15
+``ctrl_tile``, episode 0   ``TILES`` 0, expected 1, ``STEPS3`` 63, expected 83,
+                           ``BUSY3`` 36, expected 39
+``ctrl_tile``, episode 1   while resident: ``STEPS1`` 15, expected 91
+``ctrl_tile``, episode 2   ``TILES`` 2, expected 1, ``STEPS1`` 140, expected 96
+``ctrl_tile``, episode 3   while resident: ``STEPS3`` 20, expected 0, ``BUSY3`` 3,
+                           expected 0
+``ctrl_tile``, episode 4   while resident: ``TILES`` 0, expected 1
+``ctrl_tile``, episode 5   ``TILES`` 2, expected 1, ``STEPS3`` 25, expected 3
+=========================  ==========================================================
+
+In 57 of the 65 rounds of ``reset_tile`` on that commit the counters are
+wrong; the other eight hold ``COUNT_CLEAR``.
 
 Figures
 -------
@@ -603,8 +712,14 @@ no port in legal traffic.
 Not covered
 -----------
 
-The bench does not check ``BUSY`` or ``BUSY_STEPS`` against a value, since
-they depend on timing. Every lane reads the last node of its free list and
+``BUSY`` and ``BUSY_STEPS`` are checked against a value only in
+``ctrl_tile``, against its own first pass, so a busy rule that is wrong in
+both passes alike is not seen. The bench cannot see when a lane finishes a
+tile, so ``ctrl_tile`` reads the counters only where no lane walks, and
+whether a lane's counters follow the closed tile's word during its last
+walks is seen in totals alone. Under a later ``COUNT_CLEAR`` the counts of a
+tile that opened before it are never read, except that ``TILES`` holds
+until its end-of-tile run beat. Every lane reads the last node of its free list and
 takes appends behind a single free node, but no append arrives in the grant
 cycle of the last node's read or while that read is in flight. Port 0
 writes, the forwarding table and the free list are seen only through the
