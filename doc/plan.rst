@@ -1191,6 +1191,14 @@ from today's. The top's gate-level runs from random starts then failed on
 the lane's checks at the first edge; the bench now holds every check off
 until the first reset has acted (``a1fd290``), and the RTL is unchanged.
 
+After release 1.0 the RTL changed twice, each time with a test that fails
+before the change. ``8713050`` gives the forwarding table's bank rotation an
+unsigned index, which a four-state simulator had read out of range for two
+of the four banks (the four-state check's traffic run). ``b8980a6`` counts
+every event of a tile under the control word in force when the tile opened
+(bench runs ``reset_tile`` and ``ctrl_tile``). ``rtl/`` is unchanged after
+``b8980a6``.
+
 Release 1.0
 -----------
 
@@ -1199,7 +1207,7 @@ Release 1.0 is built from commit ``54df437``. Run s10
 from a clean clone, gave ``SIGNOFF PASS`` at both levels, every own check
 passed, ``signoff run --release`` gave ``SIGNOFF PASS`` at both levels, and
 ``make handoff`` wrote every view of both levels from its databases
-(doc/integration.rst, Views). ``signoff/pending`` is empty. The commits
-after ``54df437`` change records and ``doc/`` only, so a clean clone of any
-of them builds the same levels. The RTL of the release is the frozen RTL
-of ``12d0896``.
+(doc/integration.rst, Views). ``signoff/pending`` is empty. The RTL of the
+release is the frozen RTL of ``12d0896``, and the commits up to ``8bb1c1f``
+change records and ``doc/`` only. The two RTL changes after it (RTL freeze)
+are not in the release.
