@@ -54,19 +54,19 @@ opt_clean
 check -assert
 write_rtlil {quoted(work / 'reference.il')}
 
-# every X becomes a value the solver picks anew in each cycle, so that no X is a don't-care
+# Each X becomes an input of its own in every cycle. A proof then holds for any
+# value of it, so no X is a don't-care.
 setundef -undriven -anyseq
 
 # gated clocks become enables and enables become multiplexers
 formalff -declockgate
 dffunmap
+simplemap t:$dff
 opt_clean
-select -assert-none t:$dlatch t:$adlatch t:$dlatchsr
-select -assert-none t:$*ff* t:$dff %d
-select -assert-none t:$dff r:CLK_POLARITY=0 %i
-select -assert-none t:$dff %x:+[CLK] t:$dff %d w:clk %d
+select -assert-none t:$dlatch t:$adlatch t:$dlatchsr t:$_DLATCH_*
+select -assert-none t:$*ff* t:$_*FF* %u t:$_DFF_P_ %d
+select -assert-none t:$_DFF_P_ %x:+[C] t:$_DFF_P_ %d w:clk %d
 splitnets -ports
-tee -q -o {quoted(work / 'reference_registers.txt')} select -list t:$dff %co:+[Q] w:* %i
 rename {LEVEL} gold
 design -stash gold
 
@@ -93,7 +93,6 @@ select -assert-none t:$dlatch t:$_DLATCH_* t:$_DLATCHSR_* t:$_SR_*
 select -assert-none t:$*ff* t:$_*FF* %u t:$_DFF_P_ %d
 select -assert-none t:$_DFF_P_ %x:+[C] t:$_DFF_P_ %d w:clk %d
 splitnets -ports
-tee -q -o {quoted(work / 'netlist_registers.txt')} select -list t:$_DFF_P_ %co:+[Q] w:* %i
 rename {LEVEL} gate
 design -stash gate
 
@@ -103,14 +102,39 @@ design -copy-from gate -as gate gate
 equiv_make gold gate equiv
 hierarchy -top equiv
 write_rtlil {quoted(work / 'equiv.il')}
+
+# flip-flops whose output, or a net of the same signal, has a point
+cd equiv
+select -set rtl_flops t:$_DFF_P_ c:*_gold %i
+select -set netlist_flops t:$_DFF_P_ c:*_gate %i
+tee -q -o {quoted(work / 'rtl_flops.txt')} select -count @rtl_flops
+tee -q -o {quoted(work / 'netlist_flops.txt')} select -count @netlist_flops
+tee -q -o {quoted(work / 'rtl_unmatched.txt')} select -list @rtl_flops t:$equiv %ci:+[A] %a %ci:+[Q] %d %co:+[Q] w:* %i
+tee -q -o {quoted(work / 'netlist_unmatched.txt')} select -list @netlist_flops t:$equiv %ci:+[B] %a %ci:+[Q] %d %co:+[Q] w:* %i
 """
 
 
-def prove_script(work):
+def miter_script(work):
     return f"""
 read_rtlil {quoted(work / 'equiv.il')}
-equiv_simple -nogroup -seq 1
-tee -o {quoted(work / 'status.txt')} equiv_status
+tee -o {quoted(work / 'points.txt')} equiv_status
+
+# one output per point, high when the two sides differ
+equiv_miter -cmp miter
+hierarchy -top miter
+cd miter
+delete -port o:* o:cmp_* %d
+chtype -set $ne w:cmp_* %a %ci1 t:$eq %i
+select -assert-none w:cmp_* %a %ci1 t:$eq %i
+cd
+
+# readers of a point on either side see its RTL value
+equiv_remove -gold
+select -assert-none t:$equiv
+techmap
+aigmap
+opt_clean
+write_aiger -map {work / 'miter.map'} {quoted(work / 'miter.aig')}
 """
 
 
@@ -165,29 +189,24 @@ def undefined_bits(path):
     return places
 
 
-def register_names(path):
+def flop_count(path):
+    match = re.match(r"\s*(\d+) objects", path.read_text())
+    if not match:
+        raise CheckError(f"no count in {path}")
+    return int(match.group(1))
+
+
+def flop_names(path, suffix):
     names = set()
     for line in path.read_text().splitlines():
         if "/" in line:
-            names.add(line.split("/", 1)[1].strip())
+            names.add(line.split("/", 1)[1].strip().removesuffix(suffix))
     return names
 
 
-def matched_nets(log):
-    # the nets each side gave to a point, as printed by equiv_make
-    gold, gate, points, undriven = set(), set(), 0, []
-    pattern = re.compile(r"^Presumably equivalent wires: \S+ \((.*)\), \S+ \((.*)\) -> \S+$")
-    for line in log.read_text(errors="replace").splitlines():
-        if line.startswith("Setting undriven nets to undef: "):
-            undriven.append(line.split(": ", 1)[1])
-        match = pattern.match(line)
-        if not match:
-            continue
-        points += 1
-        for side, text, suffix in ((gold, match.group(1), "_gold"), (gate, match.group(2), "_gate")):
-            for name in re.findall(r"\\(\S+)" + suffix + r"\b", text):
-                side.add(name)
-    return gold, gate, points, undriven
+def undriven_nets(log):
+    return [line.split(": ", 1)[1] for line in log.read_text(errors="replace").splitlines()
+            if line.startswith("Setting undriven nets to undef: ")]
 
 
 def used_nets(path, names):
@@ -208,21 +227,90 @@ def used_nets(path, names):
     return used
 
 
-def proof_status(path):
-    text = path.read_text()
+def run_abc(name, commands, work, timeout):
+    log = work / f"{name}.log"
+    try:
+        result = subprocess.run(["yosys-abc", "-c", "; ".join(commands)], cwd=work,
+                                capture_output=True, text=True, timeout=timeout)
+    except OSError as error:
+        raise CheckError(f"cannot run yosys-abc: {error}")
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"{name} stopped after {timeout} s")
+    text = result.stdout + result.stderr
+    log.write_text(text)
+    if result.returncode != 0 or re.search(r"^Error|has failed", text, re.M):
+        raise CheckError(f"{name} failed, see {log}")
+    return text
+
+
+def aiger_outputs(path):
+    data = path.read_bytes()
+    header, _, rest = data.partition(b"\n")
+    fields = header.split()
+    if fields[0] != b"aig" or int(fields[3]) != 0:
+        raise CheckError(f"{path} is not a combinational binary AIGER")
+    count = int(fields[4])
+    return [int(line) for line in rest.split(b"\n")[:count]]
+
+
+def point_names(work):
+    names = {}
+    for line in (work / "miter.map").read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] == "output":
+            names[int(fields[1])] = fields[3].removeprefix("cmp_")
+    if sorted(names) != list(range(len(names))):
+        raise CheckError("miter outputs are not numbered from zero")
+    return [names[index] for index in range(len(names))]
+
+
+def point_count(work):
+    text = (work / "points.txt").read_text()
     found = re.search(r"Found (\d+) \$equiv cells", text)
-    counts = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
-    if not found or not counts:
-        raise CheckError(f"no equivalence status in {path}")
-    unproven = []
-    for line in text.splitlines():
-        match = re.match(r"\s*Unproven \$equiv \S+: (\S+) (\S+)", line)
-        if match:
-            unproven.append(match.group(1).lstrip("\\").removesuffix("_gold"))
-    total, proven, left = int(found.group(1)), int(counts.group(1)), int(counts.group(2))
-    if proven + left != total or len(unproven) != left:
-        raise CheckError(f"cannot read the equivalence status in {path}")
-    return total, proven, unproven
+    if not found:
+        raise CheckError(f"no point count in {work / 'points.txt'}")
+    return int(found.group(1))
+
+
+def prove(work, count, timeout):
+    # A point proven with N cycles of context holds whenever every point held in the N cycles
+    # before. Where synthesis merged or renamed an RTL register, the points after it need two.
+    miter = quoted(work / "miter.aig")
+    status = {}
+    for depth in (1, 2):
+        open_points = [index for index in range(count) if index not in status]
+        if not open_points:
+            break
+        swept = work / f"swept_{depth}.aig"
+        run_abc(f"sweep_{depth}", [f"read_aiger {miter}", f"frames -F {depth + 1}", "comb",
+                                   f"cone -O {depth * count} -R {count}", "strash", "&get", "&fraig -n", "&put",
+                                   f"write_aiger {quoted(swept)}"], work, timeout)
+        literals = aiger_outputs(swept)
+        if len(literals) != count:
+            raise CheckError(f"{swept} has {len(literals)} outputs, not {count}")
+        candidates = []
+        for index in open_points:
+            if literals[index] == 0:
+                status[index] = depth
+            else:
+                candidates.append(index)
+
+        # what sweeping left, one point at a time
+        for first in range(0, len(candidates), 200):
+            batch = candidates[first:first + 200]
+            commands = []
+            for index in batch:
+                commands += [f"read_aiger {quoted(swept)}", f"cone -O {index} -R 1", "strash", "iprove"]
+            text = run_abc(f"points_{depth}_{first // 200}", commands, work, timeout)
+            verdicts = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", text, re.M)
+            if len(verdicts) != len(batch):
+                raise CheckError(f"cannot read the verdicts in {work / f'points_{depth}_{first // 200}.log'}")
+            for index, verdict in zip(batch, verdicts):
+                if verdict == "UNSATISFIABLE":
+                    status[index] = depth
+                elif depth == 2:
+                    status[index] = "counterexample" if verdict == "SATISFIABLE" else "undecided"
+    return status
 
 
 def revision():
@@ -242,27 +330,30 @@ def source_order(item):
     return (name, int(line) if line.isdigit() else 0, kind)
 
 
-def print_names(title, names, limit=40):
+def print_names(title, names, limit=40, rest="the logs"):
     if not names:
         return
     print(f"{title} ({len(names)}):")
     for name in sorted(names)[:limit]:
         print(f"  {name}")
     if len(names) > limit:
-        print(f"  ... {len(names) - limit} more, see the logs")
+        print(f"  ... {len(names) - limit} more in {rest}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=f"register-for-register equivalence of the {LEVEL} RTL and a {LEVEL} netlist")
     parser.add_argument("netlist", type=Path, help=f"gate-level netlist of {LEVEL}")
     parser.add_argument("--work", type=Path, help=f"scripts and logs (default build/release_equivalence/{LEVEL})")
-    parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds for each Yosys run (default 14400)")
+    parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds for each Yosys or ABC run (default 14400)")
     arguments = parser.parse_args()
     netlist = arguments.netlist.resolve()
     work = (arguments.work or ROOT / "build/release_equivalence" / LEVEL).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     try:
+        # some Yosys and ABC options take a path only without quotes
+        if re.search(r"\s", str(work)):
+            raise CheckError(f"the work folder {work} has white space in its path")
         if not netlist.is_file():
             raise CheckError(f"missing netlist {netlist}")
         pdk = os.environ.get("PDK_ROOT")
@@ -276,15 +367,26 @@ def main():
         prepare_seconds = run_yosys("prepare", prepare_script(sources, netlist, liberty, work), work, arguments.timeout)
         reference_x = undefined_bits(work / "reference.il")
         netlist_x = undefined_bits(work / "netlist.il")
-        reference_registers = register_names(work / "reference_registers.txt")
-        netlist_registers = register_names(work / "netlist_registers.txt")
-        gold_nets, gate_nets, points, undriven = matched_nets(work / "prepare.log")
-        if not reference_registers or not netlist_registers or not points:
-            raise CheckError(f"no registers or no points found, see {work / 'prepare.log'}")
+        rtl_flops = flop_count(work / "rtl_flops.txt")
+        netlist_flops = flop_count(work / "netlist_flops.txt")
+        rtl_unmatched = flop_names(work / "rtl_unmatched.txt", "_gold")
+        netlist_unmatched = flop_names(work / "netlist_unmatched.txt", "_gate")
+        undriven = undriven_nets(work / "prepare.log")
+        if not rtl_flops or not netlist_flops:
+            raise CheckError(f"no flip-flops found, see {work / 'prepare.log'}")
 
         loaded = used_nets(work / "equiv.il", undriven)
-        prove_seconds = run_yosys("prove", prove_script(work), work, arguments.timeout)
-        total, proven, unproven = proof_status(work / "status.txt")
+        started = time.time()
+        run_yosys("miter", miter_script(work), work, arguments.timeout)
+        names = point_names(work)
+        count = len(names)
+
+        # equiv_miter leaves out the points whose two sides are the same net or constant
+        identical = point_count(work) - count
+        if identical < 0 or count == 0:
+            raise CheckError(f"the miter has {count} outputs for {point_count(work)} points")
+        status = prove(work, count, arguments.timeout)
+        prove_seconds = time.time() - started
     except CheckError as error:
         print(f"error: {error}")
         print("release equivalence: FAIL")
@@ -294,30 +396,40 @@ def main():
     print(f"{LEVEL} RTL at {revision()}")
     print(f"netlist {netlist}")
     print()
-    unmatched_reference = reference_registers - gold_nets
-    unmatched_netlist = netlist_registers - gate_nets
-    print(f"{'flip-flop bits':<22} {'RTL':>8} {'netlist':>8}")
-    print(f"{'total':<22} {len(reference_registers):>8} {len(netlist_registers):>8}")
-    print(f"{'matched by name':<22} {len(reference_registers) - len(unmatched_reference):>8} {len(netlist_registers) - len(unmatched_netlist):>8}")
+    print(f"{'flip-flops':<22} {'RTL':>8} {'netlist':>8}")
+    print(f"{'total':<22} {rtl_flops:>8} {netlist_flops:>8}")
+    print(f"{'with a point':<22} {rtl_flops - len(rtl_unmatched):>8} {netlist_flops - len(netlist_unmatched):>8}")
     print()
-    print_names("RTL flip-flops without a netlist flip-flop of their name", unmatched_reference)
-    print_names("netlist flip-flops without an RTL net of their name", unmatched_netlist)
+    print_names("RTL flip-flops without a point", rtl_unmatched)
+    print_names("netlist flip-flops without a point", netlist_unmatched)
 
     bits = sum(reference_x.values())
     lines = len({where for where, kind in reference_x})
     print(f"X in the RTL: {bits} constant bits on {lines} source lines, each an unconstrained input in every cycle")
     if reference_x:
         print(f"  {'source':<36} {'cell':<10} {'bits':>5}")
-        for (where, kind), count in sorted(reference_x.items(), key=source_order):
-            print(f"  {where:<36} {kind:<10} {count:>5}")
+        for (where, kind), place_bits in sorted(reference_x.items(), key=source_order):
+            print(f"  {where:<36} {kind:<10} {place_bits:>5}")
     netlist_bits = sum(netlist_x.values())
     print(f"X in the netlist: {netlist_bits} constant bits")
     print_names("nets with a load left undriven in the equivalence module", [name for name in undriven if name.split()[0] in loaded])
     print_names("nets without a load left undriven in the equivalence module", [name for name in undriven if name.split()[0] not in loaded])
     print()
-    print(f"{'points':<10} {'proven':>8} {'unproven':>9}")
-    print(f"{total:<10} {proven:>8} {len(unproven):>9}")
-    print_names("unproven points", unproven)
+    verdicts = {1: "one cycle", 2: "two cycles"}
+    with open(work / "point_status.txt", "w") as handle:
+        for index in range(count):
+            handle.write(f"{names[index]} {verdicts.get(status.get(index), status.get(index, 'not reached'))}\n")
+    one = [names[index] for index in range(count) if status.get(index) == 1]
+    two = [names[index] for index in range(count) if status.get(index) == 2]
+    unproven = [f"{names[index]} ({status.get(index, 'not reached')})" for index in range(count) if status.get(index) not in (1, 2)]
+    print(f"{'points':<36} {'count':>6}")
+    print(f"{'identical on both sides':<36} {identical:>6}")
+    print(f"{'proven from one cycle before':<36} {len(one):>6}")
+    print(f"{'proven from two cycles before':<36} {len(two):>6}")
+    print(f"{'unproven':<36} {len(unproven):>6}")
+    print()
+    print_names("points proven from two cycles before", two, rest=work / "point_status.txt")
+    print_names("unproven points", unproven, rest=work / "point_status.txt")
     print()
     print(f"prepare {prepare_seconds:.0f} s, proof {prove_seconds:.0f} s, logs in {work}")
 
