@@ -341,7 +341,7 @@ def print_names(title, names, limit=40, rest="the logs"):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=f"register-for-register equivalence of the {LEVEL} RTL and a {LEVEL} netlist")
+    parser = argparse.ArgumentParser(description=f"register-for-register equivalence of the {LEVEL} RTL and an {LEVEL} netlist")
     parser.add_argument("netlist", type=Path, help=f"gate-level netlist of {LEVEL}")
     parser.add_argument("--work", type=Path, help=f"scripts and logs (default build/release_equivalence/{LEVEL})")
     parser.add_argument("--timeout", type=int, default=4 * 3600, help="seconds for each Yosys or ABC run (default 14400)")
