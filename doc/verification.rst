@@ -896,7 +896,8 @@ RTL, lane, reset    pass on commit ``8713050``                       0.2 s
 RTL, top, traffic   ``clip_directed``, 1,996 span beats, 2,921 run   30 s
                     beats and every register as expected after
                     7,118 cycles, every pair at least twice in
-                    every lane, pass on commit ``8713050``
+                    every lane, pass on ``8713050`` and
+                    ``b8980a6``
 ==================  ===============================================  =======
 
 The netlist rows come from the reset check before it held each reset for its

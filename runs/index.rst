@@ -358,3 +358,15 @@ s10    manatee_hsr  global route    +0.537     0          -0.172    0         n/
 s10    manatee_hsr  detail route    +0.137     0          -0.029    n/a       0             1,066, 3.73%
 s10    manatee_hsr  final           +0.006     0          +0.082    n/a       109 markers   2,068, 6.77%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+
+Run s11 lays out the RTL of ``b8980a6``, which mends two defects of release
+1.0's RTL (record runs/thirteenth_pass.rst), with ``make lane THREADS=8``
+from a clean clone of ``8713050``, whose lane sources are the same. The rows
+are the lane's stages that had ended when the record was written.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+s11    hsr_lane     global route    +0.072     0          +0.081    0         n/a           434, 2.03%
+s11    hsr_lane     detail route    +0.099     0          +0.059    n/a       0             434, 2.03%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================

@@ -23,12 +23,28 @@ commit `54df437` or, where kept by their content hashes, from inputs
 equal to it. Both levels gave `SIGNOFF PASS` (lane 27 checks, top 29),
 every own check passes, `signoff run --release` gives `SIGNOFF PASS` at
 both levels, and `make handoff` wrote every view from the run's
-databases. `signoff/pending` is empty. Later commits change records, the README and
-`doc/` only.
+databases. `signoff/pending` is empty.
+
+**After release 1.0** the RTL changed twice, each time with a test that
+fails before the change (doc/plan.rst, RTL freeze). `8713050` gives the
+forwarding table's bank rotation an unsigned index: its signed index read
+two of the four banks out of range in a four-state simulator, which
+Verilator and the synthesized netlists did not show. `b8980a6` counts every
+event of a tile under the control word in force when the tile opened: TILES
+and the lanes' STEPS, BUSY and BUSY_STEPS of a tile had counted under the
+next word once the span input had passed the tile's end. Release 1.0's
+layouts and figures below are of the RTL before both changes. The lane's mended RTL is proved equal to release 1.0's synthesized lane
+netlist (`scripts/release_equivalence/`, which is outside the build and
+CI), so that mend alone needed no new layout; the spine's does. Run s11
+([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)) lays out the mended
+RTL at both levels from `rtl/` as it stands: at this commit its lane had
+passed detailed route and antenna repair and was in its ECO, and the top
+had not started. No layout of the mended RTL is signed off yet.
 
 ## Targets and results
 
-Figures are from run s10 at `54df437` unless the row says otherwise.
+Figures are from run s10 at `54df437`, the RTL before the two changes
+above, unless the row says otherwise.
 Run s4 is the clean `make signoff` of `2db953c`, the last complete build
 before the closure pass. `runs/signoff.csv` holds s10's sign-off figures,
 and [runs/index.rst](runs/index.rst) lists every run.
@@ -55,7 +71,7 @@ and [runs/index.rst](runs/index.rst) lists every run.
 | global route overflow | 0 | lane 0, top 0 | 0 |
 | DRC, LVS, antennas | clean | clean at both levels (sign-off) | clean at both levels |
 | scan shift through every chain | pass | lane 2 chains of 1,721, top 8 chains of up to 2,377 flops, pass | pass |
-| four-state reset, control outputs known | pass | RTL and netlists of both levels, pass | pass |
+| four-state reset, control outputs known | pass | netlists of both levels after reset, pass; the RTL with span traffic at the top at `b8980a6`, pass | pass |
 | coverage, lines and branches | 90% | top 99.834% and 99.764%, lane 99.746% and 99.636% (sign-off) | |
 | mutants, all and control | 85% of 30, 70% of 20 | top 100% and 90%, lane 86.7% and 95% (sign-off) | |
 
@@ -111,8 +127,19 @@ Known weaknesses:
   reaches the lane costs most of a working day to sign off again.
 - The SRAM has only a typical Liberty view, so every figure through an
   SRAM is an estimate (doc/integration.rst, What the views leave out).
+- `BUSY` and `BUSY_STEPS` are checked against a value only in the bench's
+  `ctrl_tile` run, against its own first pass with counting on, and the
+  bench reads the counters mid-tile only where no lane walks. The control
+  apply's branch for a word applied in the cycle in which an empty tile
+  opens and closes is reached by no run.
+- The four-state check's span traffic has run on the RTL and on
+  synthesized netlists, not yet on final netlists. In the RTL run an `if`
+  or `case` on X takes one branch, so X can be hidden behind a condition.
+- The equivalence of the mended lane RTL to release 1.0's lane netlist is
+  an induction step from two cycles in which every point agreed; reset is
+  not checked, and the release's routed netlist was not at hand.
 
-The RTL is frozen at `12d0896` (doc/plan.rst, RTL freeze).
+The RTL last changed at `b8980a6` (doc/plan.rst, RTL freeze).
 ## Layout
 
 ```
@@ -123,6 +150,7 @@ tests/        test inputs written by the project (tests/cases/) and tests of the
 constraints/  SDC of each level, both modes
 flow/         one Yosys or OpenROAD script per stage, settings by stage and level
 scripts/      floorplan and scan check, scan shift and four-state simulations,
+              equivalence of a lane netlist to the RTL,
               flat timing, clock figures, hold-buffer share, utilization, power feeds
 signoff/      sign-off configurations, locked limits, power feeds and pending items
 doc/          specification, interface, review, verification, model, integration;
@@ -163,6 +191,10 @@ and corner) with a MANIFEST of each view's source database, md5 and commit.
 `signoff/manatee_hsr.toml` apply the release bars on a built tree; each
 compares its figures with `runs/signoff.csv`. doc/integration.rst says
 which view serves which corner and mode.
+`python3 scripts/release_equivalence/release_equivalence.py NETLIST` proves
+an `hsr_lane` netlist equal to the lane's RTL, register for register; it is
+not part of the build or CI, and runs/thirteenth_pass.rst gives its run on
+release 1.0's lane netlist at `376a5d6`.
 `make pin-tables lane-budgets RUN=<run>` writes the tables of
 `doc/generated/` from a routed build. `sh tb/probes/breakdown.sh` counts the
 busy cycles without a walk step by cause. Every stage
