@@ -122,11 +122,58 @@ detailed route             15:13         1 h 09
 antennas, two rounds       16:05         52 min
 =========================  ============  ========
 
-The ECO started at 16:06. Its first round's repair was written at once,
-and its reroute was still converging at 17:35 (126 router violations in
-its latest pass), as the first ECO round of run s10 did.
+The ECO ran two rounds. The first made 47 clock leaves ``clkbuf_16`` and
+changed 60 cells, and its reroute reached no violation in 40 passes; the
+second changed three cells. The lane's stages after detailed route:
 
-Not run yet on the mended RTL: the lane's final stage and sign-off, the
-whole top, the own checks on final views (scan flush, four-state on final
+====================  ============  ============  ============  ============
+stage                 setup, slow   hold, fast    cell area     hold buffers
+====================  ============  ============  ============  ============
+ECO start             +0.230 ns     +0.016 ns     215,143 um2   434, 2.02%
+final                 +0.231 ns     +0.021 ns     215,164 um2   436, 2.03%
+====================  ============  ============  ============  ============
+
+=========================  ============  ========
+stage                      ended         time
+=========================  ============  ========
+ECO, two rounds            18:33         2 h 28
+final, views               18:36         3 min
+sign-off                   18:50         14 min
+=========================  ============  ========
+
+The lane's sign-off (``make -j2 signoff THREADS=8 SIGNOFF_ARGS=--record`` in
+the clone, pulled to ``4136439``) failed on two checks and passed the other
+25, ``rtl`` among them, which proves the final netlist equal to the mended
+RTL::
+
+   FAIL  antenna      0 of 1 items passed, 52 s
+           fail nets: 1 nets break an antenna rule: net948 on met4 at p0_wdata[55]_reg/D (ratio 3125.53, at most 2778.20)
+   FAIL  clocks       8 of 10 items passed, 99 s
+           fail slew/func/tt_025C_1v80: 159.76 ps (at most 150), u_clipper.s7_node_tag[5]_reg/CLK; 23 of 3442 pins over
+   SIGNOFF FAIL hsr_lane (not signed off): 25 passed; failed: antenna, clocks
+
+Setup slack +0.231 ns, hold slack +0.021 ns, 11.30 mW at typical, port
+skew 0.295 ns at the slow corner (limit 0.3), drop 0.0075%, lines 99.747%
+and branches 99.636%, mutants 86.7% of 30 and 95% of 20 control mutants.
+
+All 23 clock pins over 150 ps at typical hang on one leaf,
+``clkbuf_leaf_12_u_clipper.s7_clock``, which the ECO had already made a
+``clkbuf_16`` and which drives 23 registers (159.8 ps at the worst), so a
+stronger cell cannot mend it; its sinks must be split between two leaves.
+The antenna net's gate, ``p0_wdata[55]_reg/D``, is the one that the antenna
+stage found no gap for within 40 um in both rounds, as in earlier runs'
+south-band port registers. Both need a scripted repair on the routed lane
+before the lane can sign off, and that changes the lane's views, so the top
+is laid out after it.
+
+When this record was written the top had started from floorplan on these
+lane views beside the lane's sign-off, and had passed global route with
++0.482 ns of setup slack and +0.032 ns of hold slack, no overflow, and
+1,390 hold buffers (4.70% of cell area, against 1,066 and 3.73% in run s10
+at the same stage). These are an early look only, since the lane's repair
+will change the top's inputs.
+
+Not run yet on the mended RTL: the repair of the lane's clock leaf and
+antenna net and the lane's sign-off after it, the whole top, the own checks on final views (scan flush, four-state on final
 netlists, flat timing, clock figures, hold share, utilization), ``make
 handoff`` and ``signoff run --release``.

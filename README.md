@@ -37,9 +37,13 @@ layouts and figures below are of the RTL before both changes. The lane's mended 
 netlist (`scripts/release_equivalence/`, which is outside the build and
 CI), so that mend alone needed no new layout; the spine's does. Run s11
 ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)) lays out the mended
-RTL at both levels from `rtl/` as it stands: at this commit its lane had
-passed detailed route and antenna repair and was in its ECO, and the top
-had not started. No layout of the mended RTL is signed off yet.
+RTL at both levels from `rtl/` as it stands. Its lane was routed, and its
+sign-off passed 25 checks, `rtl` among them (the final netlist proved equal
+to the mended RTL), and failed two: one net over the antenna ratio at
+`p0_wdata[55]_reg/D`, and 23 clock pins over 150 ps at the typical corner
+(159.8 ps), all on one clock leaf that is already the strongest clock
+buffer. Both need a scripted repair on the routed lane, after which the top
+is laid out on the repaired lane's views. No layout of the mended RTL is signed off yet.
 
 ## Targets and results
 
