@@ -181,7 +181,7 @@ ECO_ROUNDS_manatee_hsr := 1 2 3
 # lifted databases. The lane has no such nets and reads its own.
 ECO_INPUT_hsr_lane := 11_detail_route
 ECO_INPUT_manatee_hsr := 11_detail_route_lift
-FINAL_INPUT_hsr_lane := 11_eco
+FINAL_INPUT_hsr_lane := 11_eco_fix
 FINAL_INPUT_manatee_hsr := 11_eco_lift
 define lift_rules
 build/manatee_hsr/$(1)_lift.odb: $$(call hashed,build/manatee_hsr/$(1).odb flow/antenna_lift.tcl flow/antenna_lift_repair.tcl flow/guide_lift.tcl flow/reroute.tcl flow/eco_route.tcl flow/summary.tcl flow/settings/manatee_hsr/place.tcl flow/settings/manatee_hsr/route.tcl $$(INPUTS_manatee_hsr))
@@ -201,6 +201,22 @@ build/$(1)/11_eco.odb: $$(call hashed,build/$(1)/$(ECO_INPUT_$(1)).odb flow/eco.
 $(1)-eco: build/$(1)/11_eco.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Last repairs of the routed lane after its ECO (flow/eco_fix.tcl): clock
+# buffers whose registers see more slew at the typical corner than the
+# level allows split their registers with a copy, and gate pins still over
+# the antenna ratio take a diode beside any pin of their net. Only the
+# changed nets are routed again.
+ECO_FIX_LEVELS := hsr_lane
+ECO_FIX_INPUT_hsr_lane := 11_eco
+define eco_fix_rules
+build/$(1)/11_eco_fix.odb: $$(call hashed,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb flow/eco_fix.tcl flow/eco_fix_edit.tcl flow/extract_typical.tcl flow/free_diodes.tcl flow/reroute.tcl flow/eco_route.tcl flow/summary.tcl flow/settings/$(1)/place.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/eco_fix.tcl $$(INPUTS_$(1)))
+	$$(call run_openroad,$(1),extract_typical,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb,build/$(1)/eco_fix_typical.spef,VIEW_CORNER=typical)
+	$$(call run_openroad,$(1),eco_fix,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb,$$@,FIX_SPEF=build/$(1)/eco_fix_typical.spef)
+
+$(1)-eco_fix: build/$(1)/11_eco_fix.odb
+endef
+$(foreach level,$(ECO_FIX_LEVELS),$(eval $(call eco_fix_rules,$(level))))
 
 # fill, supplies, stream, netlist and extraction in one session
 CORNERS := slow typical fast
