@@ -202,17 +202,17 @@ $(1)-eco: build/$(1)/11_eco.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
-# Last repairs of the routed lane after its ECO (flow/eco_fix.tcl): clock
-# buffers whose registers see more slew at the typical corner than the
-# level allows split their registers with a copy, and gate pins still over
-# the antenna ratio take a diode beside any pin of their net. Only the
-# changed nets are routed again.
+# Last repairs of the routed lane after its ECO (flow/eco_fix.tcl), in
+# rounds: clock buffers whose registers see more slew at the typical corner
+# than the level allows split their registers with a copy, gate pins still
+# over the antenna ratio take a diode beside any pin of their net, only the
+# changed nets are routed again, and one ECO round repairs the timing that
+# this moved.
 ECO_FIX_LEVELS := hsr_lane
 ECO_FIX_INPUT_hsr_lane := 11_eco
 define eco_fix_rules
-build/$(1)/11_eco_fix.odb: $$(call hashed,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb flow/eco_fix.tcl flow/eco_fix_edit.tcl flow/extract_typical.tcl flow/free_diodes.tcl flow/reroute.tcl flow/eco_route.tcl flow/summary.tcl flow/settings/$(1)/place.tcl flow/settings/$(1)/route.tcl flow/settings/$(1)/eco_fix.tcl $$(INPUTS_$(1)))
-	$$(call run_openroad,$(1),extract_typical,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb,build/$(1)/eco_fix_typical.spef,VIEW_CORNER=typical)
-	$$(call run_openroad,$(1),eco_fix,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb,$$@,FIX_SPEF=build/$(1)/eco_fix_typical.spef)
+build/$(1)/11_eco_fix.odb: $$(call hashed,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb flow/eco_fix.tcl flow/eco_fix_edit.tcl flow/extract_typical.tcl flow/free_diodes.tcl flow/eco.tcl flow/extract.tcl $$(SCRIPTS_eco) $$(SCRIPTS_eco_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_eco) eco_fix)) $$(INPUTS_$(1)))
+	$$(call run_openroad,$(1),eco_fix,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb,$$@)
 
 $(1)-eco_fix: build/$(1)/11_eco_fix.odb
 endef

@@ -3,11 +3,11 @@
 # route again stripped of their wires, and the count of changed cells
 # beside it, only where it changes something.
 #
-# Round 1 splits the registers of each clock buffer whose registers see
-# more slew at the typical corner than the level's limit between the buffer
-# and a copy of it placed among the farther half. Every round gives each
-# gate pin still over the antenna ratio a diode in the gap nearest to any
-# pin of its net, the driver included.
+# It splits the registers of each clock buffer whose registers see more
+# slew at the typical corner (parasitics in FIX_SPEF) than the level's
+# limit between the buffer and a copy of it placed among the farther group,
+# and gives each gate pin still over the antenna ratio a diode in the gap
+# nearest to any pin of its net, the driver included.
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/settings/$level/place.tcl
@@ -75,82 +75,80 @@ proc split_by_location {sinks} {
 
 set clock_splits 0
 set split_nets {}
-if {$round == 1} {
-  read_spef $::env(FIX_SPEF)
-  foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set worst 0.0
-    set sinks {}
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
-      if {![get_property $pin is_register_clock]} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        set x [[[$iterm getInst] getBBox] xMin]
-        set y [[[$iterm getInst] getBBox] yMin]
-      }
-      lappend sinks [list $iterm $x $y]
-    }
-    if {$worst <= $eco_fix_clock_sink_slew_limit || [llength $sinks] < 2} {
-      continue
-    }
-    lassign [split_by_location $sinks] groups centres
-    # the buffer keeps the group whose centre is nearer to it
-    set box [$inst getBBox]
-    set bx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set by [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set distances {}
-    foreach centre $centres {
-      lappend distances [expr {hypot([lindex $centre 0] - $bx, [lindex $centre 1] - $by)}]
-    }
-    set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
-    set name [$inst getName]_split
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set copy_net [odb::dbNet_create $block [$net getName]_split]
-    $copy_net setSigType CLOCK
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $copy_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm X] connect $copy_net
-    foreach sink [lindex $groups $far] {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    # the buffer's net, whose cells stay, is routed again without them
-    lappend split_nets $net
-    # at the far group's centre, on the site grid; legalized below
-    lassign [lindex $centres $far] cx cy
-    set row [lindex [$block getRows] 0]
-    lassign [$row getOrigin] x0 y0
-    set site [[$row getSite] getWidth]
-    set height [[$row getSite] getHeight]
-    set x [expr {$x0 + round(($cx - [[$inst getMaster] getWidth] / 2.0 - $x0) / $site) * $site}]
-    set y [expr {$y0 + round(($cy - $height / 2.0 - $y0) / $height) * $height}]
-    $copy setLocation $x $y
-    $copy setOrient [$inst getOrient]
-    $copy setPlacementStatus PLACED
-    incr clock_splits
-    puts [format "eco_fix: %s, %d registers up to %.1f ps at the typical corner: %d of them on %s at (%.1f, %.1f) um" \
-      [$inst getName] [llength $sinks] [expr {$worst * 1000.0}] [llength [lindex $groups $far]] $name \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+read_spef $::env(FIX_SPEF)
+foreach inst [$block getInsts] {
+  if {![regexp {^sky130_fd_sc_hd__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+    continue
   }
-  puts "eco_fix: $clock_splits clock buffers over $eco_fix_clock_sink_slew_limit ns at their registers split"
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set x [[[$iterm getInst] getBBox] xMin]
+      set y [[[$iterm getInst] getBBox] yMin]
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$worst <= $eco_fix_clock_sink_slew_limit || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [split_by_location $sinks] groups centres
+  # the buffer keeps the group whose centre is nearer to it
+  set box [$inst getBBox]
+  set bx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set by [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set distances {}
+  foreach centre $centres {
+    lappend distances [expr {hypot([lindex $centre 0] - $bx, [lindex $centre 1] - $by)}]
+  }
+  set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+  set name [$inst getName]_split_$round
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block [$net getName]_split_$round]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach sink [lindex $groups $far] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  # the buffer's net, whose cells stay, is routed again without them
+  lappend split_nets $net
+  # at the far group's centre, on the site grid; legalized below
+  lassign [lindex $centres $far] cx cy
+  set row [lindex [$block getRows] 0]
+  lassign [$row getOrigin] x0 y0
+  set site [[$row getSite] getWidth]
+  set height [[$row getSite] getHeight]
+  set x [expr {$x0 + round(($cx - [[$inst getMaster] getWidth] / 2.0 - $x0) / $site) * $site}]
+  set y [expr {$y0 + round(($cy - $height / 2.0 - $y0) / $height) * $height}]
+  $copy setLocation $x $y
+  $copy setOrient [$inst getOrient]
+  $copy setPlacementStatus PLACED
+  incr clock_splits
+  puts [format "eco_fix: %s, %d registers up to %.1f ps at the typical corner: %d of them on %s at (%.1f, %.1f) um" \
+    [$inst getName] [llength $sinks] [expr {$worst * 1000.0}] [llength [lindex $groups $far]] $name \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
+puts "eco_fix: $clock_splits clock buffers over $eco_fix_clock_sink_slew_limit ns at their registers split"
 
 # diodes, each in the free gap nearest to any pin of the net
 set report $build/reports/[file tail $stem]_antennas.rpt
