@@ -1197,7 +1197,8 @@ unsigned index, which a four-state simulator had read out of range for two
 of the four banks (the four-state check's traffic run). ``b8980a6`` counts
 every event of a tile under the control word in force when the tile opened
 (bench runs ``reset_tile`` and ``ctrl_tile``). ``rtl/`` is unchanged after
-``b8980a6``.
+``b8980a6``, and run s11 (runs/thirteenth_pass.rst) lays out that RTL at
+both levels to ``SIGNOFF PASS``.
 
 Release 1.0
 -----------
@@ -1211,3 +1212,16 @@ passed, ``signoff run --release`` gave ``SIGNOFF PASS`` at both levels, and
 release is the frozen RTL of ``12d0896``, and the commits up to ``8bb1c1f``
 change records and ``doc/`` only. The two RTL changes after it (RTL freeze)
 are not in the release.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of the RTL of ``b8980a6``, which mends the two
+defects of release 1.0 (RTL freeze). Run s11 (runs/thirteenth_pass.rst), a
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone whose
+stages ran at ``35eeaff`` or, where kept by their content hashes, from
+inputs equal to it, gave ``SIGNOFF PASS`` at both levels, and every own
+check passed. At ``739157f``, which commits its record,
+``signoff run --release`` gave ``SIGNOFF PASS`` at both levels and ``make
+handoff`` wrote every view of both levels from its databases.
+``signoff/pending`` is empty.

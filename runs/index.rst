@@ -360,17 +360,23 @@ s10    manatee_hsr  final           +0.006     0          +0.082    n/a       10
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 
 Run s11 lays out the RTL of ``b8980a6``, which mends two defects of release
-1.0's RTL (record runs/thirteenth_pass.rst), with ``make lane THREADS=8``
-from a clean clone of ``8713050``, whose lane sources are the same. The rows
-are the stages that had ended when the record was written. The lane's
-sign-off failed on one antenna net and on one clock leaf's slew at the
-typical corner, which need a repair before the top is laid out again.
+1.0's RTL (record runs/thirteenth_pass.rst), in a clean clone made at
+``8713050``, whose lane sources are the same, and pulled to ``35eeaff``
+before the lane's last repair stage, the lane's sign-off and the top. The
+lane's first sign-off failed on one antenna net and on one clock leaf's
+slew at the typical corner. Its first final row is that layout, and its
+final row the one after the last repair stage (``flow/eco_fix.tcl``). The top was built from floorplan
+on the repaired lane's views.
 
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 s11    hsr_lane     global route    +0.072     0          +0.081    0         n/a           434, 2.03%
 s11    hsr_lane     detail route    +0.099     0          +0.059    n/a       0             434, 2.03%
-s11    hsr_lane     final           +0.231     0          +0.021    n/a       66 markers    436, 2.03%
+s11    hsr_lane     first final     +0.231     0          +0.021    n/a       66 markers    436, 2.03%
+s11    hsr_lane     final           +0.237     0          +0.025    n/a       64 markers    474, 2.20%
+s11    manatee_hsr  clock tree      +0.618     0          +0.060    n/a       n/a           1,194, 4.23%
 s11    manatee_hsr  global route    +0.482     0          +0.032    0         n/a           1,390, 4.70%
+s11    manatee_hsr  detail route    +0.263     0          -0.006    n/a       0             1,390, 4.70%
+s11    manatee_hsr  final           +0.123     0          +0.080    n/a       107 markers   2,380, 7.53%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================

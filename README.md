@@ -9,75 +9,72 @@ implemented in sky130hd at 75 MHz as four copies of one hardened lane
 partition (`hsr_lane`) and a top level, the spine (`manatee_hsr`), which holds
 the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
-<img src="runs/s10_top_route.png" width="640" alt="Top level of run s10, routed: cells coloured by unit, SRAMs and lanes outlined, H-tree in red">
+<img src="runs/s11_top_route.png" width="640" alt="Top level of run s11, routed: cells coloured by unit, SRAMs and lanes outlined, H-tree in red">
 
-*Top level of run s10, routed: spine cells coloured by unit (node ports
+*Top level of run s11, routed: spine cells coloured by unit (node ports
 green, span input and router yellow, run merge magenta, APB blue, clock tree
 red), the four lanes along the north edge, the eight SRAMs in two rows, the
-H-tree's trunk up the centre gap.*
+H-tree's trunk up the centre gap. The routed lane is
+`runs/s11_lane_route.png`.*
 
-**Release 1.0.** Its figures come from run s10
-([runs/twelfth_pass.rst](runs/twelfth_pass.rst)), one `make signoff
-THREADS=8 SIGNOFF_ARGS=--record` from a clean clone, whose stages ran at
-commit `54df437` or, where kept by their content hashes, from inputs
-equal to it. Both levels gave `SIGNOFF PASS` (lane 27 checks, top 29),
-every own check passes, `signoff run --release` gives `SIGNOFF PASS` at
-both levels, and `make handoff` wrote every view from the run's
-databases. `signoff/pending` is empty.
+**Release 1.1, the layout of the mended RTL (run s11).** The RTL last
+changed at `b8980a6`.
+Run s11 ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)) lays it out
+at both levels: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a
+clean clone, whose stages ran at commit `35eeaff` or, where kept by their
+content hashes, from inputs equal to it. Both levels gave `SIGNOFF PASS`
+(lane 27 checks, top 29) and every own check passes. The lane needed one
+stage more than before, a last repair after its ECO (`flow/eco_fix.tcl`):
+it split two clock leaves whose registers saw up to 159.8 ps at the typical
+corner and gave one gate pin over the antenna ratio a diode beside its
+driver, and an ECO round then repaired the hold paths that the split had
+shortened. `signoff/pending` is empty.
 
-**After release 1.0** the RTL changed twice, each time with a test that
-fails before the change (doc/plan.rst, RTL freeze). `8713050` gives the
-forwarding table's bank rotation an unsigned index: its signed index read
-two of the four banks out of range in a four-state simulator, which
+**Release 1.0** (run s10, [runs/twelfth_pass.rst](runs/twelfth_pass.rst),
+commit `54df437`) had two defects in its RTL, both mended since, each with a
+test that fails before the mend (doc/plan.rst, RTL freeze). `8713050` gives
+the forwarding table's bank rotation an unsigned index: its signed index
+read two of the four banks out of range in a four-state simulator, which
 Verilator and the synthesized netlists did not show. `b8980a6` counts every
-event of a tile under the control word in force when the tile opened: TILES
-and the lanes' STEPS, BUSY and BUSY_STEPS of a tile had counted under the
-next word once the span input had passed the tile's end. Release 1.0's
-layouts and figures below are of the RTL before both changes. The lane's mended RTL is proved equal to release 1.0's synthesized lane
-netlist (`scripts/release_equivalence/`, which is outside the build and
-CI), so that mend alone needed no new layout; the spine's does. Run s11
-([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)) lays out the mended
-RTL at both levels from `rtl/` as it stands. Its lane was routed, and its
-sign-off passed 25 checks, `rtl` among them (the final netlist proved equal
-to the mended RTL), and failed two: one net over the antenna ratio at
-`p0_wdata[55]_reg/D`, and 23 clock pins over 150 ps at the typical corner
-(159.8 ps), all on one clock leaf that is already the strongest clock
-buffer. Both need a scripted repair on the routed lane, after which the top
-is laid out on the repaired lane's views. No layout of the mended RTL is signed off yet.
+event of a tile under the control word in force when the tile opened:
+TILES and the lanes' STEPS, BUSY and BUSY_STEPS of a tile had counted under
+the next word once the span input had passed the tile's end. The lane's
+mended RTL is proved equal to release 1.0's synthesized lane netlist
+(`scripts/release_equivalence/`, outside the build and CI, run at
+`376a5d6`), so that mend alone needed no new layout of the lane; the
+spine's mend needed one of the top, and run s11 built both levels anew.
 
 ## Targets and results
 
-Figures are from run s10 at `54df437`, the RTL before the two changes
-above, unless the row says otherwise.
-Run s4 is the clean `make signoff` of `2db953c`, the last complete build
-before the closure pass. `runs/signoff.csv` holds s10's sign-off figures,
-and [runs/index.rst](runs/index.rst) lists every run.
+Figures are from run s11 at `35eeaff`; the last column is release 1.0's
+run s10 at `54df437`. `runs/signoff.csv` holds s11's sign-off figures, and
+[runs/index.rst](runs/index.rst) lists every run.
 
-| target | specified | measured (run s10, `54df437`) | earlier (run s4, `2db953c`) |
+| target | specified | measured (run s11, `35eeaff`) | release 1.0 (run s10, `54df437`) |
 |---|---|---|---|
-| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.244 ns, top +0.053 ns (sign-off) | lane +0.074 ns, top -0.468 ns |
-| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.038 ns, top +0.082 ns (sign-off) | lane +0.087 ns, top +0.080 ns |
-| flat timing across both levels, ss and ff, both modes | no negative slack | func setup +0.053 ns at ss, hold +0.038 ns at ff; shift setup +13.827 ns at ss, hold +0.038 ns at ff | func setup -0.738 ns at ss, missed |
-| walk steps per lane per busy cycle | 1.0 | 1.000 (workload run, every lane; sign-off's bench) | 0.990 |
-| skew between any two registers, both levels | 0.8 ns | 0.720 ns at ss, 0.302 ns at ff | 1.320 ns at ss, 0.431 ns at ff |
-| insertion, `clk` pin to any register | 6.0 ns | 5.470 ns at ss, 2.020 ns at ff | 5.984 ns at ss |
-| spread of the four lane tap arrivals | 150 ps | 81 ps at ss, 29 ps at ff | 19 ps at ss |
-| clock slew at typical | 150 ps | lane 148.8 ps, top 111.5 ps | 181.4 ps, missed |
-| slew at ss | 1.5 ns | pass at both levels (sign-off) | 241 pins over |
-| lane input hold budget, all four placements | at least 0.3 ns | 0.435 ns at ff, 1.433 ns at ss | not measured |
-| hold buffers, share of cell area | under 8% a level | lane 1.68%, top 6.77% | lane 1.87%, top 2.52% |
-| static IR drop | lane 1%, top 2% | lane 0.007%, top 0.462% | lane 0.008%, top 0.458% |
-| power at typical | (recorded) | lane 11.05 mW, top 169.7 mW (141.7 mW of it the SRAMs) | top 175.7 mW |
+| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.237 ns, top +0.203 ns (sign-off) | lane +0.244 ns, top +0.053 ns |
+| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.025 ns, top +0.080 ns (sign-off) | lane +0.038 ns, top +0.082 ns |
+| flat timing across both levels, ss and ff, both modes | no negative slack | func setup +0.203 ns at ss, hold +0.025 ns at ff; shift setup +14.283 ns at ss, hold +0.025 ns at ff | func setup +0.053 ns, hold +0.038 ns |
+| walk steps per lane per busy cycle | 1.0 | 1.000 (workload run, every lane; sign-off's bench) | 1.000 |
+| skew between any two registers, both levels | 0.8 ns | 0.724 ns at ss, 0.289 ns at ff | 0.720 ns at ss, 0.302 ns at ff |
+| insertion, `clk` pin to any register | 6.0 ns | 5.778 ns at ss, 2.126 ns at ff | 5.470 ns at ss, 2.020 ns at ff |
+| spread of the four lane tap arrivals | 150 ps | 15 ps at ss, 4 ps at ff | 81 ps at ss, 29 ps at ff |
+| clock slew at typical | 150 ps | lane 136.7 ps, top 113.7 ps | lane 148.8 ps, top 111.5 ps |
+| slew at ss | 1.5 ns | pass at both levels (sign-off) | pass |
+| lane input hold budget, all four placements | at least 0.3 ns | 0.430 ns at ff, 1.438 ns at ss | 0.435 ns at ff, 1.433 ns at ss |
+| hold buffers, share of cell area | under 8% a level | lane 2.20%, top 7.53% | lane 1.68%, top 6.77% |
+| static IR drop | lane 1%, top 2% | lane 0.0075%, top 0.468% | lane 0.007%, top 0.462% |
+| power at typical | (recorded) | lane 11.33 mW, top 172.4 mW (142.7 mW of it the SRAMs) | lane 11.05 mW, top 169.7 mW |
 | lane outline | 360,000 um2 | 750 x 480 um (360,000 um2) | same |
 | top outline | 6,380,000 um2 | 3,190 x 2,000 um (6,380,000 um2) | same |
-| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,304 synthesized, 25,568 placed | |
-| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,379 synthesized, 28,561 placed | |
+| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,767 synthesized, 26,217 placed | 24,304 and 25,568 |
+| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,582 synthesized, 29,904 placed | 14,379 and 28,561 |
 | global route overflow | 0 | lane 0, top 0 | 0 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off) | clean at both levels |
-| scan shift through every chain | pass | lane 2 chains of 1,721, top 8 chains of up to 2,377 flops, pass | pass |
-| four-state reset, control outputs known | pass | netlists of both levels after reset, pass; the RTL with span traffic at the top at `b8980a6`, pass | pass |
-| coverage, lines and branches | 90% | top 99.834% and 99.764%, lane 99.746% and 99.636% (sign-off) | |
-| mutants, all and control | 85% of 30, 70% of 20 | top 100% and 90%, lane 86.7% and 95% (sign-off) | |
+| DRC, LVS, antennas | clean | clean at both levels (sign-off) | clean |
+| scan shift through every chain | pass | lane 2 chains of 1,721, top 8 chains of up to 2,380 flops, pass | pass |
+| four-state reset and traffic, outputs known | pass | final netlists of both levels after reset, the top's with span traffic; the RTL of both levels, pass | netlists after reset only |
+| coverage, lines and branches | 90% | top 99.839% and 99.329%, lane 99.747% and 99.636% (sign-off) | top 99.834% and 99.764% |
+| mutants, all and control | 85% of 30, 70% of 20 | top 100% and 90%, lane 86.7% and 95% (sign-off) | same |
 
 ## Status
 
@@ -95,19 +92,26 @@ met1 only at their pins), slew at the slow corner and skew at the top (a
 stage lifts the spine's inner clock nets back onto met3 to met5 after the
 global route's repairs), the lanes' input hold budget (the top's ECO asks
 every lane input for it), and the flat session's port reference (the
-spine's registers, as the constraints specify). Run s10 repeats all of it
-in one clean build. `signoff/pending` is empty: no item is open.
+spine's registers, as the constraints specify). After release 1.0 the lane
+takes a last repair stage after its ECO (`flow/eco_fix.tcl`), which splits
+clock leaves over the typical corner's slew limit, places diodes that the
+antenna rounds found no gap for, and repairs the timing that this moves.
+Run s11 repeats all of it in one clean build. `signoff/pending` is empty:
+no item is open.
 
-In run s10 the hand-off constraints name the same reference register for
-each port's mean clock arrival as sign-off's own constraints, in every mode
-and corner at both levels.
+At `739157f`, which commits run s11's sign-off record, `signoff run
+--release` gave `SIGNOFF PASS` at both levels (lane 28 checks, top 30), and
+`make handoff` wrote the 16 views of each level from s11's databases. This
+is release 1.1 (doc/plan.rst, Release 1.1). The hand-off constraints name
+the same reference register for each port's mean clock arrival as
+sign-off's own constraints, in every mode and corner at both levels.
 
 Known weaknesses:
 
-- The top's setup slack at sign-off is +0.053 ns, against +0.113 ns in run
-  s9, and its 2,068 hold buffers (1,446 in s9) are 6.77% of its cell area,
-  against 8% allowed, after the ECO's repair of the lanes' input hold
-  budget. A later ECO has little room at the top.
+- The top's 2,380 hold buffers are 7.53% of its cell area, against 8%
+  allowed (6.77% in run s10). Its ECO inserted 777 of them in its first
+  round, most for the lanes' input hold budget, which it repairs on every
+  lane input. A later ECO has little room at the top.
 - Each lane's two `scan_in` pins arrive after the 6.0 ns input budget in
   functional mode (lockup latches open while `clk` is low), as in every
   run; shift mode times them at its own period and passes.
@@ -126,9 +130,14 @@ Known weaknesses:
   of its own, so a gate-level run from random starts reads the reset as
   released at the first edge. Nothing checks the design in those two
   cycles.
-- The lane's build is long: its detailed route, one antenna round and two
-  ECO rounds took 6 h 20 min at eight threads in run s10, so a change that
-  reaches the lane costs most of a working day to sign off again.
+- The lane's build is long: its detailed route, two antenna rounds, two
+  ECO rounds and the last repair stage took 4 h 50 min at eight threads in
+  run s11, so a change that reaches the lane costs most of a working day to
+  sign off again.
+- The last repair stage's ECO round runs the ECO's own script, which
+  writes its summaries under the ECO's names (`reports/eco_start_summary.txt`
+  and `reports/eco_summary.txt`) over those of the lane's ECO. The stage's
+  logs (`logs/11_eco_fix_*`) keep its own figures.
 - The SRAM has only a typical Liberty view, so every figure through an
   SRAM is an estimate (doc/integration.rst, What the views leave out).
 - `BUSY` and `BUSY_STEPS` are checked against a value only in the bench's
@@ -136,14 +145,16 @@ Known weaknesses:
   bench reads the counters mid-tile only where no lane walks. The control
   apply's branch for a word applied in the cycle in which an empty tile
   opens and closes is reached by no run.
-- The four-state check's span traffic has run on the RTL and on
-  synthesized netlists, not yet on final netlists. In the RTL run an `if`
-  or `case` on X takes one branch, so X can be hidden behind a condition.
+- The four-state check counts the write table's three- and four-piece
+  steps at every `tail` value only in the RTL run, since a netlist has no
+  named write table. In the RTL run an `if` or `case` on X takes one
+  branch, so X can be hidden behind a condition.
 - The equivalence of the mended lane RTL to release 1.0's lane netlist is
   an induction step from two cycles in which every point agreed; reset is
   not checked, and the release's routed netlist was not at hand.
 
 The RTL last changed at `b8980a6` (doc/plan.rst, RTL freeze).
+
 ## Layout
 
 ```
