@@ -7,10 +7,10 @@ finding below gives the failing case, its severity, the fix now in the
 specification (doc/plan.rst) or the reason for none, and the test or run that
 covers it. Test runs are those of the top-level testbench (doc/verification.rst)
 and of the reference model's unit tests (``tests/test_model.py``). For
-release 1.0 every testbench run named below passed in the bench check of
-both sign-off runs of run s10, the release build at ``54df437``
-(runs/twelfth_pass.rst), the model's unit tests pass in ``make ci``, and
-the runs named are run s10's unless a row says otherwise.
+the delivered layout every testbench run named below passed in the bench
+check of both sign-off runs of run s11, the layout of the RTL at
+``b8980a6`` (runs/thirteenth_pass.rst), the model's unit tests pass in
+``make ci``, and the runs named are run s11's unless a row says otherwise.
 
 First review
 ------------
@@ -103,8 +103,8 @@ First review
      - serious
      - Lane pitch 780 um, gaps 96.9 um, row A mirrored. The net count is
        repeated from the netlist in the specification.
-     - top-level global route of run s10: no overflow after repair
-       (runs/twelfth_pass.rst)
+     - top-level global route of run s11: no overflow after repair
+       (runs/thirteenth_pass.rst)
    * - R10
      - A shift mode that set only ``scan_en`` shifted zeros into the reset
        synchronizers and cleared the spine.
@@ -118,7 +118,7 @@ First review
      - minor
      - The lane edge is 750 um and the lane has about 300 pins on met2 and met4.
        The counters stay in the spine.
-     - lane abstract of run s10: 291 signal pins on
+     - lane abstract of run s11: 291 signal pins on
        the south edge, 146 on met2 and 145 on met4 (doc/integration.rst,
        Lane pins)
    * - R12
@@ -127,16 +127,16 @@ First review
      - minor
      - None. The counts are ceilings, since synthesis settings move them by
        half. ``QUEUE_DEPTH`` is set from the first synthesis.
-     - size check of run s10's sign-off: 24,304 lane and 14,379 spine
+     - size check of run s11's sign-off: 24,767 lane and 14,582 spine
        cells synthesized, against ceilings of 30,000 and 26,000
-       (runs/twelfth_pass.rst)
+       (runs/thirteenth_pass.rst)
    * - R13
      - Sign-off adds the SRAM power setting to the macro's own power, so each
        SRAM counts about 12 mW, not 8.
      - minor
      - None. The stricter reading stands.
-     - sign-off drop analysis of run s10 at both levels: lane 0.007%, top
-       0.462% (runs/twelfth_pass.rst)
+     - sign-off drop analysis of run s11 at both levels: lane 0.0075%, top
+       0.468% (runs/thirteenth_pass.rst)
 
 Second review
 -------------
@@ -185,7 +185,7 @@ Second review
        synchronized acknowledge low and its domain out of reset.
      - ``reset_cdc``. The tearing itself cannot show in RTL simulation; the
        structure is held by the sign-off crossing check, which passed on the
-       layouts of run s10 at both levels.
+       layouts of run s11 at both levels.
    * - S5
      - Port budgets that ignore a 6.0 ns clock insertion leave under 1 ns for
        the span and run ports.
@@ -196,8 +196,8 @@ Second review
        (doc/plan.rst, Regions), and the data crosses the SRAM rows on a
        planned repeater chain. The integrator adds the insertion delay on
        the outside.
-     - port timing at sign-off of run s10's top, setup +0.053 ns and hold
-       +0.082 ns (runs/twelfth_pass.rst)
+     - port timing at sign-off of run s11's top, setup +0.203 ns and hold
+       +0.080 ns (runs/thirteenth_pass.rst)
    * - S6
      - First spans of empty lists occupied walk slots in busy cycles without a
        read, so the throughput target could not be met.
@@ -358,4 +358,4 @@ the busy history across reset) are left out.
      - None. At placement the walker's worst setup slack fell by 32 ps and
        the new ``stage_arriving`` register has 2.57 ns of slack.
      - lane placement at the slow corner (runs/fourth_pass.rst); the
-       lane's sign-off in run s10, setup +0.244 ns at the slow corner
+       lane's sign-off in run s11, setup +0.237 ns at the slow corner

@@ -9,8 +9,9 @@ to met5, and its pins are on the south, west and east edges. The chip places
 it as one macro from its own abstract and timing views. The ports and their
 protocols are specified in doc/interface.rst, and the floorplan, the budgets
 and the clock plan in doc/plan.rst. Figures below name the run they come
-from: run s10, the clean build of release 1.0 at commit ``54df437``
-(runs/twelfth_pass.rst), unless the text names another run.
+from: run s11, the layout of the RTL at ``b8980a6`` with the two changes
+made after release 1.0 (runs/thirteenth_pass.rst), unless the text names
+another run.
 
 Views
 -----
@@ -58,13 +59,13 @@ the inputs, because ``write_timing_model`` would count the driver into
 every arc. Each session writes the boundary that is in force back out and
 stops if any input has a driving cell. Its log line says so, for example
 ``abstract: slow view, 127 inputs, 0 with a driving cell`` in
-``build/manatee_hsr/logs/abstract_slow.log`` (run s10, and likewise for
+``build/manatee_hsr/logs/abstract_slow.log`` (run s11, and likewise for
 ``typical`` and ``fast`` and for the lane's 173 inputs).
 
 The abstract carries, on each signal pin, the gate area behind an input
 (``ANTENNAGATEAREA``) or the diffusion area driving an output
 (``ANTENNADIFFAREA``), summed over the cells and macro pins on the pin's
-net. In run s10 the lane's abstract has them on 291 of its 292 signal pins;
+net. In run s11 the lane's abstract has them on 291 of its 292 signal pins;
 ``test_mode`` reaches no cell in the lane. The top's has them on 170 of its
 203 signal pins; the 33 others are the unread inputs ``apb_pwdata[31:2]``
 and ``span_data[63:61]``. The top's abstract blocks li1 to met5 over the
@@ -124,10 +125,10 @@ What the views leave out
   technology LEF's via resistances. Sign-off extracts afresh, so its
   figures can differ slightly. In run s4 the hand-off SDC named other
   reference pins than sign-off's, registers within a few picoseconds of the
-  same mean. In run s10 the hand-off SDC names the same reference pin as
+  same mean. In run s11 the hand-off SDC names the same reference pin as
   sign-off's constraints for every port, in every mode and corner at both
-  levels (for example ``lane_rd_data[132]_reg/CLK`` for the top's span and
-  run ports at the slow corner).
+  levels (for example ``u_node_port1.append_entry[16]_reg/CLK`` for the
+  top's span and run ports at the slow corner).
 
 Pins
 ----
@@ -196,11 +197,11 @@ count from the clock pin.
 =========  ==========  ==========
 clock      slow (ns)   fast (ns)
 =========  ==========  ==========
-``clk``    4.677       1.711
-``pclk``   2.351       0.876
+``clk``    5.005       1.830
+``pclk``   2.354       0.878
 =========  ==========  ==========
 
-These means are sign-off's figures ``clock_arrival_*`` of run s10's top,
+These means are sign-off's figures ``clock_arrival_*`` of run s11's top,
 read on the routed top with its extraction and the lanes' Liberty views,
 as the hand-off SDC is read.
 
@@ -230,9 +231,9 @@ x 367.415 to 369.015 and VDD at x 380.985 to 382.585, lie outside the frame.
 The abstract blocks met1 to met4 over the whole lane. Its met4 blockage has
 one hole around the clock pin: the widest box that holds none of the lane's
 drawn met4 (``flow/abstract.tcl`` reads them from an abstract of every
-shape and writes the box to its log). For the lane of run s10 that box runs
-from (369.015, 234.425) to (379.335, 247.300), 5.085 um clear of the pin to
-the west, 3.635 um to the east, 4.775 um to the south and 6.500 um to the
+shape and writes the box to its log). For the lane of run s11 that box runs
+from (369.015, 236.450) to (379.335, 244.295), 5.085 um clear of the pin to
+the west, 3.635 um to the east, 2.750 um to the south and 3.495 um to the
 north. In a
 one-lane test the router found no access point with 1.4 um of clearance
 (DRT-0073) and routed with 1.5 um. met5 is left free for the top. The
@@ -270,22 +271,22 @@ the required time, and for hold the required time less the 0.05 ns
 uncertainty and the reference. The lane keeps its side of every budget by
 its own sign-off.
 
-The figures are from run s10.
+The figures are from run s11.
 
 .. include:: generated/lane_budgets_slow.rst
 
 .. include:: generated/lane_budgets_fast.rst
 
-In run s10 the output budgets hold in all four placements, for setup and
+In run s11 the output budgets hold in all four placements, for setup and
 for hold, and so do the input budgets but one pair of pins. Each lane's two
 ``scan_in`` pins are driven by the lockup latches at the ends of the spine's
 scan segments, which open while ``clk`` is low, so their data arrives half
-a period late in the functional mode by design (7.76 to 8.03 ns at the fast
-corner, 9.75 to 10.58 ns at the slow corner). The paths behind them in the
+a period late in the functional mode by design (7.34 to 7.83 ns at the fast
+corner, 8.48 to 10.03 ns at the slow corner). The paths behind them in the
 lane are short, they have slack in the top's sign-off, and the shift mode
 times them at its own period. The spine changes no lane input earlier than
 the 0.3 ns that the lane's hold budget assumes: the earliest change is
-0.435 ns at the fast corner and 1.433 ns at the slow corner. The top's ECO
+0.430 ns at the fast corner and 1.438 ns at the slow corner. The top's ECO
 holds every lane input to that budget (``flow/lane_hold.tcl``), because the
 lane views' own hold checks ask only for what the lane's paths need; in
 run s9, before that, 77 to 142 of each lane's 170 inputs changed earlier at
@@ -304,37 +305,40 @@ H-tree
 A scripted H-tree of ``sky130_fd_sc_hd__clkbuf_16`` buffers runs from the
 ``clk`` pin to one tap for each lane (``flow/htree.tcl``, with the points in
 ``flow/settings/manatee_hsr/cts.tcl``). Positions are the buffers' origins in
-um, and the wire into each buffer is measured from its driver or, for
+um as placed in ``build/manatee_hsr/12_final.def``, and the wire into each
+buffer is the distance in x and y from its driver's origin or, for
 ``clk_root``, from the pin.
 
 ===============  ================  ========================  ============
 buffer           position          drives                    wire in (um)
 ===============  ================  ========================  ============
-``clk_root``     1,595, 14         ``clk_trunk``             17
-``clk_trunk``    1,595, 760        ``clk_centre``            746
-``clk_centre``   1,595, 1,462      ``clk_west``,             702
+``clk_root``     1,595, 14         ``clk_trunk``             16
+``clk_trunk``    1,595, 759        ``clk_west``,             745
                                    ``clk_east``
-``clk_west``     815, 1,462        ``clk_tap0``,             780
+``clk_west``     1,586, 1,469      ``clk_tap0``,             719
                                    ``clk_tap1``
-``clk_east``     2,375, 1,462      ``clk_tap2``,             780
+``clk_east``     1,602, 1,466      ``clk_tap2``,             714
                                    ``clk_tap3``
-``clk_tap0``     806, 1,480        ``u_lane0/clk``           27
-``clk_tap1``     824, 1,480        ``u_lane1/clk``           27
-``clk_tap2``     2,366, 1,480      ``u_lane2/clk``           27
-``clk_tap3``     2,384, 1,480      ``u_lane3/clk``           27
+``clk_tap0``     801, 1,480        ``u_lane0/clk``           796
+``clk_tap1``     825, 1,480        ``u_lane1/clk``           772
+``clk_tap2``     2,366, 1,482      ``u_lane2/clk``           780
+``clk_tap3``     2,386, 1,480      ``u_lane3/clk``           798
 ===============  ================  ========================  ============
 
-The trunk runs up the centre gap from the pin at x 1,592.06 into the spine
-strip at y 1,462, and the two branches run along the strip to x 815 and
+Two ``sky130_fd_sc_hd__clkbuf_2`` delay cells stand between the pin and
+``clk_root``, beside the pin. The trunk runs up the centre gap from the pin
+at x 1,592.06 into the spine strip, where ``clk_west`` and ``clk_east``
+stand at its top, and the two branches run along the strip to x 815 and
 2,375. Each tap stands in the strip at the mouth of the channel beside its
 lane, lanes 0 and 1 sharing the channel at x 800 to 830 and lanes 2 and 3 the
 channel at x 2,360 to 2,390. Its net runs up the channel on met4 to y 1,740
-(260 um) and across the lane on met5 to the centre pin (381 um), where a
+(249 to 253 um of met4) and across the lane on met5 to the centre pin (378
+to 394 um of met5), where a
 short met4 stub and a via4 inside the hole of the lane's met4 blockage reach
 the pin. The global router would send the tap nets straight across the
 lanes' blocked layers, so they are held out of global routing and given
 guides of their own along this path (``flow/tap_guides.tcl``); the detailed
-router then routes them like any other net. Each lane pin is about 2.91 mm
+router then routes them like any other net. Each lane pin is about 2.9 mm
 of wire from the ``clk`` pin. No buffer stands in a lane channel.
 
 The clock pin ``clk`` is on met4 on the south edge at x 1,592.06. The trunk
@@ -348,14 +352,14 @@ Spine tree
 
 The spine's flops, clock gates and SRAM clock pins hang on a tree that the
 tree builder grows from the same ``clk`` pin. A feed buffer of its own,
-``clk_spine_feed`` (``clkbuf_16`` at 1,610, 14), keeps the spine's load off
+``clk_spine_feed`` (``clkbuf_16`` at 1,611, 14), keeps the spine's load off
 the trunk. ``flow/gate_balance.tcl`` then evens the spine out group by group
 (doc/plan.rst, Lane and spine trees), and ``flow/spine_balance.tcl`` inserts
 ``sky130_fd_sc_hd__clkbuf_8`` delay buffers behind the feed, one at a time,
 until the mean arrival at the spine's registers is no more than 0.1 ns below
 its target: the mean tap arrival, plus the lane's own insertion (the
 midpoint of ``min_clock_tree_path`` and ``max_clock_tree_path`` in
-``build/hsr_lane/hsr_lane_slow.lib``, 2.548 ns in run s10), minus 0.1 ns since commit
+``build/hsr_lane/hsr_lane_slow.lib``, 2.811 ns in run s11), minus 0.1 ns since commit
 ``873c409``. The stage's log lines that begin ``spine balance:`` give each
 step. Inside each lane the tree starts from the centre pin with a
 ``clkbuf_16`` root on met3 and met4.
@@ -365,38 +369,38 @@ Tap arrivals
 
 Arrivals are taken from the ``clk`` pin to each lane's tree root, midway
 between the early and the late arrival, by ``scripts/clock_figures.tcl`` on
-the routed layout of run s10 with extracted parasitics at both levels
+the routed layout of run s11 with extracted parasitics at both levels
 (``make check-clocks``).
 
 ===========  ============  ==================  ==========  ==========
 lane         tap buffer    clock pin (x, y)    slow (ns)   fast (ns)
 ===========  ============  ==================  ==========  ==========
-``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.349       0.883
-``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.347       0.882
-``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.279       0.858
-``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.268       0.854
+``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.304       0.876
+``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.302       0.875
+``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.317       0.879
+``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.307       0.875
 ===========  ============  ==================  ==========  ==========
 
-The four must lie within 150 ps of each other; they lie within 81 ps at the
-slow corner and 29 ps at the fast one.
+The four must lie within 150 ps of each other. They lie within 15 ps at the
+slow corner and 4 ps at the fast one.
 
 Clock figures
 ~~~~~~~~~~~~~
 
 =================================  ======  ===========================================
-target (run s10, slow corner)      limit   measured
+target (run s11, slow corner)      limit   measured
 =================================  ======  ===========================================
-skew between any two registers,    0.8 ns  0.720 ns: midpoint arrivals from
-both levels                                4.490 ns (spine registers, up to
-                                           5.190 ns) to 5.210 ns (``u_lane0``,
-                                           whose registers lie from 4.743 ns)
-insertion, ``clk`` pin to any      6.0 ns  5.470 ns, late arrival at
-register                                   ``u_lane0/u_span_queue.entry_next[1]_reg``
-spread of the four tap arrivals    150 ps  81 ps
+skew between any two registers,    0.8 ns  0.724 ns: midpoint arrivals from
+both levels                                4.779 ns (spine registers, up to
+                                           5.478 ns) to 5.503 ns (``u_lane2``,
+                                           whose registers lie from 4.926 ns)
+insertion, ``clk`` pin to any      6.0 ns  5.778 ns, late arrival at
+register                                   ``u_lane2/u_write_table.entry_data[859]_reg``
+spread of the four tap arrivals    150 ps  15 ps
 =================================  ======  ===========================================
 
-At the fast corner the skew is 0.302 ns, the insertion 2.020 ns and the
-tap spread 29 ps. In run s9 the east SRAMs' clock net lay partly on met1
+At the fast corner the skew is 0.289 ns, the insertion 2.126 ns and the
+tap spread 4 ps. In run s9 the east SRAMs' clock net lay partly on met1
 and met2 and the skew at the slow corner was 0.825 ns; since ``b58d01e`` a
 stage after the global route lifts the spine's inner clock nets back onto
 met3 to met5 (doc/plan.rst, Lane and spine trees).
@@ -418,23 +422,23 @@ flop before it is low, and the top holds nine of them.
 =====  ================================  ==========================  =====
 chain  spine segment                     lane chain                  flops
 =====  ================================  ==========================  =====
-0      530 ``pclk``, latch, 126 ``clk``  ``u_lane0`` chain 0, 1,721  2,377
-1      656                               ``u_lane0`` chain 1, 1,721  2,377
-2      656                               ``u_lane1`` chain 0, 1,721  2,377
-3      656                               ``u_lane1`` chain 1, 1,721  2,377
-4      656                               ``u_lane2`` chain 0, 1,721  2,377
-5      655                               ``u_lane2`` chain 1, 1,721  2,376
-6      655                               ``u_lane3`` chain 0, 1,721  2,376
-7      655                               ``u_lane3`` chain 1, 1,721  2,376
+0      530 ``pclk``, latch, 129 ``clk``  ``u_lane0`` chain 0, 1,721  2,380
+1      659                               ``u_lane0`` chain 1, 1,721  2,380
+2      658                               ``u_lane1`` chain 0, 1,721  2,379
+3      658                               ``u_lane1`` chain 1, 1,721  2,379
+4      658                               ``u_lane2`` chain 0, 1,721  2,379
+5      658                               ``u_lane2`` chain 1, 1,721  2,379
+6      658                               ``u_lane3`` chain 0, 1,721  2,379
+7      658                               ``u_lane3`` chain 1, 1,721  2,379
 =====  ================================  ==========================  =====
 
-The counts are from ``build/manatee_hsr/reports/scan_chains.txt`` (5,245
+The counts are from ``build/manatee_hsr/reports/scan_chains.txt`` (5,266
 spine flops, 9 lockup latches), ``build/manatee_hsr/logs/global_place.log``
-(530 on ``pclk`` and 4,715 on ``clk``) and
-``build/hsr_lane/reports/scan_chains.txt`` (3,442 lane flops) of run s10.
+(530 on ``pclk`` and 4,736 on ``clk``) and
+``build/hsr_lane/reports/scan_chains.txt`` (3,442 lane flops) of run s11.
 The last column counts the flops of the whole chain, without its latches.
 No chain ends on a synchronizer's first stage. The longest chain takes
-2,377 shift cycles.
+2,380 shift cycles.
 
 In the shift mode both clocks run at 40.0 ns (25 MHz). The pins below are
 held by case analysis or timed. The clock gates are
@@ -479,13 +483,13 @@ top of the power that its Liberty view gives
 (``signoff/manatee_hsr.limits.toml``), which is the stricter reading of the
 requirement.
 
-=====  =====  ====================  ====
-level  limit  drop (run s10)        mV
-=====  =====  ====================  ====
-lane   1%     0.007%                0.13
-top    2%     0.462%                8.31
-=====  =====  ====================  ====
+=====  =====  ====================  =====
+level  limit  drop (run s11)        mV
+=====  =====  ====================  =====
+lane   1%     0.0075%               0.135
+top    2%     0.468%                8.42
+=====  =====  ====================  =====
 
-The figures are sign-off's static analysis of run s10 at the two levels'
+The figures are sign-off's static analysis of run s11 at the two levels'
 own feed points. The chip must deliver the supply at the block's met5
 straps within the remaining share of its own budget.

@@ -877,8 +877,8 @@ The node port now registers ``p0_valid``, ``p0_write``, ``p0_addr``,
 registers take ``rd_valid`` without a clock gate. The lane registers
 ``rst_n``, ``rd_data`` and its valid and credit inputs without any logic in
 front. No lane port then passes a gate between a pin and its first register
-at either level. The placements above predate this; on the routed top of
-run s10 every lane port budget holds in all four placements but the two
+at either level. The placements above predate this. On the routed top of
+run s11 every lane port budget holds in all four placements but the two
 ``scan_in`` pins of each lane (doc/integration.rst, Lane port budgets).
 
 The 0.3 ns hold budget is not met either. Spine registers that drive a lane
@@ -888,8 +888,8 @@ but the figure in ``constraints/hsr_lane.sdc`` promises more than the spine
 gives. The lane views' own hold checks do not ask for the budget, so the
 top's ECO gives every lane input a minimum delay that does
 (``flow/lane_hold.tcl``), and its hold repair delays the early inputs. In
-run s10, the release build, the earliest input change is 0.435 ns at the
-fast corner and 1.433 ns at the slow corner in all four placements, and
+run s11, the delivered layout, the earliest input change is 0.430 ns at the
+fast corner and 1.438 ns at the slow corner in all four placements, and
 every lane port budget holds there but the two ``scan_in`` pins of each
 lane in functional mode, which the lockup latches drive half a period late
 by design (doc/integration.rst, Lane port budgets).
@@ -1024,10 +1024,11 @@ before its rise, so balancing by the rise left the SRAMs early in run s4.
 Status
 ~~~~~~
 
-In run s10, the release build at ``54df437`` (runs/twelfth_pass.rst), the
-skew is 0.720 ns at ss and 0.302 ns at ff, the insertion 5.470 ns at ss
-(2.020 ns at ff), and the tap spread 81 ps at ss and 29 ps at ff; the
-s10 column of the insertion budget below gives the levels. The table here
+In run s11, the delivered layout of the RTL at ``b8980a6``
+(runs/thirteenth_pass.rst), the skew is 0.724 ns at ss and 0.289 ns at ff,
+the insertion 5.778 ns at ss (2.126 ns at ff), and the tap spread 15 ps at
+ss and 4 ps at ff. The s11 column of the insertion budget below gives the
+levels. The table here
 and the paragraph after it are from run s4 (runs/third_pass.rst), the
 clean build of commit ``2db953c``, before the closure pass: the flat timing session of ``scripts/clock_figures.tcl``
 with extracted parasitics at both levels, the tap nets routed. Skew and tap
@@ -1070,31 +1071,33 @@ That estimate reads the spine about 0.3 ns later than the extraction does
 (run s4: latest spine register 5.84 against 5.56 ns).
 
 =====================  ============  ============  ============  ============  ============
-level                  budget        s4, routed    s4, GR        c2, GR        s10, routed
+level                  budget        s4, routed    s4, GR        c2, GR        s11, routed
 =====================  ============  ============  ============  ============  ============
-H-tree, pin to tap     2.22          2.47 - 2.49   2.50 - 2.50   1.99 - 2.00   2.27 - 2.35
-lane tree              2.81 - 3.21   2.81 - 3.21   same          same          2.39 - 2.86
-lane registers         up to 5.43    5.27 - 5.70   5.30 - 5.72   4.80 - 5.21   4.66 - 5.21
-spine registers        up to 5.43    4.79 - 5.56   5.15 - 5.84   5.09 - 5.61   4.49 - 5.19
+H-tree, pin to tap     2.22          2.47 - 2.49   2.50 - 2.50   1.99 - 2.00   2.30 - 2.32
+lane tree              2.81 - 3.21   2.81 - 3.21   same          same          2.60 - 3.19
+lane registers         up to 5.43    5.27 - 5.70   5.30 - 5.72   4.80 - 5.21   4.91 - 5.50
+spine registers        up to 5.43    4.79 - 5.56   5.15 - 5.84   5.09 - 5.61   4.78 - 5.48
 SRAM pins (fall)       up to 5.43    4.38 - 5.13   4.71 - 5.35   5.08 - 5.26   in the above
-insertion, late        6.0 (5.7)     5.984         6.132         5.894         5.470
-skew, slow             0.8           1.320         1.126         0.814         0.720
-skew, fast             0.8           0.431         0.285         0.287         0.302
-tap spread, slow       0.150         0.019         0.007         0.004         0.081
+insertion, late        6.0 (5.7)     5.984         6.132         5.894         5.778
+skew, slow             0.8           1.320         1.126         0.814         0.724
+skew, fast             0.8           0.431         0.285         0.287         0.289
+tap spread, slow       0.150         0.019         0.007         0.004         0.015
 =====================  ============  ============  ============  ============  ============
 
-In run s10 the spine row counts the SRAM clock pins with the spine's
+In run s11 the spine row counts the SRAM clock pins with the spine's
 registers (``scripts/clock_figures.tcl`` reports them as one region), and
 the lane tree is each lane's registers less its tap arrival. The H-tree
-takes 0.05 to 0.13 ns more than its budget and the lane tree 0.35 to
-0.42 ns less. The latest registers lie 0.22 ns under the 5.43 ns midpoint,
-and the insertion 0.23 ns under the 5.7 ns aim.
+takes 0.08 to 0.10 ns more than its budget and the lane tree 0.02 to
+0.21 ns less. The latest registers of both levels lie above the 5.43 ns
+midpoint, the lanes' by 0.07 ns and the spine's by 0.05 ns, and the
+insertion is 0.08 ns over the 5.7 ns aim. It still meets the 6.0 ns limit,
+with 0.22 ns to spare.
 
 In run c2 the H-tree is within its budget and the SRAM pins lie inside the
 spine's window. The spine's latest registers (``u_node_port0`` allocation
 entries) are the estimate's skew and insertion, 0.18 ns over the aim; by
 the estimate's offset in run s4 they would be about 5.3 ns once routed.
-Routed in run s10, the spine's latest register arrives at 5.19 ns.
+Routed in run s11, the spine's latest register arrives at 5.48 ns.
 
 Since commit ``2db953c`` each group of the spine's tree counts by the middle
 of its range, a register more than 100 um from its driver first moves to
@@ -1160,14 +1163,14 @@ at 14.0 mW against its 1% limit. The top's figures are in
 runs/first_pass.rst.
 
 Each PDN-0110 warning marks a crossing whose overlap is too thin for a via.
-104 are at y 1,967.68, where the top met5 VDD strap overlaps the ends of the
+108 are at y 1,967.68, where the top met5 VDD strap overlaps the ends of the
 lanes' met4 straps (y 1,968.08) by 0.4 um. 26 are met4 to met5 at the corners
 of the SRAM rings (y 719.14 and 828.26), and 84 are met1 to met4 at y 718.22,
 where the first rail above row B's halo is clipped. The straps around them
 connect elsewhere, as the connectivity check shows.
 
-In run s10, the release build, sign-off reads 0.007% (0.13 mV) at the
-lane and 0.462% (8.31 mV) at the top (runs/twelfth_pass.rst).
+In run s11, the delivered layout, sign-off reads 0.0075% (0.135 mV) at the
+lane and 0.468% (8.42 mV) at the top (runs/thirteenth_pass.rst).
 
 RTL freeze
 ----------

@@ -671,9 +671,12 @@ The lines that no run reached on that commit are the resolver's default
 state branch, which no legal state enters, and at the top the node port's
 branch that empties the free list when a free-list read returns its last
 node. ``free_drain`` in the ``freelist`` run now reaches that branch in
-every lane (see Free-list counts). With it the coverage check at the top
-gives 99.834% of lines (1,203 of 1,205) and 99.764% of branches (422 of
-423), and only the resolver's default branch is left.
+every lane (see Free-list counts). In the sign-off of run s11, on the RTL
+of ``b8980a6``, the coverage check at the top gives 99.839% of lines (1,239
+of 1,241) and 99.329% of branches (444 of 447). The lines left are the
+resolver's default branch. The branches left are that branch and the two
+arms at lines 61 and 62 of ``rtl/hsr_control_apply.sv`` that take a CTRL
+word applied in the cycle in which a tile closes, which no run reaches.
 
 At the top, one further mutant (a synchronizer's first stage without reset) is
 proved equivalent by the check. Survivors are numbered as the check lists
