@@ -342,7 +342,7 @@ router then routes them like any other net. Each lane pin is about 2.9 mm
 of wire from the ``clk`` pin. No buffer stands in a lane channel.
 
 The clock pin ``clk`` is on met4 on the south edge at x 1,592.06. The trunk
-runs on met4 up the centre gap, the split on met5 along the strip, the
+runs on met4 up the centre gap, the split on met3 along the strip, the
 risers on met4 in the channels and the feeds on met5 over the lanes, down
 to a met4 stub at each lane's centre pin. Each lane's own tree runs on met3
 and met4.

@@ -916,13 +916,15 @@ segment  layer  route                                      length (um)
 =======  =====  =========================================  ===========
 trunk    met4   from the pin at x 1,592 up the centre gap  1,370
                 to the middle of the strip
-split    met5   along the strip to x 815 and x 2,375       780
+split    met3   along the strip to x 815 and x 2,375       780
 risers   met4   up the channels between lanes 0 and 1 and  370
                 between lanes 2 and 3 to y 1,740
 feeds    met5   over the lanes to each lane's centre pin   390
 =======  =====  =========================================  ===========
 
-Every tap is about 2.9 mm from the root, the same for all four by symmetry,
+The split has no layer of its own in the flow, which gives the top's
+clock nets met3 to met5; the router lays it on met3 (792 and 770 um in run
+s11). Every tap is about 2.9 mm from the root, the same for all four by symmetry,
 which is what keeps the four tap arrivals together. The trunk at x 1,595 and
 the risers at x 815 and 2,375 each fall between two of the top's met4
 straps. Buffers stand only in the strip and the south band, never in a lane
