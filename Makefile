@@ -281,7 +281,7 @@ handoff: $(foreach level,$(LEVELS),$(HANDOFF_$(level)))
 	python3 scripts/handoff_manifest.py build/handoff > build/handoff/MANIFEST
 	cat build/handoff/MANIFEST
 
-# pin tables and lane port budgets for doc/integration.rst, from a routed run
+# pin tables and lane port budgets for the integration notes, from a routed run
 RUN ?= $(error name the run, as in RUN=s4)
 .PHONY: pin-tables lane-budgets
 pin-tables: build/hsr_lane/hsr_lane.lef build/manatee_hsr/manatee_hsr.lef

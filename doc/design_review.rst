@@ -4,12 +4,12 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. Each
 finding below gives the failing case, its severity, the fix now in the
-specification (doc/plan.rst) or the reason for none, and the test or run that
-covers it. Test runs are those of the top-level testbench (doc/verification.rst)
+specification or the reason for none, and the test or run that
+covers it. Test runs are those of the top-level testbench (see the verification plan)
 and of the reference model's unit tests (``tests/test_model.py``). For
 the delivered layout every testbench run named below passed in the bench
 check of both sign-off runs of run s11, the layout of the RTL at
-``b8980a6`` (runs/thirteenth_pass.rst), the model's unit tests pass in
+``b8980a6`` (the record of run s11), the model's unit tests pass in
 ``make ci``, and the runs named are run s11's unless a row says otherwise.
 
 First review
@@ -104,7 +104,7 @@ First review
      - Lane pitch 780 um, gaps 96.9 um, row A mirrored. The net count is
        repeated from the netlist in the specification.
      - top-level global route of run s11: no overflow after repair
-       (runs/thirteenth_pass.rst)
+       (the record of run s11)
    * - R10
      - A shift mode that set only ``scan_en`` shifted zeros into the reset
        synchronizers and cleared the spine.
@@ -119,7 +119,7 @@ First review
      - The lane edge is 750 um and the lane has about 300 pins on met2 and met4.
        The counters stay in the spine.
      - lane abstract of run s11: 291 signal pins on
-       the south edge, 146 on met2 and 145 on met4 (doc/integration.rst,
+       the south edge, 146 on met2 and 145 on met4 (the integration notes,
        Lane pins)
    * - R12
      - The locked cell counts are twice the estimates, so a much larger lane
@@ -129,14 +129,14 @@ First review
        half. ``QUEUE_DEPTH`` is set from the first synthesis.
      - size check of run s11's sign-off: 24,767 lane and 14,582 spine
        cells synthesized, against ceilings of 30,000 and 26,000
-       (runs/thirteenth_pass.rst)
+       (the record of run s11)
    * - R13
      - Sign-off adds the SRAM power setting to the macro's own power, so each
        SRAM counts about 12 mW, not 8.
      - minor
      - None. The stricter reading stands.
      - sign-off drop analysis of run s11 at both levels: lane 0.0075%, top
-       0.468% (runs/thirteenth_pass.rst)
+       0.468% (the record of run s11)
 
 Second review
 -------------
@@ -193,11 +193,11 @@ Second review
      - Port budgets count from the mean clock arrival at the port registers,
        as the interface specification states. The span input and run output
        registers are placed in the south band above their pins by the flow
-       (doc/plan.rst, Regions), and the data crosses the SRAM rows on a
+       (the specification, Regions), and the data crosses the SRAM rows on a
        planned repeater chain. The integrator adds the insertion delay on
        the outside.
      - port timing at sign-off of run s11's top, setup +0.203 ns and hold
-       +0.080 ns (runs/thirteenth_pass.rst)
+       +0.080 ns (the record of run s11)
    * - S6
      - First spans of empty lists occupied walk slots in busy cycles without a
        read, so the throughput target could not be met.
@@ -344,18 +344,18 @@ the busy history across reset) are left out.
      - The port table described ``busy`` as the work of the same cycle.
      - minor
      - ``busy`` is described as the work four cycles earlier.
-     - doc/interface.rst
+     - the interface specification
    * - W10
      - The specification offered the arriving span as a plain alternative
        to a queued one.
      - minor
      - It is taken only when the scanline has no queued span that can
        start, and its entry is registered at the end of cycle 1.
-     - doc/plan.rst, Walk pipeline
+     - the specification, Walk pipeline
    * - W11
      - New paths from the input register through the round-robin pick.
      - minor
      - None. At placement the walker's worst setup slack fell by 32 ps and
        the new ``stage_arriving`` register has 2.57 ns of slack.
-     - lane placement at the slow corner (runs/fourth_pass.rst); the
+     - lane placement at the slow corner (the record of trials t1 to t3); the
        lane's sign-off in run s11, setup +0.237 ns at the slow corner

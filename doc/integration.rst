@@ -7,10 +7,10 @@ top level ``manatee_hsr`` with four instances of the hardened lane
 the core at 75 MHz on ``clk`` and an APB slave on ``pclk``. It routes on met1
 to met5, and its pins are on the south, west and east edges. The chip places
 it as one macro from its own abstract and timing views. The ports and their
-protocols are specified in doc/interface.rst, and the floorplan, the budgets
-and the clock plan in doc/plan.rst. Figures below name the run they come
+protocols are specified in the interface specification, and the floorplan, the budgets
+and the clock plan in the specification. Figures below name the run they come
 from: run s11, the layout of the RTL at ``b8980a6`` with the two changes
-made after release 1.0 (runs/thirteenth_pass.rst), unless the text names
+made after release 1.0 (the record of run s11), unless the text names
 another run.
 
 Views
@@ -354,7 +354,7 @@ The spine's flops, clock gates and SRAM clock pins hang on a tree that the
 tree builder grows from the same ``clk`` pin. A feed buffer of its own,
 ``clk_spine_feed`` (``clkbuf_16`` at 1,611, 14), keeps the spine's load off
 the trunk. ``flow/gate_balance.tcl`` then evens the spine out group by group
-(doc/plan.rst, Lane and spine trees), and ``flow/spine_balance.tcl`` inserts
+(the specification, Lane and spine trees), and ``flow/spine_balance.tcl`` inserts
 ``sky130_fd_sc_hd__clkbuf_8`` delay buffers behind the feed, one at a time,
 until the mean arrival at the spine's registers is no more than 0.1 ns below
 its target: the mean tap arrival, plus the lane's own insertion (the
@@ -403,7 +403,7 @@ At the fast corner the skew is 0.289 ns, the insertion 2.126 ns and the
 tap spread 4 ps. In run s9 the east SRAMs' clock net lay partly on met1
 and met2 and the skew at the slow corner was 0.825 ns; since ``b58d01e`` a
 stage after the global route lifts the spine's inner clock nets back onto
-met3 to met5 (doc/plan.rst, Lane and spine trees).
+met3 to met5 (the specification, Lane and spine trees).
 
 Scan
 ----

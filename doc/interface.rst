@@ -4,8 +4,7 @@ Manatee-HSR interface
 The block has a span input and a run output on the core clock ``clk``, an APB
 slave on ``pclk``, and the test ports. Every transfer on the span and run
 buses happens on a rising edge of ``clk`` with ``valid`` and ``ready`` both
-high. The beat formats are given in the specification (doc/plan.rst, Data
-formats).
+high. The beat formats are given in the specification, under Data formats.
 
 Top-level ports
 ---------------

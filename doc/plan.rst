@@ -10,7 +10,7 @@ hardened lane partition, ``hsr_lane`` (instances ``u_lane0`` to ``u_lane3``),
 and a top level, the spine, ``manatee_hsr``, which holds the eight SRAMs.
 
 The ports, registers and every ordering rule seen at them are given in the
-interface specification (doc/interface.rst). This document gives the
+interface specification. This document gives the
 function, the micro-architecture, the floorplan and the clocking.
 
 Data formats
@@ -499,7 +499,7 @@ Sizes
 -----
 
 The depths below were set from trial syntheses and the testbench's step
-rates (runs/queue_depth.rst).
+rates (the record of run q1).
 
 ==========================  =======  =============================================
 structure                   entries  reason
@@ -879,7 +879,7 @@ registers take ``rd_valid`` without a clock gate. The lane registers
 front. No lane port then passes a gate between a pin and its first register
 at either level. The placements above predate this. On the routed top of
 run s11 every lane port budget holds in all four placements but the two
-``scan_in`` pins of each lane (doc/integration.rst, Lane port budgets).
+``scan_in`` pins of each lane (the integration notes, Lane port budgets).
 
 The 0.3 ns hold budget is not met either. Spine registers that drive a lane
 input through one buffer change it 0.22 to 0.23 ns after the clock. The lane
@@ -892,7 +892,7 @@ run s11, the delivered layout, the earliest input change is 0.430 ns at the
 fast corner and 1.438 ns at the slow corner in all four placements, and
 every lane port budget holds there but the two ``scan_in`` pins of each
 lane in functional mode, which the lockup latches drive half a period late
-by design (doc/integration.rst, Lane port budgets).
+by design (the integration notes, Lane port budgets).
 
 Clock tree
 ----------
@@ -948,12 +948,12 @@ a time behind a ``clkbuf_4`` and no dummy loads
 every one of the 115 gated nets root and level buffers of the root's type
 and balanced the branches with dummy loads, 692 ``clkbuf_16`` and 338 dummy
 cells, a tenth of the lane's cell area, which the lane's detailed route
-could not afford (runs/fifth_pass.rst). Gated branches that arrive more than
+could not afford (the record of run s5). Gated branches that arrive more than
 0.3 ns before the latest get a ``clkbuf_2`` after their gate, and single
 registers more than 0.25 ns before the mean a ``clkbuf_2`` ahead of their
 clock pin; in run s6 nine registers beside upper-level buffers took one, and
 the lane's registers lie between 2.426 and 2.904 ns at the slow corner at
-global route (runs/sixth_pass.rst). No point of the lane core is more than
+global route (the record of run s6). No point of the lane core is more than
 594 um from the pin. The lane holds 3,363 flops
 and 113 clock gates (``build/hsr_lane/reports/place_timing.rpt``).
 
@@ -998,7 +998,7 @@ the H-tree's root delays all four lanes alike, which leaves the tap spread as
 routed; each spine group outside the same window gets a delay cell ahead of
 it, as long as its latest register stays below the latest one. In trial x3
 this took both levels from 1.22 to an estimated 0.76 ns at the slow corner
-(runs/sixth_pass.rst).
+(the record of run s6).
 
 The spine's inner clock nets, those that clock no register directly, are
 routed on met3 to met5. The global router keeps them there in its first
@@ -1011,7 +1011,7 @@ to set the skew). Before the detailed route, ``flow/clock_lift.tcl`` moves
 each such run two layers up and keeps the lower layers only at the net's
 pins and at each run's ends. In trial t16 this lifted 89 runs of 19 nets,
 and the skew at the slow corner fell from 0.825 to 0.720 ns
-(runs/eleventh_pass.rst).
+(the record of trial t16).
 
 The SRAM clock pins sit on the macros' edges. In
 row A ``clk0`` is on the west side at y 1,198.4 and ``clk1`` on the south face
@@ -1027,11 +1027,11 @@ Status
 ~~~~~~
 
 In run s11, the delivered layout of the RTL at ``b8980a6``
-(runs/thirteenth_pass.rst), the skew is 0.724 ns at ss and 0.289 ns at ff,
+(the record of run s11), the skew is 0.724 ns at ss and 0.289 ns at ff,
 the insertion 5.778 ns at ss (2.126 ns at ff), and the tap spread 15 ps at
 ss and 4 ps at ff. The s11 column of the insertion budget below gives the
 levels. The table here
-and the paragraph after it are from run s4 (runs/third_pass.rst), the
+and the paragraph after it are from run s4 (the record of runs s3b to s4), the
 clean build of commit ``2db953c``, before the closure pass: the flat timing session of ``scripts/clock_figures.tcl``
 with extracted parasitics at both levels, the tap nets routed. Skew and tap
 spread use each register's midpoint arrival, insertion its late arrival
@@ -1108,7 +1108,7 @@ the remaining far clusters get a ``clkbuf_8``, beside the driver when they
 lie within 400 um. Run s3b, before these changes, left nine registers
 0.652 ns after the spine's mean; four clock pins still exceed the 150 ps
 slew limit at typical in run s4 (181 ps), on gate nets whose far clusters
-lie several hundred um out (runs/third_pass.rst).
+lie several hundred um out (the record of runs s3b to s4).
 
 In run s1 the detailed router found no access point on the lanes' centre
 pins (DRT-0073). The router reaches a macro pin by a short met4 stub and a
@@ -1162,7 +1162,7 @@ each lane at the 216 points per net where the top's met5 straps cross its
 met4 straps (``signoff/*.power.toml``, written by
 ``scripts/power_sources.tcl``). In run s1 the lane dropped 0.008% (0.14 mV)
 at 14.0 mW against its 1% limit. The top's figures are in
-runs/first_pass.rst.
+the record of run s1.
 
 Each PDN-0110 warning marks a crossing whose overlap is too thin for a via.
 108 are at y 1,967.68, where the top met5 VDD strap overlaps the ends of the
@@ -1172,7 +1172,7 @@ where the first rail above row B's halo is clipped. The straps around them
 connect elsewhere, as the connectivity check shows.
 
 In run s11, the delivered layout, sign-off reads 0.0075% (0.135 mV) at the
-lane and 0.468% (8.42 mV) at the top (runs/thirteenth_pass.rst).
+lane and 0.468% (8.42 mV) at the top (the record of run s11).
 
 RTL freeze
 ----------
@@ -1180,7 +1180,7 @@ RTL freeze
 The RTL was frozen at commit ``b9e8055``, whose last change gave a refused
 walk step its line's priority (review finding T9). Later RTL changes need a
 reason from a report, a review or a failing test, and are listed with it in
-runs/index.rst.
+the run table.
 
 The closure pass changed the RTL in one batch from run s4's reports and the
 testbench's breakdown of busy cycles: lane ports registered at both levels,
@@ -1188,9 +1188,9 @@ per-lane reset and end-of-tile registers and per-macro SRAM input registers
 (``bf02c0d``), and the walker's busy strobe and issue rule (``12d0896``,
 review rows W2 to W11). Bench, coverage and mutants pass on ``12d0896``. The
 freeze waited for a lane of that RTL routed and signed off: the lane first
-overflowed global route (runs/fourth_pass.rst), and its detailed route
-converged slowly (runs/fifth_pass.rst to runs/ninth_pass.rst). Run s9 built
-that lane from a clean clone to SIGNOFF PASS (runs/tenth_pass.rst), and the
+overflowed global route (the record of trials t1 to t3), and its detailed route
+converged slowly (the records of runs s5 to s9). Run s9 built
+that lane from a clean clone to SIGNOFF PASS (the record of run s9's lane sign-off), and the
 RTL is frozen again at ``12d0896``, the last commit whose ``rtl/`` differs
 from today's. The top's gate-level runs from random starts then failed on
 the lane's checks at the first edge; the bench now holds every check off
@@ -1202,18 +1202,18 @@ unsigned index, which a four-state simulator had read out of range for two
 of the four banks (the four-state check's traffic run). ``b8980a6`` counts
 every event of a tile under the control word in force when the tile opened
 (bench runs ``reset_tile`` and ``ctrl_tile``). ``rtl/`` is unchanged after
-``b8980a6``, and run s11 (runs/thirteenth_pass.rst) lays out that RTL at
+``b8980a6``, and run s11 (the record of run s11) lays out that RTL at
 both levels to ``SIGNOFF PASS``.
 
 Release 1.0
 -----------
 
 Release 1.0 is built from commit ``54df437``. Run s10
-(runs/twelfth_pass.rst), a ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
+(the record of run s10), a ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
 from a clean clone, gave ``SIGNOFF PASS`` at both levels, every own check
 passed, ``signoff run --release`` gave ``SIGNOFF PASS`` at both levels, and
 ``make handoff`` wrote every view of both levels from its databases
-(doc/integration.rst, Views). ``signoff/pending`` is empty. The RTL of the
+(the integration notes, Views). ``signoff/pending`` is empty. The RTL of the
 release is the frozen RTL of ``12d0896``, and the commits up to ``8bb1c1f``
 change records and ``doc/`` only. The two RTL changes after it (RTL freeze)
 are not in the release.
@@ -1222,7 +1222,7 @@ Release 1.1
 -----------
 
 Release 1.1 is the layout of the RTL of ``b8980a6``, which mends the two
-defects of release 1.0 (RTL freeze). Run s11 (runs/thirteenth_pass.rst), a
+defects of release 1.0 (RTL freeze). Run s11 (the record of run s11), a
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a clean clone whose
 stages ran at ``35eeaff`` or, where kept by their content hashes, from
 inputs equal to it, gave ``SIGNOFF PASS`` at both levels, and every own

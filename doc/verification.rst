@@ -4,8 +4,8 @@ Verification
 The top-level testbench (``tb/hsr_tb.sv``, top module ``hsr_tb``) drives
 ``manatee_hsr`` through its ports alone and checks every run beat and every
 exact counter against the reference model. It is written from the
-specification (doc/plan.rst) and the interface specification
-(doc/interface.rst), without reference to the RTL. It runs in Verilator with
+specification and the interface specification, without reference to the
+RTL. It runs in Verilator with
 ``--binary --timing``, once for each run listed below, from the project's
 root, with ``+period_ns`` set to the core clock period.
 
@@ -54,8 +54,9 @@ core cycles in all.
 Stimulus and expected results
 -----------------------------
 
-The reference model (doc/model.rst) writes three files for each case under
-``tests/cases/<case>/``, each opening with a comment line.
+The reference model (see the reference model description) writes three
+files for each case under ``tests/cases/<case>/``, each opening with a
+comment line.
 
 ==============  ================================================================
 file            one word a line
@@ -139,7 +140,7 @@ can name several tests, separated by commas, which then follow each other in
 one simulation. This keeps the bench within the twelve runs that the
 sign-off check allows. Only ``reset_tile`` and ``ctrl_tile`` can follow
 another test, and they start from the idle design that it leaves. The
-findings are those of doc/design_review.rst. Times are Verilator RTL times on
+findings are those of the design review. Times are Verilator RTL times on
 commit ``bf02c0d`` as the sign-off bench check runs them, two at a time,
 11.4 s for all twelve. ``freelist`` is timed with ``free_drain`` added,
 in a later sign-off bench check that ran four at a time on a loaded machine
@@ -583,7 +584,7 @@ decision cycle, whereas the specification (Throughput) counts those of four
 cycles earlier. And when a walk ended and no scanline could take its turn, a
 span that entered a queue one cycle after the free turn's decision waited a
 whole rotation. The busy strobe now follows the specification, and such a
-span can start in the same turn (doc/plan.rst, Walk pipeline), which leaves
+span can start in the same turn (the specification, Walk pipeline), which leaves
 no idle turn. Tile starts cost nothing, because a scanline gains work only
 once its head is installed. The write-heavy run loses only to the forwarding
 table waiting on port 0, as its port 0 bound predicts.
@@ -1094,7 +1095,7 @@ run.
 Status
 ~~~~~~
 
-The scripts were run by ``make signoff`` in run s4 (runs/third_pass.rst),
+The scripts were run by ``make signoff`` in run s4 (the record of runs s3b to s4),
 the clean build of commit ``2db953c``: the final netlists and the SPEFs of
 ``flow/final.tcl`` at both levels, and the routed databases. Figures
 through an SRAM rest on its typical-only view.

@@ -209,7 +209,7 @@ puts [format "eco clock: floor %.3f ns, %d spine groups delayed" $floor $eco_clo
 # 4.861 and 5.462 ns at the slow corner, and the lanes' between 4.922 and
 # 5.538 ns, but u_node_port3.busy_strobe_reg stood at 4.721 ns and two
 # run-merge registers at 5.648 ns, behind four delay cells of their own,
-# which made 0.927 ns of skew (runs/eighth_pass.rst).
+# which made 0.927 ns of skew (the record of runs s8 and s9).
 set outliers_trimmed 0
 set outliers_delayed 0
 if {[info exists eco_clock_outlier_window] && [info exists ::env(ECO_ROUND)]

@@ -1,7 +1,7 @@
 Runs s8 and s9: antenna diodes in the rows' gaps, and the top's skew
 =====================================================================
 
-Run s7 (runs/seventh_pass.rst) routed the lane of ``09df54a`` to 0 router
+Run s7 (see the record of run s7) routed the lane of ``09df54a`` to 0 router
 violations with 121 nets over the antenna ratio, 107 of them on met3. Its
 first antenna round, ``repair_antennas`` on the routed database with a 10%
 margin, placed 495 diodes, legalized them by moving their neighbours,
@@ -61,7 +61,7 @@ protection has to come before the first detailed route, as in g5.
 Skew at the top (trial t4)
 --------------------------
 
-Trial t4 (runs/seventh_pass.rst) measured 0.927 ns of skew at the slow
+Trial t4 (the record of run s7) measured 0.927 ns of skew at the slow
 corner with the project's clock figures script. A dump of the arrival
 at each of the spine's 4,715 flip-flop clock pins (the 16 SRAM clock pins
 left out), read in the same flat session, shows the spine's spread set by
@@ -224,7 +224,7 @@ by 0.02 to 0.04 um: 90 on nets of the scan-enable tree
 looked up lie on the ``SCE`` pin of an ``sdfxtp_1`` flip-flop, 2.56 um
 from the cell's west edge. The kit's DRC deck has not been run on t7. Run
 s3e's top had 58 li1 spacing markers of this check and run s4's top 79
-(runs/index.rst), and both passed sign-off's DRC decks, but no run has
+(the run table), and both passed sign-off's DRC decks, but no run has
 matched those markers to the deck's result one by one. Why the
 scan-enable pins draw them is not traced.
 

@@ -172,7 +172,7 @@ The flat session's port reference
 
 The flat session reads the top's constraints, which count every port
 budget from the mean clock arrival at the spine's registers, with the lanes
-and SRAMs left out (doc/integration.rst, Port budgets). Sign-off's helper
+and SRAMs left out (the integration notes, Port timing). Sign-off's helper
 leaves out every macro, but linked flat the lanes' registers are no macros,
 so the flat session took the mean over all registers: 5.447 ns against the
 spine's 5.055 ns at the slow corner in s9. Its func miss at the slow corner
@@ -184,7 +184,7 @@ sourced it, prints the count, and fails where the constraints take a mean
 arrival that was not narrowed; both cases have tests. With the reference
 as specified, t16 reads +0.053 ns, the figure of sign-off's own slack.
 
-The layout of t16's top is byte for byte the one of run s10, ``runs/s10_top_route.png`` (runs/twelfth_pass.rst).
+The layout of t16's top is byte for byte the one of run s10, ``runs/s10_top_route.png`` (the record of run s10).
 
 The top by make at ``c4c2b01`` (trial t17)
 ------------------------------------------

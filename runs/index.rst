@@ -11,17 +11,17 @@ DRC is not counted before routing.
 =====  ===========  ===========  =========  =========  ==========  ===========  ========  ===  ============  ==========================
 run    level        stage        WNS (ns)   TNS (ns)   GR WNS      hold WNS     overflow  DRC  area (um2)    record
 =====  ===========  ===========  =========  =========  ==========  ===========  ========  ===  ============  ==========================
-q1     hsr_lane     synthesis    n/a        n/a        n/a         n/a          n/a       n/a  166,082       runs/queue_depth.rst
-p1     hsr_lane     placement    -0.007     -0.007     not run     -0.111       not run   n/a  219,412       runs/placement.rst
-p2     hsr_lane     placement    +1.006     0          +0.622      -0.093       0         n/a  196,854       runs/placement.rst
-p2     manatee_hsr  placement    +1.026     0          +0.475      +0.155       206       n/a  3,899,801     runs/placement.rst
-p3     hsr_lane     placement    +1.022     0          +0.581      -0.095       0         n/a  197,584       runs/placement.rst
-p3     manatee_hsr  placement    +0.842     0          +0.113      +0.161       216       n/a  3,960,570     runs/placement.rst
-p4     hsr_lane     placement    +1.200     0          -0.422      -0.091       0         n/a  200,091       runs/placement.rst
-p4     manatee_hsr  placement    +0.831     0          +0.238      +0.164       213       n/a  3,960,830     runs/placement.rst
+q1     hsr_lane     synthesis    n/a        n/a        n/a         n/a          n/a       n/a  166,082       sizing the span queue
+p1     hsr_lane     placement    -0.007     -0.007     not run     -0.111       not run   n/a  219,412       first placements
+p2     hsr_lane     placement    +1.006     0          +0.622      -0.093       0         n/a  196,854       first placements
+p2     manatee_hsr  placement    +1.026     0          +0.475      +0.155       206       n/a  3,899,801     first placements
+p3     hsr_lane     placement    +1.022     0          +0.581      -0.095       0         n/a  197,584       first placements
+p3     manatee_hsr  placement    +0.842     0          +0.113      +0.161       216       n/a  3,960,570     first placements
+p4     hsr_lane     placement    +1.200     0          -0.422      -0.091       0         n/a  200,091       first placements
+p4     manatee_hsr  placement    +0.831     0          +0.238      +0.164       213       n/a  3,960,830     first placements
 =====  ===========  ===========  =========  =========  ==========  ===========  ========  ===  ============  ==========================
 
-Routing of the lane (run r1, record runs/lane_route.rst). Timing at global
+Routing of the lane (run r1, see the record of runs r1 and r2). Timing at global
 route is with its parasitics, and the routed figures are the router's own.
 
 =====  ===========  ============  =========  =========  ===========  ========  ===  ==================
@@ -34,7 +34,7 @@ r2     hsr_lane     clock tree    +0.656     0          +0.082       n/a       n
 r2     hsr_lane     global route  -0.019     -0.019     +0.100       0         n/a  606, 2.75%
 =====  ===========  ============  =========  =========  ===========  ========  ===  ==================
 
-Run s1 (record runs/first_pass.rst) takes both levels through scan, clock
+Run s1 (see the record of run s1) takes both levels through scan, clock
 trees, routing, two ECO rounds at the top and one at the lane, fill and GDS.
 Timing up to detailed routing uses the platform's nominal extraction; the
 ECO and final rows use the kit's maximum (setup, slow) and minimum (hold,
@@ -59,7 +59,7 @@ s1     manatee_hsr  ECO and final   +0.125     0          +0.016     n/a       0
 The DRC column counts the router's own markers after detailed routing;
 sign-off's decks are in the record.
 
-Run s2 (record runs/second_pass.rst) routes the top again from its
+Run s2 (see the record of runs s2 and s3) routes the top again from its
 floorplan, with the tap nets routed and the spine's tree balanced by
 script; its lane is run s1's routed lane with new views. Extraction as in
 run s1; the global-route row of run s2 was overwritten before it was read.
@@ -73,9 +73,9 @@ s2     manatee_hsr  ECO and final   +0.090     0          +0.037     n/a       0
 =====  ===========  ==============  =========  =========  =========  ========  ===  ==================
 
 The ECO row's repair counted 71 and then 20 changed cells; its first round
-routed in a second session after DRT-1231 (runs/second_pass.rst).
+routed in a second session after DRT-1231 (the record of runs s2 and s3).
 
-Runs s3b to s3e (record runs/third_pass.rst) take the top again from its
+Runs s3b to s3e (see the record of runs s3b to s4) take the top again from its
 clock tree stage in the working build, one flow commit each, on run s1's
 routed lane with run s2's views. "Routed, max RC" is the routed layout
 with sign-off's extraction before the ECO, "ECO round 1" the layout after
@@ -107,11 +107,11 @@ The DRC column of the final rows counts the router's own check after fill
 on li1 and one on met2, which were not traced further; n/r is not read.
 Sign-off's DRC decks passed in all four runs.
 
-Sign-off's own figures for these runs are in runs/third_pass.rst: setup
+Sign-off's own figures for these runs are in the record of runs s3b to s4: setup
 -0.684, +0.105, -0.007 and +0.099 ns, hold +0.081, +0.085, +0.079 and
 +0.080 ns for runs s3b, s3c, s3d and s3e.
 
-Run s4 (record runs/third_pass.rst and runs/signoff.csv) is ``make signoff
+Run s4 (see the record of runs s3b to s4 and runs/signoff.csv) is ``make signoff
 SIGNOFF_ARGS=--record`` in a clean clone of commit ``2db953c``: both levels
 from the sources to GDS, sign-off and the own checks. Stage rows as above;
 hold buffers are the share of cell area.
@@ -137,7 +137,7 @@ Sign-off of run s4: lane ``SIGNOFF PASS`` (setup +0.074 ns, hold +0.087
 ns); top ``SIGNOFF FAIL`` on ``slack`` (setup -0.468 ns on four endpoints,
 hold +0.080 ns), with ``clocks``, ``electrical`` and ``goals`` open.
 
-Trials t1 to t3, L1 and L2 (record runs/fourth_pass.rst) test this pass's
+Trials t1 to t3, L1 and L2 (see the record of trials t1 to t3) test this pass's
 changes in builds of their own. The top's trials use run s4's lane. Stage
 rows as above; "final" is the flow's own figure after the ECO and fill, and
 sign-off figures are from ``signoff run --only timing``.
@@ -169,7 +169,7 @@ slew and flat timing); ``12d0896`` takes the walker's busy strobe from the
 issue cycle and lets an arriving span start a walk (the testbench's
 breakdown of busy cycles, review rows W2 to W11).
 
-Trials b0 and v1 to v9 (record runs/fifth_pass.rst) take the lane of the
+Trials b0 and v1 to v9 (see the record of run s5) take the lane of the
 RTL of ``12d0896`` from one synthesized netlist to the end of global route,
 each with one change to the flow of ``3a90e79``. Rows as above; the global
 route rows of v1 and v2 are read after the first route and its antenna
@@ -191,7 +191,7 @@ v8     hsr_lane     global route    not read   n/a        n/a       129       n/
 v9     hsr_lane     global route    +0.006     0          +0.072    0         n/a  305, 1.40%
 =====  ===========  ==============  =========  =========  ========  ========  ===  ==================
 
-Run s5 (record runs/fifth_pass.rst) is ``make signoff
+Run s5 (see the record of run s5) is ``make signoff
 SIGNOFF_ARGS=--record`` in a clean clone of ``a7e6a5c``. It was stopped in
 the lane's detailed route, which had 1,159 violations after iteration 17, so
 it has no routed row and no sign-off. Trial x1 builds the top of ``a7e6a5c``
@@ -210,7 +210,7 @@ x1     manatee_hsr  global route    +0.712     0          -0.062    0         n/
 x1     manatee_hsr  detail route    +0.726     0          -0.031    n/a       0    1,058, 3.59%
 =====  ===========  ==============  =========  =========  ========  ========  ===  ==================
 
-Trial w1 and run s6 (record runs/sixth_pass.rst) take the lane of
+Trial w1 and run s6 (see the record of run s6) take the lane of
 ``cb534fb``, with its smaller clock tree and the buffers ahead of early
 registers, from run s5's placement (w1) and from a clean clone (s6, ``make
 signoff THREADS=8 SIGNOFF_ARGS=--record``). Trials x2 to x5 build the top on
@@ -238,7 +238,7 @@ x4     manatee_hsr  ECO round 2     +0.083     0          +0.080    n/a       0 
 x5     manatee_hsr  ECO round 3     +0.130     0          +0.080    n/a       0    1,459, 4.86%
 =====  ===========  ==============  =========  =========  ========  ========  ===  ==================
 
-Run s7 (record runs/seventh_pass.rst) is ``make signoff THREADS=8
+Run s7 (see the record of run s7) is ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` in a clean clone of ``09df54a``, whose antenna
 rounds reroute only the nets that the diodes touch. Trials a2 to a5, a7 and a8 try
 antenna repair on s6's routed lane and at s7's global route; trial t3
@@ -260,7 +260,7 @@ t3     manatee_hsr  final           +0.064     0          +0.063    n/a       10
 t4     manatee_hsr  final           +0.087     0          +0.063    n/a       98 markers    1,673, 5.48%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 
-Run s9 (record runs/eighth_pass.rst) is ``make signoff THREADS=8
+Run s9 (see the record of runs s8 and s9) is ``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` in a clean clone of ``a2bd006``, whose lane places
 its antenna diodes in the rows' gaps on the global route's wires; run s8,
 the same of ``567ea05``, was stopped in its lane's first detailed route.
@@ -284,7 +284,7 @@ t6     manatee_hsr  final           +0.087     0          +0.064    n/a       94
 t7     manatee_hsr  final           +0.083     0          +0.063    n/a       94 markers    1,675, 5.48%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 
-Run s9 was resumed at ``9f53033`` (record runs/ninth_pass.rst). Trial t13
+Run s9 was resumed at ``9f53033`` (see the record of the resumed run s9). Trial t13
 takes trial t8's global placement of the top through the flow of
 ``05c50e8``, which buffers far SRAM inputs, on the lane views of t7; t13a
 moved the spine tree's inner buffers to their loads and was stopped after
@@ -305,7 +305,7 @@ t15    manatee_hsr  final           +0.042     0          +0.070    n/a       10
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 
 Run s9 from the lane's ECO on, and the trials of the top's met1 antenna
-nets (record runs/tenth_pass.rst). Trial a3c takes t13's clock tree
+nets (see the record of run s9's lane sign-off). Trial a3c takes t13's clock tree
 database through global and detailed route with met1 at 0.95 at global
 route. The detail route rows are the first route's, with its own
 extraction.
@@ -323,8 +323,8 @@ s9     manatee_hsr  final           +0.069     0          +0.068    n/a       11
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 
 Trial t16 takes s9's top from its global route through the clock lift, the
-lanes' input hold budget in the ECO and three ECO rounds (record
-runs/eleventh_pass.rst). The first final row is the trial's two-round ECO,
+lanes' input hold budget in the ECO and three ECO rounds (see the record
+of trial t16). The first final row is the trial's two-round ECO,
 whose sign-off failed electrical on one net; the second is after the third
 round. Run s10, the clean ``make signoff`` of the flow, was started beside
 it; its rows follow below.
@@ -343,7 +343,7 @@ its sign-off gave ``SIGNOFF PASS``.
 
 Run s10, the release build: ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
 from a clean clone, with every stage from the lane's ECO on, and the top's
-from floorplan on, at ``54df437`` (record runs/twelfth_pass.rst). Both
+from floorplan on, at ``54df437`` (see the record of run s10). Both
 levels gave ``SIGNOFF PASS`` and every own check passed. The detail route
 rows are the first route's, with its own extraction.
 
@@ -360,7 +360,7 @@ s10    manatee_hsr  final           +0.006     0          +0.082    n/a       10
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 
 Run s11 lays out the RTL of ``b8980a6``, which mends two defects of release
-1.0's RTL (record runs/thirteenth_pass.rst), in a clean clone made at
+1.0's RTL (see the record of run s11), in a clean clone made at
 ``8713050``, whose lane sources are the same, and pulled to ``35eeaff``
 before the lane's last repair stage, the lane's sign-off and the top. The
 lane's first sign-off failed on one antenna net and on one clock leaf's

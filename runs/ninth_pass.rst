@@ -1,7 +1,7 @@
 Run s9 resumed, SRAM input buffers and the spine tree's wires
 =============================================================
 
-Run s9 (runs/eighth_pass.rst) stopped in the lane's first antenna round
+Run s9 (the record of runs s8 and s9) stopped in the lane's first antenna round
 when the session ended. This record covers its resumption and the trials
 of the top that ran beside it on the other cores.
 
@@ -78,7 +78,7 @@ Inner tree buffers at their loads' centre (trial t13a)
 ------------------------------------------------------
 
 The level-4 buffers of the spine's tree stand up to 1.4 mm from their
-farthest load (runs/eighth_pass.rst). Trial t13a moved every inner buffer
+farthest load (the record of runs s8 and s9). Trial t13a moved every inner buffer
 of the tree builder (``clkbuf_<level>_*``, level 1 and deeper) to the
 centre of its loads right after ``clock_tree_synthesis``, deepest level
 first, and otherwise repeated trial t8's clock tree stage (same placement,

@@ -25,4 +25,4 @@ Depth 8 comes nearest the planned 15,000 cells and is the setting. It costs
 depth. The lane still has 24,000 cells, 60% over the estimate. Most of the
 excess is the forwarding table (16 entries of 73 bits), the clip pipeline's
 registers and the delay-mapped adders of the five depth evaluations. The
-lane outline is sized from this count (see runs/index.rst).
+lane outline is sized from this count (see the run table).

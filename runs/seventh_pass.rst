@@ -1,7 +1,7 @@
 Run s7: antenna repair on the routed database
 =============================================
 
-Run s6 (runs/sixth_pass.rst) routed the lane of ``cb534fb`` to 0 router
+Run s6 (see the record of run s6) routed the lane of ``cb534fb`` to 0 router
 violations three times. After each route the antenna check found nets
 over the limit, and after the repair's diodes the router began again from
 the global route's guides with no wire kept:

@@ -1,7 +1,7 @@
 Run s6: the lane's smaller clock tree, and trial x2
 ===================================================
 
-Trial v11 of the previous pass (runs/fifth_pass.rst) built the lane's tree
+Trial v11 of the previous pass (the record of run s5) built the lane's tree
 with ``clkbuf_4`` sink clusters of 25, ``clkbuf_8`` level buffers and no
 dummy loads. It took 6,500 um2 out of the lane and converged faster in the
 detailed route, but its register arrivals at the slow corner spread from

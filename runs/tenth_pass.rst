@@ -1,7 +1,7 @@
 Run s9's lane signed off, and met1 runs lifted off the top's antenna nets
 =========================================================================
 
-This record covers run s9 from its restart at ``757e946`` (runs/ninth_pass.rst)
+This record covers run s9 from its restart at ``757e946`` (the record of the resumed run s9)
 to the end of its top, and the trials of the top's antenna misses that ran
 beside it on the other cores.
 
@@ -261,7 +261,7 @@ Run s9 against run s4
 ---------------------
 
 Run s4 (``2db953c``) was the last complete ``make signoff`` before the
-closure pass (runs/third_pass.rst). The own checks of s9 ran in the same
+closure pass (the record of runs s3b to s4). The own checks of s9 ran in the same
 make, at ``93d85b4``, on the final databases.
 
 ========================================  ========================  ==========================

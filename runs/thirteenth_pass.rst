@@ -27,7 +27,7 @@ The four-state check now simulates the RTL itself in Icarus with both
 resets at their minimum length and then the span traffic of
 ``clip_directed``, and fails unless every lane's write table has taken
 three- and four-piece steps at all four values of ``tail``
-(doc/verification.rst, Four-state reset and traffic).
+(the verification plan, Four-state reset and traffic).
 
 ``scripts/release_equivalence/release_equivalence.py`` proves a lane
 netlist equal to the lane's RTL register for register, with every X of the
@@ -65,7 +65,7 @@ Two bench cases expected that split.
 ``b8980a6`` keeps the closed tile's word in the control apply until the
 tile's end-of-tile run beat leaves, for ``TILES``, and, in the router, each
 lane's count of the closed tile's spans whose credit the lane has not
-returned, for the lane's counters (doc/plan.rst, Clock-domain transfers). A
+returned, for the lane's counters (the specification, Clock-domain transfers). A
 dropped span now opens its tile as a passed one does. The lane partition
 did not change.
 

@@ -126,7 +126,7 @@ if {[warnings $text]} {
 
 # The constraints count the port budgets from the mean clock arrival at the
 # spine's registers, with the lanes and the SRAMs left out
-# (doc/integration.rst), as sign-off's helper does by leaving out every
+# (the integration notes), as sign-off's helper does by leaving out every
 # macro. Linked flat, the lanes' registers are no macros, so once the
 # constraints have sourced the helper, its register list is narrowed to the
 # spine's registers.

@@ -134,7 +134,7 @@ foreach lane $lanes {
   }
 }
 
-# table for doc/integration.rst
+# table for the integration notes
 set rows {}
 lappend rows [list "tap arrival at the lane's clock pin (ns)" {*}[lmap lane $lanes {format %.3f [dict get $figures $lane tap]}]]
 lappend rows [list "reference, tap plus the lane's mean (ns)" {*}[lmap lane $lanes {format %.3f [dict get $figures $lane reference]}]]

@@ -19,7 +19,7 @@ H-tree's trunk up the centre gap. The routed lane is
 
 **Release 1.1, the layout of the mended RTL (run s11).** The RTL last
 changed at `b8980a6`.
-Run s11 ([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)) lays it out
+Run s11 ([the record of run s11](runs/thirteenth_pass.rst)) lays it out
 at both levels: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a
 clean clone, whose stages ran at commit `35eeaff` or, where kept by their
 content hashes, from inputs equal to it. Both levels gave `SIGNOFF PASS`
@@ -30,9 +30,9 @@ corner and gave one gate pin over the antenna ratio a diode beside its
 driver, and an ECO round then repaired the hold paths that the split had
 shortened. `signoff/pending` is empty.
 
-**Release 1.0** (run s10, [runs/twelfth_pass.rst](runs/twelfth_pass.rst),
+**Release 1.0** (run s10, [the record of run s10](runs/twelfth_pass.rst),
 commit `54df437`) had two defects in its RTL, both mended since, each with a
-test that fails before the mend (doc/plan.rst, RTL freeze). `8713050` gives
+test that fails before the mend (the specification, RTL freeze). `8713050` gives
 the forwarding table's bank rotation an unsigned index: its signed index
 read two of the four banks out of range in a four-state simulator, which
 Verilator and the synthesized netlists did not show. `b8980a6` counts every
@@ -48,7 +48,7 @@ spine's mend needed one of the top, and run s11 built both levels anew.
 
 Figures are from run s11 at `35eeaff`; the last column is release 1.0's
 run s10 at `54df437`. `runs/signoff.csv` holds s11's sign-off figures, and
-[runs/index.rst](runs/index.rst) lists every run.
+[the run table](runs/index.rst) lists every run.
 
 | target | specified | measured (run s11, `35eeaff`) | release 1.0 (run s10, `54df437`) |
 |---|---|---|---|
@@ -102,7 +102,7 @@ no item is open.
 At `739157f`, which commits run s11's sign-off record, `signoff run
 --release` gave `SIGNOFF PASS` at both levels (lane 28 checks, top 30), and
 `make handoff` wrote the 16 views of each level from s11's databases. This
-is release 1.1 (doc/plan.rst, Release 1.1). The hand-off constraints name
+is release 1.1 (the specification, Release 1.1). The hand-off constraints name
 the same reference register for each port's mean clock arrival as
 sign-off's own constraints, in every mode and corner at both levels.
 
@@ -139,7 +139,7 @@ Known weaknesses:
   and `reports/eco_summary.txt`) over those of the lane's ECO. The stage's
   logs (`logs/11_eco_fix_*`) keep its own figures.
 - The SRAM has only a typical Liberty view, so every figure through an
-  SRAM is an estimate (doc/integration.rst, What the views leave out).
+  SRAM is an estimate (the integration notes, What the views leave out).
 - `BUSY` and `BUSY_STEPS` are checked against a value only in the bench's
   `ctrl_tile` run, against its own first pass with counting on, and the
   bench reads the counters mid-tile only where no lane walks. The control
@@ -153,7 +153,7 @@ Known weaknesses:
   an induction step from two cycles in which every point agreed; reset is
   not checked, and the release's routed netlist was not at hand.
 
-The RTL last changed at `b8980a6` (doc/plan.rst, RTL freeze).
+The RTL last changed at `b8980a6` (the specification, RTL freeze).
 
 ## Layout
 
@@ -204,11 +204,11 @@ the netlist with and without supply pins, SPEF, and the SDC of each mode
 and corner) with a MANIFEST of each view's source database, md5 and commit.
 `signoff run signoff/hsr_lane.toml --release` and then the same for
 `signoff/manatee_hsr.toml` apply the release bars on a built tree; each
-compares its figures with `runs/signoff.csv`. doc/integration.rst says
+compares its figures with `runs/signoff.csv`. The integration notes say
 which view serves which corner and mode.
 `python3 scripts/release_equivalence/release_equivalence.py NETLIST` proves
 an `hsr_lane` netlist equal to the lane's RTL, register for register; it is
-not part of the build or CI, and runs/thirteenth_pass.rst gives its run on
+not part of the build or CI, and the record of run s11 gives its run on
 release 1.0's lane netlist at `376a5d6`.
 `make pin-tables lane-budgets RUN=<run>` writes the tables of
 `doc/generated/` from a routed build. `sh tb/probes/breakdown.sh` counts the
