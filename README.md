@@ -19,7 +19,7 @@ H-tree's trunk up the centre gap. The routed lane is
 
 **Release 1.1, the layout of the mended RTL (run s11).** The RTL last
 changed at `b8980a6`.
-Run s11 ([the record of run s11](runs/thirteenth_pass.rst)) lays it out
+Run s11 ([its record](runs/thirteenth_pass.rst)) lays it out
 at both levels: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a
 clean clone, whose stages ran at commit `35eeaff` or, where kept by their
 content hashes, from inputs equal to it. Both levels gave `SIGNOFF PASS`
@@ -30,7 +30,7 @@ corner and gave one gate pin over the antenna ratio a diode beside its
 driver, and an ECO round then repaired the hold paths that the split had
 shortened. `signoff/pending` is empty.
 
-**Release 1.0** (run s10, [the record of run s10](runs/twelfth_pass.rst),
+**Release 1.0** (run s10, [its record](runs/twelfth_pass.rst),
 commit `54df437`) had two defects in its RTL, both mended since, each with a
 test that fails before the mend (the specification, RTL freeze). `8713050` gives
 the forwarding table's bank rotation an unsigned index: its signed index
@@ -112,6 +112,9 @@ Known weaknesses:
   allowed (6.77% in run s10). Its ECO inserted 777 of them in its first
   round, most for the lanes' input hold budget, which it repairs on every
   lane input. A later ECO has little room at the top.
+- Clock insertion at the slow corner is 5.778 ns, within the 6.0 ns limit
+  but 0.08 ns over the specification's 5.7 ns aim; the H-tree takes 0.08 to
+  0.10 ns more than its part of the budget (the specification, Clock tree).
 - Each lane's two `scan_in` pins arrive after the 6.0 ns input budget in
   functional mode (lockup latches open while `clk` is low), as in every
   run; shift mode times them at its own period and passes.
