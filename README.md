@@ -109,9 +109,9 @@ sign-off's own constraints, in every mode and corner at both levels.
 Known weaknesses:
 
 - The top's 2,380 hold buffers are 7.53% of its cell area, against 8%
-  allowed (6.77% in run s10). Its ECO inserted 777 of them in its first
-  round, most for the lanes' input hold budget, which it repairs on every
-  lane input. A later ECO has little room at the top.
+  allowed (6.77% in run s10). Its ECO's first round inserted 777 of them
+  for 721 endpoints, after it had held all 680 lane inputs to the lanes'
+  0.3 ns input hold budget. A later ECO has little room at the top.
 - Clock insertion at the slow corner is 5.778 ns, within the 6.0 ns limit
   but 0.08 ns over the specification's 5.7 ns aim; the H-tree takes 0.08 to
   0.10 ns more than its part of the budget (the specification, Clock tree).
