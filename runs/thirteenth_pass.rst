@@ -199,8 +199,8 @@ the stage ran again from the ECO's database (21 minutes)::
    eco_fix: eco_fix_diode_0 on net948 for p0_wdata\[55\]_reg/D, 1.2 um from place948/X
 
 The diode stands beside the net's driver, 307 um from the gate, where the
-rows have room; the whole net is on met1 to met4, so the diode joins the
-gate's met4 wire before any higher layer does. The route of the three
+rows have room. The whole net lies on met1 to met4, so the diode is joined
+to the gate's met4 wire as soon as met4 is made. The route of the three
 cells' five nets ended with no violation and no antenna net. The ECO round
 started at hold -0.026 ns at the fast corner on its extraction, as sign-off
 read it, found 45 endpoints under its 0.02 ns margin, changed 38 cells,
@@ -211,7 +211,7 @@ buffer over 145 ps and no net over the ratio.
 ====================  ============  ============  ============  ============
 stage                 setup, slow   hold, fast    cell area     hold buffers
 ====================  ============  ============  ============  ============
-ECO (as above)        +0.231 ns     +0.021 ns     215,164 um2   436, 2.03%
+first final           +0.231 ns     +0.021 ns     215,164 um2   436, 2.03%
 ECO round of the fix  +0.236 ns     +0.023 ns     215,599 um2   474, 2.20%
 final                 +0.237 ns     +0.025 ns     215,599 um2   474, 2.20%
 ====================  ============  ============  ============  ============
