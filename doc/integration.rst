@@ -158,12 +158,17 @@ each clock. SRAM read data follows the falling edge of ``clk``, so the duty
 cycle must stay near 50%. In functional operation ``scan_en`` and
 ``test_mode`` are held at zero.
 
-===========  ====================  ==================================
-reset        minimum assertion     release
-===========  ====================  ==================================
-``rst_n``    8 cycles of ``clk``   two-stage synchronizer on ``clk``
-``presetn``  4 cycles of ``pclk``  two-stage synchronizer on ``pclk``
-===========  ====================  ==================================
+===========  ========================  ==================================
+reset        minimum assertion         release
+===========  ========================  ==================================
+``rst_n``    8 cycles of ``clk`` and   two-stage synchronizer on ``clk``
+             2 of ``pclk``, so
+             ``pclk`` must run during
+             a core reset unless
+             ``presetn`` is asserted
+             until it has ended
+``presetn``  4 cycles of ``pclk``      two-stage synchronizer on ``pclk``
+===========  ========================  ==================================
 
 Both resets are active low, asserted asynchronously and released through
 their synchronizers, which ``test_mode`` bypasses. Each pin is timed to one

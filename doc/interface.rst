@@ -43,7 +43,8 @@ Span input
 lanes are out of reset. It is high at the eighth rising edge of ``clk`` after
 ``rst_n`` rises, at the latest. A beat is accepted exactly when
 ``span_valid`` and ``span_ready`` are both high. ``span_data`` must stay
-stable while ``span_valid`` is high and ``span_ready`` low. An end-of-tile
+stable while ``span_valid`` is high and ``span_ready`` low, and
+``span_valid`` may fall before the beat is accepted. An end-of-tile
 beat is taken like any other, but it waits in the input register, and
 ``span_ready`` stays low for later beats, until the previous tile's
 end-of-tile run beat has left the block.

@@ -408,9 +408,12 @@ two-stage synchronizer, which ``test_mode`` bypasses.
 =========  =========================  =====================================
 reset      minimum length             what it clears
 =========  =========================  =====================================
-rst_n      8 cycles of ``clk``        the whole core domain: spine, lanes,
-                                      lists, counters, the core side of both
-                                      transfers; the APB side sees it
+rst_n      8 cycles of ``clk`` and 2  the whole core domain: spine, lanes,
+           of ``pclk``, so ``pclk``   lists, counters, the core side of both
+           must run during a core     transfers; the APB side sees it
+           reset unless ``presetn``
+           is asserted until it has
+           ended
 presetn    4 cycles of ``pclk``       the APB registers and the APB side of
                                       both transfers
 =========  =========================  =====================================
