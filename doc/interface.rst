@@ -163,7 +163,8 @@ tile is open. A tile is open from its first span beat, passed on or dropped,
 to its end-of-tile beat. Every count of a tile follows the control word in
 force when the tile opened, and ``COUNT_CLEAR`` holds a counter at zero in
 the same terms. If two writes reach the core within one tile, the later one is
-applied. After either reset the APB side sends its current ``CTRL`` again.
+applied. After either reset the APB side sends its current ``CTRL`` again,
+and a word still in its transfer when a core reset begins is never applied.
 ``STATUS.CTRL_BUSY`` is set from a ``CTRL`` write, or from the end of either
 reset, until the core has acknowledged the word. ``SPANS`` and ``DROPPED``
 count a span when the span input passes it on or drops it. ``STEPS``,
@@ -205,7 +206,12 @@ APB access in the first cycle after      an access started in the first ``pclk``
 either reset ends                        with ``presetn`` high waits with ``apb_pready``
                                          low until the synchronized release and then
                                          completes. Counter reads return zero until the
-                                         first snapshot arrives. ``STATUS.CORE_RESET``
+                                         first snapshot arrives, which is within 8
+                                         ``pclk`` and 6 ``clk`` cycles of ``presetn``
+                                         rising after an APB reset, and within 4
+                                         ``pclk`` and 5 ``clk`` cycles of ``rst_n``
+                                         rising after a core reset. That snapshot is
+                                         loaded after the reset. ``STATUS.CORE_RESET``
                                          reads one until the core's state has passed its
                                          synchronizer, which after an APB reset is two
                                          ``pclk`` cycles after the synchronized release.

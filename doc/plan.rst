@@ -448,7 +448,12 @@ is out of reset, and then raises the request. The destination captures the
 word when its synchronized request is high and its acknowledge low, and raises
 the acknowledge. The source's acknowledge synchronizer resets to one, so that
 after a reset of its own domain alone it waits until it really sees the
-acknowledge low. The core side starts a new snapshot as soon as the last one
+acknowledge low. The destination's acknowledge and request synchronizer reset
+to one as well. During a reset of the destination's domain alone the source
+therefore sees the acknowledge and drops its request, and it loads its next
+word only after the destination, out of reset, has seen that request low. A
+word loaded before a reset of the destination's domain is never delivered
+after it. The core side starts a new snapshot as soon as the last one
 completes. The core keeps one pending control word; a newer one replaces it. The core
 applies the pending word in the first cycle in which no tile is open, that
 is, when the span input has passed on or dropped no span since the last end
@@ -477,6 +482,25 @@ phase, one ``pclk`` cycle before it completes, so it can just miss that
 capture. The value read was therefore held by the counter at most
 3 + 3 + 3 + 1 = 10 ``pclk`` and 3 + 3 = 6 ``clk`` cycles before the access
 completes.
+
+The first snapshot after a reset follows from the same steps. During an APB
+reset alone the APB side's acknowledge stands, so the core drops its request
+within 3 ``clk`` cycles of the reset's start. The APB side's synchronized
+release comes 2 ``pclk`` cycles after ``presetn`` rises. The APB side drops
+its acknowledge within 3 ``pclk`` cycles of that release or of the core's
+drop, whichever is later, the core loads a snapshot within 3 ``clk`` cycles
+after that, and the APB side captures it within 3 ``pclk`` cycles more. The
+first snapshot after an APB reset therefore arrives within 2 + 3 + 3 = 8
+``pclk`` and 3 + 3 = 6 ``clk`` cycles of ``presetn`` rising. A core reset
+clears the core's request at its start, and the APB side drops its
+acknowledge within 3 ``pclk`` cycles, which with the reset's minimum length
+is at most 1 ``pclk`` cycle after ``rst_n`` rises. The core's synchronized
+release comes 2 ``clk`` cycles after ``rst_n`` rises, the core loads its
+first snapshot within 3 ``clk`` cycles of that release or of the
+acknowledge's fall, whichever is later, and the APB side captures it within
+3 ``pclk`` cycles more. The first snapshot after a core reset therefore
+arrives within 1 + 3 = 4 ``pclk`` and 2 + 3 = 5 ``clk`` cycles of ``rst_n``
+rising.
 
 Test
 ----
