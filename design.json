@@ -28,9 +28,9 @@
       "+test=freelist +seed=3",
       "+test=full_pool +seed=4",
       "+test=edge +seed=5",
-      "+test=core_reset,reset_tile +seed=6",
+      "+test=core_reset,reset_tile,apb_reset_snapshot +seed=6",
       "+test=apb_reset +seed=7",
-      "+test=reset_cdc +seed=8",
+      "+test=reset_cdc,core_reset_ctrl +seed=8",
       "+test=apb_regs,ctrl_tile +seed=9"
     ]
   },

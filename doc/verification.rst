@@ -138,15 +138,18 @@ Runs
 Each run is selected by ``+test`` and, where it matters, ``+seed``. A run
 can name several tests, separated by commas, which then follow each other in
 one simulation. This keeps the bench within the twelve runs that the
-sign-off check allows. Only ``reset_tile`` and ``ctrl_tile`` can follow
-another test, and they start from the idle design that it leaves. The
-findings are those of the design review. Times are Verilator RTL times on
-commit ``bf02c0d`` as the sign-off bench check runs them, two at a time,
-11.4 s for all twelve. ``freelist`` is timed with ``free_drain`` added,
+sign-off check allows. Only ``reset_tile``, ``ctrl_tile``,
+``apb_reset_snapshot`` and ``core_reset_ctrl`` can follow another test, and
+they start from the idle design that it leaves (``apb_reset_snapshot`` after
+a core reset that clears the counters). The findings are those of the design
+review. Times are Verilator RTL times on commit ``bf02c0d`` as the sign-off
+bench check runs them, two at a time, 11.4 s for all twelve. ``freelist`` is timed with ``free_drain`` added,
 in a later sign-off bench check that ran four at a time on a loaded machine
 and gave 39.8 s for all twelve. The two runs that hold ``reset_tile`` and
 ``ctrl_tile`` are timed on commit ``27b5f94``, three at a time, where all
-twelve took 23.6 s.
+twelve took 23.6 s. The two runs that end with ``apb_reset_snapshot`` and
+``core_reset_ctrl`` are timed in a sign-off bench check that ran four at a
+time, where the twelve runs took 18.6 s together.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +248,7 @@ twelve took 23.6 s.
        ``run_ready`` low.
      - T6
      - 0.3 s
-   * - ``+test=core_reset,reset_tile +seed=6``
+   * - ``+test=core_reset,reset_tile,apb_reset_snapshot +seed=6``
      - Both resets at their minimum length from the power-up state, random
        span traffic and ``run_ready`` with both inactive, then ``presetn``
        alone and ``rst_n`` alone at 8 cycles. Four replays of the
@@ -270,9 +273,19 @@ twelve took 23.6 s.
        zero. Then ``reset_tile`` (see Counting rule): 65 core resets of 8
        cycles, each with CTRL 0 held (2 in every eighth) and a staircase
        tile offered from the first cycle after it, and every counter read
-       once the tile has left.
+       once the tile has left. Last, ``apb_reset_snapshot``: nine ``presetn``
+       pulses of 4, 40 and 400 cycles, 300 to 600 core cycles apart, in a
+       stream of one-pixel spans taken one every one to three cycles, each
+       followed by back-to-back ``SPANS`` reads from the first ``pclk`` cycle
+       with ``presetn`` high. The first non-zero read must complete within
+       the first-snapshot bound after an APB reset (see Clock-domain
+       transfers in the specification) plus 3 ``pclk`` cycles, since a read
+       registers its data a cycle before it completes, and it and the next
+       four reads must return a value that ``SPANS`` held after ``presetn``
+       rose and at most 10 ``pclk`` and 6 ``clk`` cycles before the read
+       completed (Manatee-HSR interface, APB registers).
      - R6, R7, T10
-     - 2.2 s
+     - 2.9 s
    * - ``+test=apb_reset +seed=7``
      - ``COUNT_CLEAR`` written and checked under traffic, then a 4-cycle
        ``presetn`` in the middle of two ``small`` replays. A CTRL read started
@@ -290,7 +303,7 @@ twelve took 23.6 s.
        checked.
      - R7
      - 0.4 s
-   * - ``+test=reset_cdc +seed=8``
+   * - ``+test=reset_cdc,core_reset_ctrl +seed=8``
      - 96 resets: ``rst_n`` alone (8 cycles), ``presetn`` alone (4 cycles) and
        both together, each started 0 to 31 core cycles after a CTRL write,
        while a bench-made tile runs. The 32 starts span 427 ns, which is longer
@@ -300,9 +313,15 @@ twelve took 23.6 s.
        involved, counters read during the following traffic never decrease
        and never exceed the traffic sent, and once idle they equal the known
        totals. A CTRL value of 0, 3 or 2 is then written and must take effect
-       on the next tile.
+       on the next tile. Then ``core_reset_ctrl``: 36 times, a CTRL write of 0
+       with a write of 1 directly behind it and an 8-cycle ``rst_n`` that
+       starts 1 to 163 ns after the first write completes, with six spans on
+       scanline 5 and an end of tile offered from the release. The
+       superseded word must never be applied after the reset, so every tile
+       is counted (``SPANS`` 6, ``TILES`` 1, ``STEPS1`` 15) under the CTRL
+       reset value or the newer word (Manatee-HSR interface, APB registers).
      - R7, S4, T10
-     - 2.7 s
+     - 3.1 s
    * - ``+test=apb_regs,ctrl_tile +seed=9``
      - Reset values of every register with the core still in reset and after
        it. ``apb_pslverr`` and a zero read on unmapped addresses (the gaps of

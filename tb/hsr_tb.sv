@@ -1384,6 +1384,238 @@ module hsr_tb;
     end
   endtask
 
+  // APB reset alone under a stream of spans. The bench keeps the time at
+  // which each span beat was taken and judges a SPANS read against it. A span
+  // is counted once it leaves the two-entry input buffer, a cycle later, so
+  // the count trails the beats taken by at most three.
+  localparam int SPAN_SLACK = 3;
+  localparam int STREAM_SPANS = 2000;
+  localparam int STREAM_LEFT = 700;
+  localparam int SNAPSHOT_ROUNDS = 9;
+
+  bit track_spans;
+  realtime span_taken_at[$];
+  real worst_first_read_ns;
+
+  initial track_spans = 1'b0;
+
+  always begin
+    @(negedge clk);
+    if (track_spans && rst_n && span_valid && span_ready && !span_data[60])
+      span_taken_at.push_back($realtime + clk_period_ns * 0.5 * 1ns);
+  end
+
+  function automatic int spans_taken_by(realtime moment);
+    int count;
+    count = span_taken_at.size();
+    while (count > 0 && span_taken_at[count - 1] > moment)
+      count--;
+    return count;
+  endfunction
+
+  // one-pixel spans on random scanlines at x = i mod 32, a beat every one to
+  // three cycles, then the end of tile
+  task automatic pixel_tile();
+    bit covered[32][32];
+    logic [12:0] winner_tag[32][32];
+    logic [15:0] winner_depth[32][32];
+    int line;
+    logic [4:0] x;
+    logic [15:0] depth;
+
+    for (line = 0; line < 32; line++)
+      for (int pixel = 0; pixel < 32; pixel++)
+        covered[line][pixel] = 1'b0;
+
+    for (int i = 0; i < STREAM_SPANS; i++) begin
+      line = int'(draw(32));
+      x = 5'(i % 32);
+      depth = 16'(draw(65536));
+      u_spans.push({16'(draw(3)), span_beat(13'(i), 5'(line), x, x, depth, 16'h0)});
+      if (!covered[line][x] || depth < winner_depth[line][x]) begin
+        covered[line][x] = 1'b1;
+        winner_depth[line][x] = depth;
+        winner_tag[line][x] = 13'(i);
+      end
+    end
+    u_spans.push({16'(draw(3)), 64'h1000_0000_0000_0000});
+
+    for (line = 0; line < 32; line++)
+      for (int pixel = 0; pixel < 32; pixel++)
+        if (covered[line][pixel])
+          u_runs.expect_beat(run_beat(winner_tag[line][pixel], 5'(line), 5'(pixel), 5'(pixel)));
+    u_runs.expect_beat(RUN_END_OF_TILE);
+  endtask
+
+  // a SPANS read that completed at done_at must hold a value that the counter
+  // had at most 10 pclk and 6 clk cycles earlier, and not before presetn rose
+  task automatic check_fresh(logic [31:0] value, realtime done_at, realtime rose_at, string where);
+    realtime left_at;
+    realtime oldest;
+    int taken;
+    int index;
+
+    taken = spans_taken_by(done_at);
+    if (int'(value) > taken)
+      bench_fail($sformatf("%s: SPANS read %0d, but only %0d spans had been taken", where, value, taken));
+
+    index = int'(value) + SPAN_SLACK;
+    left_at = done_at;
+    if (index < span_taken_at.size())
+      left_at = span_taken_at[index];
+    oldest = done_at - (10 * PCLK_PERIOD_NS + 6 * clk_period_ns) * 1ns;
+    if (left_at <= rose_at)
+      bench_fail($sformatf("%s: SPANS read %0d at %.1f ns, passed %.1f pclk cycles earlier, %.1f ns before presetn rose",
+                           where, value, done_at / 1.0ns, (done_at - left_at) / 1.0ns / PCLK_PERIOD_NS,
+                           (rose_at - left_at) / 1.0ns));
+    if (left_at <= oldest)
+      bench_fail($sformatf("%s: SPANS read %0d at %.1f ns, passed %.1f pclk cycles earlier, beyond 10 pclk and 6 clk",
+                           where, value, done_at / 1.0ns, (done_at - left_at) / 1.0ns / PCLK_PERIOD_NS));
+  endtask
+
+  task automatic snapshot_round(int length, int round);
+    realtime rose_at;
+    realtime done_at;
+    logic [31:0] value;
+    bit error;
+    int zero_reads;
+    real latency_ns;
+    real limit_ns;
+    string where;
+
+    where = $sformatf("APB reset %0d (%0d pclk cycles)", round, length);
+    @(posedge pclk);
+    #1ns;
+    presetn = 1'b0;
+    pclk_cycles(length);
+    presetn = 1'b1;
+    rose_at = $realtime;
+
+    // back-to-back reads from the first cycle with presetn high
+    zero_reads = 0;
+    forever begin
+      u_apb.access(1'b0, ADDRESS_SPANS, 32'h0, value, error, 1'b1);
+      if (error)
+        bench_fail($sformatf("%s: SPANS read gave apb_pslverr", where));
+      if (value != 0)
+        break;
+      zero_reads++;
+      if (zero_reads == 40)
+        bench_fail($sformatf("%s: SPANS still reads zero after %0d reads", where, zero_reads));
+    end
+    done_at = $realtime - 1ns;
+    check_fresh(value, done_at, rose_at, where);
+
+    // the first snapshot arrives within 8 pclk and 6 clk cycles, and a read
+    // registers its data a cycle before it completes, so allow 3 pclk more
+    latency_ns = (done_at - rose_at) / 1.0ns;
+    limit_ns = 11 * PCLK_PERIOD_NS + 6 * clk_period_ns;
+    $display("[%t] %s: %0d zero reads, then SPANS %0d, completed %.1f ns (%.2f pclk, %.2f clk) after presetn rose",
+             $realtime, where, zero_reads, value, latency_ns, latency_ns / PCLK_PERIOD_NS, latency_ns / clk_period_ns);
+    if (latency_ns > limit_ns)
+      bench_fail($sformatf("%s: the first non-zero SPANS read completed %.1f ns after presetn rose, more than %.1f ns",
+                           where, latency_ns, limit_ns));
+    if (latency_ns > worst_first_read_ns)
+      worst_first_read_ns = latency_ns;
+
+    for (int i = 0; i < 4; i++) begin
+      u_apb.access(1'b0, ADDRESS_SPANS, 32'h0, value, error, 1'b1);
+      check_fresh(value, $realtime - 1ns, rose_at, where);
+    end
+    if (u_spans.pending.size() < 2)
+      bench_fail($sformatf("%s: the span stream ended before the reads", where));
+  endtask
+
+  task automatic test_apb_reset_snapshot();
+    int lengths[3];
+
+    lengths = '{4, 40, 400};
+    if (started) begin
+      core_reset_pulse(CORE_RESET_CYCLES);
+      wait_status(32'h0, "after the core reset that clears the counters");
+    end else begin
+      start_up();
+    end
+    u_runs.ready_mode = READY_ALWAYS;
+    track_spans = 1'b1;
+    worst_first_read_ns = 0.0;
+
+    for (int round = 0; round < SNAPSHOT_ROUNDS; round++) begin
+      if (u_spans.pending.size() < STREAM_LEFT) begin
+        wait_traffic("one-pixel tile");
+        u_runs.restart($sformatf("one-pixel tile before APB reset %0d", round));
+        pixel_tile();
+      end
+      clk_cycles(300 + int'(draw(301)));
+      snapshot_round(lengths[round % 3], round);
+    end
+    wait_traffic("one-pixel tile");
+    pclk_cycles(24);
+    u_apb.read_check(ADDRESS_SPANS, span_taken_at.size(), "SPANS after the one-pixel tiles");
+    u_apb.read_check(ADDRESS_TILES, ends_out, "TILES after the one-pixel tiles");
+    $display("FIGURE apb_reset_first_read_ns %.1f", worst_first_read_ns);
+  endtask
+
+  // A CTRL word of 0 is still in its transfer when a core reset starts, with
+  // a write of 1 behind it. The tile offered from the first cycle after the
+  // release opens under the CTRL reset value, and either the resent word or
+  // the newer one counts it as well, so only the superseded word can lose it.
+  localparam int SUPERSEDED_STEPS = 36;
+
+  realtime clk_edge_at;
+
+  always @(clk) clk_edge_at = $realtime;
+
+  task automatic test_core_reset_ctrl();
+    totals_t tile;
+    realtime written_at;
+    realtime started_at;
+    logic [31:0] unused;
+    bit error;
+    string where;
+
+    if (!started)
+      start_up();
+    u_runs.ready_mode = READY_ALWAYS;
+
+    for (int step = 0; step < SUPERSEDED_STEPS; step++) begin
+      write_ctrl(CTRL_RESET);
+
+      u_apb.write(ADDRESS_CTRL, 32'h0);
+      written_at = $realtime - 1ns;
+      fork
+        begin
+          u_apb.access(1'b1, ADDRESS_CTRL, CTRL_RESET, unused, error, 1'b1);
+          if (error)
+            bench_fail("CTRL write behind the first gave apb_pslverr");
+        end
+        begin
+          #(written_at + (1.0 + 4.5 * step + 0.1 * real'(draw(45))) * 1ns - $realtime);
+
+          // move the reset off a clk edge, where it would race the port checks at the falling edge
+          if ($realtime - clk_edge_at < 0.5ns || $realtime - clk_edge_at > (clk_period_ns * 0.5 - 0.5) * 1ns)
+            #1ns;
+          start_core_reset();
+          started_at = $realtime;
+          where = $sformatf("core reset %.1f ns after CTRL 0 was written", (started_at - written_at) / 1.0ns);
+
+          @(posedge clk);
+          #1ns;
+          wait (!u_spans.abort_request);
+          u_runs.restart(where);
+          line_five_tile(tile);
+          #(started_at + clk_period_ns * CORE_RESET_CYCLES * 1ns - $realtime);
+          rst_n = 1'b1;
+        end
+      join
+
+      wait_traffic(where);
+      wait_status(32'h0, {"after the ", where});
+      check_totals(tile, where);
+      u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL");
+    end
+  endtask
+
   // register tests
   task automatic expect_error(bit write, logic [11:0] address, string why);
     logic [31:0] data;
@@ -1539,6 +1771,20 @@ module hsr_tb;
     end
   endtask
 
+  // six staircase spans on scanline 5 and the end of tile
+  task automatic line_five_tile(output totals_t tile);
+    tile = zero_totals();
+    tile.spans = 6;
+    tile.tiles = 1;
+    tile.steps[1] = 15;
+    for (int k = 0; k < 6; k++) begin
+      u_spans.push({16'h0, span_beat(13'(k), 5'd5, 5'(2 * k), 5'd31, 16'(2000 - 100 * k), 16'h0)});
+      u_runs.expect_beat(run_beat(13'(k), 5'd5, 5'(2 * k), k == 5 ? 5'd31 : 5'(2 * k + 1)));
+    end
+    u_spans.push({16'h0, 64'h1000_0000_0000_0000});
+    u_runs.expect_beat(RUN_END_OF_TILE);
+  endtask
+
   // counting rule: every count of a tile follows the CTRL word in force when
   // the tile opened
   bit started;
@@ -1580,16 +1826,7 @@ module hsr_tb;
       stair_grouped = 1'b0;
       for (int i = 0; i < 32; i++) stair_counts[i] = 0;
       if (round == 0) begin
-        tile = zero_totals();
-        tile.spans = 6;
-        tile.tiles = 1;
-        tile.steps[1] = 15;
-        for (int k = 0; k < 6; k++) begin
-          u_spans.push({16'h0, span_beat(13'(k), 5'd5, 5'(2 * k), 5'd31, 16'(2000 - 100 * k), 16'h0)});
-          u_runs.expect_beat(run_beat(13'(k), 5'd5, 5'(2 * k), k == 5 ? 5'd31 : 5'(2 * k + 1)));
-        end
-        u_spans.push({16'h0, 64'h1000_0000_0000_0000});
-        u_runs.expect_beat(RUN_END_OF_TILE);
+        line_five_tile(tile);
       end else begin
         spans = 3 + int'(draw(10));
         lines = 1 + int'(draw(3));
@@ -1983,7 +2220,8 @@ module hsr_tb;
         first = i + 1;
       end
     foreach (names[i]) begin
-      if (i > 0 && names[i] != "reset_tile" && names[i] != "ctrl_tile")
+      if (i > 0 && names[i] != "reset_tile" && names[i] != "ctrl_tile" && names[i] != "apb_reset_snapshot" &&
+          names[i] != "core_reset_ctrl")
         bench_fail($sformatf("test %s can only run first", names[i]));
       run_test(names[i]);
       started = 1'b1;
@@ -2007,6 +2245,8 @@ module hsr_tb;
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
       "reset_cdc": test_reset_cdc();
+      "apb_reset_snapshot": test_apb_reset_snapshot();
+      "core_reset_ctrl": test_core_reset_ctrl();
       "apb_regs": test_apb_regs();
       "reset_tile": test_reset_tile();
       "ctrl_tile": test_ctrl_tile();
