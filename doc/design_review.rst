@@ -84,10 +84,14 @@ First review
      - Held words have no reset and load only with request and acknowledge
        low. The APB side sees the core reset, returns zero for the counters
        while it lasts, and after either reset resends control and takes a new
-       snapshot.
+       snapshot. A transfer's destination acknowledges a standing request
+       through a reset of its own domain, so a word loaded before that reset
+       is never delivered after it.
      - ``reset_cdc`` (each reset at its minimum length in each cycle of both
        transfers), ``apb_reset``, ``core_reset`` (access in the first cycle
-       after each reset)
+       after each reset), ``apb_reset_snapshot`` (age of the first snapshot
+       after an APB reset), ``core_reset_ctrl`` (a CTRL word superseded
+       before a core reset)
    * - R8
      - With rounded end depths and a one-unit slope difference the crossing
        quotient reached 85 and the crossing fell outside the overlap.
