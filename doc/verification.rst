@@ -149,7 +149,11 @@ and gave 39.8 s for all twelve. The two runs that hold ``reset_tile`` and
 ``ctrl_tile`` are timed on commit ``27b5f94``, three at a time, where all
 twelve took 23.6 s. The two runs that end with ``apb_reset_snapshot`` and
 ``core_reset_ctrl`` are timed in a sign-off bench check that ran four at a
-time, where the twelve runs took 18.6 s together.
+time, where the twelve runs took 18.6 s together. The run that ends with
+``core_reset_ctrl`` is timed again with its ``SPANS`` reads after each
+release, in a sign-off bench check that ran four at a time on a loaded
+machine and gave 30.0 s for all twelve. The reads overlap the tile's traffic
+and leave the run's length at 58,480 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -308,20 +312,40 @@ time, where the twelve runs took 18.6 s together.
        both together, each started 0 to 31 core cycles after a CTRL write,
        while a bench-made tile runs. The 32 starts span 427 ns, which is longer
        than one CTRL transfer (``CTRL_BUSY`` clears within about 150 ns) and
-       covers every cycle of the snapshot transfers that run meanwhile.
-       After each reset, CTRL reads its reset value if ``presetn`` was
-       involved, counters read during the following traffic never decrease
-       and never exceed the traffic sent, and once idle they equal the known
-       totals. A CTRL value of 0, 3 or 2 is then written and must take effect
-       on the next tile. Then ``core_reset_ctrl``: 36 times, a CTRL write of 0
-       with a write of 1 directly behind it and an 8-cycle ``rst_n`` that
-       starts 1 to 163 ns after the first write completes, with six spans on
-       scanline 5 and an end of tile offered from the release. The
-       superseded word must never be applied after the reset, so every tile
-       is counted (``SPANS`` 6, ``TILES`` 1, ``STEPS1`` 15) under the CTRL
-       reset value or the newer word (Manatee-HSR interface, APB registers).
+       places resets in every cycle of the snapshot transfers that run
+       meanwhile. After each reset, CTRL reads its reset value if
+       ``presetn`` was involved. Of the counters, ``reset_cdc`` checks only
+       order and totals. Counter reads during the following traffic must
+       never decrease or exceed the traffic sent, and once idle they must
+       equal the known totals, with no limit on the age of a read. The age
+       of a read after each reset is checked by ``apb_reset_snapshot`` for
+       the APB reset and by ``core_reset_ctrl`` for the core reset, as far
+       as the ports show it. A CTRL value of 0, 3 or 2 is then written and
+       must take effect on the next tile. Then ``core_reset_ctrl``: 36
+       times, a CTRL write of 0 with a write of 1
+       directly behind it and an 8-cycle ``rst_n`` that starts 1 to 163 ns
+       after the first write completes, with six spans on scanline 5 and an
+       end of tile offered from the release. The superseded word must never
+       be applied after the reset, so every tile is counted (``SPANS`` 6,
+       ``TILES`` 1, ``STEPS1`` 15) under the CTRL reset value or the newer
+       word (Manatee-HSR interface, APB registers). ``SPANS`` is also read
+       back to back from the first ``pclk`` cycle after each release until it
+       reads 6, and the first span must be taken within 8 cycles of the
+       release. A non-zero read, and every read that completes later than the
+       first-snapshot bound after a core reset (see Clock-domain transfers in
+       the specification) plus 3 ``pclk`` cycles, must return a value that
+       ``SPANS`` held after ``rst_n`` rose and at most 10 ``pclk`` and 6
+       ``clk`` cycles before the read completed. Because the first snapshot
+       after a core reset holds zeros, a zero read cannot tell an arrived
+       snapshot from a late one until spans have been counted, and it passes
+       while ``SPANS`` may still have been zero within that window. A span is
+       counted up to three beats after it is taken at the port, and the check
+       allows for that. The latest first non-zero read after the release is
+       printed as ``core_reset_first_read_ns``, and its smallest distance from
+       the point after which a zero read would fail as
+       ``core_reset_first_read_margin_ns``.
      - R7, S4, T10
-     - 3.1 s
+     - 5.3 s
    * - ``+test=apb_regs,ctrl_tile +seed=9``
      - Reset values of every register with the core still in reset and after
        it. ``apb_pslverr`` and a zero read on unmapped addresses (the gaps of
@@ -749,7 +773,9 @@ writes, the forwarding table and the free list are seen only through the
 runs and ``STEPS``, and the free-list counts only in the probe build.
 Tearing of a held transfer word
 cannot show in RTL simulation, so ``reset_cdc`` checks only what the APB side
-reads. The forwarding table's choice of the newer of two writes of one
+reads. After a core reset, a zero ``SPANS`` read is judged only against the
+spans taken at the port, so a first snapshot that arrives late, but before
+the first span is counted, is not seen. The forwarding table's choice of the newer of two writes of one
 address is tested across the table's wrap point. Where the older write sits
 at the table's tail or the newer one just below it, the choice matters only
 with the table full, which the trimmed-head tiles of ``held_step`` reach for

@@ -1448,8 +1448,9 @@ module hsr_tb;
   endtask
 
   // a SPANS read that completed at done_at must hold a value that the counter
-  // had at most 10 pclk and 6 clk cycles earlier, and not before presetn rose
-  task automatic check_fresh(logic [31:0] value, realtime done_at, realtime rose_at, string where);
+  // had at most 10 pclk and 6 clk cycles earlier, and not before reset_name
+  // rose at rose_at
+  task automatic check_fresh(logic [31:0] value, realtime done_at, realtime rose_at, string reset_name, string where);
     realtime left_at;
     realtime oldest;
     int taken;
@@ -1465,9 +1466,9 @@ module hsr_tb;
       left_at = span_taken_at[index];
     oldest = done_at - (10 * PCLK_PERIOD_NS + 6 * clk_period_ns) * 1ns;
     if (left_at <= rose_at)
-      bench_fail($sformatf("%s: SPANS read %0d at %.1f ns, passed %.1f pclk cycles earlier, %.1f ns before presetn rose",
+      bench_fail($sformatf("%s: SPANS read %0d at %.1f ns, passed %.1f pclk cycles earlier, %.1f ns before %s rose",
                            where, value, done_at / 1.0ns, (done_at - left_at) / 1.0ns / PCLK_PERIOD_NS,
-                           (rose_at - left_at) / 1.0ns));
+                           (rose_at - left_at) / 1.0ns, reset_name));
     if (left_at <= oldest)
       bench_fail($sformatf("%s: SPANS read %0d at %.1f ns, passed %.1f pclk cycles earlier, beyond 10 pclk and 6 clk",
                            where, value, done_at / 1.0ns, (done_at - left_at) / 1.0ns / PCLK_PERIOD_NS));
@@ -1504,7 +1505,7 @@ module hsr_tb;
         bench_fail($sformatf("%s: SPANS still reads zero after %0d reads", where, zero_reads));
     end
     done_at = $realtime - 1ns;
-    check_fresh(value, done_at, rose_at, where);
+    check_fresh(value, done_at, rose_at, "presetn", where);
 
     // the first snapshot arrives within 8 pclk and 6 clk cycles, and a read
     // registers its data a cycle before it completes, so allow 3 pclk more
@@ -1520,7 +1521,7 @@ module hsr_tb;
 
     for (int i = 0; i < 4; i++) begin
       u_apb.access(1'b0, ADDRESS_SPANS, 32'h0, value, error, 1'b1);
-      check_fresh(value, $realtime - 1ns, rose_at, where);
+      check_fresh(value, $realtime - 1ns, rose_at, "presetn", where);
     end
     if (u_spans.pending.size() < 2)
       bench_fail($sformatf("%s: the span stream ended before the reads", where));
@@ -1556,6 +1557,65 @@ module hsr_tb;
     $display("FIGURE apb_reset_first_read_ns %.1f", worst_first_read_ns);
   endtask
 
+  // SPANS is read back to back from the first pclk cycle after rst_n rises.
+  // The first snapshot after a core reset holds zeros, so a zero read passes
+  // while the counter may still have been zero 10 pclk and 6 clk cycles before
+  // the read completed. Before the first-snapshot bound of 4 pclk and 5 clk
+  // cycles, plus 3 pclk for a read that just misses the capture, a zero read
+  // passes in any case.
+  real worst_core_read_ns;
+  real least_core_margin_ns;
+
+  task automatic core_reset_reads(realtime rose_at, int spans, string where);
+    realtime bound_at;
+    realtime done_at;
+    realtime first_at;
+    realtime deadline;
+    logic [31:0] value;
+    bit error;
+    int reads;
+    real latency_ns;
+    real margin_ns;
+
+    bound_at = rose_at + (7 * PCLK_PERIOD_NS + 5 * clk_period_ns) * 1ns;
+    first_at = 0;
+    reads = 0;
+    @(posedge pclk);
+    #1ns;
+    forever begin
+      u_apb.access(1'b0, ADDRESS_SPANS, 32'h0, value, error, 1'b1);
+      done_at = $realtime - 1ns;
+      reads++;
+      if (error)
+        bench_fail($sformatf("%s: SPANS read gave apb_pslverr", where));
+      if (value != 0 || done_at > bound_at)
+        check_fresh(value, done_at, rose_at, "rst_n", where);
+      if (value != 0 && first_at == 0)
+        first_at = done_at;
+      if (value == spans)
+        break;
+      if (reads == 40)
+        bench_fail($sformatf("%s: SPANS still reads %0d after %0d reads", where, value, reads));
+    end
+
+    // the zero-read rule leans on spans being counted soon after the release
+    if (span_taken_at[0] > rose_at + CORE_RESET_CYCLES * clk_period_ns * 1ns)
+      bench_fail($sformatf("%s: first span taken %.1f ns after rst_n rose", where, (span_taken_at[0] - rose_at) / 1.0ns));
+
+    // margin of the first non-zero read against the last moment a zero read would pass
+    deadline = span_taken_at[SPAN_SLACK] + (10 * PCLK_PERIOD_NS + 6 * clk_period_ns) * 1ns;
+    if (deadline < bound_at)
+      deadline = bound_at;
+    latency_ns = (first_at - rose_at) / 1.0ns;
+    margin_ns = (deadline - first_at) / 1.0ns;
+    $display("[%t] %s: SPANS first non-zero %.1f ns (%.2f pclk, %.2f clk) after rst_n rose, %.1f ns inside its window",
+             $realtime, where, latency_ns, latency_ns / PCLK_PERIOD_NS, latency_ns / clk_period_ns, margin_ns);
+    if (latency_ns > worst_core_read_ns)
+      worst_core_read_ns = latency_ns;
+    if (margin_ns < least_core_margin_ns)
+      least_core_margin_ns = margin_ns;
+  endtask
+
   // A CTRL word of 0 is still in its transfer when a core reset starts, with
   // a write of 1 behind it. The tile offered from the first cycle after the
   // release opens under the CTRL reset value, and either the resent word or
@@ -1577,6 +1637,9 @@ module hsr_tb;
     if (!started)
       start_up();
     u_runs.ready_mode = READY_ALWAYS;
+    track_spans = 1'b1;
+    worst_core_read_ns = 0.0;
+    least_core_margin_ns = 1.0e6;
 
     for (int step = 0; step < SUPERSEDED_STEPS; step++) begin
       write_ctrl(CTRL_RESET);
@@ -1596,6 +1659,7 @@ module hsr_tb;
           if ($realtime - clk_edge_at < 0.5ns || $realtime - clk_edge_at > (clk_period_ns * 0.5 - 0.5) * 1ns)
             #1ns;
           start_core_reset();
+          span_taken_at.delete();
           started_at = $realtime;
           where = $sformatf("core reset %.1f ns after CTRL 0 was written", (started_at - written_at) / 1.0ns);
 
@@ -1606,6 +1670,7 @@ module hsr_tb;
           line_five_tile(tile);
           #(started_at + clk_period_ns * CORE_RESET_CYCLES * 1ns - $realtime);
           rst_n = 1'b1;
+          core_reset_reads($realtime, tile.spans, where);
         end
       join
 
@@ -1614,6 +1679,8 @@ module hsr_tb;
       check_totals(tile, where);
       u_apb.read_check(ADDRESS_CTRL, CTRL_RESET, "CTRL");
     end
+    $display("FIGURE core_reset_first_read_ns %.1f", worst_core_read_ns);
+    $display("FIGURE core_reset_first_read_margin_ns %.1f", least_core_margin_ns);
   endtask
 
   // register tests
