@@ -177,12 +177,12 @@ ECO_ROUNDS_manatee_hsr := 1 2 3
 
 # At the top, nets still over the antenna ratio on met1 are routed again
 # with met1 only at their pins (flow/antenna_lift.tcl), after the antenna
-# stage and again after the ECO: the ECO and the final stage read the
+# stage and again after the ECO: the ECO and the top's last repair read the
 # lifted databases. The lane has no such nets and reads its own.
 ECO_INPUT_hsr_lane := 11_detail_route
 ECO_INPUT_manatee_hsr := 11_detail_route_lift
 FINAL_INPUT_hsr_lane := 11_eco_fix
-FINAL_INPUT_manatee_hsr := 11_eco_lift
+FINAL_INPUT_manatee_hsr := 11_clock_split
 define lift_rules
 build/manatee_hsr/$(1)_lift.odb: $$(call hashed,build/manatee_hsr/$(1).odb flow/antenna_lift.tcl flow/antenna_lift_repair.tcl flow/guide_lift.tcl flow/reroute.tcl flow/eco_route.tcl flow/summary.tcl flow/settings/manatee_hsr/place.tcl flow/settings/manatee_hsr/route.tcl $$(INPUTS_manatee_hsr))
 	$$(call run_openroad,manatee_hsr,antenna_lift,build/manatee_hsr/$(1).odb,$$@,,$(1)_lift)
@@ -217,6 +217,15 @@ build/$(1)/11_eco_fix.odb: $$(call hashed,build/$(1)/$(ECO_FIX_INPUT_$(1)).odb f
 $(1)-eco_fix: build/$(1)/11_eco_fix.odb
 endef
 $(foreach level,$(ECO_FIX_LEVELS),$(eval $(call eco_fix_rules,$(level))))
+
+# Last repair of the routed top after its ECO (flow/clock_split.tcl), in
+# rounds: a clock buffer whose loads see more slew at the slow corner than
+# the level allows shares them with a copy beside it, only the changed nets
+# are routed again, and one ECO round repairs the timing that this moved.
+build/manatee_hsr/11_clock_split.odb: $(call hashed,build/manatee_hsr/11_eco_lift.odb flow/clock_split.tcl flow/clock_split_edit.tcl flow/split_sinks.tcl flow/eco.tcl flow/extract.tcl $(SCRIPTS_eco) $(SCRIPTS_eco_manatee_hsr) $(wildcard $(patsubst %,flow/settings/manatee_hsr/%.tcl,$(SETTINGS_eco) clock_split)) $(INPUTS_manatee_hsr))
+	$(call run_openroad,manatee_hsr,clock_split,build/manatee_hsr/11_eco_lift.odb,$@)
+
+manatee_hsr-clock_split: build/manatee_hsr/11_clock_split.odb
 
 # fill, supplies, stream, netlist and extraction in one session
 CORNERS := slow typical fast
