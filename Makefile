@@ -222,7 +222,7 @@ $(foreach level,$(ECO_FIX_LEVELS),$(eval $(call eco_fix_rules,$(level))))
 # rounds: a clock buffer whose loads see more slew at the slow corner than
 # the level allows shares them with a copy beside it, only the changed nets
 # are routed again, and one ECO round repairs the timing that this moved.
-build/manatee_hsr/11_clock_split.odb: $(call hashed,build/manatee_hsr/11_eco_lift.odb flow/clock_split.tcl flow/clock_split_edit.tcl flow/split_sinks.tcl flow/eco.tcl flow/extract.tcl $(SCRIPTS_eco) $(SCRIPTS_eco_manatee_hsr) $(wildcard $(patsubst %,flow/settings/manatee_hsr/%.tcl,$(SETTINGS_eco) clock_split)) $(INPUTS_manatee_hsr))
+build/manatee_hsr/11_clock_split.odb: $(call hashed,build/manatee_hsr/11_eco_lift.odb flow/clock_split.tcl flow/clock_split_edit.tcl flow/split_sinks.tcl flow/guide_lift.tcl flow/eco.tcl flow/extract.tcl $(SCRIPTS_eco) $(SCRIPTS_eco_manatee_hsr) $(wildcard $(patsubst %,flow/settings/manatee_hsr/%.tcl,$(SETTINGS_eco) clock_split)) $(INPUTS_manatee_hsr))
 	$(call run_openroad,manatee_hsr,clock_split,build/manatee_hsr/11_eco_lift.odb,$@)
 
 manatee_hsr-clock_split: build/manatee_hsr/11_clock_split.odb

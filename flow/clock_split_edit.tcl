@@ -10,6 +10,7 @@ source flow/settings/$level/route.tcl
 source flow/settings/$level/clock_split.tcl
 source flow/reroute.tcl
 source flow/split_sinks.tcl
+source flow/guide_lift.tcl
 set_thread_count $route_threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -112,6 +113,28 @@ foreach inst $held {
 global_connect
 set changed [release_changed_nets $block $before]
 global_route -end_incremental
+
+# The incremental route laid the copy's net mostly on met2 in a first
+# trial, and its loads then saw 1.96 ns. The split nets and the net above
+# them go up to the clock layers, as the clock lift does before the
+# detailed route (flow/clock_lift.tcl).
+set tech [[ord::get_db] getTech]
+set clock_bottom [[$tech findLayer [lindex [split $clock_layers -] 0]] getRoutingLevel]
+set lower {}
+for {set level_number [[$tech findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]} \
+    {$level_number < $clock_bottom} {incr level_number} {
+  lappend lower [[$tech findRoutingLayer $level_number] getName]
+}
+foreach split $splits {
+  lassign $split inst net
+  foreach lift_net [list $net [$block findNet [$net getName]_split_$round] [[$inst findITerm A] getNet]] {
+    set runs 0
+    foreach layer $lower {
+      incr runs [lift_net_guides $lift_net $layer]
+    }
+    puts "clock_split: [$lift_net getName], $runs runs lifted off [join $lower {, }]"
+  }
+}
 
 set file [open $stem.changed w]
 puts $file [llength $changed]
