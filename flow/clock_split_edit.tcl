@@ -75,11 +75,51 @@ if {[file exists $record_file]} {
 set lift_nets {}
 set edits 0
 
-# A split speeds up both groups, by up to 0.9 ns at the slow corner in a
-# first trial on run s12's top, where the spine's registers spread over
-# 0.7 ns. Once the split is routed, each group's buffer gets a chain of
-# delay cells ahead of it, of the type and length that bring the group's
-# mean arrival nearest to where it was.
+# A chain of delay cells ahead of a buffer's input, placed where the buffer
+# stands; returns its cells
+proc insert_chain {inst master count prefix} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  lassign [$inst getLocation] x y
+  set cells {}
+  set from $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
+    set cell_net [odb::dbNet_create $block ${prefix}_net_$index]
+    $cell_net setSigType CLOCK
+    [$cell findITerm A] connect $from
+    [$cell findITerm X] connect $cell_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    set from $cell_net
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $from
+  return $cells
+}
+
+proc remove_chain {inst cells} {
+  set input [[[lindex $cells 0] findITerm A] getNet]
+  [$inst findITerm A] disconnect
+  foreach cell $cells {
+    set net [[$cell findITerm X] getNet]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+  }
+  [$inst findITerm A] connect $input
+}
+
+# A split speeds up both groups, by up to 1.2 ns at the slow corner on run
+# s12's top, where the spine's registers spread over 0.7 ns. Once the
+# split is routed, each group's buffer gets a chain of delay cells ahead of
+# it, of the type and length that bring the group's mean arrival nearest
+# to where it was.
 dict for {buffer entry} $record {
   if {[dict get $entry state] ne "split"} {
     continue
@@ -88,61 +128,120 @@ dict for {buffer entry} $record {
   set net [[$inst findITerm X] getNet]
   set then [dict get $entry arrivals]
   set shift [mean_shift [load_arrivals $net] $then]
-  set input [[$inst findITerm A] getNet]
-  set x [lindex [$inst getLocation] 0]
-  set y [lindex [$inst getLocation] 1]
-  # one cell of each type, timed where it will stand
-  set trial [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_split_delay_cells 0]] ${buffer}_delay_trial]
-  set trial_net [odb::dbNet_create $block ${buffer}_delay_trial]
-  $trial_net setSigType CLOCK
-  [$inst findITerm A] disconnect
-  [$trial findITerm A] connect $input
-  [$trial findITerm X] connect $trial_net
-  [$inst findITerm A] connect $trial_net
-  $trial setLocation $x $y
-  $trial setPlacementStatus PLACED
   set best {}
   foreach master $clock_split_delay_cells {
-    $trial swapMaster [[ord::get_db] findMaster $master]
-    set delay [expr {[mean_shift [load_arrivals $net] $then] - $shift}]
     for {set count 1} {$count <= $clock_split_delay_chain} {incr count} {
-      set miss [expr {abs($shift + $count * $delay)}]
-      if {![llength $best] || $miss < [lindex $best 2]} {
-        set best [list $master $count $miss $delay]
+      set cells [insert_chain $inst $master $count ${buffer}_trial]
+      set miss [mean_shift [load_arrivals $net] $then]
+      remove_chain $inst $cells
+      if {![llength $best] || abs($miss) < abs([lindex $best 2])} {
+        set best [list $master $count $miss]
       }
     }
   }
-  [$inst findITerm A] disconnect
-  [$trial findITerm A] disconnect
-  [$trial findITerm X] disconnect
-  odb::dbInst_destroy $trial
-  odb::dbNet_destroy $trial_net
-  [$inst findITerm A] connect $input
-  lassign $best master count miss delay
+  lassign $best master count miss
   dict set record $buffer state balanced
-  if {$miss >= abs($shift)} {
+  if {abs($miss) >= abs($shift)} {
     puts [format "clock_split: %s, loads %.3f ns from their old arrival, left as they are" $buffer $shift]
     continue
   }
-  # the chain, from the net above down to the buffer
-  set from $input
-  for {set index 1} {$index <= $count} {incr index} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${buffer}_delay_$index]
-    set cell_net [odb::dbNet_create $block ${buffer}_delay_$index]
-    $cell_net setSigType CLOCK
-    [$cell findITerm A] connect $from
-    [$cell findITerm X] connect $cell_net
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set from $cell_net
-  }
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $from
-  set now [mean_shift [load_arrivals $net] $then]
-  lappend lift_nets $input
+  insert_chain $inst $master $count ${buffer}_delay
+  lappend lift_nets [[[$block findInst ${buffer}_delay_1] findITerm A] getNet]
   incr edits
-  puts [format "clock_split: %s, loads %.3f ns from their old arrival: %d %s of %.3f ns ahead of it, %.3f ns left" \
-    $buffer $shift $count $master $delay $now]
+  puts [format "clock_split: %s, loads %.3f ns from their old arrival: %d %s ahead of it, %.3f ns left" \
+    $buffer $shift $count $master $miss]
+}
+
+# The skew target counts from the lanes' latest register, whose arrival
+# the top sees only through the lanes' timing views. Registers of the
+# level that arrive before the floor, which is derived from it, get a delay
+# cell ahead of the buffer that clocks them, the first of the floor cells
+# that lifts them over the floor without taking any of its registers over
+# the ceiling. Arrivals are the midpoint of early and late, as the skew
+# figure takes them.
+set floor_clock [sta::find_clock $clock_split_clock]
+set edge_times [dict create rise [$floor_clock time rise] fall [$floor_clock time fall]]
+foreach edge {rise fall} {
+  dict set edge_times $edge [sta::time_sta_ui [dict get $edge_times $edge]]
+}
+
+# each register's clock pin with the edge that it takes; a pin listed for
+# both edges counts with the falling one
+proc register_edges {} {
+  set edges {}
+  foreach edge {rise fall} {
+    foreach pin [all_registers -edge_triggered -clock_pins -${edge}_clock $::clock_split_clock] {
+      dict set edges [get_full_name $pin] $edge
+    }
+  }
+  return $edges
+}
+set register_edges [register_edges]
+
+proc register_midpoint {pin} {
+  set edge [dict get $::register_edges [get_full_name $pin]]
+  set early [get_property $pin arrival_min_$edge]
+  set late [get_property $pin arrival_max_$edge]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "clock_split: no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0 - [dict get $::edge_times $edge]}]
+}
+
+proc driven_registers {inst} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]] \
+      -filter "direction==input"] {
+    if {[dict exists $::register_edges [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc midpoint_range {pins} {
+  set times {}
+  foreach pin $pins {
+    lappend times [register_midpoint $pin]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set early_drivers {}
+foreach name [dict keys $register_edges] {
+  set pin [get_pins $name]
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] || [register_midpoint $pin] >= $clock_split_register_floor} {
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  set inst [$block findInst [get_full_name $driver]]
+  if {$inst eq "NULL" || [$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} {
+    error "clock_split: [get_full_name $pin] arrives before the floor behind a cell that is no buffer"
+  }
+  dict set early_drivers [$inst getName] $inst
+}
+dict for {name inst} $early_drivers {
+  set pins [driven_registers $inst]
+  lassign [midpoint_range $pins] first last
+  set chosen ""
+  foreach master $clock_split_floor_cells {
+    set cells [insert_chain $inst $master 1 ${name}_floor_trial]
+    lassign [midpoint_range $pins] now_first now_last
+    remove_chain $inst $cells
+    if {$now_first >= $clock_split_register_floor && $now_last <= $clock_split_register_ceiling} {
+      set chosen $master
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    error [format "clock_split: no floor cell lifts the %d registers of %s (%.3f to %.3f ns) into %.3f to %.3f ns" \
+      [llength $pins] $name $first $last $clock_split_register_floor $clock_split_register_ceiling]
+  }
+  insert_chain $inst $chosen 1 ${name}_floor
+  lassign [midpoint_range $pins] now_first now_last
+  incr edits
+  puts [format "clock_split: %s, %d registers from %.3f to %.3f ns: %s ahead of it, now %.3f to %.3f ns" \
+    $name [llength $pins] $first $last $chosen $now_first $now_last]
 }
 
 # Repair of the tree itself leaves clock nets alone, so a tree buffer
