@@ -6,11 +6,14 @@ requirements and the plan, and who worked concrete cases through it. Each
 finding below gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that
 covers it. Test runs are those of the top-level testbench (see the verification plan)
-and of the reference model's unit tests (``tests/test_model.py``). For
-the delivered layout every testbench run named below passed in the bench
-check of both sign-off runs of run s11, the layout of the RTL at
-``b8980a6`` (the record of run s11), the model's unit tests pass in
-``make ci``, and the runs named are run s11's unless a row says otherwise.
+and of the reference model's unit tests (``tests/test_model.py``). The
+current layout is run s12, the layout of the RTL at ``6637263`` on the lane
+of run s11 (the record of run s12). Every testbench run named below passed
+in the bench check of its top-level sign-off, and every one but
+``apb_reset_snapshot`` and ``core_reset_ctrl``, which the lane's
+configuration does not list, also in that of the lane. The model's unit
+tests pass in ``make ci``, and the runs named are run s12's unless a row
+says otherwise.
 
 First review
 ------------
@@ -107,8 +110,8 @@ First review
      - serious
      - Lane pitch 780 um, gaps 96.9 um, row A mirrored. The net count is
        repeated from the netlist in the specification.
-     - top-level global route of run s11: no overflow after repair
-       (the record of run s11)
+     - top-level global route of run s12: no overflow after repair
+       (the record of run s12)
    * - R10
      - A shift mode that set only ``scan_en`` shifted zeros into the reset
        synchronizers and cleared the spine.
@@ -122,25 +125,26 @@ First review
      - minor
      - The lane edge is 750 um and the lane has about 300 pins on met2 and met4.
        The counters stay in the spine.
-     - lane abstract of run s11: 291 signal pins on
-       the south edge, 146 on met2 and 145 on met4 (the integration notes,
-       Lane pins)
+     - lane abstract of run s11, whose lane run s12 reuses: 291 signal
+       pins on the south edge, 146 on met2 and 145 on met4 (the integration
+       notes, Lane pins)
    * - R12
      - The locked cell counts are twice the estimates, so a much larger lane
        would pass the size check.
      - minor
      - None. The counts are ceilings, since synthesis settings move them by
        half. ``QUEUE_DEPTH`` is set from the first synthesis.
-     - size check of run s11's sign-off: 24,767 lane and 14,582 spine
+     - size check of run s12's sign-off: 24,767 lane and 14,582 spine
        cells synthesized, against ceilings of 30,000 and 26,000
-       (the record of run s11)
+       (the record of run s12)
    * - R13
      - Sign-off adds the SRAM power setting to the macro's own power, so each
        SRAM counts about 12 mW, not 8.
      - minor
      - None. The stricter reading stands.
-     - sign-off drop analysis of run s11 at both levels: lane 0.0075%, top
-       0.468% (the record of run s11)
+     - sign-off drop analysis of run s12 at both levels: lane 0.0075%
+       (run s11's lane, which run s12 reuses), top 0.465% (the record of
+       run s12)
 
 Second review
 -------------
@@ -189,7 +193,7 @@ Second review
        synchronized acknowledge low and its domain out of reset.
      - ``reset_cdc``. The tearing itself cannot show in RTL simulation; the
        structure is held by the sign-off crossing check, which passed on the
-       layouts of run s11 at both levels.
+       layouts of run s12 at both levels.
    * - S5
      - Port budgets that ignore a 6.0 ns clock insertion leave under 1 ns for
        the span and run ports.
@@ -200,8 +204,8 @@ Second review
        (the specification, Regions), and the data crosses the SRAM rows on a
        planned repeater chain. The integrator adds the insertion delay on
        the outside.
-     - port timing at sign-off of run s11's top, setup +0.203 ns and hold
-       +0.080 ns (the record of run s11)
+     - port timing at sign-off of run s12's top, setup +0.289 ns and hold
+       +0.079 ns (the record of run s12)
    * - S6
      - First spans of empty lists occupied walk slots in busy cycles without a
        read, so the throughput target could not be met.
@@ -362,4 +366,5 @@ the busy history across reset) are left out.
      - None. At placement the walker's worst setup slack fell by 32 ps and
        the new ``stage_arriving`` register has 2.57 ns of slack.
      - lane placement at the slow corner (the record of trials t1 to t3); the
-       lane's sign-off in run s11, setup +0.237 ns at the slow corner
+       lane's sign-off in run s11, setup +0.237 ns at the slow corner, the
+       same in run s12, which reuses that lane

@@ -9,9 +9,10 @@ to met5, and its pins are on the south, west and east edges. The chip places
 it as one macro from its own abstract and timing views. The ports and their
 protocols are specified in the interface specification, and the floorplan, the budgets
 and the clock plan in the specification. Figures below name the run they come
-from: run s11, the layout of the RTL at ``b8980a6`` with the two changes
-made after release 1.0 (the record of run s11), unless the text names
-another run.
+from: run s12, the layout of the RTL at ``6637263`` (the record of run s12),
+unless the text names another run. Run s12 laid out the top again and reuses
+the lane of run s11, database for database, so figures of the lane alone
+are those of run s11's lane.
 
 Views
 -----
@@ -21,7 +22,9 @@ filled databases, ``build/<level>/12_final.odb``, and copies them into
 ``build/handoff/<level>/``, where ``<level>`` is ``hsr_lane`` or
 ``manatee_hsr``. The build needs ``PDK_ROOT`` and ``FLOW_HOME`` in the
 environment, and ``THREADS`` sets the thread count (8 by default). Views
-stay under ``build/`` and are never committed.
+stay under ``build/`` and are never committed. The top's final stage reads
+the database of its last repair stage, ``11_clock_split.odb``, which
+follows the ECO (see Spine tree).
 
 ===========================  ===================================================  =========================
 view                         file in ``build/handoff/<level>/``                   written by
@@ -59,13 +62,14 @@ the inputs, because ``write_timing_model`` would count the driver into
 every arc. Each session writes the boundary that is in force back out and
 stops if any input has a driving cell. Its log line says so, for example
 ``abstract: slow view, 127 inputs, 0 with a driving cell`` in
-``build/manatee_hsr/logs/abstract_slow.log`` (run s11, and likewise for
-``typical`` and ``fast`` and for the lane's 173 inputs).
+``build/manatee_hsr/logs/abstract_slow.log`` (run s12, and likewise for
+``typical`` and ``fast`` and for the 173 inputs of run s11's lane, which run
+s12 reuses).
 
 The abstract carries, on each signal pin, the gate area behind an input
 (``ANTENNAGATEAREA``) or the diffusion area driving an output
 (``ANTENNADIFFAREA``), summed over the cells and macro pins on the pin's
-net. In run s11 the lane's abstract has them on 291 of its 292 signal pins;
+net. The lane's abstract has them on 291 of its 292 signal pins;
 ``test_mode`` reaches no cell in the lane. The top's has them on 170 of its
 203 signal pins; the 33 others are the unread inputs ``apb_pwdata[31:2]``
 and ``span_data[63:61]``. The top's abstract blocks li1 to met5 over the
@@ -125,9 +129,9 @@ What the views leave out
   technology LEF's via resistances. Sign-off extracts afresh, so its
   figures can differ slightly. In run s4 the hand-off SDC named other
   reference pins than sign-off's, registers within a few picoseconds of the
-  same mean. In run s11 the hand-off SDC names the same reference pin as
+  same mean. In run s12 the hand-off SDC names the same reference pin as
   sign-off's constraints for every port, in every mode and corner at both
-  levels (for example ``u_node_port1.append_entry[16]_reg/CLK`` for the
+  levels (for example ``u_node_port2.append_entry[2]_reg/CLK`` for the
   top's span and run ports at the slow corner).
 
 Pins
@@ -202,11 +206,11 @@ count from the clock pin.
 =========  ==========  ==========
 clock      slow (ns)   fast (ns)
 =========  ==========  ==========
-``clk``    5.005       1.830
-``pclk``   2.354       0.878
+``clk``    4.887       1.789
+``pclk``   2.375       0.882
 =========  ==========  ==========
 
-These means are sign-off's figures ``clock_arrival_*`` of run s11's top,
+These means are sign-off's figures ``clock_arrival_*`` of run s12's top,
 read on the routed top with its extraction and the lanes' Liberty views,
 as the hand-off SDC is read.
 
@@ -236,11 +240,10 @@ x 367.415 to 369.015 and VDD at x 380.985 to 382.585, lie outside the frame.
 The abstract blocks met1 to met4 over the whole lane. Its met4 blockage has
 one hole around the clock pin: the widest box that holds none of the lane's
 drawn met4 (``flow/abstract.tcl`` reads them from an abstract of every
-shape and writes the box to its log). For the lane of run s11 that box runs
-from (369.015, 236.450) to (379.335, 244.295), 5.085 um clear of the pin to
-the west, 3.635 um to the east, 2.750 um to the south and 3.495 um to the
-north. In a
-one-lane test the router found no access point with 1.4 um of clearance
+shape and writes the box to its log). For run s11's lane, which run s12
+reuses, that box runs from (369.015, 236.450) to (379.335, 244.295),
+5.085 um clear of the pin to the west, 3.635 um to the east, 2.750 um to the
+south and 3.495 um to the north. In a one-lane test the router found no access point with 1.4 um of clearance
 (DRT-0073) and routed with 1.5 um. met5 is left free for the top. The
 supply pins are the lane's met4 straps in the table above.
 
@@ -276,22 +279,22 @@ the required time, and for hold the required time less the 0.05 ns
 uncertainty and the reference. The lane keeps its side of every budget by
 its own sign-off.
 
-The figures are from run s11.
+The figures are from run s12.
 
 .. include:: generated/lane_budgets_slow.rst
 
 .. include:: generated/lane_budgets_fast.rst
 
-In run s11 the output budgets hold in all four placements, for setup and
+In run s12 the output budgets hold in all four placements, for setup and
 for hold, and so do the input budgets but one pair of pins. Each lane's two
 ``scan_in`` pins are driven by the lockup latches at the ends of the spine's
 scan segments, which open while ``clk`` is low, so their data arrives half
-a period late in the functional mode by design (7.34 to 7.83 ns at the fast
-corner, 8.48 to 10.03 ns at the slow corner). The paths behind them in the
+a period late in the functional mode by design (7.81 to 7.99 ns at the fast
+corner, 9.92 to 10.40 ns at the slow corner). The paths behind them in the
 lane are short, they have slack in the top's sign-off, and the shift mode
 times them at its own period. The spine changes no lane input earlier than
 the 0.3 ns that the lane's hold budget assumes: the earliest change is
-0.430 ns at the fast corner and 1.438 ns at the slow corner. The top's ECO
+0.410 ns at the fast corner and 1.286 ns at the slow corner. The top's ECO
 holds every lane input to that budget (``flow/lane_hold.tcl``), because the
 lane views' own hold checks ask only for what the lane's paths need; in
 run s9, before that, 77 to 142 of each lane's 170 inputs changed earlier at
@@ -320,25 +323,25 @@ buffer           position          drives                    wire in (um)
 ``clk_root``     1,595, 14         ``clk_trunk``             16
 ``clk_trunk``    1,595, 759        ``clk_west``,             745
                                    ``clk_east``
-``clk_west``     1,586, 1,469      ``clk_tap0``,             719
+``clk_west``     1,585, 1,455      ``clk_tap0``,             706
                                    ``clk_tap1``
-``clk_east``     1,602, 1,466      ``clk_tap2``,             714
+``clk_east``     1,607, 1,469      ``clk_tap2``,             722
                                    ``clk_tap3``
-``clk_tap0``     801, 1,480        ``u_lane0/clk``           796
-``clk_tap1``     825, 1,480        ``u_lane1/clk``           772
-``clk_tap2``     2,366, 1,482      ``u_lane2/clk``           780
-``clk_tap3``     2,386, 1,480      ``u_lane3/clk``           798
+``clk_tap0``     804, 1,474        ``u_lane0/clk``           800
+``clk_tap1``     825, 1,480        ``u_lane1/clk``           784
+``clk_tap2``     2,366, 1,482      ``u_lane2/clk``           772
+``clk_tap3``     2,384, 1,480      ``u_lane3/clk``           788
 ===============  ================  ========================  ============
 
-Two ``sky130_fd_sc_hd__clkbuf_2`` delay cells stand between the pin and
+One ``sky130_fd_sc_hd__clkbuf_2`` delay cell stands between the pin and
 ``clk_root``, beside the pin. The trunk runs up the centre gap from the pin
 at x 1,592.06 into the spine strip, where ``clk_west`` and ``clk_east``
 stand at its top, and the two branches run along the strip to x 815 and
 2,375. Each tap stands in the strip at the mouth of the channel beside its
 lane, lanes 0 and 1 sharing the channel at x 800 to 830 and lanes 2 and 3 the
 channel at x 2,360 to 2,390. Its net runs up the channel on met4 to y 1,740
-(249 to 253 um of met4) and across the lane on met5 to the centre pin (378
-to 394 um of met5), where a
+(250 to 263 um of met4) and across the lane on met5 to the centre pin (379
+to 400 um of met5), where a
 short met4 stub and a via4 inside the hole of the lane's met4 blockage reach
 the pin. The global router would send the tap nets straight across the
 lanes' blocked layers, so they are held out of global routing and given
@@ -347,9 +350,9 @@ router then routes them like any other net. Each lane pin is about 2.9 mm
 of wire from the ``clk`` pin. No buffer stands in a lane channel.
 
 The clock pin ``clk`` is on met4 on the south edge at x 1,592.06. The trunk
-runs on met4 up the centre gap, the split on met3 along the strip, the
-risers on met4 in the channels and the feeds on met5 over the lanes, down
-to a met4 stub at each lane's centre pin. Each lane's own tree runs on met3
+runs on met4 up the centre gap, the split along the strip on met5 to the
+west and on met3 to the east, the risers on met4 in the channels and the
+feeds on met5 over the lanes, down to a met4 stub at each lane's centre pin. Each lane's own tree runs on met3
 and met4.
 
 Spine tree
@@ -364,48 +367,60 @@ the trunk. ``flow/gate_balance.tcl`` then evens the spine out group by group
 until the mean arrival at the spine's registers is no more than 0.1 ns below
 its target: the mean tap arrival, plus the lane's own insertion (the
 midpoint of ``min_clock_tree_path`` and ``max_clock_tree_path`` in
-``build/hsr_lane/hsr_lane_slow.lib``, 2.811 ns in run s11), minus 0.1 ns since commit
+``build/hsr_lane/hsr_lane_slow.lib``, 2.811 ns for run s11's lane, which
+run s12 reuses), minus 0.1 ns since commit
 ``873c409``. The stage's log lines that begin ``spine balance:`` give each
 step. Inside each lane the tree starts from the centre pin with a
 ``clkbuf_16`` root on met3 and met4.
+
+After the ECO, the top's last repair stage (``flow/clock_split.tcl``) gives
+a spine clock buffer whose loads see more than 1.35 ns of slew at the slow
+corner a copy beside it for its farther loads, with delay cells ahead of
+both that keep each group at its old arrival, and puts a delay cell ahead of
+every clock buffer whose registers arrive before 4.690 ns. In run s12 it
+split ``clkbuf_2_2_0_clk`` (1.77 ns of slew over 1,032 fF) and put a
+``clkbuf_1`` ahead of 45 buffers, so that the skew through both levels
+stays under 0.8 ns.
 
 Tap arrivals
 ~~~~~~~~~~~~
 
 Arrivals are taken from the ``clk`` pin to each lane's tree root, midway
 between the early and the late arrival, by ``scripts/clock_figures.tcl`` on
-the routed layout of run s11 with extracted parasitics at both levels
+the routed layout of run s12 with extracted parasitics at both levels
 (``make check-clocks``).
 
 ===========  ============  ==================  ==========  ==========
 lane         tap buffer    clock pin (x, y)    slow (ns)   fast (ns)
 ===========  ============  ==================  ==========  ==========
-``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.304       0.876
-``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.302       0.875
-``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.317       0.879
-``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.307       0.875
+``u_lane0``  ``clk_tap0``  424.9, 1,740.0      2.132       0.798
+``u_lane1``  ``clk_tap1``  1,204.9, 1,740.0    2.130       0.797
+``u_lane2``  ``clk_tap2``  1,984.9, 1,740.0    2.096       0.796
+``u_lane3``  ``clk_tap3``  2,764.9, 1,740.0    2.085       0.791
 ===========  ============  ==================  ==========  ==========
 
-The four must lie within 150 ps of each other. They lie within 15 ps at the
-slow corner and 4 ps at the fast one.
+The four must lie within 150 ps of each other. They lie within 46 ps at the
+slow corner and 7 ps at the fast one.
 
 Clock figures
 ~~~~~~~~~~~~~
 
 =================================  ======  ===========================================
-target (run s11, slow corner)      limit   measured
+target (run s12, slow corner)      limit   measured
 =================================  ======  ===========================================
-skew between any two registers,    0.8 ns  0.724 ns: midpoint arrivals from
-both levels                                4.779 ns (spine registers, up to
-                                           5.478 ns) to 5.503 ns (``u_lane2``,
-                                           whose registers lie from 4.926 ns)
-insertion, ``clk`` pin to any      6.0 ns  5.778 ns, late arrival at
-register                                   ``u_lane2/u_write_table.entry_data[859]_reg``
-spread of the four tap arrivals    150 ps  15 ps
+skew between any two registers,    0.8 ns  0.663 ns: midpoint arrivals from
+both levels                                4.689 ns (``u_lane3``, whose registers
+                                           lie up to 5.266 ns) to 5.352 ns
+                                           (``u_sram_depth3`` ``clk1``, the
+                                           latest of the spine, whose registers
+                                           lie from 4.690 ns)
+insertion, ``clk`` pin to any      6.0 ns  5.620 ns, late arrival at
+register                                   ``u_sram_depth3.u_macro/clk1``
+spread of the four tap arrivals    150 ps  46 ps
 =================================  ======  ===========================================
 
-At the fast corner the skew is 0.289 ns, the insertion 2.126 ns and the
-tap spread 4 ps. In run s9 the east SRAMs' clock net lay partly on met1
+At the fast corner the skew is 0.343 ns, the insertion 2.130 ns and the
+tap spread 7 ps. In run s9 the east SRAMs' clock net lay partly on met1
 and met2 and the skew at the slow corner was 0.825 ns; since ``b58d01e`` a
 stage after the global route lifts the spine's inner clock nets back onto
 met3 to met5 (the specification, Lane and spine trees).
@@ -438,9 +453,10 @@ chain  spine segment                     lane chain                  flops
 =====  ================================  ==========================  =====
 
 The counts are from ``build/manatee_hsr/reports/scan_chains.txt`` (5,266
-spine flops, 9 lockup latches), ``build/manatee_hsr/logs/global_place.log``
-(530 on ``pclk`` and 4,736 on ``clk``) and
-``build/hsr_lane/reports/scan_chains.txt`` (3,442 lane flops) of run s11.
+spine flops, 9 lockup latches) and ``build/manatee_hsr/logs/global_place.log``
+(530 on ``pclk`` and 4,736 on ``clk``) of run s12, and from
+``build/hsr_lane/reports/scan_chains.txt`` (3,442 lane flops) of run s11's
+lane, which run s12 reuses.
 The last column counts the flops of the whole chain, without its latches.
 No chain ends on a synchronizer's first stage. The longest chain takes
 2,380 shift cycles.
@@ -489,12 +505,14 @@ top of the power that its Liberty view gives
 requirement.
 
 =====  =====  ====================  =====
-level  limit  drop (run s11)        mV
+level  limit  drop (run s12)        mV
 =====  =====  ====================  =====
 lane   1%     0.0075%               0.135
-top    2%     0.468%                8.42
+top    2%     0.465%                8.38
 =====  =====  ====================  =====
 
-The figures are sign-off's static analysis of run s11 at the two levels'
-own feed points. The chip must deliver the supply at the block's met5
-straps within the remaining share of its own budget.
+The figures are sign-off's static analysis of run s12 at the two levels'
+own feed points. The lane's figure is that of run s11's lane, which run s12
+reuses, and its sign-off at the new commit gave the same drop. The chip must
+deliver the supply at the block's met5 straps within the remaining share of
+its own budget.

@@ -715,16 +715,15 @@ The lines that no run reached on that commit are the resolver's default
 state branch, which no legal state enters, and at the top the node port's
 branch that empties the free list when a free-list read returns its last
 node. ``free_drain`` in the ``freelist`` run now reaches that branch in
-every lane (see Free-list counts). In the sign-off of run s11, on the RTL
-of ``b8980a6``, the coverage check at the top gives 99.839% of lines (1,239
+every lane (see Free-list counts). In the sign-off of run s12, on the RTL
+of ``6637263``, the coverage check at the top gives 99.839% of lines (1,239
 of 1,241) and 99.329% of branches (444 of 447). The lines left are the
 resolver's default branch. The branches left are that branch and the two
 arms at lines 61 and 62 of ``rtl/hsr_control_apply.sv`` that take a CTRL
 word applied in the cycle in which a tile closes, which no run reaches.
 
-At the top, one further mutant (a synchronizer's first stage without reset) is
-proved equivalent by the check. Survivors are numbered as the check lists
-them.
+Survivors are numbered as the check lists them; the top's are those of the
+sign-off of run s12.
 
 =======  ======  ====================================================================
 level    mutant  why no run can see it
@@ -741,6 +740,11 @@ lane     23      Table entries never retire. An issued write that is still match
                  that a walk can read passes through the table.
 lane     109     Entry 1's data gate stays shut in reset. Its data registers have no
                  reset, and its valid bit is reset on its own.
+top      21      The status transfer's request synchronizer never resets its first
+                 stage. After an APB reset the synchronizer then shows a low request
+                 one ``pclk`` cycle sooner, so the first snapshot can arrive one
+                 cycle sooner, within the bound of the specification (Clock-domain
+                 transfers).
 top      92      Lane 3's count of port 0 cycles starts at 2, which moves the cycle
                  left to the node port and changes no run or exact counter.
 top      108     Lane 2's register of resolve reads in flight is never reset. No
@@ -754,7 +758,8 @@ At the lane level ``write_heavy``, which holds the two timed checks and the
 is never set, a start pointer forced to local lines 4 to 7 after a cycle
 without a start, a carry stuck high in the adder rows of the gap depth, and
 one table entry compared with the tail under the index of its neighbour. The survivors change
-no port in legal traffic.
+no port in legal traffic, except that mutant 21 at the top can move the first
+snapshot after an APB reset one ``pclk`` cycle sooner.
 
 Not covered
 -----------
