@@ -905,7 +905,7 @@ registers take ``rd_valid`` without a clock gate. The lane registers
 ``rst_n``, ``rd_data`` and its valid and credit inputs without any logic in
 front. No lane port then passes a gate between a pin and its first register
 at either level. The placements above predate this. On the routed top of
-run s11 every lane port budget holds in all four placements but the two
+run s12 every lane port budget holds in all four placements but the two
 ``scan_in`` pins of each lane (the integration notes, Lane port budgets).
 
 The 0.3 ns hold budget is not met either. Spine registers that drive a lane
@@ -915,8 +915,8 @@ but the figure in ``constraints/hsr_lane.sdc`` promises more than the spine
 gives. The lane views' own hold checks do not ask for the budget, so the
 top's ECO gives every lane input a minimum delay that does
 (``flow/lane_hold.tcl``), and its hold repair delays the early inputs. In
-run s11, the delivered layout, the earliest input change is 0.430 ns at the
-fast corner and 1.438 ns at the slow corner in all four placements, and
+run s12 the earliest input change is 0.410 ns at the fast corner and
+1.286 ns at the slow corner in all four placements, and
 every lane port budget holds there but the two ``scan_in`` pins of each
 lane in functional mode, which the lockup latches drive half a period late
 by design (the integration notes, Lane port budgets).
@@ -929,7 +929,10 @@ placed by ``flow/htree.tcl`` from the points in
 ``flow/settings/manatee_hsr/cts.tcl``, after the tree builder has built the
 spine's tree from the same pin, and ``flow/spine_balance.tcl`` then delays
 the spine's tree until the spine's registers are level with the lanes'.
-Measured figures are in the status table at the end of this section.
+After the top's ECO, a last repair stage (``flow/clock_split.tcl``) mends
+the routed spine tree once more, and the top's final stage reads its
+database. Measured figures are in the status table at the end of this
+section.
 
 Top-level H-tree
 ~~~~~~~~~~~~~~~~
@@ -950,11 +953,11 @@ feeds    met5   over the lanes to each lane's centre pin   390
 =======  =====  =========================================  ===========
 
 The split has no layer of its own in the flow, which gives the top's
-clock nets met3 to met5; the router lays it on met3 (792 and 770 um in run
-s11). Every tap is about 2.9 mm from the root, the same for all four by symmetry,
-which is what keeps the four tap arrivals together. The trunk at x 1,595 and
-the risers at x 815 and 2,375 each fall between two of the top's met4
-straps. Buffers stand only in the strip and the south band, never in a lane
+clock nets met3 to met5. In run s12 the router laid the west half on met5
+(766 um) and the east half on met3 (770 um). Every tap is about 2.9 mm from
+the root, the same for all four by symmetry, which is what keeps the four
+tap arrivals together. The trunk at x 1,595 and the risers at x 815 and
+2,375 each fall between two of the top's met4 straps. Buffers stand only in the strip and the south band, never in a lane
 channel, and the channels have no rows. The last buffer in the strip
 therefore drives about 640 um of riser and feed to each lane pin.
 
@@ -1040,6 +1043,17 @@ pins and at each run's ends. In trial t16 this lifted 89 runs of 19 nets,
 and the skew at the slow corner fell from 0.825 to 0.720 ns
 (the record of trial t16).
 
+The top's last repair stage, ``11_clock_split`` after the ECO, gives a
+clock buffer whose loads see more than 1.35 ns of slew at the slow corner
+(the ECO's own slew target) a copy beside it for its farther loads, puts a
+chain of delay cells ahead of each so that both groups keep their old
+arrival, and puts the weakest delay cell that suffices ahead of every clock
+buffer whose registers arrive before a floor of 4.690 ns
+(``flow/settings/manatee_hsr/clock_split.tcl``). In run s12 it split
+``clkbuf_2_2_0_clk``, whose loads saw 1.77 ns of slew with 1,032 fF on its
+output after the antenna repair had rerouted its net, and put a
+``clkbuf_1`` ahead of 45 clock buffers (the record of run s12).
+
 The SRAM clock pins sit on the macros' edges. In
 row A ``clk0`` is on the west side at y 1,198.4 and ``clk1`` on the south face
 at y 824.0. In row B ``clk0`` is on the west side at y 338.7 and ``clk1`` on
@@ -1053,10 +1067,10 @@ before its rise, so balancing by the rise left the SRAMs early in run s4.
 Status
 ~~~~~~
 
-In run s11, the delivered layout of the RTL at ``b8980a6``
-(the record of run s11), the skew is 0.724 ns at ss and 0.289 ns at ff,
-the insertion 5.778 ns at ss (2.126 ns at ff), and the tap spread 15 ps at
-ss and 4 ps at ff. The s11 column of the insertion budget below gives the
+In run s12, the layout of the RTL at ``6637263`` on the lane of run s11
+(the record of run s12), the skew is 0.663 ns at ss and 0.343 ns at ff,
+the insertion 5.620 ns at ss (2.130 ns at ff), and the tap spread 46 ps at
+ss and 7 ps at ff. The s12 column of the insertion budget below gives the
 levels. The table here
 and the paragraph after it are from run s4 (the record of runs s3b to s4), the
 clean build of commit ``2db953c``, before the closure pass: the flat timing session of ``scripts/clock_figures.tcl``
@@ -1100,33 +1114,35 @@ That estimate reads the spine about 0.3 ns later than the extraction does
 (run s4: latest spine register 5.84 against 5.56 ns).
 
 =====================  ============  ============  ============  ============  ============
-level                  budget        s4, routed    s4, GR        c2, GR        s11, routed
+level                  budget        s4, routed    s4, GR        c2, GR        s12, routed
 =====================  ============  ============  ============  ============  ============
-H-tree, pin to tap     2.22          2.47 - 2.49   2.50 - 2.50   1.99 - 2.00   2.30 - 2.32
+H-tree, pin to tap     2.22          2.47 - 2.49   2.50 - 2.50   1.99 - 2.00   2.09 - 2.13
 lane tree              2.81 - 3.21   2.81 - 3.21   same          same          2.60 - 3.19
-lane registers         up to 5.43    5.27 - 5.70   5.30 - 5.72   4.80 - 5.21   4.91 - 5.50
-spine registers        up to 5.43    4.79 - 5.56   5.15 - 5.84   5.09 - 5.61   4.78 - 5.48
+lane registers         up to 5.43    5.27 - 5.70   5.30 - 5.72   4.80 - 5.21   4.69 - 5.32
+spine registers        up to 5.43    4.79 - 5.56   5.15 - 5.84   5.09 - 5.61   4.69 - 5.35
 SRAM pins (fall)       up to 5.43    4.38 - 5.13   4.71 - 5.35   5.08 - 5.26   in the above
-insertion, late        6.0 (5.7)     5.984         6.132         5.894         5.778
-skew, slow             0.8           1.320         1.126         0.814         0.724
-skew, fast             0.8           0.431         0.285         0.287         0.289
-tap spread, slow       0.150         0.019         0.007         0.004         0.015
+insertion, late        6.0 (5.7)     5.984         6.132         5.894         5.620
+skew, slow             0.8           1.320         1.126         0.814         0.663
+skew, fast             0.8           0.431         0.285         0.287         0.343
+tap spread, slow       0.150         0.019         0.007         0.004         0.046
 =====================  ============  ============  ============  ============  ============
 
-In run s11 the spine row counts the SRAM clock pins with the spine's
+In run s12 the spine row counts the SRAM clock pins with the spine's
 registers (``scripts/clock_figures.tcl`` reports them as one region), and
 the lane tree is each lane's registers less its tap arrival. The H-tree
-takes 0.08 to 0.10 ns more than its budget and the lane tree 0.02 to
-0.21 ns less. The latest registers of both levels lie above the 5.43 ns
-midpoint, the lanes' by 0.07 ns and the spine's by 0.05 ns, and the
-insertion is 0.08 ns over the 5.7 ns aim. It still meets the 6.0 ns limit,
-with 0.22 ns to spare.
+takes 0.09 to 0.14 ns less than its budget and the lane tree 0.02 to
+0.21 ns less. The latest registers of both levels lie below the 5.43 ns
+midpoint, the lanes' by 0.11 ns and the spine's by 0.08 ns. The latest of
+all is an SRAM clock pin (``u_sram_depth3`` ``clk1``), whose late arrival
+of 5.620 ns sets the insertion, 0.08 ns under the 5.7 ns aim and 0.38 ns
+under the 6.0 ns limit.
 
 In run c2 the H-tree is within its budget and the SRAM pins lie inside the
 spine's window. The spine's latest registers (``u_node_port0`` allocation
 entries) are the estimate's skew and insertion, 0.18 ns over the aim; by
 the estimate's offset in run s4 they would be about 5.3 ns once routed.
-Routed in run s11, the spine's latest register arrives at 5.48 ns.
+Routed in run s12, the spine's latest arrival is 5.35 ns, at an SRAM clock
+pin.
 
 Since commit ``2db953c`` each group of the spine's tree counts by the middle
 of its range, a register more than 100 um from its driver first moves to
@@ -1198,8 +1214,8 @@ of the SRAM rings (y 719.14 and 828.26), and 84 are met1 to met4 at y 718.22,
 where the first rail above row B's halo is clipped. The straps around them
 connect elsewhere, as the connectivity check shows.
 
-In run s11, the delivered layout, sign-off reads 0.0075% (0.135 mV) at the
-lane and 0.468% (8.42 mV) at the top (the record of run s11).
+In run s12 sign-off reads 0.0075% (0.135 mV) at the lane, whose layout is
+run s11's, and 0.465% (8.38 mV) at the top (the record of run s12).
 
 RTL freeze
 ----------
@@ -1228,9 +1244,16 @@ before the change. ``8713050`` gives the forwarding table's bank rotation an
 unsigned index, which a four-state simulator had read out of range for two
 of the four banks (the four-state check's traffic run). ``b8980a6`` counts
 every event of a tile under the control word in force when the tile opened
-(bench runs ``reset_tile`` and ``ctrl_tile``). ``rtl/`` is unchanged after
-``b8980a6``, and run s11 (the record of run s11) lays out that RTL at
-both levels to ``SIGNOFF PASS``.
+(bench runs ``reset_tile`` and ``ctrl_tile``). Run s11 (the record of run
+s11) lays out that RTL at both levels to ``SIGNOFF PASS``.
+
+After release 1.1 the RTL changed once more, with two tests that fail
+before the change. ``6637263`` resets the acknowledge and the request
+synchronizer of each clock-domain transfer's destination to one, so that a
+word loaded before a reset of the destination's domain is never delivered
+after it (bench runs ``apb_reset_snapshot`` and ``core_reset_ctrl``).
+``rtl/`` is unchanged after ``6637263``, and run s12 (the record of run s12)
+lays out the top again on run s11's lane to ``SIGNOFF PASS`` at both levels.
 
 Release 1.0
 -----------
@@ -1257,3 +1280,16 @@ check passed. At ``739157f``, which commits its record,
 ``signoff run --release`` gave ``SIGNOFF PASS`` at both levels and ``make
 handoff`` wrote every view of both levels from its databases.
 ``signoff/pending`` is empty.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of the RTL of ``6637263``, which mends the
+transfers of release 1.1 (RTL freeze). Run s12 (the record of run s12) keeps
+run s11's lane, signs it off again at ``53698d7``, and builds the top from
+synthesis with a last repair stage after its ECO
+(``flow/clock_split.tcl``); the top's stages ran at ``6637263`` to
+``bf30618``. Both levels gave ``SIGNOFF PASS`` and every own check passed.
+At ``af615a6``, which commits its record, ``signoff run --release`` gave
+``SIGNOFF PASS`` at both levels and ``make handoff`` wrote every view of
+both levels from its databases. ``signoff/pending`` is empty.

@@ -380,3 +380,22 @@ s11    manatee_hsr  global route    +0.482     0          +0.032    0         n/
 s11    manatee_hsr  detail route    +0.263     0          -0.006    n/a       0             1,390, 4.70%
 s11    manatee_hsr  final           +0.123     0          +0.080    n/a       107 markers   2,380, 7.53%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+
+Run s12 lays out the RTL of ``6637263``, whose clock-domain transfers no
+longer deliver a word loaded before a reset of their destination's domain
+(see the record of run s12), in a clone made at that commit with a copy of
+run s11's build. Every lane stage was kept by its content hash, so the lane
+is run s11's. The top was built from synthesis; its first final row is the
+layout before the last repair stage (``flow/clock_split.tcl``), which
+failed sign-off on one spine clock net's slew, and its final row the one
+after it.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+s12    manatee_hsr  clock tree      +0.685     0          +0.065    n/a       n/a           1,189, 4.23%
+s12    manatee_hsr  global route    +0.564     0          -0.004    0         n/a           1,372, 4.66%
+s12    manatee_hsr  detail route    +0.928     0          -0.049    n/a       0             1,372, 4.66%
+s12    manatee_hsr  first final     +0.442     0          +0.080    n/a       89 markers    2,224, 7.10%
+s12    manatee_hsr  final           +0.316     0          +0.079    n/a       89 markers    2,231, 7.12%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================

@@ -9,72 +9,76 @@ implemented in sky130hd at 75 MHz as four copies of one hardened lane
 partition (`hsr_lane`) and a top level, the spine (`manatee_hsr`), which holds
 the eight 512x32 SRAMs, the node ports, the run merge and the APB registers.
 
-<img src="runs/s11_top_route.png" width="640" alt="Top level of run s11, routed: cells coloured by unit, SRAMs and lanes outlined, H-tree in red">
+<img src="runs/s12_top_route.png" width="640" alt="Top level of run s12, routed: cells coloured by unit, SRAMs and lanes outlined, H-tree in red">
 
-*Top level of run s11, routed: spine cells coloured by unit (node ports
+*Top level of run s12, routed: spine cells coloured by unit (node ports
 green, span input and router yellow, run merge magenta, APB blue, clock tree
 red), the four lanes along the north edge, the eight SRAMs in two rows, the
-H-tree's trunk up the centre gap. The routed lane is
-`runs/s11_lane_route.png`.*
+H-tree's trunk up the centre gap. The routed lane, which run s12 takes from
+run s11, is `runs/s11_lane_route.png`.*
 
-**Release 1.1, the layout of the mended RTL (run s11).** The RTL last
-changed at `b8980a6`.
-Run s11 ([its record](runs/thirteenth_pass.rst)) lays it out
-at both levels: one `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a
-clean clone, whose stages ran at commit `35eeaff` or, where kept by their
-content hashes, from inputs equal to it. Both levels gave `SIGNOFF PASS`
-(lane 27 checks, top 29) and every own check passes. The lane needed one
-stage more than before, a last repair after its ECO (`flow/eco_fix.tcl`):
-it split two clock leaves whose registers saw up to 159.8 ps at the typical
-corner and gave one gate pin over the antenna ratio a diode beside its
-driver, and an ECO round then repaired the hold paths that the split had
-shortened. `signoff/pending` is empty.
+**Release 1.2, the layout of the mended RTL (run s12).** The RTL last
+changed at `6637263`: the destination of each clock-domain transfer now
+acknowledges a standing request through a reset of its own domain, so a
+word loaded before that reset is never delivered after it (the
+specification, Clock-domain transfers). Release 1.1 delivered such a word:
+the first snapshot after an APB reset alone was as old as the reset, and
+a CTRL word superseded before a core reset alone was applied after it.
+The bench runs `apb_reset_snapshot` and `core_reset_ctrl` fail on release
+1.1's RTL and pass on the mended one. The mend touches the spine alone, so
+run s12 ([its record](runs/fourteenth_pass.rst)) takes the lane from run
+s11, database for database, and lays out the top again from synthesis, in
+a clone whose stages ran at commits `6637263` to `bf30618`. The top needed
+one stage more, a last repair after its ECO (`flow/clock_split.tcl`): it
+split the loads of one spine clock buffer whose loads saw 1.77 ns at the
+slow corner, put delay cells ahead of both halves so that each kept its
+clock arrival, and put a delay cell ahead of 45 clock buffers whose
+registers came too early for the skew target. Both levels gave
+`SIGNOFF PASS` (lane 27 checks at `53698d7`, top 29 at `bf30618`), and
+every own check passes. `signoff/pending` is empty.
 
-**Release 1.0** (run s10, [its record](runs/twelfth_pass.rst),
-commit `54df437`) had two defects in its RTL, both mended since, each with a
-test that fails before the mend (the specification, RTL freeze). `8713050` gives
-the forwarding table's bank rotation an unsigned index: its signed index
-read two of the four banks out of range in a four-state simulator, which
-Verilator and the synthesized netlists did not show. `b8980a6` counts every
-event of a tile under the control word in force when the tile opened:
-TILES and the lanes' STEPS, BUSY and BUSY_STEPS of a tile had counted under
-the next word once the span input had passed the tile's end. The lane's
-mended RTL is proved equal to release 1.0's synthesized lane netlist
-(`scripts/release_equivalence/`, outside the build and CI, run at
-`376a5d6`), so that mend alone needed no new layout of the lane; the
-spine's mend needed one of the top, and run s11 built both levels anew.
+**Release 1.1** (run s11, [its record](runs/thirteenth_pass.rst), commit
+`739157f`) and **release 1.0** (run s10, [its record](runs/twelfth_pass.rst),
+commit `54df437`) each had defects in their RTL, mended since with a test
+that fails before the mend (the specification, RTL freeze). `8713050` and
+`b8980a6` mended release 1.0 (the forwarding table's bank rotation read two
+banks out of range in a four-state simulator, and a tile's counts followed
+the next CTRL word); `6637263` mends release 1.1. The lane's RTL last
+changed for release 1.1 and is proved equal to release 1.0's synthesized
+lane netlist by `scripts/release_equivalence/`, outside the build and CI,
+run at `376a5d6`.
 
 ## Targets and results
 
-Figures are from run s11 at `35eeaff`; the last column is release 1.0's
-run s10 at `54df437`. `runs/signoff.csv` holds s11's sign-off figures, and
-[the run table](runs/index.rst) lists every run.
+Figures are from run s12, whose lane is run s11's; the last column is
+release 1.1's run s11 at `35eeaff`. `runs/signoff.csv` holds s12's sign-off
+figures, and [the run table](runs/index.rst) lists every run.
 
-| target | specified | measured (run s11, `35eeaff`) | release 1.0 (run s10, `54df437`) |
+| target | specified | measured (run s12, `bf30618`) | release 1.1 (run s11, `35eeaff`) |
 |---|---|---|---|
-| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.237 ns, top +0.203 ns (sign-off) | lane +0.244 ns, top +0.053 ns |
-| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.025 ns, top +0.080 ns (sign-off) | lane +0.038 ns, top +0.082 ns |
-| flat timing across both levels, ss and ff, both modes | no negative slack | func setup +0.203 ns at ss, hold +0.025 ns at ff; shift setup +14.283 ns at ss, hold +0.025 ns at ff | func setup +0.053 ns, hold +0.038 ns |
+| core clock, ss, max RC, 5% OCV, 0.4 ns uncertainty | 13.333 ns, no negative slack | lane +0.237 ns, top +0.289 ns (sign-off) | lane +0.237 ns, top +0.203 ns |
+| hold, ff, min RC, 0.05 ns uncertainty | no negative slack | lane +0.025 ns, top +0.079 ns (sign-off) | lane +0.025 ns, top +0.080 ns |
+| flat timing across both levels, ss and ff, both modes | no negative slack | func setup +0.237 ns at ss, hold +0.025 ns at ff; shift setup +14.173 ns at ss, hold +0.025 ns at ff | func setup +0.203 ns, hold +0.025 ns |
 | walk steps per lane per busy cycle | 1.0 | 1.000 (workload run, every lane; sign-off's bench) | 1.000 |
-| skew between any two registers, both levels | 0.8 ns | 0.724 ns at ss, 0.289 ns at ff | 0.720 ns at ss, 0.302 ns at ff |
-| insertion, `clk` pin to any register | 6.0 ns | 5.778 ns at ss, 2.126 ns at ff | 5.470 ns at ss, 2.020 ns at ff |
-| spread of the four lane tap arrivals | 150 ps | 15 ps at ss, 4 ps at ff | 81 ps at ss, 29 ps at ff |
-| clock slew at typical | 150 ps | lane 136.7 ps, top 113.7 ps | lane 148.8 ps, top 111.5 ps |
+| skew between any two registers, both levels | 0.8 ns | 0.663 ns at ss, 0.343 ns at ff | 0.724 ns at ss, 0.289 ns at ff |
+| insertion, `clk` pin to any register | 6.0 ns | 5.620 ns at ss, 2.130 ns at ff | 5.778 ns at ss, 2.126 ns at ff |
+| spread of the four lane tap arrivals | 150 ps | 46 ps at ss, 7 ps at ff | 15 ps at ss, 4 ps at ff |
+| clock slew at typical | 150 ps | lane 136.7 ps, top 114.8 ps | lane 136.7 ps, top 113.7 ps |
 | slew at ss | 1.5 ns | pass at both levels (sign-off) | pass |
-| lane input hold budget, all four placements | at least 0.3 ns | 0.430 ns at ff, 1.438 ns at ss | 0.435 ns at ff, 1.433 ns at ss |
-| hold buffers, share of cell area | under 8% a level | lane 2.20%, top 7.53% | lane 1.68%, top 6.77% |
-| static IR drop | lane 1%, top 2% | lane 0.0075%, top 0.468% | lane 0.007%, top 0.462% |
-| power at typical | (recorded) | lane 11.33 mW, top 172.4 mW (142.7 mW of it the SRAMs) | lane 11.05 mW, top 169.7 mW |
+| lane input hold budget, all four placements | at least 0.3 ns | 0.410 ns at ff, 1.286 ns at ss | 0.430 ns at ff, 1.438 ns at ss |
+| hold buffers, share of cell area | under 8% a level | lane 2.20%, top 7.12% | lane 2.20%, top 7.53% |
+| static IR drop | lane 1%, top 2% | lane 0.0075%, top 0.465% | lane 0.0075%, top 0.468% |
+| power at typical | (recorded) | lane 11.33 mW, top 172.0 mW (142.7 mW of it the SRAMs) | lane 11.33 mW, top 172.4 mW |
 | lane outline | 360,000 um2 | 750 x 480 um (360,000 um2) | same |
 | top outline | 6,380,000 um2 | 3,190 x 2,000 um (6,380,000 um2) | same |
-| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,767 synthesized, 26,217 placed | 24,304 and 25,568 |
-| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,582 synthesized, 29,904 placed | 14,379 and 28,561 |
+| lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,767 synthesized, 26,217 placed | same |
+| spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,582 synthesized, 29,709 placed | 14,582 and 29,904 |
 | global route overflow | 0 | lane 0, top 0 | 0 |
 | DRC, LVS, antennas | clean | clean at both levels (sign-off) | clean |
 | scan shift through every chain | pass | lane 2 chains of 1,721, top 8 chains of up to 2,380 flops, pass | pass |
-| four-state reset and traffic, outputs known | pass | final netlists of both levels after reset, the top's with span traffic; the RTL of both levels, pass | netlists after reset only |
-| coverage, lines and branches | 90% | top 99.839% and 99.329%, lane 99.747% and 99.636% (sign-off) | top 99.834% and 99.764% |
-| mutants, all and control | 85% of 30, 70% of 20 | top 100% and 90%, lane 86.7% and 95% (sign-off) | same |
+| four-state reset and traffic, outputs known | pass | final netlists of both levels after reset, the top's with span traffic; the RTL of both levels, pass | same |
+| coverage, lines and branches | 90% | top 99.839% and 99.329%, lane 99.747% and 99.636% (sign-off) | same |
+| mutants, all and control | 85% of 30, 70% of 20 | top 96.7% and 90%, lane 86.7% and 95% (sign-off) | top 100% and 90%, lane same |
 
 ## Status
 
@@ -96,25 +100,38 @@ spine's registers, as the constraints specify). After release 1.0 the lane
 takes a last repair stage after its ECO (`flow/eco_fix.tcl`), which splits
 clock leaves over the typical corner's slew limit, places diodes that the
 antenna rounds found no gap for, and repairs the timing that this moves.
-Run s11 repeats all of it in one clean build. `signoff/pending` is empty:
-no item is open.
+After release 1.1 the top takes a last repair stage after its ECO
+(`flow/clock_split.tcl`), which splits the loads of a clock buffer over the
+slow corner's slew limit between it and a copy beside it, brings both
+halves back to their clock arrival with delay cells, lifts registers that
+arrive before the skew target's floor, and repairs the timing that this
+moves. `signoff/pending` is empty: no item is open.
 
-At `739157f`, which commits run s11's sign-off record, `signoff run
+At `af615a6`, which commits run s12's sign-off record, `signoff run
 --release` gave `SIGNOFF PASS` at both levels (lane 28 checks, top 30), and
-`make handoff` wrote the 16 views of each level from s11's databases. This
-is release 1.1 (the specification, Release 1.1). The hand-off constraints name
-the same reference register for each port's mean clock arrival as
+`make handoff` wrote the 16 views of each level from s12's databases. This
+is release 1.2 (the specification, Release 1.2). The hand-off constraints
+name the same reference register for each port's mean clock arrival as
 sign-off's own constraints, in every mode and corner at both levels.
 
 Known weaknesses:
 
-- The top's 2,380 hold buffers are 7.53% of its cell area, against 8%
-  allowed (6.77% in run s10). Its ECO's first round inserted 777 of them
-  for 721 endpoints, after it had held all 680 lane inputs to the lanes'
-  0.3 ns input hold budget. A later ECO has little room at the top.
-- Clock insertion at the slow corner is 5.778 ns, within the 6.0 ns limit
-  but 0.08 ns over the specification's 5.7 ns aim; the H-tree takes 0.08 to
-  0.10 ns more than its part of the budget (the specification, Clock tree).
+- The top's 2,231 hold buffers are 7.12% of its cell area, against 8%
+  allowed. Its ECO's first round inserted 796 of them after it had held all
+  680 lane inputs to the lanes' 0.3 ns input hold budget. A later ECO has
+  little room at the top.
+- The top's last repair stage rests on figures of run s12: its register
+  floor of 4.690 ns at the slow corner is the lanes' latest register in a
+  flat check of that run (5.468 ns) less the 0.8 ns skew target, with
+  20 ps to spare. The flow's session sees the top alone, with the lanes as
+  timing views, so it cannot measure the lanes' registers itself; a new
+  tree at the top or a new lane needs the floor derived again. In the
+  flow's view 45 buffers' registers came before the floor, many of which
+  the flat check had put later (the node ports' read capture registers, by
+  85 ps or more); the difference was not traced, and the stage delayed them all.
+  Its ECO round writes the top's `reports/eco_start_summary.txt`
+  and `reports/eco_summary.txt` over the ECO's own; the stage's logs
+  (`logs/11_clock_split_*`) keep its figures.
 - Each lane's two `scan_in` pins arrive after the 6.0 ns input budget in
   functional mode (lockup latches open while `clk` is low), as in every
   run; shift mode times them at its own period and passes.
@@ -137,10 +154,13 @@ Known weaknesses:
   ECO rounds and the last repair stage took 4 h 50 min at eight threads in
   run s11, so a change that reaches the lane costs most of a working day to
   sign off again.
-- The last repair stage's ECO round runs the ECO's own script, which
-  writes its summaries under the ECO's names (`reports/eco_start_summary.txt`
-  and `reports/eco_summary.txt`) over those of the lane's ECO. The stage's
-  logs (`logs/11_eco_fix_*`) keep its own figures.
+- The lane's last repair stage's ECO round writes its summaries under the
+  ECO's names in the same way (`logs/11_eco_fix_*` keep its figures). The
+  two last repair stages repeat code of each other and of
+  `flow/reroute.tcl` and `flow/eco.tcl` (the split into two groups by
+  location, the round loop, the lock around legalization); sharing it would
+  change the content hashes of stages that are built already, so it waits
+  for a full rebuild.
 - The SRAM has only a typical Liberty view, so every figure through an
   SRAM is an estimate (the integration notes, What the views leave out).
 - `BUSY` and `BUSY_STEPS` are checked against a value only in the bench's
@@ -156,7 +176,19 @@ Known weaknesses:
   an induction step from two cycles in which every point agreed; reset is
   not checked, and the release's routed netlist was not at hand.
 
-The RTL last changed at `b8980a6` (the specification, RTL freeze).
+- Mutant 21 of the top's sign-off, the status transfer's request
+  synchronizer with its first stage never reset, survives: after an APB
+  reset it lets the first snapshot arrive up to one `pclk` cycle sooner,
+  within the specification's bound, so no test of the specified behaviour
+  can catch it.
+- The bench package's constant `STATUS_RESET` is `0x1`, while the
+  interface gives `STATUS` a reset value of `0x3`; no test reads the
+  constant, and the bench checks `STATUS` against its own expectations.
+- The first snapshot after a core reset holds zeros, so a zero counter read
+  cannot tell it from a late one until a span has been counted. The bound
+  on its arrival after a core reset is derived from the handshake and is
+  checked at the ports only as far as that allows.
+The RTL last changed at `6637263` (the specification, RTL freeze).
 
 ## Layout
 
