@@ -38,8 +38,8 @@ states this and derives the first snapshot's arrival after each reset:
 within 8 ``pclk`` and 6 ``clk`` cycles of ``presetn`` rising, and within 4
 ``pclk`` and 5 ``clk`` cycles of ``rst_n`` rising. The interface gives both
 figures in its row on an access in the first cycle after either reset.
-No cell was added; four flip-flops of each transfer change their reset
-value, and the spine synthesizes to 14,582 cells, as before.
+No cell was added; three flip-flops of each transfer (the acknowledge and
+the two stages of the request synchronizer) change their reset value, and the spine synthesizes to 14,582 cells, as before.
 
 Tests before and after
 ----------------------
@@ -58,7 +58,7 @@ bench ``core_reset_ctrl``      FAIL, 16 of 36 offsets (resets 5.4 to     PASS, 3
 =============================  ========================================  =========================
 
 Both were run with ``signoff run signoff/manatee_hsr.toml --only bench``
-on the RTL before ``6637263`` and after it (16 of 16 runs after). The
+on the RTL before ``6637263`` and after it (16 of 16 bench items after). The
 bench had no limit on a counter read's age: ``reset_cdc`` checks that reads
 never fall and never exceed the traffic sent, which a stale snapshot from
 before a reset meets. ``core_reset_ctrl`` also reads ``SPANS`` back to back
@@ -157,8 +157,8 @@ Three trials on the first final's database came first. The split alone
 1.96 ns, and the next round split it again, so the stage stopped. With the
 lift (``6afc4e9``) no load was over the limit after one round, but both
 groups came 0.7 to 1.2 ns earlier than before, the top's registers spread
-from 4.380 ns at the slow corner, and the ECO round inserted 193 hold
-buffers (7.73%). With the balance (``53698d7``) sign-off passed
+from 4.380 ns at the slow corner, and the ECO round inserted 73 hold
+buffers (7.28%). With the balance (``53698d7``) sign-off passed
 ``electrical``, but the own clock check read a skew of 0.815 ns at the
 slow corner: the spine's earliest register, on the SRAM input registers'
 tree that the split does not touch, arrived at 4.653 ns, 126 ps earlier
