@@ -16,9 +16,11 @@ set clock_split_delay_chain 3
 set clock_split_rounds 4
 # No register of the level's clock arrives before the floor or, once
 # delayed, after the ceiling (ns, slow corner, midpoint of early and late).
-# The lanes' latest register arrives at 5.468 ns in run s12's flat check,
-# so the 0.8 ns skew target puts the floor at 4.668 ns; 20 ps are kept as a
-# margin, and the ceiling stays 70 ps under that latest register.
+# The lanes' latest register arrived at 5.468 ns in the flat check of run
+# s12 before the floor was added, so the 0.8 ns skew target put the floor
+# at 4.668 ns; 20 ps are kept as a margin, and the ceiling stays 70 ps
+# under that latest register. A new tree at the top or a new lane needs
+# the floor derived again from its own flat check.
 set clock_split_clock clk
 set clock_split_register_floor 4.690
 set clock_split_register_ceiling 5.400
