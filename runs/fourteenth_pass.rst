@@ -188,8 +188,10 @@ clock split's ECO     +0.317 ns     +0.006 ns     313,701 um2   2,224, 7.10%
 final                 +0.316 ns     +0.079 ns     313,781 um2   2,231, 7.12%
 ====================  ============  ============  ============  ============
 
-The final stage counted 89 router markers after fill and no net over the
-antenna ratio. The flow's clock latency at the slow corner went from 4.635
+The stage ran again at ``ff19ca2``, whose settings differ only in a
+comment, in a copy of the build at eight threads, and wrote a database
+with the same md5 (``9375b111``). The final stage counted 89 router
+markers after fill and no net over the antenna ratio. The flow's clock latency at the slow corner went from 4.635
 to 5.335 ns at the first final to 4.690 to 5.309 ns.
 
 Sign-off
