@@ -129,6 +129,8 @@ Known weaknesses:
   flow's view 45 buffers' registers came before the floor, many of which
   the flat check had put later (the node ports' read capture registers, by
   85 ps or more); the difference was not traced, and the stage delayed them all.
+  The lanes' taps also arrived 0.15 ns earlier in the final layout than
+  in the flat check from which the floor was derived, not traced either.
   Its ECO round writes the top's `reports/eco_start_summary.txt`
   and `reports/eco_summary.txt` over the ECO's own; the stage's logs
   (`logs/11_clock_split_*`) keep its figures.
@@ -184,6 +186,8 @@ Known weaknesses:
 - The bench package's constant `STATUS_RESET` is `0x1`, while the
   interface gives `STATUS` a reset value of `0x3`; no test reads the
   constant, and the bench checks `STATUS` against its own expectations.
+- The bench runs `apb_reset_snapshot` and `core_reset_ctrl` are in the
+  top's bench list only; the lane's sign-off runs the bench without them.
 - The first snapshot after a core reset holds zeros, so a zero counter read
   cannot tell it from a late one until a span has been counted. The bound
   on its arrival after a core reset is derived from the handshake and is
