@@ -166,7 +166,7 @@ cycle must stay near 50%. In functional operation ``scan_en`` and
 reset        minimum assertion         release
 ===========  ========================  ==================================
 ``rst_n``    8 cycles of ``clk`` and   two-stage synchronizer on ``clk``
-             2 of ``pclk``, so
+             4 of ``pclk``, so
              ``pclk`` must run during
              a core reset unless
              ``presetn`` is asserted

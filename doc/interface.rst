@@ -154,22 +154,24 @@ offset  name          type  reset        function
 The counters from ``SPANS`` on are read from the latest snapshot that reached
 the APB side. A snapshot is taken in the core as soon as the previous one has
 been delivered, and a counter read returns a value that the counter held at
-most 10 ``pclk`` and 6 ``clk`` cycles before the access completes. All
-snapshot registers read zero, and ``STATUS.CORE_RESET`` reads one, while the
-synchronized core reset is asserted in the APB domain, and they are cleared
-then, so no snapshot from before the reset is read after it. A write of
-``CTRL`` is sent to the core, which applies it in the first cycle in which no
-tile is open. A tile is open from its first span beat, passed on or dropped,
-to its end-of-tile beat. Every count of a tile follows the control word in
-force when the tile opened, and ``COUNT_CLEAR`` holds a counter at zero in
-the same terms. If two writes reach the core within one tile, the later one is
-applied. After either reset the APB side sends its current ``CTRL`` again,
-and a word still in its transfer when a core reset begins is never applied.
-``STATUS.CTRL_BUSY`` is set from a ``CTRL`` write, or from the end of either
-reset, until the core has acknowledged the word. ``SPANS`` and ``DROPPED``
-count a span when the span input passes it on or drops it. ``STEPS``,
-``SPANS``, ``DROPPED`` and ``TILES`` are exact for a given input; ``BUSY`` and
-``BUSY_STEPS`` depend on timing.
+most 10 ``pclk`` and 6 ``clk`` cycles before the access completes. A read that
+takes its data at the third rising edge of ``pclk`` after ``rst_n`` falls, or
+later, reads ``STATUS.CORE_RESET`` one, and from the fourth edge every
+snapshot register reads zero (an edge later if ``rst_n`` falls too close to
+the first edge to be sampled by it). They are cleared then, so no snapshot
+from before the reset is read after it. A write of ``CTRL`` is sent to the
+core, which applies it in the first cycle in which no tile is open. A tile is
+open from its first span beat, passed on or dropped, to its end-of-tile beat.
+Every count of a tile follows the control word in force when the tile opened,
+and ``COUNT_CLEAR`` holds a counter at zero in the same terms. If two writes
+reach the core within one tile, the later one is applied. After either reset
+the APB side sends its current ``CTRL`` again, and a word still in its
+transfer when a core reset begins is never applied. ``STATUS.CTRL_BUSY`` is
+set from a ``CTRL`` write, or from the end of either reset, until the core has
+acknowledged the word. ``SPANS`` and ``DROPPED`` count a span when the span
+input passes it on or drops it. ``STEPS``, ``SPANS``, ``DROPPED`` and
+``TILES`` are exact for a given input; ``BUSY`` and ``BUSY_STEPS`` depend on
+timing.
 
 Where requests meet
 -------------------
@@ -199,7 +201,8 @@ spans of one scanline                    inserted in arrival order. Spans of dif
 run merge                                scanline 0 to 31, each from lane ``s mod 4``,
                                          then the end-of-tile beat
 APB access during a core reset           counter reads return zero and
-                                         ``STATUS.CORE_RESET`` one.
+                                         ``STATUS.CORE_RESET`` one from the
+                                         edges given under APB registers.
                                          ``STATUS.CTRL_BUSY`` keeps its meaning. A CTRL
                                          write is kept and sent after the reset ends.
 APB access in the first cycle after      an access started in the first ``pclk`` cycle

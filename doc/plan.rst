@@ -408,7 +408,7 @@ two-stage synchronizer, which ``test_mode`` bypasses.
 =========  =========================  =====================================
 reset      minimum length             what it clears
 =========  =========================  =====================================
-rst_n      8 cycles of ``clk`` and 2  the whole core domain: spine, lanes,
+rst_n      8 cycles of ``clk`` and 4  the whole core domain: spine, lanes,
            of ``pclk``, so ``pclk``   lists, counters, the core side of both
            must run during a core     transfers; the APB side sees it
            reset unless ``presetn``
@@ -494,13 +494,25 @@ first snapshot after an APB reset therefore arrives within 2 + 3 + 3 = 8
 ``pclk`` and 3 + 3 = 6 ``clk`` cycles of ``presetn`` rising. A core reset
 clears the core's request at its start, and the APB side drops its
 acknowledge within 3 ``pclk`` cycles, which with the reset's minimum length
-is at most 1 ``pclk`` cycle after ``rst_n`` rises. The core's synchronized
+of 4 ``pclk`` cycles is before ``rst_n`` rises. The core's synchronized
 release comes 2 ``clk`` cycles after ``rst_n`` rises, the core loads its
-first snapshot within 3 ``clk`` cycles of that release or of the
-acknowledge's fall, whichever is later, and the APB side captures it within
-3 ``pclk`` cycles more. The first snapshot after a core reset therefore
-arrives within 1 + 3 = 4 ``pclk`` and 2 + 3 = 5 ``clk`` cycles of ``rst_n``
-rising.
+first snapshot within 3 ``clk`` cycles of that release, and the APB side
+captures it within 3 ``pclk`` cycles more. The first snapshot after a core
+reset therefore arrives within 3 ``pclk`` and 2 + 3 = 5 ``clk`` cycles of
+``rst_n`` rising, one ``pclk`` cycle inside the bound that the interface
+gives.
+
+The APB side sees a core reset through its own two-stage synchronizer and
+clears the snapshot's valid flag one ``pclk`` edge after that. Counted from
+the first rising edge of ``pclk`` after ``rst_n`` falls, a read that registers
+its data at the third edge reads ``STATUS.CORE_RESET`` one and the counts from
+before the reset, and one that registers it at the fourth reads every snapshot
+register zero. A read that registered its data at the third edge completes at
+the fourth, so the last read that can return a count from before the reset
+completes 4 ``pclk`` cycles after ``rst_n`` falls. The reset's minimum of 4
+``pclk`` cycles puts that read no later than the release. A count from before
+the reset read in the reset's first cycles does no harm, because the core was
+running until then.
 
 Test
 ----

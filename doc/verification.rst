@@ -258,9 +258,10 @@ and leave the run's length at 58,480 core cycles.
        alone and ``rst_n`` alone at 8 cycles. Four replays of the
        ``small`` case cut by an 8-cycle core reset after a few beats, at half
        the beats, after the first run beat and at a random cycle. A long core
-       reset during which ``STATUS.CORE_RESET`` must read one, every snapshot
-       register zero, and a CTRL write of zero is kept and applied afterwards
-       (a bench-made tile then leaves the counters at zero). A last 8-cycle
+       reset during which, from 6 ``pclk`` cycles after its start,
+       ``STATUS.CORE_RESET`` must read one and every snapshot register zero,
+       and a CTRL write of zero is kept and applied afterwards (a bench-made
+       tile then leaves the counters at zero). A last 8-cycle
        reset in mid-walk, with the next span offered, a ``STATUS`` read and a
        CTRL write started in the first cycle after it; the span must be taken
        within eight cycles. The whole ``small`` case then runs and the

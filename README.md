@@ -192,6 +192,12 @@ Known weaknesses:
   cannot tell it from a late one until a span has been counted. The bound
   on its arrival after a core reset is derived from the handshake and is
   checked at the ports only as far as that allows.
+- The edges at which `STATUS.CORE_RESET` sets and the snapshot registers
+  clear after `rst_n` falls are derived from the RTL and not checked at the
+  ports. The bench reads the registers in a core reset only from 6 `pclk`
+  cycles after its start. Every run has `pclk` at 25 ns, where a core reset
+  of 8 `clk` cycles already lasts 4.27 `pclk` cycles, so the `pclk` part of
+  the core reset's minimum is never the binding one.
 The RTL last changed at `6637263` (the specification, RTL freeze).
 
 ## Layout
