@@ -86,8 +86,9 @@ First review
      - serious
      - Held words have no reset and load only with request and acknowledge
        low. The APB side sees the core reset, returns zero for the counters
-       while it lasts, and after either reset resends control and takes a new
-       snapshot. A transfer's destination acknowledges a standing request
+       from its fourth ``pclk`` edge, which its minimum of 4 ``pclk`` cycles
+       puts no later than its end, and after either reset resends control and
+       takes a new snapshot. A transfer's destination acknowledges a standing request
        through a reset of its own domain, so a word loaded before that reset
        is never delivered after it.
      - ``reset_cdc`` (each reset at its minimum length in each cycle of both
