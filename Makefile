@@ -79,7 +79,8 @@ ci: ci-model ci-function ci-lane ci-early
 
 # continuous integration, aimed at 20 minutes
 ci-model:
-	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_netlist_checks.py tests/test_own_checks.py
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_netlist_checks.py tests/test_own_checks.py \
+	  tests/test_gds_antenna.py
 
 ci-function:
 	signoff run signoff/manatee_hsr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/manatee_hsr
@@ -181,8 +182,8 @@ ECO_ROUNDS_manatee_hsr := 1 2 3
 # lifted databases. The lane has no such nets and reads its own.
 ECO_INPUT_hsr_lane := 11_detail_route
 ECO_INPUT_manatee_hsr := 11_detail_route_lift
-FINAL_INPUT_hsr_lane := 11_eco_fix
-FINAL_INPUT_manatee_hsr := 11_clock_split
+FINAL_INPUT_hsr_lane := 11_antenna_gds
+FINAL_INPUT_manatee_hsr := 11_antenna_gds
 define lift_rules
 build/manatee_hsr/$(1)_lift.odb: $$(call hashed,build/manatee_hsr/$(1).odb flow/antenna_lift.tcl flow/antenna_lift_repair.tcl flow/guide_lift.tcl flow/reroute.tcl flow/eco_route.tcl flow/summary.tcl flow/settings/manatee_hsr/place.tcl flow/settings/manatee_hsr/route.tcl $$(INPUTS_manatee_hsr))
 	$$(call run_openroad,manatee_hsr,antenna_lift,build/manatee_hsr/$(1).odb,$$@,,$(1)_lift)
@@ -227,11 +228,26 @@ build/manatee_hsr/11_clock_split.odb: $(call hashed,build/manatee_hsr/11_eco_lif
 
 manatee_hsr-clock_split: build/manatee_hsr/11_clock_split.odb
 
+# Antenna repair of both levels on their streamed layout, the last stage
+# before the final one (flow/antenna_gds.tcl): the own check on the GDS
+# (scripts/gds_antenna) names the gate pins over the limit, which take
+# diodes or a buffer, and one ECO round repairs the timing after.
+ANTENNA_GDS_INPUT_hsr_lane := 11_eco_fix
+ANTENNA_GDS_INPUT_manatee_hsr := 11_clock_split
+GDS_ANTENNA := scripts/gds_antenna/gds_antenna.py scripts/gds_antenna/name_violations.tcl
+define antenna_gds_rules
+build/$(1)/11_antenna_gds.odb: $$(call hashed,build/$(1)/$(ANTENNA_GDS_INPUT_$(1)).odb flow/antenna_gds.tcl flow/antenna_gds_stream.tcl flow/antenna_gds_edit.tcl flow/stream_gds.tcl flow/stream.py flow/free_diodes.tcl flow/eco.tcl flow/extract.tcl $$(GDS_ANTENNA) $$(SCRIPTS_eco) $$(SCRIPTS_eco_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_eco) antenna_gds)) $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
+	$$(call run_openroad,$(1),antenna_gds,build/$(1)/$(ANTENNA_GDS_INPUT_$(1)).odb,$$@)
+
+$(1)-antenna_gds: build/$(1)/11_antenna_gds.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call antenna_gds_rules,$(level))))
+
 # fill, supplies, stream, netlist and extraction in one session
 CORNERS := slow typical fast
 define final_rules
 FINAL_$(1) := build/$(1)/12_final.odb build/$(1)/$(1).gds build/$(1)/$(1).v $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).spef)
-$$(FINAL_$(1)) &: $$(call hashed,build/$(1)/$(FINAL_INPUT_$(1)).odb flow/final.tcl flow/stream.py flow/summary.tcl flow/settings/$(1)/route.tcl $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
+$$(FINAL_$(1)) &: $$(call hashed,build/$(1)/$(FINAL_INPUT_$(1)).odb flow/final.tcl flow/stream_gds.tcl flow/stream.py flow/summary.tcl flow/settings/$(1)/route.tcl $$(INPUTS_$(1)) $$(if $$(filter manatee_hsr,$(1)),build/hsr_lane/hsr_lane.gds))
 	$$(call run_openroad,$(1),final,build/$(1)/$(FINAL_INPUT_$(1)).odb,build/$(1)/12_final.odb,GDS=build/$(1)/$(1).gds)
 
 $(1)-final $(1)-gds: $$(FINAL_$(1))
@@ -317,7 +333,7 @@ power-sources: build/manatee_hsr/3_pdn.odb build/hsr_lane/3_pdn.odb
 NETLISTS_manatee_hsr := build/manatee_hsr/manatee_hsr.v build/hsr_lane/hsr_lane.v
 NETLISTS_hsr_lane := build/hsr_lane/hsr_lane.v
 FINAL_VIEWS := $(FINAL_hsr_lane) $(FINAL_manatee_hsr)
-OWN_CHECKS := check-scan check-four-state check-flat-timing check-clocks check-hold-share check-utilization
+OWN_CHECKS := check-scan check-four-state check-flat-timing check-clocks check-hold-share check-utilization check-gds-antenna
 .PHONY: own-checks $(OWN_CHECKS) signoff-lane signoff-top power-sources
 
 check-scan: $(FINAL_VIEWS)
@@ -347,6 +363,19 @@ check-hold-share: $(FINAL_VIEWS)
 
 check-utilization: $(FINAL_VIEWS)
 	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
+
+# antennas on the final GDS of each level, macros' own layout included
+check-gds-antenna: $(FINAL_VIEWS)
+	mkdir -p build/checks
+	$(foreach level,$(LEVELS),python3 scripts/gds_antenna/gds_antenna.py build/$(level)/$(level).gds --top $(level) \
+	  --tech-lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --threads $(THREADS) \
+	  --json build/checks/gds_antenna_$(level).json --report build/checks/gds_antenna_$(level).txt \
+	  > build/checks/gds_antenna_$(level).log 2>&1; code=$$?; \
+	  if [ $$code = 1 ]; then ODB=build/$(level)/12_final.odb JSON=build/checks/gds_antenna_$(level).json \
+	  OUTPUT=build/checks/gds_antenna_$(level).named $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/gds_antenna/name_violations.tcl >> build/checks/gds_antenna_$(level).log 2>&1 || code=2; \
+	  head -n 20 build/checks/gds_antenna_$(level).named; fi; \
+	  tail -n 3 build/checks/gds_antenna_$(level).log; [ $$code = 0 ] || status=1;) exit $${status:-0}
 
 # the levels are built by this make before the checks' own make starts, so
 # that under -j the two never build one target side by side

@@ -216,6 +216,10 @@ while {[gets $raw line] >= 0} {
     set bterm [$block findBTerm $pin]
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
       lassign [port_antenna $bterm] kind area
+      # an input with no gate found behind it still stands for one
+      if {$kind eq "ANTENNAGATEAREA" && $area == 0} {
+        set area 0.06
+      }
       if {$area > 0} {
         puts $lef [format "    %s %.4f ;" $kind $area]
         incr antenna_pins

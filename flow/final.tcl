@@ -89,15 +89,8 @@ write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sk
   $build/$level.v
 
 # stream with the cells' and macros' own layout
-if {![info exists macro_gds]} {
-  set macro_gds {}
-}
-set cell_gds [concat $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $macro_gds]
-exec klayout -zz -r flow/stream.py \
-  -rd tech_file=$platform_dir/sky130hd.lyt \
-  -rd lef_files=[join [lmap lef [concat $tech_lef $cell_lefs $macro_lefs] {file normalize $lef}]] \
-  -rd def_file=[file normalize $def] -rd cell_gds=[join [lmap gds $cell_gds {file normalize $gds}]] \
-  -rd top_name=$level -rd gds_file=$::env(GDS) >@ stdout 2>@ stderr
+source flow/stream_gds.tcl
+stream_gds $def $::env(GDS)
 
 use_kit_cut_resistances
 # parasitics at each corner: maximum, nominal and minimum wiring
