@@ -69,10 +69,16 @@ s12 reuses).
 The abstract carries, on each signal pin, the gate area behind an input
 (``ANTENNAGATEAREA``) or the diffusion area driving an output
 (``ANTENNADIFFAREA``), summed over the cells and macro pins on the pin's
-net. The lane's abstract has them on 291 of its 292 signal pins;
-``test_mode`` reaches no cell in the lane. The top's has them on 170 of its
-203 signal pins; the 33 others are the unread inputs ``apb_pwdata[31:2]``
-and ``span_data[63:61]``. The top's abstract blocks li1 to met5 over the
+net. An input behind which no gate is found carries 0.06 um2, so every
+input has one: in the lane this is ``test_mode``, which reaches no cell, and
+at the top the unread inputs ``apb_pwdata[31:2]`` and ``span_data[63:61]``.
+These figures stand for the pins alone. The abstract states neither the
+block's own wires behind a pin nor the layer at which its driver joins
+them, so ``check_antennas`` on a chip that holds the block cannot see them.
+The project measures each level's GDS with the lane's and the SRAMs' own
+layout in it (``scripts/gds_antenna``, the specification, Antennas), and a
+chip that places the block should be measured on its GDS in the same way.
+The top's abstract blocks li1 to met5 over the
 whole block, so nothing of the chip's may be routed over it.
 
 =========  ==================================  ===================================

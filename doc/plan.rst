@@ -1229,6 +1229,64 @@ connect elsewhere, as the connectivity check shows.
 In run s12 sign-off reads 0.0075% (0.135 mV) at the lane, whose layout is
 run s11's, and 0.465% (8.38 mV) at the top (the record of run s12).
 
+Antennas
+--------
+
+The kit's rule, as the technology LEF states it, bounds for each layer the
+side area of a partial net's metal (for a cut layer, its area) over the gate
+area that the partial net reaches. The partial net of a layer is what is
+joined to the gate through that layer and the layers below it when that
+layer is etched, so every piece of the layer that reaches the gate through
+lower layers counts. A diffusion (a driver's output or a diode) counts from
+the layer that joins it to the partial net, and raises the bound by the
+layer's PWL. For every metal the bound is 400 without diffusion, 2,609 at
+0.0225 um2 and 400 more for each further um2, up to 11,600 at 22.5 um2.
+One ``diode_2`` (0.4347 um2 of diffusion) thus raises a bound from 400 to
+2,774, and each further diode adds 174. A wire whose ratio is far over its
+bound is mended by more gate area instead: a ``buf_6`` has 0.495 um2 at its
+input, three times a scan flop's ``D`` (0.159 um2).
+
+The flow repairs antennas after the global route (diodes in the rows' gaps
+beside the gates, ``flow/free_diodes.tcl``), in rounds after the detailed
+route, in each ECO round and in the lane's last repair stage. All of these
+rounds are driven by ``check_antennas``, which judges the routed wires with
+the LEF's pin areas. It sees a macro only through its LEF: the SRAM's
+run-time copy of its LEF gives each input 0.06 um2 of gate area, and the
+lane's abstract gives each pin the areas behind it (the integration notes,
+Views). It sees neither the wires and gates inside a macro nor the metal
+inside a cell. Release 1.2 was signed off on it and its GDS was not
+measured.
+
+The last stage before the final one, ``11_antenna_gds``
+(``flow/antenna_gds.tcl``), therefore measures the layout itself. Each
+round streams the database with the cells' and macros' own layout, and
+``scripts/gds_antenna/gds_antenna.py`` judges every partial net on every
+layer with a rule in the technology LEF, from li1 to met5 and the cuts
+between them, on the GDS. A partial net that reaches a tap is a supply net
+and is skipped; a tie cell's output reaches the supply through the cell's
+poly, so tie nets are skipped too. ``scripts/gds_antenna/name_violations.tcl``
+names the gate pins of each partial net over its bound on the database, and
+``flow/antenna_gds_edit.tcl`` repairs each net at its worst pin, keeping the
+ratio 10% under the bound (``flow/settings/*/antenna_gds.tcl``). Up to two
+diodes go in the row gaps within 40 um of the pin where they suffice. A
+net that needs more takes the smallest buffer from ``buf_4`` to ``buf_16``
+whose input gate brings the ratio under the bound, in a gap within 30 um of
+the pin, which then hangs on the buffer's output. Only the changed nets are
+routed again, the layout is measured again, and after at most three rounds
+one ECO round repairs the timing and the layout is measured once more.
+What is still over the bound is listed in
+``build/<level>/reports/antenna_gds_left.rpt``, and ``make
+check-gds-antenna`` measures the final GDS of both levels, fill included.
+
+The check was compared with ``check_antennas`` on OpenROAD-flow-scripts'
+own sky130hd example, routed flat: the two gave equal ratios and bounds on
+every metal and cut layer, with pieces of a layer joined through lower
+layers summed and a diffusion counted from the layer that joins it, in
+both. They differ where ``check_antennas`` sees nothing: li1 and metal
+inside a cell, gates that a cell joins to its own output, and macros.
+The PWL's last ratio is held beyond 22.5 um2 of diffusion, where
+OpenROAD extends the last slope.
+
 RTL freeze
 ----------
 

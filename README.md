@@ -35,7 +35,12 @@ slow corner, put delay cells ahead of both halves so that each kept its
 clock arrival, and put a delay cell ahead of 45 clock buffers whose
 registers came too early for the skew target. Both levels gave
 `SIGNOFF PASS` (lane 27 checks at `53698d7`, top 29 at `bf30618`), and
-every own check passes. `signoff/pending` is empty.
+every own check passed. Release 1.2's antennas were judged by
+`check_antennas` alone, which sees a macro only through its LEF and no
+metal inside a cell, and its GDS was not measured otherwise, so it is not
+known to meet the kit's antenna rule there. The flow now ends with a stage
+that measures antennas on the GDS and repairs them (Status, below); no
+layout built with it has been signed off yet.
 
 **Release 1.1** (run s11, [its record](runs/thirteenth_pass.rst), commit
 `739157f`) and **release 1.0** (run s10, [its record](runs/twelfth_pass.rst),
@@ -74,7 +79,8 @@ figures, and [the run table](runs/index.rst) lists every run.
 | lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,767 synthesized, 26,217 placed | same |
 | spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,582 synthesized, 29,709 placed | 14,582 and 29,904 |
 | global route overflow | 0 | lane 0, top 0 | 0 |
-| DRC, LVS, antennas | clean | clean at both levels (sign-off) | clean |
+| DRC, LVS, antennas by `check_antennas` | clean | clean at both levels (sign-off) | clean |
+| antennas on the GDS, macros' and cells' own layout included | clean | not measured (`make check-gds-antenna` came after run s12) | not measured |
 | scan shift through every chain | pass | lane 2 chains of 1,721, top 8 chains of up to 2,380 flops, pass | pass |
 | four-state reset and traffic, outputs known | pass | final netlists of both levels after reset, the top's with span traffic; the RTL of both levels, pass | same |
 | coverage, lines and branches | 90% | top 99.839% and 99.329%, lane 99.747% and 99.636% (sign-off) | same |
@@ -105,7 +111,14 @@ After release 1.1 the top takes a last repair stage after its ECO
 slow corner's slew limit between it and a copy beside it, brings both
 halves back to their clock arrival with delay cells, lifts registers that
 arrive before the skew target's floor, and repairs the timing that this
-moves. `signoff/pending` is empty: no item is open.
+moves. The last stage before the final one at both levels is now
+`11_antenna_gds` (`flow/antenna_gds.tcl`, the specification, Antennas): it
+streams the routed level, measures every partial net on the GDS with
+`scripts/gds_antenna`, gives each net over the limit diodes or a buffer
+beside its worst pin, routes the changed nets again and ends with one ECO
+round. No layout has been built through it yet, so the own check
+`check-gds-antenna` has no figure and stands open in `signoff/pending`
+under the key `gds_antenna`.
 
 At `af615a6`, which commits run s12's sign-off record, `signoff run
 --release` gave `SIGNOFF PASS` at both levels (lane 28 checks, top 30), and
@@ -155,7 +168,17 @@ Known weaknesses:
 - The lane's build is long: its detailed route, two antenna rounds, two
   ECO rounds and the last repair stage took 4 h 50 min at eight threads in
   run s11, so a change that reaches the lane costs most of a working day to
-  sign off again.
+  sign off again. The antenna stage adds its rounds and an ECO round to
+  each level.
+- The GDS antenna check skips every partial net that reaches a tap, and a
+  tie cell's output reaches one through the cell's poly, so tie nets are
+  not judged. Beyond 22.5 um2 of diffusion it holds the PWL's last ratio
+  (11,600), where OpenROAD extends the last slope. `name_violations.tcl`
+  has no test in CI, since it needs a routed database.
+- The antenna stage repairs a net at its worst pin only. A buffer it adds
+  sits on that pin's path, and its delay is left to the ECO round after;
+  a pin with no free gap within reach keeps its violation, which the stage
+  lists.
 - The lane's last repair stage's ECO round writes its summaries under the
   ECO's names in the same way (`logs/11_eco_fix_*` keep its figures). The
   two last repair stages repeat code of each other and of
@@ -223,7 +246,8 @@ runs/         run table, run records, sign-off record and layout pictures
 The project needs the `signoff` command, which is the project's sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also needs Yosys with
 `read_slang`, OpenROAD and OpenSTA (`sta`), KLayout, Verilator, Icarus
-Verilog, Python 3 with pytest, GNU make, the sky130A PDK with its SRAM macros
+Verilog, Python 3 with pytest and KLayout's Python module (`klayout.db`),
+GNU make, the sky130A PDK with its SRAM macros
 in `$PDK_ROOT`, and OpenROAD-flow-scripts' sky130hd platform files in
 `$FLOW_HOME`. Layout pictures need `xvfb-run`.
 
@@ -242,7 +266,8 @@ floorplan and scan check, and `signoff run --early` at both levels.
 
 `make signoff` builds both levels from the sources to GDS, runs
 `signoff run` on the lane and then on the top, and runs the own checks
-(`make own-checks`); `make signoff SIGNOFF_ARGS=--record` renews
+(`make own-checks`, the GDS antenna check of both levels among them);
+`make signoff SIGNOFF_ARGS=--record` renews
 runs/signoff.csv. `make handoff` writes the hand-off views of both levels to
 `build/handoff/` (GDS, LEF with antenna areas, Liberty at three corners,
 the netlist with and without supply pins, SPEF, and the SDC of each mode
