@@ -1254,8 +1254,21 @@ the LEF's pin areas. It sees a macro only through its LEF: the SRAM's
 run-time copy of its LEF gives each input 0.06 um2 of gate area, and the
 lane's abstract gives each pin the areas behind it (the integration notes,
 Views). It sees neither the wires and gates inside a macro nor the metal
-inside a cell. Release 1.2 was signed off on it and its GDS was not
-measured.
+inside a cell. It also takes the kit's LEF at its word, and that LEF gives
+the ``diode_2`` pin 0.4347 um2 of gate area besides its diffusion, though
+the diode's layout holds no gate. A diode that joins a partial net
+through the judged layer itself is counted as gate area too, which divides
+the ratio by 3.7 on a scan flop's pin. On the routed lane of run s13
+(``11_route``, before the antenna rounds), ``check_antennas`` read
+``p0_wdata[46]_reg/D`` at 1,522 on met4 against 2,952, and the GDS 5,682:
+its 563 um of met4 run from the driver up to the north edge, down the
+west edge and back east along the south edge, and its diode joins the pin
+through met4. Of the 13
+pins over the bound on met4 in the GDS, 12 have such a diode and their two
+figures differ by exactly that factor. The 13th has no diode, and there,
+as on every other layer, the two agree. The flow's repairs thus stopped at
+one diode on nets that needed up to 16 more. Release 1.2 was signed off on
+``check_antennas`` and its GDS was not measured.
 
 The last stage before the final one, ``11_antenna_gds``
 (``flow/antenna_gds.tcl``), therefore measures the layout itself. Each
@@ -1270,7 +1283,7 @@ names the gate pins of each partial net over its bound on the database, and
 ratio 10% under the bound (``flow/settings/*/antenna_gds.tcl``). Up to two
 diodes go in the row gaps within 40 um of the pin where they suffice. A
 net that needs more takes the smallest buffer from ``buf_4`` to ``buf_16``
-whose input gate brings the ratio under the bound, in a gap within 30 um of
+whose input gate brings the ratio under the bound, in a gap within 100 um of
 the pin, which then hangs on the buffer's output. Only the changed nets are
 routed again, the layout is measured again, and after at most three rounds
 one ECO round repairs the timing and the layout is measured once more.

@@ -37,8 +37,12 @@ registers came too early for the skew target. Both levels gave
 `SIGNOFF PASS` (lane 27 checks at `53698d7`, top 29 at `bf30618`), and
 every own check passed. Release 1.2's antennas were judged by
 `check_antennas` alone, which sees a macro only through its LEF and no
-metal inside a cell, and its GDS was not measured otherwise, so it is not
-known to meet the kit's antenna rule there. The flow now ends with a stage
+metal inside a cell, and counts a diode as gate area where the kit's LEF
+says so (the specification, Antennas). On the rebuilt lane's detailed
+route, which repeats release 1.2's, the GDS reads 12 scan-flop pins with a
+diode on met4 at 3.7 times the figure that `check_antennas` gives, up to
+5,682 against a bound of 2,952. Release 1.2's own GDS was not measured, so
+it is not known to meet the kit's antenna rule. The flow now ends with a stage
 that measures antennas on the GDS and repairs them (Status, below); no
 layout built with it has been signed off yet.
 
@@ -175,6 +179,10 @@ Known weaknesses:
   not judged. Beyond 22.5 um2 of diffusion it holds the PWL's last ratio
   (11,600), where OpenROAD extends the last slope. `name_violations.tcl`
   has no test in CI, since it needs a routed database.
+- Every antenna round of the flow before the last stage, and sign-off's
+  `antenna` check, read the kit's cell LEF, which gives `diode_2` a gate
+  area that its layout lacks, so they count such diodes as gate area; only
+  the GDS check and the last stage judge by the layout.
 - The antenna stage repairs a net at its worst pin only. A buffer it adds
   sits on that pin's path, and its delay is left to the ECO round after;
   a pin with no free gap within reach keeps its violation, which the stage
