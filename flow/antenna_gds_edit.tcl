@@ -101,6 +101,7 @@ proc place_cell {master name x y reach} {
     return NULL
   }
   lassign $spot at row orient cost
+  set ::distance [expr {$cost / double($::dbu)}]
   set inst [odb::dbInst_create $::block $master $name]
   $inst setOrient $orient
   $inst setLocation $at $row
@@ -165,8 +166,8 @@ dict for {net_name entry} $worst {
       $iterm connect $load
       [$cell findITerm X] connect $load
       incr buffers
-      puts [format "antenna_gds_edit: %s beside %s/%s (net %s, %.0f on %s against %.0f)" \
-        [$buffer getName] $inst_name $pin_name $net_name $ratio $layer $limit]
+      puts [format "antenna_gds_edit: %s %.1f um from %s/%s (net %s, %.0f on %s against %.0f)" \
+        [$buffer getName] $::distance $inst_name $pin_name $net_name $ratio $layer $limit]
       continue
     }
   }
