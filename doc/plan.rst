@@ -1256,17 +1256,18 @@ lane's abstract gives each pin the areas behind it (the integration notes,
 Views). It sees neither the wires and gates inside a macro nor the metal
 inside a cell. It also takes the kit's LEF at its word, and that LEF gives
 the ``diode_2`` pin 0.4347 um2 of gate area besides its diffusion, though
-the diode's layout holds no gate. A diode that joins a partial net
-through the judged layer itself is counted as gate area too, which divides
-the ratio by 3.7 on a scan flop's pin. On the routed lane of run s13
-(``11_route``, before the antenna rounds), ``check_antennas`` read
-``p0_wdata[46]_reg/D`` at 1,522 on met4 against 2,952, and the GDS 5,682:
-its 563 um of met4 run from the driver up to the north edge, down the
-west edge and back east along the south edge, and its diode joins the pin
-through met4. Of the 13
-pins over the bound on met4 in the GDS, 12 have such a diode and their two
-figures differ by exactly that factor. The 13th has no diode, and there,
-as on every other layer, the two agree. The flow's repairs thus stopped at
+the diode's layout holds no gate. Every diode on a partial net is thus
+counted as gate area too, which divides the ratio by 3.7 on a scan flop's
+pin. On the routed lane of run s13 (``11_route``, before the antenna
+rounds), the GDS puts 43 partial nets over their bound. The 15 of them
+that hold a diode read exactly that factor lower in ``check_antennas``
+(``p0_wdata[46]_reg/D`` 1,522 on met4 against 2,952, and 5,682 in the
+GDS), and the 28 others read the same in both. That net's 563 um of met4
+run from the driver up to the north edge, down the west edge and back east
+along the south edge. After the flow's antenna rounds (``11_detail_route``)
+``check_antennas`` finds one pin over its bound, which had no free gap for
+a diode, and the GDS 15, up to 7,175 on met3 against 2,774
+(``u_clipper.low_divisor[0]_reg/SCD``). The flow's repairs thus stopped at
 one diode on nets that needed up to 16 more. Release 1.2 was signed off on
 ``check_antennas`` and its GDS was not measured.
 

@@ -399,3 +399,16 @@ s12    manatee_hsr  detail route    +0.928     0          -0.049    n/a       0 
 s12    manatee_hsr  first final     +0.442     0          +0.080    n/a       89 markers    2,224, 7.10%
 s12    manatee_hsr  final           +0.316     0          +0.079    n/a       89 markers    2,231, 7.12%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+
+Run s13 (see the record of run s13) builds release 1.2's flow again from an
+empty build folder, to measure its antennas on the GDS and to take the new
+antenna stage (``flow/antenna_gds.tcl``). Its lane repeats run s11's figures
+through the detailed route, where the working session ended it.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+s13    hsr_lane     clock tree      +0.791     0          +0.084    n/a       n/a           401, 1.88%
+s13    hsr_lane     global route    +0.072     0          +0.081    0         n/a           434, 2.03%
+s13    hsr_lane     detail route    +0.099     0          +0.059    n/a       0             434, 2.03%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================

@@ -38,13 +38,16 @@ registers came too early for the skew target. Both levels gave
 every own check passed. Release 1.2's antennas were judged by
 `check_antennas` alone, which sees a macro only through its LEF and no
 metal inside a cell, and counts a diode as gate area where the kit's LEF
-says so (the specification, Antennas). On the rebuilt lane's detailed
-route, which repeats release 1.2's, the GDS reads 12 scan-flop pins with a
-diode on met4 at 3.7 times the figure that `check_antennas` gives, up to
-5,682 against a bound of 2,952. Release 1.2's own GDS was not measured, so
+says so (the specification, Antennas). After the rebuilt lane's detailed
+route and antenna rounds, which repeat release 1.2's, `check_antennas`
+finds one pin over its bound and the GDS 15, each with a diode on its
+partial net and 3.7 times the figure that `check_antennas` gives, up to
+7,175 against a bound of 2,774. Release 1.2's own GDS was not measured, so
 it is not known to meet the kit's antenna rule. The flow now ends with a stage
 that measures antennas on the GDS and repairs them (Status, below); no
-layout built with it has been signed off yet.
+layout built with it has been signed off yet. Run s13
+([its record](runs/fifteenth_pass.rst)) builds both levels again from an
+empty build folder through the new stage.
 
 **Release 1.1** (run s11, [its record](runs/thirteenth_pass.rst), commit
 `739157f`) and **release 1.0** (run s10, [its record](runs/twelfth_pass.rst),
