@@ -95,14 +95,27 @@ set diodes 0
 set buffers 0
 set left {}
 
-proc place_cell {master name x y reach} {
+# the first free index, as earlier rounds named their cells and nets alike
+proc next_index {} {
+  while {[$::block findInst antenna_gds_diode_$::index] ne "NULL"
+      || [$::block findInst antenna_gds_buffer_$::index] ne "NULL"
+      || [$::block findNet antenna_gds_net_$::index] ne "NULL"} {
+    incr ::index
+  }
+  return $::index
+}
+
+proc place_cell {master prefix x y reach} {
   set spot [take_gap ::gaps $x $y [$master getWidth] [expr {round($reach * $::dbu)}]]
   if {![llength $spot]} {
     return NULL
   }
   lassign $spot at row orient cost
   set ::distance [expr {$cost / double($::dbu)}]
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master ${prefix}_[next_index]]
+  if {$inst eq "NULL"} {
+    error "antenna_gds_edit: cannot create ${prefix}_$::index"
+  }
   $inst setOrient $orient
   $inst setLocation $at $row
   $inst setPlacementStatus PLACED
@@ -157,7 +170,7 @@ dict for {net_name entry} $worst {
     }
   }
   if {$buffer ne ""} {
-    set cell [place_cell $buffer antenna_gds_buffer_$index $x $y $antenna_gds_buffer_reach]
+    set cell [place_cell $buffer antenna_gds_buffer $x $y $antenna_gds_buffer_reach]
     if {$cell ne "NULL"} {
       set load [odb::dbNet_create $block antenna_gds_net_$index]
       incr index
@@ -174,7 +187,7 @@ dict for {net_name entry} $worst {
   set count [expr {min($count, $antenna_gds_diodes_max)}]
   set placed 0
   for {set n 0} {$n < $count} {incr n} {
-    set diode [place_cell $diode_master antenna_gds_diode_$index $x $y $antenna_gds_diode_reach]
+    set diode [place_cell $diode_master antenna_gds_diode $x $y $antenna_gds_diode_reach]
     if {$diode eq "NULL"} {
       break
     }
