@@ -1,12 +1,12 @@
 # One repair round of flow/antenna_gds.tcl, in a session of its own. NAMED
 # lists the gate pins over the limit on the streamed layout, a row each in
-# NAMED.tsv (net, instance, pin, layer, ratio, limit, and the partial
-# net's gate and diffusion areas and the area that the ratio is of, in um2). Each net takes diodes
-# beside its worst pin where a few lift the limit over its ratio with the
-# margin, else a buffer beside the pin whose input gate brings the ratio
-# under the limit. The repaired database, with the changed nets stripped of
-# their wires, and the count of changed cells are written only where
-# something changed.
+# NAMED.tsv (net, instance, pin, layer, ratio, limit, and the partial net's
+# gate and diffusion areas and the area that the ratio is of, in um2). Each
+# net takes diodes beside its worst pin where a few lift every layer's limit
+# over its ratio with the margin, else a buffer beside that pin whose input
+# gate brings every ratio under its limit. The repaired database, with the
+# changed nets stripped of their wires, and the count of changed cells are
+# written only where something changed.
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/settings/$level/place.tcl
@@ -66,8 +66,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   close $file
 }
 
-# worst row of each net
+# every row of each net, and its worst one, whose pin takes the repair
 set worst {}
+set rows {}
 set file [open $::env(NAMED).tsv]
 while {[gets $file line] >= 0} {
   if {[string trim $line] eq ""} {
@@ -78,6 +79,7 @@ while {[gets $file line] >= 0} {
     error "antenna_gds_edit: unread row in $::env(NAMED).tsv: $line"
   }
   set excess [expr {$ratio / $limit}]
+  dict lappend rows $net [list $layer $ratio $gate $diffusion $basis]
   if {![dict exists $worst $net] || $excess > [lindex [dict get $worst $net] 0]} {
     dict set worst $net [list $excess $inst $pin $layer $ratio $limit $gate $diffusion $basis]
   }
@@ -146,12 +148,17 @@ dict for {net_name entry} $worst {
     set x [[$inst getBBox] xMin]
     set y [[$inst getBBox] yMin]
   }
-  set wanted [expr {$ratio * (1.0 + $antenna_gds_margin)}]
-
-  # diodes, where a few suffice
+  # diodes, where a few lift every layer of the net over its ratio
   set count 0
-  while {$count <= $antenna_gds_diodes_max && [limit_at $layer [expr {$diffusion + $count * $diode_area}]] < $wanted} {
-    incr count
+  foreach row [dict get $rows $net_name] {
+    lassign $row row_layer row_ratio row_gate row_diffusion
+    set wanted [expr {$row_ratio * (1.0 + $antenna_gds_margin)}]
+    set needed 0
+    while {$needed <= $antenna_gds_diodes_max
+        && [limit_at $row_layer [expr {$row_diffusion + $needed * $diode_area}]] < $wanted} {
+      incr needed
+    }
+    set count [expr {max($count, $needed)}]
   }
   set buffer ""
   if {$count > $antenna_gds_diodes_max && [$net getSigType] ne "CLOCK" && [$iterm getIoType] eq "INPUT"} {
@@ -160,7 +167,15 @@ dict for {net_name entry} $worst {
     foreach name $antenna_gds_buffers {
       set master [[ord::get_db] findMaster $name]
       set input [dict get $gate_areas $name/A]
-      if {$basis / ($gate - $own + $input) * (1.0 + $antenna_gds_margin) <= [limit_at $layer $diffusion]} {
+      set fits 1
+      foreach row [dict get $rows $net_name] {
+        lassign $row row_layer row_ratio row_gate row_diffusion row_basis
+        if {$row_basis / ($row_gate - $own + $input) * (1.0 + $antenna_gds_margin)
+            > [limit_at $row_layer $row_diffusion]} {
+          set fits 0
+        }
+      }
+      if {$fits} {
         set buffer $master
         break
       }
@@ -198,8 +213,13 @@ dict for {net_name entry} $worst {
   incr diodes $placed
   puts [format "antenna_gds_edit: %d diodes beside %s/%s (net %s, %.0f on %s against %.0f)%s" $placed \
     $inst_name $pin_name $net_name $ratio $layer $limit [expr {$buffer ne "" ? ", no gap for a buffer" : ""}]]
-  if {$placed < $count || [limit_at $layer [expr {$diffusion + $placed * $diode_area}]] < $wanted} {
-    lappend left $inst_name/$pin_name
+  foreach row [dict get $rows $net_name] {
+    lassign $row row_layer row_ratio row_gate row_diffusion
+    if {[limit_at $row_layer [expr {$row_diffusion + $placed * $diode_area}]]
+        < $row_ratio * (1.0 + $antenna_gds_margin)} {
+      lappend left $inst_name/$pin_name
+      break
+    }
   }
 }
 puts "antenna_gds_edit: [dict size $worst] nets, $buffers buffers, $diodes diodes;\

@@ -105,18 +105,40 @@ The stage
 ---------
 
 ``11_antenna_gds`` runs after the lane's last repair stage and the top's,
-and before the final stage (the specification, Antennas). A trial of its
-first round on ``11_route.odb``, in a clone, gave 35 diodes to 31 nets and
-a ``buf_4`` or ``buf_6`` to 4, and found no gap within 30 um of ten of the
-south edge's port registers for the buffer they need. The reach is now
-100 um, since the wire that the buffer leaves to the pin carries the
-buffer's own diffusion.
+and before the final stage (the specification, Antennas). It was tried in
+a clone on the routed lane (``11_route.odb``, before the flow's antenna
+rounds), at four threads:
+
+=====  =========================================  =======================================
+round  repair                                     measured after the round's route
+=====  =========================================  =======================================
+0      (none)                                     43 partial nets over their bound
+1      41 nets: 35 diodes, a ``buf_4`` or         12: nine of the ten port registers
+       ``buf_6`` for 4, no gap within 30 um for   without a gap, ``p0_wdata[42]_reg/D``
+       a buffer at ten port registers on the      (mended on met3, its worst layer, but
+       south edge                                 not on met4), and two nets that the
+                                                  route laid anew
+2      12 nets: 9 buffers 50 to 65 um from the    not reached at the end of the session
+       pin (reach 100 um), 4 diodes
+=====  =========================================  =======================================
+
+The repair of a net now meets every layer of it at once: on round 0's
+list, ``p0_wdata[42]_reg/D`` (690 on met3 against 400, 3,784 on met4
+against 2,952) takes a ``buf_6`` in place of one diode. Round 1 ran with a
+buffer reach of 30 um; the buffer's own output diffusion
+lets the wire left to the pin run some 260 um, so the reach is now 100 um.
+Round 2 first stopped on a name that round 1 had already given to a diode
+(``dbInst_create`` returned NULL); each new cell and net now takes the
+first free index, and round 2 was started again from round 1's routed
+database. Each round's route of the changed nets took 30 to 45 minutes, as
+the flow's own antenna rounds do.
 
 What was not run
 ----------------
 
-At the end of the working session the lane was in its antenna rounds after
-the detailed route. Its ECO, last repair stage, antenna stage and final
-stage, the top, sign-off of either level and the own checks on a final
-layout were not run, so no figure of run s13's layout beyond the detailed
-route is given here.
+At the end of the working session the lane was in the first round of its
+ECO, after the detailed route and the flow's antenna rounds, and the trial
+of the stage was in the route of its second round. The lane's ECO, last
+repair stage, antenna stage and final stage, the top, sign-off of either
+level and the own checks on a final layout were not run, so no figure of
+run s13's final layout is given here.
