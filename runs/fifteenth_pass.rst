@@ -118,8 +118,10 @@ round  repair                                     measured after the round's rou
        a buffer at ten port registers on the      (mended on met3, its worst layer, but
        south edge                                 not on met4), and two nets that the
                                                   route laid anew
-2      12 nets: 9 buffers 50 to 65 um from the    not reached at the end of the session
-       pin (reach 100 um), 4 diodes
+2      12 nets: 9 buffers 50 to 65 um from the    1: the input of one new buffer
+       pin (reach 100 um), 4 diodes               (``net992``, 1,231 on met3 against 400,
+                                                  its driver joined through met4)
+3      1 diode                                    not reached at the end of the session
 =====  =========================================  =======================================
 
 The repair of a net now meets every layer of it at once: on round 0's
@@ -138,7 +140,8 @@ What was not run
 
 At the end of the working session the lane was in the first round of its
 ECO, after the detailed route and the flow's antenna rounds, and the trial
-of the stage was in the route of its second round. The lane's ECO, last
+of the stage was in the route of its third round, so the stage's ECO round
+and its last measure were not reached in the trial either. The lane's ECO, last
 repair stage, antenna stage and final stage, the top, sign-off of either
 level and the own checks on a final layout were not run, so no figure of
 run s13's final layout is given here.
