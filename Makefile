@@ -12,6 +12,8 @@ SRAM_KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1
 SRAM_LIB := build/kit/$(SRAM)_TT_1p8V_25C.lib
 SRAM_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_LEF := build/kit/$(SRAM).lef
+CELL_KIT_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_LEF := build/kit/sky130_fd_sc_hd.lef
 LANE_VIEWS := build/hsr_lane/hsr_lane.lef $(foreach corner,slow typical fast,build/hsr_lane/hsr_lane_$(corner).lib)
 
 STAGES := floorplan pdn tap scan global_place repair detail_place
@@ -80,7 +82,7 @@ ci: ci-model ci-function ci-lane ci-early
 # continuous integration, aimed at 20 minutes
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py tests/test_netlist_checks.py tests/test_own_checks.py \
-	  tests/test_gds_antenna.py
+	  tests/test_gds_antenna.py tests/test_kit_lef.py
 
 ci-function:
 	signoff run signoff/manatee_hsr.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/manatee_hsr
@@ -108,13 +110,20 @@ $(SRAM_LIB): $(call hashed,$(SRAM_KIT_LIB))
 	@mkdir -p $(@D)
 	sed -e '/max_transition *: *0.04 *;/d' $(SRAM_KIT_LIB) > $@
 
-# sram abstract with a gate area on each input, which the kit's LEF leaves
-# out, so that antenna repair sees the nets into the macros
-$(SRAM_LEF): $(call hashed,$(SRAM_KIT_LEF))
+# The kit's abstracts with the antenna areas that their layouts hold
+# (flow/kit_lef.py): the sram's inputs, which have no gate area in its LEF,
+# get 0.06 um2, and the diode cell's pin loses the gate area that its LEF
+# gives beside its diffusion, so that every antenna repair and check counts
+# the gates and diffusion that the GDS holds.
+$(SRAM_LEF): $(call hashed,$(SRAM_KIT_LEF) flow/kit_lef.py)
 	@mkdir -p $(@D)
-	awk '{ print } /^ *DIRECTION INPUT *;/ { print "    ANTENNAGATEAREA 0.06 ;" }' $(SRAM_KIT_LEF) > $@
+	python3 flow/kit_lef.py $(SRAM_KIT_LEF) $@
 
-OPENROAD_COMMON := flow/load.tcl flow/settings/kit.tcl $(SRAM_LIB)
+$(CELL_LEF): $(call hashed,$(CELL_KIT_LEF) flow/kit_lef.py)
+	@mkdir -p $(@D)
+	python3 flow/kit_lef.py $(CELL_KIT_LEF) $@
+
+OPENROAD_COMMON := flow/load.tcl flow/settings/kit.tcl $(SRAM_LIB) $(CELL_LEF)
 run_openroad = mkdir -p build/$(1)/logs && \
   LEVEL=$(1) THREADS=$(THREADS) INPUT=$(3) OUTPUT=$(4) $(5) \
   $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit \
@@ -193,14 +202,21 @@ endef
 $(foreach stage,11_detail_route 11_eco,$(eval $(call lift_rules,$(stage))))
 
 eco_input = build/$(1)/$(if $(filter 1,$(2)),$(ECO_INPUT_$(1)),11_eco_$(words $(wordlist 2,$(2),$(ECO_ROUNDS_$(1)))))
+# Each round is a target of its own, so that a stopped run resumes at the
+# round that it had not finished.
+ECO_DEPENDS = flow/eco.tcl flow/extract.tcl $(SCRIPTS_eco) $(SCRIPTS_eco_$(1)) $(wildcard $(patsubst %,flow/settings/$(1)/%.tcl,$(SETTINGS_eco))) $(INPUTS_$(1))
+define eco_round_rules
+build/$(1)/11_eco_$(2).odb: $$(call hashed,$$(call eco_input,$(1),$(2)).odb $$(call ECO_DEPENDS,$(1)))
+	$$(call run_openroad,$(1),extract,$$(call eco_input,$(1),$(2)).odb,build/$(1)/eco$(2),,extract_$(2)) && \
+	  $$(call run_openroad,$(1),eco,$$(call eco_input,$(1),$(2)).odb,build/$(1)/11_eco_$(2).odb,SPEF=build/$(1)/eco$(2) ECO_ROUND=$(2) ECO_ROUNDS=$$(words $$(ECO_ROUNDS_$(1))),eco_$(2))
+endef
 define eco_rules
-build/$(1)/11_eco.odb: $$(call hashed,build/$(1)/$(ECO_INPUT_$(1)).odb flow/eco.tcl flow/extract.tcl $$(SCRIPTS_eco) $$(SCRIPTS_eco_$(1)) $$(wildcard $$(patsubst %,flow/settings/$(1)/%.tcl,$$(SETTINGS_eco))) $$(INPUTS_$(1)))
-	$$(foreach round,$$(ECO_ROUNDS_$(1)),$$(call run_openroad,$(1),extract,$$(call eco_input,$(1),$$(round)).odb,build/$(1)/eco$$(round),,extract_$$(round)) && \
-	  $$(call run_openroad,$(1),eco,$$(call eco_input,$(1),$$(round)).odb,build/$(1)/11_eco_$$(round).odb,SPEF=build/$(1)/eco$$(round) ECO_ROUND=$$(round) ECO_ROUNDS=$$(words $$(ECO_ROUNDS_$(1))),eco_$$(round)) && ) \
-	  mv build/$(1)/11_eco_$$(lastword $$(ECO_ROUNDS_$(1))).odb $$@
+build/$(1)/11_eco.odb: $$(call hashed,build/$(1)/11_eco_$$(lastword $$(ECO_ROUNDS_$(1))).odb)
+	cp build/$(1)/11_eco_$$(lastword $$(ECO_ROUNDS_$(1))).odb $$@
 
 $(1)-eco: build/$(1)/11_eco.odb
 endef
+$(foreach level,$(LEVELS),$(foreach round,$(ECO_ROUNDS_$(level)),$(eval $(call eco_round_rules,$(level),$(round)))))
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 
 # Last repairs of the routed lane after its ECO (flow/eco_fix.tcl), in

@@ -1,7 +1,9 @@
 # standard cells
 set cell_root $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_root/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs [list $cell_root/lef/sky130_fd_sc_hd.lef $cell_root/lef/sky130_ef_sc_hd.lef]
+# the run-time copy of the cells' LEF, whose diode has no gate area
+# (flow/kit_lef.py); the decap and fill cells have no signal pin
+set cell_lefs [list build/kit/sky130_fd_sc_hd.lef $cell_root/lef/sky130_ef_sc_hd.lef]
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set site unithd
 
