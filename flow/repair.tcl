@@ -25,9 +25,14 @@ foreach port [get_ports -quiet {test_mode scan_en rst_n presetn}] {
   unset_case_analysis $port
 }
 
-# port buffers, then slew, capacitance and fanout
+# port buffers, then slew, capacitance, fanout and, where a level sets
+# max_wire_length, the length of a wire from any driver to its loads
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
-repair_design -slew_margin 20 -cap_margin 20
+set wire_args {}
+if {[info exists max_wire_length]} {
+  set wire_args [list -max_wire_length $max_wire_length]
+}
+repair_design -slew_margin 20 -cap_margin 20 {*}$wire_args
 
 # setup with ideal clocks
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
