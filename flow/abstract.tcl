@@ -48,10 +48,53 @@ foreach path [concat [lindex $cell_lefs 0] $macro_lefs] {
   close $pin_lef
 }
 
+# routing levels of a net's wires and vias
+proc wire_levels {net} {
+  set levels {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $levels
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+        $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_RECT]} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} {
+        lappend levels [$layer getRoutingLevel]
+      }
+    }
+  }
+  return [lsort -unique -integer $levels]
+}
+
+# An output's driver reaches a partial net at its pin only on a layer that
+# joins them. check_antennas counts a pin's ANTENNADIFFAREA on every layer
+# (it reads no LAYER on a pin's areas), so an output whose wires inside the
+# level rise above its pin's layer gets no diffusion area: the level above
+# then judges the nets at that pin as having no diffusion, as the GDS holds
+# on the pin's layer.
+set diffusion_withheld {}
+proc joins_below_pin {bterm} {
+  set pin_level 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set pin_level [expr {max($pin_level, [[$box getTechLayer] getRoutingLevel])}]
+    }
+  }
+  set levels [wire_levels [$bterm getNet]]
+  return [expr {![llength $levels] || [lindex $levels end] <= $pin_level}]
+}
+
 # gate area behind each input port and diffusion area driving each output
 proc port_antenna {bterm} {
   set kind [expr {[$bterm getIoType] eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}]
   set total 0.0
+  if {$kind eq "ANTENNADIFFAREA" && ![joins_below_pin $bterm]} {
+    lappend ::diffusion_withheld [$bterm getName]
+    return [list $kind $total]
+  }
   foreach iterm [[$bterm getNet] getITerms] {
     set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
     if {[dict exists $::antenna $key $kind]} {
@@ -230,6 +273,7 @@ while {[gets $raw line] >= 0} {
 close $raw
 close $lef
 puts "abstract: antenna areas on $antenna_pins pins, [llength [$block getBTerms]] pins in all"
+puts "abstract: [llength $diffusion_withheld] outputs without diffusion area, their wires rising above the pin's layer: [lrange $diffusion_withheld 0 9]"
 if {[llength $centre_clock_pin] && $holes != 1} {
   error "abstract: expected one $hole_layer blockage, found $holes"
 }
