@@ -69,13 +69,18 @@ s12 reuses).
 The abstract carries, on each signal pin, the gate area behind an input
 (``ANTENNAGATEAREA``) or the diffusion area driving an output
 (``ANTENNADIFFAREA``), summed over the cells and macro pins on the pin's
-net. An input behind which no gate is found carries 0.06 um2, so every
-input has one: in the lane this is ``test_mode``, which reaches no cell, and
-at the top the unread inputs ``apb_pwdata[31:2]`` and ``span_data[63:61]``.
-These figures stand for the pins alone. The abstract states neither the
-block's own wires behind a pin nor the layer at which its driver joins
-them, so ``check_antennas`` on a chip that holds the block cannot see them.
-The project measures each level's GDS with the lane's and the SRAMs' own
+net from the run-time copies of the kit's LEF, in which a diode has
+diffusion and no gate (the specification, Antennas). An input behind which
+no gate is found carries 0.06 um2, so every input has one: in the lane this
+is ``test_mode``, which reaches no cell, and at the top the unread inputs
+``apb_pwdata[31:2]`` and ``span_data[63:61]``. An output whose wires inside
+the block rise above its pin's layer carries no diffusion area, since its
+driver joins a partial net at the pin only from that higher layer, and
+``check_antennas`` would count a pin's diffusion on every layer; each
+abstract session's log lists these outputs. These figures stand for the
+pins alone: ``check_antennas`` reads no partial metal area and no LAYER on
+a macro pin, so it cannot see the block's own wires behind a pin. The
+project measures each level's GDS with the lane's and the SRAMs' own
 layout in it (``scripts/gds_antenna``, the specification, Antennas), and a
 chip that places the block should be measured on its GDS in the same way.
 The top's abstract blocks li1 to met5 over the

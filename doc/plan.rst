@@ -1243,37 +1243,46 @@ layer's PWL. For every metal the bound is 400 without diffusion, 2,609 at
 0.0225 um2 and 400 more for each further um2, up to 11,600 at 22.5 um2.
 One ``diode_2`` (0.4347 um2 of diffusion) thus raises a bound from 400 to
 2,774, and each further diode adds 174. A wire whose ratio is far over its
-bound is mended by more gate area instead: a ``buf_6`` has 0.495 um2 at its
-input, three times a scan flop's ``D`` (0.159 um2).
+bound is mended by more gate area or a shorter wire instead: a ``buf_6``
+has 0.495 um2 at its input, three times a scan flop's ``D`` (0.159 um2).
+
+Every stage that judges antennas reads the pins' areas from the LEF that
+the flow loads, and sign-off's antenna check reads the same areas from the
+final database. The flow therefore loads run-time copies of the kit's
+abstracts with the areas that their layouts hold (``flow/kit_lef.py``,
+``build/kit/``):
+
+- the cells' LEF without the gate area that the kit's LEF gives the
+  ``diode_2`` pin beside its diffusion, since the diode's layout holds no
+  poly (counted as gate, each diode would divide a scan flop's ratio by
+  3.7);
+- the SRAM's LEF with 0.06 um2 of gate area on each input, which the kit's
+  LEF gives none. Every other input of the kit's cells has a gate area.
+
+Repair bounds the wire from any driver to its loads in the lane at 200 um
+(``flow/settings/hsr_lane/place.tcl``). The smallest gate in the kit's LEF
+is 0.126 um2, and a driver's or one diode's diffusion raises its bound to
+2,609 to 2,774, which allows a run of 205 to 218 um on met3 or met4
+(0.8 um thick). Within that length a driver or one diode brings a gate's
+partial net under the bound; longer routes are left to the repairs below.
 
 The flow repairs antennas after the global route (diodes in the rows' gaps
-beside the gates, ``flow/free_diodes.tcl``), in rounds after the detailed
-route, in each ECO round and in the lane's last repair stage. All of these
-rounds are driven by ``check_antennas``, which judges the routed wires with
-the LEF's pin areas. It sees a macro only through its LEF: the SRAM's
-run-time copy of its LEF gives each input 0.06 um2 of gate area, and the
-lane's abstract gives each pin the areas behind it (the integration notes,
-Views). It sees neither the wires and gates inside a macro nor the metal
-inside a cell. It also takes the kit's LEF at its word, and that LEF gives
-the ``diode_2`` pin 0.4347 um2 of gate area besides its diffusion, though
-the diode's layout holds no gate. Every diode on a partial net is thus
-counted as gate area too, which divides the ratio by 3.7 on a scan flop's
-pin. On the routed lane of run s13 (``11_route``, before the antenna
-rounds), the GDS puts 43 partial nets over their bound. The 15 of them
-that hold a diode read exactly that factor lower in ``check_antennas``
-(``p0_wdata[46]_reg/D`` 1,522 on met4 against 2,952, and 5,682 in the
-GDS), and the 28 others read the same in both. That net's 563 um of met4
-run from the driver up to the north edge, down the west edge and back east
-along the south edge. After the flow's antenna rounds (``11_detail_route``)
-``check_antennas`` finds one pin over its bound, which had no free gap for
-a diode, and the GDS 15, up to 7,175 on met3 against 2,774
-(``u_clipper.low_divisor[0]_reg/SCD``). The flow's repairs thus stopped at
-one diode on nets that needed up to 16 more. Release 1.2 was signed off on
-``check_antennas`` and its GDS was not measured.
+beside the gates, ``flow/free_diodes.tcl``, in the lane;
+``repair_antennas`` at the top), in rounds after the detailed route, in
+each ECO round and in the lane's last repair stage. These rounds are driven
+by ``check_antennas``, which judges the routed wires with the LEF's pin
+areas. It sees a macro only through its LEF, and of a macro pin it reads
+the gate and diffusion areas alone, on every layer: it reads neither a
+pin's partial metal areas nor the LAYER of its gate area
+(``scripts/antenna_probe/probe.tcl`` shows both on the installed OpenROAD).
+The lane's abstract therefore gives each input the gate area behind it and
+each output the diffusion behind it only where the output's wires inside
+the lane stay at or below the pin's layer (the integration notes, Views);
+the lane's own wires behind a pin are seen only on the GDS.
 
 The last stage before the final one, ``11_antenna_gds``
-(``flow/antenna_gds.tcl``), therefore measures the layout itself. Each
-round streams the database with the cells' and macros' own layout, and
+(``flow/antenna_gds.tcl``), measures the layout itself. Each round streams
+the database with the cells' and macros' own layout, and
 ``scripts/gds_antenna/gds_antenna.py`` judges every partial net on every
 layer with a rule in the technology LEF, from li1 to met5 and the cuts
 between them, on the GDS. A partial net that reaches a tap is a supply net
@@ -1292,14 +1301,14 @@ What is still over the bound is listed in
 ``build/<level>/reports/antenna_gds_left.rpt``, and ``make
 check-gds-antenna`` measures the final GDS of both levels, fill included.
 
-The check was compared with ``check_antennas`` on OpenROAD-flow-scripts'
-own sky130hd example, routed flat: the two gave equal ratios and bounds on
-every metal and cut layer, with pieces of a layer joined through lower
-layers summed and a diffusion counted from the layer that joins it, in
-both. They differ where ``check_antennas`` sees nothing: li1 and metal
-inside a cell, gates that a cell joins to its own output, and macros.
-The PWL's last ratio is held beyond 22.5 um2 of diffusion, where
-OpenROAD extends the last slope.
+The GDS check gives the same ratios and bounds as ``check_antennas`` on
+OpenROAD-flow-scripts' own sky130hd example, routed flat, on every metal
+and cut layer, with pieces of a layer joined through lower layers summed
+and a diffusion counted from the layer that joins it, in both. It sees
+what ``check_antennas`` cannot: li1 and metal inside a cell, gates that a
+cell joins to its own output, and the wires and gates inside a macro. The
+PWL's last ratio is held beyond 22.5 um2 of diffusion, where OpenROAD
+extends the last slope.
 
 RTL freeze
 ----------
@@ -1376,4 +1385,10 @@ synthesis with a last repair stage after its ECO
 ``bf30618``. Both levels gave ``SIGNOFF PASS`` and every own check passed.
 At ``af615a6``, which commits its record, ``signoff run --release`` gave
 ``SIGNOFF PASS`` at both levels and ``make handoff`` wrote every view of
-both levels from its databases. ``signoff/pending`` is empty.
+both levels from its databases. ``signoff/pending`` was empty.
+
+Release 1.2 is not signed off: its GDS breaks the kit's antenna rule at
+both levels, with 180 partial nets over their bound at the top and 12 in
+the lane (Antennas), which its flow and sign-off judged with LEF data that
+count a diode as gate area. Releases 1.0 and 1.1 were judged in the same
+way and their GDS was not measured, so neither is known to meet the rule.

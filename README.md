@@ -17,6 +17,26 @@ red), the four lanes along the north edge, the eight SRAMs in two rows, the
 H-tree's trunk up the centre gap. The routed lane, which run s12 takes from
 run s11, is `runs/s11_lane_route.png`.*
 
+**The design is not signed off: release 1.2's GDS breaks the kit's
+antenna rule at both levels.** Measured on a clean build of release 1.2
+(`8b69240`) with the cells' and macros' own layout, 180 partial nets of the
+top are over their bound, among them 1,245 on met3 against 400
+(`u_node_port0.request_wdata[27]_reg/D`) and 9,458 on met4 against 3,826
+(`u_node_port1.depth_p0_addr_copy[5]_reg/D`), and 12 of the lane, among
+them 5,719 on met4 against 2,952 (`p0_wdata[46]_reg/D`). Release 1.2 gave
+`SIGNOFF PASS` at both levels because every antenna repair of the flow and
+sign-off's `antenna` check read the pins' areas from LEF data: the kit's
+cell LEF gives the diode a gate area that its layout lacks, so each diode
+divided a ratio by up to 3.7, and a macro's LEF holds none of the wires
+behind its pins (the specification, Antennas). The flow now reads copies
+of the kit's abstracts with the areas that the layouts hold, bounds the
+lane's wires at 200 um in repair, gives a lane output diffusion in the
+abstract only where its wires stay at or below its pin's layer, and ends
+each level with a stage that measures antennas on the GDS and repairs
+them. No layout built with these changes has been signed off yet; run s14
+([its record](runs/sixteenth_pass.rst)) lays out both levels with them from
+an empty build folder.
+
 **Release 1.2, the layout of the mended RTL (run s12).** The RTL last
 changed at `6637263`: the destination of each clock-domain transfer now
 acknowledges a standing request through a reset of its own domain, so a
@@ -35,19 +55,7 @@ slow corner, put delay cells ahead of both halves so that each kept its
 clock arrival, and put a delay cell ahead of 45 clock buffers whose
 registers came too early for the skew target. Both levels gave
 `SIGNOFF PASS` (lane 27 checks at `53698d7`, top 29 at `bf30618`), and
-every own check passed. Release 1.2's antennas were judged by
-`check_antennas` alone, which sees a macro only through its LEF and no
-metal inside a cell, and counts a diode as gate area where the kit's LEF
-says so (the specification, Antennas). After the rebuilt lane's detailed
-route and antenna rounds, which repeat release 1.2's, `check_antennas`
-finds one pin over its bound and the GDS 15, each with a diode on its
-partial net and 3.7 times the figure that `check_antennas` gives, up to
-7,175 against a bound of 2,774. Release 1.2's own GDS was not measured, so
-it is not known to meet the kit's antenna rule. The flow now ends with a stage
-that measures antennas on the GDS and repairs them (Status, below); no
-layout built with it has been signed off yet. Run s13
-([its record](runs/fifteenth_pass.rst)) builds both levels again from an
-empty build folder through the new stage.
+every own check then in the tree passed; the GDS antenna check came later.
 
 **Release 1.1** (run s11, [its record](runs/thirteenth_pass.rst), commit
 `739157f`) and **release 1.0** (run s10, [its record](runs/twelfth_pass.rst),
@@ -86,8 +94,8 @@ figures, and [the run table](runs/index.rst) lists every run.
 | lane cells (estimate, locked ceiling) | 15,000 (30,000) | 24,767 synthesized, 26,217 placed | same |
 | spine cells (estimate, locked ceiling) | 13,000 (26,000) | 14,582 synthesized, 29,709 placed | 14,582 and 29,904 |
 | global route overflow | 0 | lane 0, top 0 | 0 |
-| DRC, LVS, antennas by `check_antennas` | clean | clean at both levels (sign-off) | clean |
-| antennas on the GDS, macros' and cells' own layout included | clean | not measured (`make check-gds-antenna` came after run s12) | not measured |
+| DRC, LVS, antennas by `check_antennas` | clean | clean at both levels (sign-off), with each diode counted as gate area | clean, likewise |
+| antennas on the GDS, macros' and cells' own layout included | clean | not met: top 180 partial nets over their bound (up to 1,245 against 400 on met3), lane 12 (up to 5,719 against 2,952 on met4); the design is not signed off | not measured |
 | scan shift through every chain | pass | lane 2 chains of 1,721, top 8 chains of up to 2,380 flops, pass | pass |
 | four-state reset and traffic, outputs known | pass | final netlists of both levels after reset, the top's with span traffic; the RTL of both levels, pass | same |
 | coverage, lines and branches | 90% | top 99.839% and 99.329%, lane 99.747% and 99.636% (sign-off) | same |
@@ -123,16 +131,21 @@ moves. The last stage before the final one at both levels is now
 streams the routed level, measures every partial net on the GDS with
 `scripts/gds_antenna`, gives each net over the limit diodes or a buffer
 beside its worst pin, routes the changed nets again and ends with one ECO
-round. No layout has been built through it yet, so the own check
-`check-gds-antenna` has no figure and stands open in `signoff/pending`
-under the key `gds_antenna`.
+round. Every stage reads the run-time copies of the kit's LEF in
+`build/kit/` (`flow/kit_lef.py`), whose diode has diffusion and no gate
+area and whose SRAM inputs have 0.06 um2 of gate area each. No layout has
+been built through these changes to the end yet, so the own check
+`check-gds-antenna` stands open in `signoff/pending` under the key
+`gds_antenna` with release 1.2's figures, and the design is not signed off.
 
 At `af615a6`, which commits run s12's sign-off record, `signoff run
 --release` gave `SIGNOFF PASS` at both levels (lane 28 checks, top 30), and
 `make handoff` wrote the 16 views of each level from s12's databases. This
-is release 1.2 (the specification, Release 1.2). The hand-off constraints
-name the same reference register for each port's mean clock arrival as
-sign-off's own constraints, in every mode and corner at both levels.
+is release 1.2 (the specification, Release 1.2), which is not signed off,
+since its GDS breaks the kit's antenna rule at both levels (above). The
+hand-off constraints name the same reference register for each port's mean
+clock arrival as sign-off's own constraints, in every mode and corner at
+both levels.
 
 Known weaknesses:
 
@@ -182,10 +195,15 @@ Known weaknesses:
   not judged. Beyond 22.5 um2 of diffusion it holds the PWL's last ratio
   (11,600), where OpenROAD extends the last slope. `name_violations.tcl`
   has no test in CI, since it needs a routed database.
-- Every antenna round of the flow before the last stage, and sign-off's
-  `antenna` check, read the kit's cell LEF, which gives `diode_2` a gate
-  area that its layout lacks, so they count such diodes as gate area; only
-  the GDS check and the last stage judge by the layout.
+- `check_antennas`, which drives the flow's antenna repairs and sign-off's
+  `antenna` check, reads of a macro pin only its gate and diffusion areas,
+  on every layer: it reads neither a pin's partial metal areas nor the
+  LAYER of its gate area (`scripts/antenna_probe/probe.tcl`). At the top
+  it therefore sees none of the lane's wires behind its pins, and counts a
+  lane input's gate on layers that do not yet join it. The lane's abstract
+  withholds the diffusion of an output whose wires rise above its pin's
+  layer, which is stricter than the layout on the layers above. Only the
+  GDS check and the last stage judge the lane's own wires at the top.
 - The antenna stage repairs a net at its worst pin only. A buffer it adds
   sits on that pin's path, and its delay is left to the ECO round after;
   a pin with no free gap within reach keeps its violation, which the stage
@@ -291,6 +309,9 @@ which view serves which corner and mode.
 an `hsr_lane` netlist equal to the lane's RTL, register for register; it is
 not part of the build or CI, and the record of run s11 gives its run on
 release 1.0's lane netlist at `376a5d6`.
+`openroad -no_init -no_splash -exit scripts/antenna_probe/probe.tcl` shows
+which of a macro pin's antenna statements `check_antennas` reads; it is not
+part of the build or CI.
 `make pin-tables lane-budgets RUN=<run>` writes the tables of
 `doc/generated/` from a routed build. `sh tb/probes/breakdown.sh` counts the
 busy cycles without a walk step by cause. Every stage
