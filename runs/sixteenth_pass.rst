@@ -46,3 +46,46 @@ Run s14
 tree, with ``build/`` linked to an empty folder but for run s13's
 databases, which every stage replaced. The detailed router runs at eight
 threads in every session (``route_threads``), as in earlier runs.
+
+The lane's stages through global route:
+
+====================  ============  ============  ============  ============
+stage                 setup, slow   hold, fast    cell area     hold buffers
+====================  ============  ============  ============  ============
+clock tree            +0.864 ns     +0.089 ns     220,891 um2   339, 1.54%
+global route          +0.018 ns     +0.064 ns     221,809 um2   368, 1.66%
+====================  ============  ============  ============  ============
+
+Repair inserted 806 buffers on the 548 nets longer than 200 um (+4.8% of
+cell area). Global route had no overflow. Its check found 173 pins over
+their bound on the guides, which took 170 diodes in the rows' gaps (one
+pin, ``_25915_/B1``, had no gap within 40 um), and left 10 nets over their
+bound.
+
+A trial of the top
+------------------
+
+Whether the top should bound its wires as the lane does was judged at
+global route, in scratch folders, on lane views written from run s14's
+globally routed lane (``flow/abstract.tcl`` with placement parasitics), at
+two and three threads:
+
+================================  ==============  ==============
+figure                            as the flow is  wires at 200 um
+================================  ==============  ==============
+repair's buffers                  266 on 179      5,209 on 1,986
+setup at the clock tree           +0.692 ns       -1.177 ns
+setup at global route             +0.431 ns       +0.287 ns
+hold at global route, fast        +0.080 ns       -0.142 ns
+diodes of ``repair_antennas``     6,385           682
+jumpers of ``repair_antennas``    1,924           1,123
+nets over their bound after       671             482
+================================  ==============  ==============
+
+The bound buffered the run and span wires between the lanes and the south
+band every 200 um, beyond the repeaters that the top plans for them
+(``run_data[23]_reg/D`` at -1.125 ns before the tree's repair), and still
+left most nets over their bound after the stage, since those come from
+the timing repair after the antenna repair. The top keeps no bound on its
+wires: its antenna repairs at global route, after the detailed route and
+on the GDS take the nets.
