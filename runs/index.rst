@@ -412,3 +412,15 @@ s13    hsr_lane     clock tree      +0.791     0          +0.084    n/a       n/
 s13    hsr_lane     global route    +0.072     0          +0.081    0         n/a           434, 2.03%
 s13    hsr_lane     detail route    +0.099     0          +0.059    n/a       0             434, 2.03%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+
+Run s14 (see the record of run s14) lays out both levels from an empty build
+folder with the flow that reads the kit's LEF as the layouts hold it, a
+diode with diffusion and no gate, and bounds the lane's wires at 200 um in
+repair.
+
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
+s14    hsr_lane     clock tree      +0.864     0          +0.089    n/a       n/a           339, 1.54%
+s14    hsr_lane     global route    +0.018     0          +0.064    0         n/a           368, 1.66%
+=====  ===========  ==============  =========  =========  ========  ========  ============  ==================
