@@ -56,9 +56,9 @@ INPUT_eco := 11_detail_route.odb
 SETTINGS_cts := place cts
 SETTINGS_global_route := place route
 SETTINGS_detail_route := place route
-SETTINGS_antennas := place route
+SETTINGS_antennas := place route antennas
 # a level's own ECO settings, where it has them
-SETTINGS_eco := place route cts eco
+SETTINGS_eco := place route cts eco antennas
 SCRIPTS_global_place := flow/scan_stitch.tcl flow/port_registers.tcl
 # planned repeaters and the scan-enable tree, which only the top asks for
 SCRIPTS_repair_manatee_hsr := flow/port_repeaters.tcl flow/scan_enable.tcl
@@ -66,8 +66,9 @@ SCRIPTS_cts := flow/summary.tcl flow/clock_groups.tcl
 SCRIPTS_cts_manatee_hsr := flow/htree.tcl flow/gate_balance.tcl flow/spine_balance.tcl
 SCRIPTS_global_route := flow/summary.tcl flow/tap_guides.tcl flow/free_diodes.tcl
 SCRIPTS_detail_route := flow/summary.tcl
-SCRIPTS_antennas := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl flow/eco_route.tcl
-SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl
+# buffers for the nets that diodes would not bring under their bound
+SCRIPTS_antennas := flow/summary.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl flow/eco_route.tcl flow/antenna_buffers.tcl
+SCRIPTS_eco := flow/summary.tcl flow/extract.tcl flow/eco_route.tcl flow/clock_groups.tcl flow/reroute.tcl flow/antenna_repair.tcl flow/free_diodes.tcl flow/antenna_buffers.tcl
 # the clock balance of the routed tree and the lanes' input hold budget,
 # which only the top's settings ask for
 SCRIPTS_eco_manatee_hsr := flow/eco_clock.tcl flow/lane_hold.tcl scripts/lane_budgets.tcl

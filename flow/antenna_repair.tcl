@@ -5,6 +5,10 @@ set ::clock_tree_built 1
 source flow/load.tcl
 source flow/settings/$level/place.tcl
 source flow/settings/$level/route.tcl
+# the level's antenna repair settings, where it has them
+if {[file exists flow/settings/$level/antennas.tcl]} {
+  source flow/settings/$level/antennas.tcl
+}
 source flow/reroute.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -18,6 +22,12 @@ if {!$antennas} {
 
 set before [cell_states $block]
 global_route -start_incremental
+# A level may first give a buffer beside its pin to each net that more
+# diodes than it allows would be needed for (flow/antenna_buffers.tcl).
+if {[info exists antenna_buffer_diodes_max]} {
+  source flow/antenna_buffers.tcl
+  set report [antenna_buffers $report]
+}
 if {[info exists antenna_free_diode_reach]} {
   # a diode in a gap beside each gate over the ratio (flow/free_diodes.tcl)
   source flow/free_diodes.tcl

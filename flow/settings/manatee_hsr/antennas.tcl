@@ -1,0 +1,14 @@
+# A net that would need more diodes than this takes a buffer beside its
+# worst pin first (flow/antenna_buffers.tcl): in a trial of the top with
+# the kit's diode as its layout holds it, the third round of
+# repair_antennas after the detailed route placed 857 diodes on 33 nets.
+set antenna_buffer_diodes_max 4
+set antenna_buffer_margin 0.1
+set antenna_buffer_reach 100
+set antenna_buffer_cells {
+  sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__buf_16
+}
