@@ -1259,19 +1259,21 @@ abstracts with the areas that their layouts hold (``flow/kit_lef.py``,
 - the SRAM's LEF with 0.06 um2 of gate area on each input, which the kit's
   LEF gives none. Every other input of the kit's cells has a gate area.
 
-Repair bounds the wire from any driver to its loads in the lane at 200 um
-(``flow/settings/hsr_lane/place.tcl``). The smallest gate in the kit's LEF
-is 0.126 um2, and a driver's or one diode's diffusion raises its bound to
-2,609 to 2,774, which allows a run of 205 to 218 um on met3 or met4
-(0.8 um thick). Within that length a driver or one diode brings a gate's
-partial net under the bound; longer routes are left to the repairs below.
-
 The flow repairs antennas after the global route (diodes in the rows' gaps
 beside the gates, ``flow/free_diodes.tcl``, in the lane;
 ``repair_antennas`` at the top), in rounds after the detailed route, in
 each ECO round and in the lane's last repair stage. These rounds are driven
 by ``check_antennas``, which judges the routed wires with the LEF's pin
-areas. It sees a macro only through its LEF, and of a macro pin it reads
+areas. Since one diode raises a bound by only 174, a ratio of twice its
+bound would take some 15 diodes. In each round after the detailed route,
+a net that would need more diodes than its level allows (one in the lane,
+four at the top, ``flow/settings/<level>/antennas.tcl``) first takes a
+buffer in a gap within 100 um of its worst pin, which then hangs on the
+buffer's output (``flow/antenna_buffers.tcl``). The buffer is the smallest
+of ``buf_4`` to ``buf_16`` whose input gate brings every layer of the net
+10% under its bound, counting the gate area of every input on the net as
+the partial net's, which overstates the ratio after the buffer; clock nets
+take no buffer. The remaining nets take diodes. It sees a macro only through its LEF, and of a macro pin it reads
 the gate and diffusion areas alone, on every layer: it reads neither a
 pin's partial metal areas nor the LAYER of its gate area
 (``scripts/antenna_probe/probe.tcl`` shows both on the installed OpenROAD).

@@ -415,12 +415,17 @@ s13    hsr_lane     detail route    +0.099     0          +0.059    n/a       0 
 
 Run s14 (see the record of run s14) lays out both levels from an empty build
 folder with the flow that reads the kit's LEF as the layouts hold it, a
-diode with diffusion and no gate, and bounds the lane's wires at 200 um in
-repair.
+diode with diffusion and no gate, and gives buffers in the antenna rounds
+to nets that diodes would not mend. Run s14a bounded the lane's wires at
+200 um in repair, and its detailed route was stopped with 800 violations
+after 13 iterations.
 
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
 run    level        stage           WNS (ns)   TNS (ns)   hold WNS  overflow  DRC           hold buffers
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================
-s14    hsr_lane     clock tree      +0.864     0          +0.089    n/a       n/a           339, 1.54%
-s14    hsr_lane     global route    +0.018     0          +0.064    0         n/a           368, 1.66%
+s14a   hsr_lane     clock tree      +0.864     0          +0.089    n/a       n/a           339, 1.54%
+s14a   hsr_lane     global route    +0.018     0          +0.064    0         n/a           368, 1.66%
+s14a   hsr_lane     detail route    n/a        n/a        n/a       n/a       800, stopped  368, 1.66%
+s14    hsr_lane     clock tree      +0.791     0          +0.084    n/a       n/a           401, 1.88%
+s14    hsr_lane     global route    +0.072     0          +0.081    0         n/a           434, 2.03%
 =====  ===========  ==============  =========  =========  ========  ========  ============  ==================

@@ -22,11 +22,13 @@ cannot be read; with the diode's line left in, four of its seven tests fail.
 Sign-off's ``antenna`` check reads the pins' areas from the final database,
 so it now judges the diode as the flow does.
 
-The lane's repair bounds every wire from a driver to its loads at 200 um
-(``flow/settings/hsr_lane/place.tcl``), within which a driver's or one
-diode's diffusion brings the smallest gate's partial net on met3 or met4
-under its bound (the specification, Antennas). On run s13's route, 665 of
-25,269 signal nets spanned more than 200 um.
+Each antenna round after the detailed route, at both levels, first gives a
+buffer beside its worst pin to each net that would need more diodes than
+the level allows (``flow/antenna_buffers.tcl``; one in the lane and four at
+the top, ``flow/settings/<level>/antennas.tcl``), since one diode raises a
+bound by only 174. The settings stand in a file of their own, read only by
+the antenna rounds and the stages after them, so that a level's global and
+detailed route are not redone for them.
 
 ``scripts/antenna_probe/probe.tcl`` gives a macro input 1,000 um2 of
 partial metal side area on met3, another a gate area on met4 only, and
@@ -39,15 +41,15 @@ layer, since ``check_antennas`` would count it on the pin's layer too. On
 run s13's routed lane, 33 of 119 outputs are such, among them
 ``p0_addr[0]``, whose met2 pin is joined to its driver through met4.
 
-Run s14
--------
+A lane with its wires bounded (run s14a)
+----------------------------------------
 
-``make THREADS=12 lane`` started at 00:31 on 28 December in the working
-tree, with ``build/`` linked to an empty folder but for run s13's
-databases, which every stage replaced. The detailed router runs at eight
-threads in every session (``route_threads``), as in earlier runs.
-
-The lane's stages through global route:
+The first mend also bounded every wire of the lane from a driver to its
+loads at 200 um in repair: within 200 um a driver's or one diode's
+diffusion brings the smallest gate's partial net on met3 or met4 under its
+bound (205 to 218 um at 0.126 um2). On run s13's route, 665 of 25,269
+signal nets spanned more than 200 um. ``make THREADS=12 lane`` started at
+00:31 on 28 December in the working tree at ``8fee1ff``:
 
 ====================  ============  ============  ============  ============
 stage                 setup, slow   hold, fast    cell area     hold buffers
@@ -56,11 +58,55 @@ clock tree            +0.864 ns     +0.089 ns     220,891 um2   339, 1.54%
 global route          +0.018 ns     +0.064 ns     221,809 um2   368, 1.66%
 ====================  ============  ============  ============  ============
 
-Repair inserted 806 buffers on the 548 nets longer than 200 um (+4.8% of
-cell area). Global route had no overflow. Its check found 173 pins over
-their bound on the guides, which took 170 diodes in the rows' gaps (one
-pin, ``_25915_/B1``, had no gap within 40 um), and left 10 nets over their
-bound.
+Repair inserted 806 buffers on 548 nets (+4.8% of cell area). Global route
+had no overflow and put 173 pins over their bound on its guides, which took
+170 diodes, and left 10 nets over their bound. The detailed route did not
+converge as run s13's had. Its violations after each iteration, against
+run s13's:
+
+=========  ==========  ==========
+iteration  run s14a    run s13
+=========  ==========  ==========
+0          20,058      18,242
+1          13,267      11,364
+2          12,527      11,265
+3          4,853       4,235
+4          2,845       1,535
+5          1,899       825
+6          1,542       589
+7          1,422       529
+8          1,367       438
+9          1,315       400
+10         1,196       333
+11         1,053       201
+12         800         183
+13         (stopped)   168
+=========  ==========  ==========
+
+Most were met1 shorts (775 of 1,196 after iteration 10), and iterations 9
+to 12 took 15 to 36 minutes each. The run was stopped at 04:24 after 3 h 37
+min of detailed route, with 800 violations left, and the bound was taken
+out; the buffers of the antenna rounds stand in for it.
+
+Run s14
+-------
+
+``make THREADS=4 hsr_lane-detail_route`` started at 03:59 in a clone at
+``7fa1984`` with the bound taken out, which is what every stage from
+synthesis to detailed route reads at the commit that takes it out. Its
+placement, tree and global route repeat run s13's (the diode's gate area
+plays no part before the first diode is placed):
+
+====================  ============  ============  ============  ============
+stage                 setup, slow   hold, fast    cell area     hold buffers
+====================  ============  ============  ============  ============
+clock tree            +0.791 ns     +0.084 ns     213,226 um2   401, 1.88%
+global route          +0.072 ns     +0.081 ns     214,213 um2   434, 2.03%
+====================  ============  ============  ============  ============
+
+Global route placed 189 diodes, as in run s13, and left 25 nets over their
+bound where run s13's check, counting each diode as gate, had found fewer.
+The detailed route began at 18,242 violations, as in run s13.
 
 A trial of the top
 ------------------

@@ -29,11 +29,11 @@ sign-off's `antenna` check read the pins' areas from LEF data: the kit's
 cell LEF gives the diode a gate area that its layout lacks, so each diode
 divided a ratio by up to 3.7, and a macro's LEF holds none of the wires
 behind its pins (the specification, Antennas). The flow now reads copies
-of the kit's abstracts with the areas that the layouts hold, bounds the
-lane's wires at 200 um in repair, gives a lane output diffusion in the
-abstract only where its wires stay at or below its pin's layer, and ends
-each level with a stage that measures antennas on the GDS and repairs
-them. No layout built with these changes has been signed off yet; run s14
+of the kit's abstracts with the areas that the layouts hold, gives a net
+that diodes would not mend a buffer beside its pin in every antenna round,
+gives a lane output diffusion in the abstract only where its wires stay at
+or below its pin's layer, and ends each level with a stage that measures
+antennas on the GDS and repairs them. No layout built with these changes has been signed off yet; run s14
 ([its record](runs/sixteenth_pass.rst)) lays out both levels with them from
 an empty build folder.
 
