@@ -135,3 +135,28 @@ left most nets over their bound after the stage, since those come from
 the timing repair after the antenna repair. The top keeps no bound on its
 wires: its antenna repairs at global route, after the detailed route and
 on the GDS take the nets.
+
+The same trial top went on through the detailed route (no violation, 599
+nets over their bound) and the flow's three antenna rounds, which placed
+4,823, 2,230 and 857 diodes (26 to a net in the third round) and left 6
+nets, 5 after the met1 lift: with the diode counted as its layout holds
+it, diodes alone mend such nets only by the dozen. One round with the
+antenna buffers (``flow/antenna_buffers.tcl``, at most four diodes a net)
+on the same routed database:
+
+=====================  ==============  ==============
+figure                 diodes only     with buffers
+=====================  ==============  ==============
+buffers                0               280
+diodes                 4,823           1,713
+nets left after route  160             129
+setup after route      +0.530 ns       +0.387 ns
+hold after route       +0.068 ns       +0.068 ns
+cell area              313,359 um2     310,097 um2
+=====================  ==============  ==============
+
+33 of the 280 nets were still over their bound with a ``buf_16``, and 9
+worst pins had no gap within 100 um. The route of that round stopped twice
+on reset pins without an access point (DRT-1231), as ECO rounds have done,
+and its retries routed those nets anew.
+

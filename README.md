@@ -207,9 +207,8 @@ Known weaknesses:
 - The buffers of the antenna rounds (`flow/antenna_buffers.tcl`) take the
   gate of every input on a net as its partial net's, which can choose a
   larger buffer than the layout needs, and go beside the net's worst pin
-  only; their delay is left to the ECO rounds. On a trial top their first
-  round left two pins without an access point beside them (DRT-1231), and
-  the route's retries routed those nets anew.
+  only; their delay is left to the ECO rounds (0.14 ns of setup in their
+  first round on a trial top).
 - The antenna stage repairs a net at its worst pin only. A buffer it adds
   sits on that pin's path, and its delay is left to the ECO round after;
   a pin with no free gap within reach keeps its violation, which the stage
