@@ -112,8 +112,9 @@ macro beside its pins, and a buffer beside the macro for inputs driven from
 further than 100 um), the span and run wires' slew, insertion and skew, the
 throughput goal (1.000), the lane's detailed route and antenna repair
 (diodes in the rows' gaps, so that each round reroutes only their nets),
-the top's antennas (nets still over the ratio on met1 are routed again with
-met1 only at their pins), slew at the slow corner and skew at the top (a
+the top's antennas as `check_antennas` judged them with each diode counted
+as gate area (nets still over the ratio on met1 are routed again with met1
+only at their pins; the GDS shows them open, above), slew at the slow corner and skew at the top (a
 stage lifts the spine's inner clock nets back onto met3 to met5 after the
 global route's repairs), the lanes' input hold budget (the top's ECO asks
 every lane input for it), and the flat session's port reference (the
