@@ -106,7 +106,24 @@ global route          +0.072 ns     +0.081 ns     214,213 um2   434, 2.03%
 
 Global route placed 189 diodes, as in run s13, and left 25 nets over their
 bound where run s13's check, counting each diode as gate, had found fewer.
-The detailed route began at 18,242 violations, as in run s13.
+The detailed route began at 18,242 violations and had 1,535 after its
+fourth iteration at 05:20, as in run s13 iteration for iteration. The
+working session ended it there, beside the trials below; its stages from
+the antenna rounds on, and the top, are still to run.
+
+Release 1.2's lane, finished again
+----------------------------------
+
+So that the own check can be run on release 1.2's final lane, a clone at
+``8b69240`` takes run s13's detailed route, which is release 1.2's, through
+the ECO, the last repair stage, the final stage and the views at four
+threads. Its first ECO round repeated run s11's: 60 changed cells and a
+start at +0.230 ns of setup and +0.016 ns of hold. It ended at +0.277 ns and
++0.023 ns, with no router violation and 3 nets over their bound as
+``check_antennas`` judges them, after four hours (00:36 to 05:11), most of
+them in a route that held one violation through 30 iterations. The second
+round was routing when the working session ended, so release 1.2's final
+lane has not been measured yet.
 
 A trial of the top
 ------------------
