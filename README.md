@@ -220,7 +220,10 @@ Known weaknesses:
   `flow/reroute.tcl` and `flow/eco.tcl` (the split into two groups by
   location, the round loop, the lock around legalization); sharing it would
   change the content hashes of stages that are built already, so it waits
-  for a full rebuild.
+  for a full rebuild. `flow/antenna_buffers.tcl` repeats the PWL reading of
+  `flow/antenna_gds_edit.tcl` and the report reading of
+  `flow/free_diodes.tcl`; it was written beside them and is not merged with
+  them yet.
 - The SRAM has only a typical Liberty view, so every figure through an
   SRAM is an estimate (the integration notes, What the views leave out).
 - `BUSY` and `BUSY_STEPS` are checked against a value only in the bench's
