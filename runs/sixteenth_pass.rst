@@ -122,8 +122,8 @@ start at +0.230 ns of setup and +0.016 ns of hold. It ended at +0.277 ns and
 +0.023 ns, with no router violation and 3 nets over their bound as
 ``check_antennas`` judges them, after four hours (00:36 to 05:11), most of
 them in a route that held one violation through 30 iterations. The second
-round was routing when the working session ended, so release 1.2's final
-lane has not been measured yet.
+round was stopped in its route at 05:21, to leave the cores to run s14's
+detailed route, so release 1.2's final lane has not been measured yet.
 
 A trial of the top
 ------------------
