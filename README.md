@@ -23,7 +23,11 @@ antenna rule at both levels.** Measured on a clean build of release 1.2
 top are over their bound, among them 1,245 on met3 against 400
 (`u_node_port0.request_wdata[27]_reg/D`) and 9,458 on met4 against 3,826
 (`u_node_port1.depth_p0_addr_copy[5]_reg/D`), and 12 of the lane, among
-them 5,719 on met4 against 2,952 (`p0_wdata[46]_reg/D`). Release 1.2 gave
+them 5,719 on met4 against 2,952 (`p0_wdata[46]_reg/D`). That build's GDS
+files were not at hand, so `make check-gds-antenna` has not been run on
+them; on release 1.2's lane as far as its detailed route and antenna
+rounds, rebuilt in run s13, the check finds 15 partial nets over their
+bound, up to 7,175 on met3 against 2,774. Release 1.2 gave
 `SIGNOFF PASS` at both levels because every antenna repair of the flow and
 sign-off's `antenna` check read the pins' areas from LEF data: the kit's
 cell LEF gives the diode a gate area that its layout lacks, so each diode
