@@ -106,10 +106,10 @@ global route          +0.072 ns     +0.081 ns     214,213 um2   434, 2.03%
 
 Global route placed 189 diodes, as in run s13, and left 25 nets over their
 bound where run s13's check, counting each diode as gate, had found fewer.
-The detailed route began at 18,242 violations and had 1,535 after its
-fourth iteration at 05:20, as in run s13 iteration for iteration. The
-working session ended it there, beside the trials below; its stages from
-the antenna rounds on, and the top, are still to run.
+The detailed route began at 18,242 violations and had 46 after its
+seventeenth iteration at 06:12, as in run s13 iteration for iteration, when
+the working session ended it. Its stages from the antenna rounds on, and
+the top, are still to run.
 
 Release 1.2's lane, finished again
 ----------------------------------
